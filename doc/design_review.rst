@@ -1,0 +1,148 @@
+=============
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases
+through it. Each row gives the case that failed, how serious it was, what the
+plan does now and which run covers it. Rows R1 to R14 come from the review
+of the first plan, and S1 to S3 from a second review of the revised plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ready registered at both ends of a slice-spine link, the sender
+       acts on a ready one cycle old. A ray sent after the receiver fills is
+       lost, and one sent as ready returns is taken twice.
+     - high
+     - The receiver's ready flop drives the sender directly, and a two-entry
+       skid buffer at the receiver absorbs the cycle. All other link
+       signals stay registered.
+     - ``test=random``, ``test=hot_bin``
+   * - R2
+     - Two rays read credit 1 for one bin in successive cycles and both go to
+       the owner, which gets nine rays for eight slots. A credit returned
+       between read and write is overwritten.
+     - high
+     - Credits are up/down counters per physical bin. The grant decides and
+       takes the credit on the live value, with same-cycle returns added.
+     - ``make model``, credit assertion in the RTL, ``test=hot_bin``
+   * - R3
+     - An apply reloaded the map over swapped bins that still held rays. A
+       reset of one domain cleared its toggle and the other side took the
+       edge as an apply.
+     - high
+     - Apply loads only the box and matrix, and the map changes only by swap.
+       Toggle receivers re-align without an event while either side is in
+       reset.
+     - ``test=resets``, ``test=swap``
+   * - R4
+     - A core reset with a spill read outstanding left the fabric's response
+       to pair with a later read. A write error was counted as written, so an
+       old ray re-entered.
+     - high
+     - ``core_rst_n`` is the spill port's AXI reset, and the fabric port must
+       reset with it. Any error response is sticky, stops re-entry and never
+       forwards read data.
+     - ``test=resets``, ``test=spill_errors``
+   * - R5
+     - With synchronized reset, readies and AXI valids stay live for the
+       synchronizer cycles. Registers behind a disabled clock gate keep their
+       power-up state, so the map need not come up as identity.
+     - medium
+     - The reset window, the minimum length and the running clocks are
+       specified, and a transfer in the window is discarded. Clock gates of
+       reset registers are enabled in reset.
+     - ``test=resets``, four-state reset simulation (Icarus)
+   * - R6
+     - At 48 bins a fixed bank of s mod 4 leaves two banks unused and the
+       field widths overflow. At 16 the identity map names missing bins.
+     - medium
+     - Slot 8b + s lives in bank g mod NB at row g div NB, and every width,
+       the map and the credits derive from the parameter.
+     - ``make params``
+   * - R7
+     - A flush command sent beside the lane overtook a ray granted in the
+       same cycle, and the bin's credit stayed at 7, stalling the swap.
+     - medium
+     - The flush is a marker in the owner's lane, behind every ray granted
+       to the bin.
+     - ``make model``, ``test=swap``
+   * - R8
+     - A ring node has one ring cycle to fill a read, but a request across
+       the synchronizers takes several, so core values came back stale or
+       torn.
+     - medium
+     - A snapshot command copies the core values into ring registers, and
+       reads return the copy. The interface gives the age of a copy.
+     - ``test=ring``
+   * - R9
+     - A dispatcher reading banks in fixed rotation blocks the writer's last
+       free slot in about a quarter of bins, which gives 3.88 rays a cycle,
+       and 3.56 with bins visited in a period of four.
+     - high
+     - Writer and dispatcher choose banks each cycle, and the dispatcher
+       avoids the writer's only bank when it can.
+     - ``test=workload``
+   * - R10
+     - One power source a bump on a 40 um checkerboard holds the top's share
+       only well below the expected power density.
+     - high
+     - Sources are the points along the M9 straps under each 16 um pad, and
+       the 3% drop is split 0.8% slice and 2.2% top.
+     - ``signoff`` ir at both levels, IR sum check of ``make signoff``
+   * - R11
+     - About 800 south-edge pins do not fit on one layer at the pin placer's
+       default spacing (720 slots).
+     - medium
+     - The pins use M5 and M7 at one-track spacing, and are recounted with
+       the final chain count.
+     - ``scripts/check_floorplan``, global routing of ``rbd_top``
+   * - R12
+     - The spine's registers alone reach about 7,400 flops before the spill
+       unit, and a re-entered ray arrives without its hash.
+     - medium
+     - The spine is planned at 8,000 flops, and ``rbd_reentry_key`` hashes
+       re-entered rays from its own copy of the box and matrix.
+     - ``test=random``, first synthesis cell and flop report
+   * - R13
+     - North slices half a pitch off the M4 and M6 tracks, and the east
+       origin off the site grid, put about 1,100 pins a slice off-track.
+     - medium
+     - Outlines and origins snap to 8.64 um vertically and 1.728 um
+       horizontally.
+     - ``scripts/check_floorplan``
+   * - R14
+     - The packet latency omitted the SRAM's address edge and was one cycle
+       short.
+     - low
+     - Recounted as 5 cycles against the limit of 6.
+     - latency assertions in the RTL, ``test=workload``
+   * - S1
+     - A swap waiting for the routing pipeline to hold no ray of its hashes
+       deadlocks when the spill buffer is full of such rays, which can
+       neither spill nor be granted.
+     - high
+     - The pipeline condition is dropped. The swap waits only for the markers
+       and full credits, and retags waiting rays at the exchange.
+     - ``make model``, ``test=swap``
+   * - S2
+     - After a core reset the slice and the cluster disagreed on the packet
+       link's beat credits, which overflows the cluster or stalls the link.
+     - high
+     - The slice restarts with 16 credits, ignores credit pulses in reset,
+       and the cluster's link logic must reset with ``core_rst_n``.
+     - ``test=resets``, ``test=hot_bin``
+   * - S3
+     - A bounded workload that visits bins at random keeps filling bins whose
+       packets are still out, so it spills and cannot show 3.9 rays a cycle.
+     - medium
+     - No design change. The workload picks only bins with fewer than 8 rays
+       outstanding, and the uniform random case is measured on its own.
+     - ``test=workload``, ``test=random``
