@@ -1,0 +1,210 @@
+// Per-hash arrival counters and the epoch scan that proposes one swap.
+module rbd_balancer
+  import rbd_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // CONFIGURATION
+  input  logic                          enable,
+  input  logic [15:0]                   threshold,
+  input  logic [23:0]                   epoch_length,
+
+  // ARRIVALS AT THE MAP-READ REGISTERS
+  input  logic [SLICES:0]               arrival_valid,
+  input  logic [SLICES:0][HASH_W-1:0]   arrival_hash,
+
+  // MAP PORT
+  output logic [HASH_W-1:0]             scan_hash,
+  input  logic [1:0]                    scan_slice,
+
+  // PROPOSAL
+  output logic                          propose_valid,
+  output logic [HASH_W-1:0]             propose_a,
+  output logic [HASH_W-1:0]             propose_b,
+
+  // STATUS
+  input  logic [HASH_W-1:0]             read_hash,
+  output logic [15:0]                   read_count
+);
+
+  localparam int LOAD_W = 16 + HASH_W;
+
+  typedef enum logic [1:0] {
+    PHASE_COUNT,
+    PHASE_SCAN,
+    PHASE_PICK
+  } phase_t;
+
+  logic [MAP_ENTRIES-1:0][15:0] count;
+  logic [SLICES:0]              arrived;
+  logic [MAP_ENTRIES-1:0][2:0]  increment;
+  logic [MAP_ENTRIES-1:0][16:0] sum;
+  logic [MAP_ENTRIES-1:0][15:0] saturated;
+  phase_t                       phase;
+  logic [23:0]                  epoch_timer;
+  logic                         scan_last;
+
+  // scan pipeline
+  logic                         sample_valid;
+  logic [15:0]                  sample_count;
+  logic [HASH_W-1:0]            sample_hash;
+  logic [1:0]                   sample_slice;
+
+  // per-slice results
+  logic [SLICES-1:0]              seen;
+  logic [SLICES-1:0][LOAD_W-1:0]  load;
+  logic [SLICES-1:0][15:0]        hot_count;
+  logic [SLICES-1:0][HASH_W-1:0]  hot_hash;
+  logic [SLICES-1:0][15:0]        cold_count;
+  logic [SLICES-1:0][HASH_W-1:0]  cold_hash;
+
+  // pick
+  logic [2:0]                   pick_index;
+  logic [1:0]                   pick_slice;
+  logic [1:0]                   busiest;
+  logic [1:0]                   idlest;
+
+  // ARRIVAL COUNTERS
+  // Rays that reach the map-read stage while the scan runs are not counted,
+  // because the scan clears each counter as it reads it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived <= '0;
+    end else begin
+      arrived <= arrival_valid;
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < MAP_ENTRIES; h++) begin
+      increment[h] = '0;
+      for (int i = 0; i <= SLICES; i++) begin
+        increment[h] += 3'(arrived[i] && arrival_hash[i] == HASH_W'(h));
+      end
+      sum[h] = {1'b0, count[h]} + 17'(increment[h]);
+    end
+  end
+
+  for (genvar h = 0; h < MAP_ENTRIES; h++) begin : g_saturate
+    assign saturated[h] = sum[h][16] ? 16'hffff : sum[h][15:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      for (int h = 0; h < MAP_ENTRIES; h++) begin
+        if (phase != PHASE_SCAN) begin
+          count[h] <= saturated[h];
+        end else if (scan_hash == HASH_W'(h)) begin
+          count[h] <= '0;
+        end
+      end
+    end
+  end
+
+  assign read_count = count[read_hash];
+
+  // EPOCH
+  assign scan_last = (scan_hash == HASH_W'(MAP_ENTRIES - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase       <= PHASE_COUNT;
+      epoch_timer <= '0;
+      scan_hash   <= '0;
+      pick_index  <= '0;
+    end else begin
+      case (phase)
+        PHASE_COUNT: begin
+          epoch_timer <= epoch_timer + 24'd1;
+          if (epoch_timer + 24'd1 >= epoch_length) begin
+            phase       <= PHASE_SCAN;
+            epoch_timer <= '0;
+            scan_hash   <= '0;
+          end
+        end
+        PHASE_SCAN: begin
+          scan_hash <= scan_hash + HASH_W'(1);
+          if (scan_last) begin
+            phase      <= PHASE_PICK;
+            pick_index <= '0;
+          end
+        end
+        default: begin
+          epoch_timer <= epoch_timer + 24'd1;
+          pick_index  <= pick_index + 3'd1;
+          if (pick_index == 3'(SLICES + 1)) begin
+            phase <= PHASE_COUNT;
+          end
+        end
+      endcase
+    end
+  end
+
+  // SCAN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= (phase == PHASE_SCAN);
+    end
+    sample_count <= count[scan_hash];
+    sample_hash  <= scan_hash;
+    sample_slice <= scan_slice;
+  end
+
+  // Ties keep the lowest hash because the scan runs upwards and only a
+  // strictly larger or smaller count replaces the holder.
+  always_ff @(posedge clk) begin
+    if (!rst_n || (phase == PHASE_COUNT && epoch_timer + 24'd1 >= epoch_length)) begin
+      seen <= '0;
+      load <= '0;
+    end else if (sample_valid) begin
+      seen[sample_slice] <= 1'b1;
+      load[sample_slice] <= load[sample_slice] + LOAD_W'(sample_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      if (!seen[sample_slice] || sample_count > hot_count[sample_slice]) begin
+        hot_count[sample_slice] <= sample_count;
+        hot_hash[sample_slice]  <= sample_hash;
+      end
+      if (!seen[sample_slice] || sample_count < cold_count[sample_slice]) begin
+        cold_count[sample_slice] <= sample_count;
+        cold_hash[sample_slice]  <= sample_hash;
+      end
+    end
+  end
+
+  // PICK
+  // The last sample is summed in the first pick cycle, so slice k is
+  // compared at pick index k + 1 and the proposal follows at SLICES + 1.
+  assign pick_slice = 2'(pick_index - 3'd1);
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_PICK && pick_index != 3'd0 && pick_index <= 3'(SLICES)) begin
+      if (pick_index == 3'd1 || load[pick_slice] > load[busiest]) begin
+        busiest <= pick_slice;
+      end
+      if (pick_index == 3'd1 || load[pick_slice] < load[idlest]) begin
+        idlest <= pick_slice;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      propose_valid <= 1'b0;
+    end else begin
+      propose_valid <= enable && phase == PHASE_PICK && pick_index == 3'(SLICES + 1) && seen[busiest] && seen[idlest]
+                       && load[busiest] - load[idlest] > LOAD_W'(threshold);
+    end
+    propose_a <= hot_hash[busiest];
+    propose_b <= cold_hash[idlest];
+  end
+
+endmodule

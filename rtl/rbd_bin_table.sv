@@ -1,0 +1,292 @@
+// Bin map, per-bin slot credits and open state, and the swap sequencer.
+module rbd_bin_table
+  import rbd_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  // MAP READ FOR THE CROSSBAR INPUTS
+  input  logic [SLICES:0][HASH_W-1:0]        lookup_hash,
+  output logic [SLICES:0][PBIN_W-1:0]        lookup_tag,
+
+  // GRANT AND CREDIT RETURN
+  output logic [SLICES*BINS_PER_SLICE-1:0]   routable,
+  input  logic [SLICES-1:0][SLICES:0]        take_grant,    // output slice, input
+  input  logic [SLICES:0][BINS_PER_SLICE-1:0] take_local,   // one-hot local bin of each input
+  input  logic [SLICES-1:0]                  credit_valid,
+  input  logic [SLICES-1:0][LBIN_W-1:0]      credit_bin,
+
+  // FLUSH MARKERS
+  output logic [SLICES-1:0]                  marker_valid,
+  output logic [SLICES-1:0][LBIN_W-1:0]      marker_bin,
+  input  logic [SLICES-1:0]                  marker_sent,
+
+  // SWAP REQUESTS
+  input  logic                               ring_swap_valid,
+  input  logic [HASH_W-1:0]                  ring_swap_a,
+  input  logic [HASH_W-1:0]                  ring_swap_b,
+  input  logic                               balance_swap_valid,
+  input  logic [HASH_W-1:0]                  balance_swap_a,
+  input  logic [HASH_W-1:0]                  balance_swap_b,
+
+  // EXCHANGE, FOR RETAGGING THE MAP-READ REGISTERS
+  output logic                               exchange,
+  output logic [HASH_W-1:0]                  swap_hash_a,
+  output logic [HASH_W-1:0]                  swap_hash_b,
+  output logic [PBIN_W-1:0]                  swap_bin_a,
+  output logic [PBIN_W-1:0]                  swap_bin_b,
+
+  // BALANCER MAP PORT
+  input  logic [HASH_W-1:0]                  scan_hash,
+  output logic [1:0]                         scan_slice,
+
+  // STATUS
+  output logic [MAP_ENTRIES-1:0][PBIN_W-1:0] map_state,
+  output logic [SLICES*BINS_PER_SLICE-1:0][3:0] credit_state,
+  output logic [15:0]                        swap_count,
+  output logic                               swap_busy
+);
+
+  localparam int BINS = SLICES * BINS_PER_SLICE;
+  localparam logic [3:0] FULL = 4'(SLOTS);
+
+  typedef enum logic [1:0] {
+    SWAP_IDLE,
+    SWAP_CLOSE,
+    SWAP_WAIT
+  } swap_state_t;
+
+  logic [MAP_ENTRIES-1:0][PBIN_W-1:0] map;
+  logic [BINS-1:0][3:0]               credit;
+  logic [BINS-1:0]                    open;
+  logic [BINS-1:0]                    take;
+  logic [BINS-1:0]                    give;
+  logic [BINS-1:0]                    open_next;
+  logic [SLICES-1:0]                  return_valid;
+  logic [SLICES-1:0][LBIN_W-1:0]      return_bin;
+
+  swap_state_t       state;
+  logic              held_valid;
+  logic              held_load;
+  logic [HASH_W-1:0] held_a;
+  logic [HASH_W-1:0] held_b;
+  logic              marker_a;
+  logic              marker_b;
+  logic              drained;
+  logic              close;
+  logic              exchange_ready;
+  logic [PBIN_W-1:0] lookup_a;
+  logic [PBIN_W-1:0] lookup_b;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PBIN_W-1:0] scan_entry;       // only the slice field is scanned
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [PBIN_W-1:0] reset_entry(input int hash);
+    int physical;
+    physical = hash % BINS;
+    return {2'(physical / BINS_PER_SLICE), LBIN_W'(physical % BINS_PER_SLICE)};
+  endfunction
+
+  function automatic int bin_index(input logic [PBIN_W-1:0] tag);
+    return int'(tag[PBIN_W-1 -: 2]) * BINS_PER_SLICE + int'(tag[LBIN_W-1:0]);
+  endfunction
+
+  // MAP READ
+  // A skid head read in the exchange cycle sees the exchanged entries, the
+  // same as a ray already held in a map-read register.
+  always_comb begin
+    for (int i = 0; i <= SLICES; i++) begin
+      lookup_tag[i] = map[lookup_hash[i]];
+      if (exchange && lookup_hash[i] == swap_hash_a) begin
+        lookup_tag[i] = swap_bin_b;
+      end else if (exchange && lookup_hash[i] == swap_hash_b) begin
+        lookup_tag[i] = swap_bin_a;
+      end
+    end
+  end
+
+  assign scan_entry = map[scan_hash];
+  assign scan_slice = scan_entry[PBIN_W-1 -: 2];
+
+  // CREDIT RETURNS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+    end else begin
+      return_valid <= credit_valid;
+    end
+    return_bin <= credit_bin;
+  end
+
+  // CREDIT TAKES
+  for (genvar s = 0; s < SLICES; s++) begin : g_take_slice
+    for (genvar b = 0; b < BINS_PER_SLICE; b++) begin : g_take_bin
+      logic [SLICES:0] by_input;
+
+      for (genvar i = 0; i <= SLICES; i++) begin : g_take_input
+        assign by_input[i] = take_grant[s][i] && take_local[i][b];
+      end
+
+      assign take[s * BINS_PER_SLICE + b] = |by_input;
+    end
+  end
+
+  // CREDITS AND OPEN STATE
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < BINS_PER_SLICE; b++) begin
+        give[s * BINS_PER_SLICE + b] = return_valid[s] && return_bin[s] == LBIN_W'(b);
+      end
+    end
+    for (int p = 0; p < BINS; p++) begin
+      open_next[p] = open[p];
+      if (close && (p == bin_index(lookup_a) || p == bin_index(lookup_b))) begin
+        open_next[p] = 1'b0;
+      end else if (exchange && (p == bin_index(swap_bin_a) || p == bin_index(swap_bin_b))) begin
+        open_next[p] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit   <= {BINS{FULL}};
+      open     <= '1;
+      routable <= '1;
+    end else begin
+      open <= open_next;
+      for (int p = 0; p < BINS; p++) begin
+        if (take[p] && !give[p]) begin
+          credit[p] <= credit[p] - 4'd1;
+        end else if (give[p] && !take[p]) begin
+          credit[p] <= credit[p] + 4'd1;
+        end
+        routable[p] <= open_next[p] && (give[p] || credit[p] > 4'd1 || (credit[p] == 4'd1 && !take[p]));
+
+        assert (!(take[p] && !give[p] && credit[p] == 4'd0));
+        assert (!(give[p] && !take[p] && credit[p] == FULL));
+      end
+    end
+  end
+
+  // SWAP REQUESTS
+  // One ring request waits while a swap runs, and a further one is dropped.
+  // A balancer proposal that finds the sequencer busy is dropped as well.
+  assign held_load = ring_swap_valid && (!held_valid || state == SWAP_IDLE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (held_load) begin
+      held_valid <= 1'b1;
+    end else if (state == SWAP_IDLE) begin
+      held_valid <= 1'b0;
+    end
+    if (held_load) begin
+      held_a <= ring_swap_a;
+      held_b <= ring_swap_b;
+    end
+  end
+
+  // SWAP SEQUENCER
+  assign lookup_a = map[swap_hash_a];
+  assign lookup_b = map[swap_hash_b];
+  assign close = (state == SWAP_CLOSE) && (lookup_a != lookup_b);
+  assign drained = !marker_a && !marker_b && credit[bin_index(swap_bin_a)] == FULL && credit[bin_index(swap_bin_b)] == FULL;
+  assign exchange = (state == SWAP_WAIT) && exchange_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state          <= SWAP_IDLE;
+      swap_count     <= '0;
+      exchange_ready <= 1'b0;
+    end else begin
+      exchange_ready <= 1'b0;
+      case (state)
+        SWAP_IDLE: begin
+          if (held_valid || balance_swap_valid) begin
+            state <= SWAP_CLOSE;
+          end
+        end
+        SWAP_CLOSE: begin
+          if (close) begin
+            state <= SWAP_WAIT;
+          end else begin
+            state      <= SWAP_IDLE;
+            swap_count <= swap_count + 16'd1;
+          end
+        end
+        default: begin
+          // Closed bins take no credit, so a drained pair stays drained and
+          // the check can be registered ahead of the exchange.
+          exchange_ready <= drained && !exchange;
+          if (exchange) begin
+            state      <= SWAP_IDLE;
+            swap_count <= swap_count + 16'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SWAP_IDLE) begin
+      swap_hash_a <= held_valid ? held_a : balance_swap_a;
+      swap_hash_b <= held_valid ? held_b : balance_swap_b;
+    end
+    if (close) begin
+      swap_bin_a <= lookup_a;
+      swap_bin_b <= lookup_b;
+    end
+  end
+
+  assign swap_busy = (state != SWAP_IDLE);
+
+  // MAP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int h = 0; h < MAP_ENTRIES; h++) begin
+        map[h] <= reset_entry(h);
+      end
+    end else if (exchange) begin
+      map[swap_hash_a] <= swap_bin_b;
+      map[swap_hash_b] <= swap_bin_a;
+    end
+  end
+
+  // FLUSH MARKERS
+  // Both bins can belong to one slice, and the marker of bin A then goes first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_a <= 1'b0;
+      marker_b <= 1'b0;
+    end else if (close) begin
+      marker_a <= 1'b1;
+      marker_b <= 1'b1;
+    end else begin
+      if (marker_sent[swap_bin_a[PBIN_W-1 -: 2]] && marker_a) begin
+        marker_a <= 1'b0;
+      end
+      if (marker_sent[swap_bin_b[PBIN_W-1 -: 2]] && marker_b && !(marker_a && swap_bin_a[PBIN_W-1 -: 2] == swap_bin_b[PBIN_W-1 -: 2])) begin
+        marker_b <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      marker_valid[s] = 1'b0;
+      marker_bin[s] = swap_bin_b[LBIN_W-1:0];
+      if (marker_a && swap_bin_a[PBIN_W-1 -: 2] == 2'(s)) begin
+        marker_valid[s] = 1'b1;
+        marker_bin[s] = swap_bin_a[LBIN_W-1:0];
+      end else if (marker_b && swap_bin_b[PBIN_W-1 -: 2] == 2'(s)) begin
+        marker_valid[s] = 1'b1;
+      end
+    end
+  end
+
+  assign map_state = map;
+  assign credit_state = credit;
+
+endmodule

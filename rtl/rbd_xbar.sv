@@ -1,0 +1,314 @@
+// Five-port crossbar from the slices and re-entry to the slices and the spill port.
+module rbd_xbar
+  import rbd_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+
+  // INPUTS (SLICES, THEN RE-ENTRY)
+  input  logic [SLICES:0]                     in_valid,
+  output logic [SLICES:0]                     in_ready,
+  input  logic [SLICES:0][RAY_W-1:0]          in_data,
+  input  logic [SLICES:0][HASH_W-1:0]         in_hash,
+
+  // SLICE OUTPUTS
+  output logic [SLICES-1:0]                   out_valid,
+  input  logic [SLICES-1:0]                   out_ready,
+  output logic [SLICES-1:0]                   out_flush,
+  output logic [SLICES-1:0][LBIN_W-1:0]       out_bin,
+  output logic [SLICES-1:0][RAY_W-1:0]        out_data,
+
+  // SPILL OUTPUT
+  output logic                                spill_valid,
+  input  logic                                spill_ready,
+  output logic [RAY_W-1:0]                    spill_data,
+  output logic                                spill_new,       // from a slice input
+  input  logic                                spill_room,
+  output logic                                reentry_granted, // re-entered ray to its owner
+
+  // BIN TABLE
+  output logic [SLICES:0][HASH_W-1:0]         lookup_hash,
+  input  logic [SLICES:0][PBIN_W-1:0]         lookup_tag,
+  input  logic [SLICES*BINS_PER_SLICE-1:0]    routable,
+  output logic [SLICES-1:0][SLICES:0]         take_grant,
+  output logic [SLICES:0][BINS_PER_SLICE-1:0] take_local,
+  input  logic [SLICES-1:0]                   marker_valid,
+  input  logic [SLICES-1:0][LBIN_W-1:0]       marker_bin,
+  output logic [SLICES-1:0]                   marker_sent,
+  input  logic                                exchange,
+  input  logic [HASH_W-1:0]                   swap_hash_a,
+  input  logic [HASH_W-1:0]                   swap_hash_b,
+  input  logic [PBIN_W-1:0]                   swap_bin_a,
+  input  logic [PBIN_W-1:0]                   swap_bin_b,
+
+  // ARRIVALS
+  output logic [SLICES:0]                     arrival_valid,
+  output logic [SLICES:0][HASH_W-1:0]         arrival_hash
+);
+
+  localparam int PORTS = SLICES + 1;
+  localparam int SKID_W = RAY_W + HASH_W;
+
+  // input skid heads
+  logic [PORTS-1:0]                     head_valid;
+  logic [PORTS-1:0][RAY_W-1:0]          head_data;
+  logic [PORTS-1:0][HASH_W-1:0]         head_hash;
+
+  // map-read registers
+  logic [PORTS-1:0]                     map_valid;
+  logic [PORTS-1:0][RAY_W-1:0]          map_data;
+  logic [PORTS-1:0][HASH_W-1:0]         map_hash;
+  logic [PORTS-1:0][PBIN_W-1:0]         map_tag;
+  logic [PORTS-1:0][SLICES-1:0]         map_slice;    // one-hot owner
+  logic [PORTS-1:0][BINS_PER_SLICE-1:0] map_local;    // one-hot local bin
+  logic [PORTS-1:0]                     map_load;
+  logic [PORTS-1:0]                     map_clk;
+  logic [PORTS-1:0][PBIN_W-1:0]         tag_next;
+  logic [PORTS-1:0][1:0]                next_slice;
+  logic [PORTS-1:0][LBIN_W-1:0]         next_local;
+  logic [PORTS-1:0][LBIN_W-1:0]         map_tag_local;
+
+  // grant
+  logic [PORTS-1:0]                     ray_routable;
+  logic [PORTS-1:0][PORTS-1:0]          request;      // output, input
+  logic [PORTS-1:0][PORTS-1:0]          pick;
+  logic [PORTS-1:0][PORTS-1:0]          grant;
+  logic [PORTS-1:0][PORTS-1:0]          priority_mask;
+  logic [PORTS-1:0]                     can_load;
+  logic [PORTS-1:0]                     open_lane;
+  logic [PORTS-1:0]                     granted;
+  logic [SLICES-1:0]                    send_marker;
+  logic [SLICES-1:0]                    ray_load;
+  logic [SLICES-1:0]                    out_clk;
+
+  function automatic logic [PORTS-1:0] lowest_set(input logic [PORTS-1:0] bits);
+    logic [PORTS-1:0] result;
+    logic             found;
+    result = '0;
+    found = 1'b0;
+    for (int i = 0; i < PORTS; i++) begin
+      if (bits[i] && !found) begin
+        result[i] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [PORTS-1:0] above(input logic [PORTS-1:0] one_hot);
+    logic [PORTS-1:0] result;
+    result = '0;
+    for (int i = 1; i < PORTS; i++) begin
+      result[i] = result[i-1] || one_hot[i-1];
+    end
+    return result;
+  endfunction
+
+  // INPUT SKIDS
+  for (genvar i = 0; i < PORTS; i++) begin : g_input
+    rbd_xbar_skid #(
+      .WIDTH (SKID_W)
+    ) u_skid (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (in_valid[i]),
+      .in_ready  (in_ready[i]),
+      .in_data   ({in_hash[i], in_data[i]}),
+      .out_valid (head_valid[i]),
+      .out_ready (map_load[i]),
+      .out_data  ({head_hash[i], head_data[i]})
+    );
+
+    rbd_clock_gate u_map_gate (
+      .clk       (clk),
+      .enable    (map_load[i]),
+      .scan_en   (scan_en),
+      .gated_clk (map_clk[i])
+    );
+
+    logic [RAY_W-1:0] held_data;
+
+    always_ff @(posedge map_clk[i]) begin
+      held_data <= head_data[i];
+    end
+
+    assign map_data[i] = held_data;
+    assign next_slice[i] = tag_next[i][PBIN_W-1 -: 2];
+    assign next_local[i] = tag_next[i][LBIN_W-1:0];
+    assign map_tag_local[i] = map_tag[i][LBIN_W-1:0];
+  end
+
+  assign lookup_hash = head_hash;
+
+  // MAP-READ REGISTERS
+  // A held ray is retagged when its hash takes part in an exchange, so a ray
+  // that waited through a swap goes to the bin its hash owns now.
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      tag_next[i] = map_tag[i];
+      if (map_load[i]) begin
+        tag_next[i] = lookup_tag[i];
+      end else if (exchange && map_hash[i] == swap_hash_a) begin
+        tag_next[i] = swap_bin_b;
+      end else if (exchange && map_hash[i] == swap_hash_b) begin
+        tag_next[i] = swap_bin_a;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PORTS; i++) begin
+      if (map_load[i]) begin
+        map_hash[i] <= head_hash[i];
+      end
+      map_tag[i] <= tag_next[i];
+      for (int s = 0; s < SLICES; s++) begin
+        map_slice[i][s] <= (next_slice[i] == 2'(s));
+      end
+      for (int b = 0; b < BINS_PER_SLICE; b++) begin
+        map_local[i][b] <= (next_local[i] == LBIN_W'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_valid <= '0;
+    end else begin
+      map_valid <= map_load | (map_valid & ~granted);
+    end
+  end
+
+  assign map_load = head_valid & (~map_valid | granted);
+  assign arrival_valid = map_load;
+  assign arrival_hash = map_hash;
+
+  // REQUESTS
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      ray_routable[i] = 1'b0;
+      for (int s = 0; s < SLICES; s++) begin
+        ray_routable[i] |= map_slice[i][s] && |(map_local[i] & routable[s*BINS_PER_SLICE +: BINS_PER_SLICE]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        request[s][i] = map_valid[i] && ray_routable[i] && map_slice[i][s];
+      end
+      request[SLICES][i] = map_valid[i] && !ray_routable[i] && (i == SLICES || spill_room);
+    end
+  end
+
+  // ARBITRATION
+  // A pending flush marker holds back every ray for its slice, so it follows
+  // the rays already granted to the closed bin and nothing overtakes it.
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      if (o < SLICES) begin
+        can_load[o] = !out_valid[o] || out_ready[o];
+        open_lane[o] = can_load[o] && !marker_valid[o];
+      end else begin
+        can_load[o] = spill_ready;
+        open_lane[o] = spill_ready;
+      end
+      if (|(request[o] & priority_mask[o])) begin
+        pick[o] = lowest_set(request[o] & priority_mask[o]);
+      end else begin
+        pick[o] = lowest_set(request[o]);
+      end
+      grant[o] = open_lane[o] ? pick[o] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < PORTS; o++) begin
+      if (!rst_n) begin
+        priority_mask[o] <= '0;
+      end else if (|grant[o]) begin
+        priority_mask[o] <= above(grant[o]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      granted[i] = 1'b0;
+      for (int o = 0; o < PORTS; o++) begin
+        granted[i] |= grant[o][i];
+      end
+    end
+  end
+
+  // CREDIT TAKES
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      take_grant[s] = grant[s];
+    end
+  end
+
+  assign take_local = map_local;
+
+  // SLICE OUTPUT REGISTERS
+  for (genvar o = 0; o < SLICES; o++) begin : g_output
+    logic [RAY_W-1:0]  ray_data;
+    logic [LBIN_W-1:0] ray_bin;
+    logic [RAY_W-1:0]  lane_data;
+
+    assign send_marker[o] = marker_valid[o] && can_load[o];
+    assign ray_load[o] = |grant[o];
+
+    always_comb begin
+      ray_data = '0;
+      ray_bin = '0;
+      for (int i = 0; i < PORTS; i++) begin
+        ray_data |= {RAY_W{grant[o][i]}} & map_data[i];
+        ray_bin |= {LBIN_W{grant[o][i]}} & map_tag_local[i];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid[o] <= 1'b0;
+      end else begin
+        out_valid[o] <= send_marker[o] || ray_load[o] || (out_valid[o] && !out_ready[o]);
+      end
+      if (send_marker[o] || ray_load[o]) begin
+        out_flush[o] <= send_marker[o];
+        out_bin[o] <= send_marker[o] ? marker_bin[o] : ray_bin;
+      end
+    end
+
+    rbd_clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    (ray_load[o]),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk[o])
+    );
+
+    always_ff @(posedge out_clk[o]) begin
+      lane_data <= ray_data;
+    end
+
+    assign out_data[o] = lane_data;
+  end
+
+  assign marker_sent = send_marker;
+
+  // SPILL OUTPUT
+  always_comb begin
+    spill_data = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      spill_data |= {RAY_W{grant[SLICES][i]}} & map_data[i];
+    end
+  end
+
+  assign spill_valid = |grant[SLICES];
+  assign spill_new = |grant[SLICES][SLICES-1:0];
+  assign reentry_granted = granted[SLICES] && !grant[SLICES][SLICES];
+
+endmodule
