@@ -54,12 +54,12 @@ messages pipeline: %: $(OUT)/rbd_%
 	    echo "model: $* failed (exit $$rc), see $(OUT)/$*.log" >&2; exit 1; fi
 	@grep 'states,' $(OUT)/$*.log
 
-# The old rule must fail with the swap-completion property (C1).
+# The old rule must fail with the swap-completion property (review case S1).
 pipeline-old-rule: $(OUT)/rbd_pipeline_old_rule
-	@echo "model: checking pipeline with the old swap rule, expecting C1"
+	@echo "model: checking pipeline with the old swap rule, expecting the review case S1 deadlock"
 	@timeout $(LIMIT) $< > $(OUT)/pipeline_old_rule.log 2>&1; rc=$$?; \
 	  if [ $$rc -eq 124 ]; then echo "model: old-rule run did not finish in $(LIMIT) s" >&2; exit 1; fi; \
 	  if ! grep -q 'invariant "old swap rule never waits on a full spill buffer" failed' $(OUT)/pipeline_old_rule.log; then \
-	    echo "model: old swap rule did not show the C1 deadlock (exit $$rc)" >&2; exit 1; fi
+	    echo "model: old swap rule did not show the review case S1 deadlock (exit $$rc)" >&2; exit 1; fi
 	@grep 'states,' $(OUT)/pipeline_old_rule.log || true
 	@echo "model: old swap rule fails as expected"

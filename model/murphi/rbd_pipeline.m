@@ -23,7 +23,7 @@ const
   OFFER_MASK: 8;               -- one digit a slice: none, hash 0, hash 1
 
   -- Old rule: the exchange also waits until no map-read register holds
-  -- hash A or B. With the spill buffer full this never happens (C1).
+  -- hash A or B. With the spill buffer full this never happens (review case S1).
   WAIT_FOR_EMPTY_PIPELINE: false;
 
 type
