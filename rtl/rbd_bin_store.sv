@@ -73,6 +73,9 @@ module rbd_bin_store
   logic [BINS-1:0]            append_select;
   logic                       append;
   logic [LBIN_W-1:0]          append_bin;
+  logic [SLOTS-1:0]           append_mask;
+  logic                       queue_empty;
+  logic [LBIN_W-1:0]          queue_head;
 
   // SLOT MAP OF THE WRITER'S BIN
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_writer_slot
@@ -179,7 +182,7 @@ module rbd_bin_store
     logic appended;
 
     assign written  = writer_fire && rx_bin == LBIN_W'(bin);
-    assign popped   = queue_pop && queue_bin == LBIN_W'(bin);
+    assign popped   = queue_pop && (queue_empty ? append_select[bin] : queue_head == LBIN_W'(bin));
     assign appended = append_select[bin];
 
     assign eligible[bin] = !queued[bin] && (pending[bin] != '0)
@@ -282,9 +285,22 @@ module rbd_bin_store
     end
   end
 
-  assign queue_valid = (queue_count != '0);
-  assign queue_bin   = queue_entry[queue_read_ptr];
-  assign queue_mask  = pending[queue_bin];
+  // An empty queue passes the appended bin straight to the dispatcher, so
+  // a full bin is popped in the cycle after its last slot is chosen.
+  always_comb begin
+    append_mask = '0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (append_select[bin]) begin
+        append_mask = append_mask | pending[bin];
+      end
+    end
+  end
+
+  assign queue_empty = (queue_count == '0);
+  assign queue_head  = queue_entry[queue_read_ptr];
+  assign queue_valid = !queue_empty || append;
+  assign queue_bin   = queue_empty ? append_bin : queue_head;
+  assign queue_mask  = queue_empty ? append_mask : pending[queue_head];
 
   // CHECKS
   always_ff @(posedge clk) begin
