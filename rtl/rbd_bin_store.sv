@@ -24,7 +24,8 @@ module rbd_bin_store
   input  logic                         packet_active,
   input  logic [LBIN_W-1:0]            packet_bin,
   input  logic [SLOTS-1:0]             packet_unread,
-  output logic [NBANK-1:0]             writer_banks,     // banks holding a free slot of the writer's bin
+  input  logic [NBANK-1:0]             dispatch_banks,   // banks of the slots the dispatcher can read now
+  output logic [NBANK-1:0]             writer_bank,      // bank taken by the writer in this cycle
   input  logic                         read_fire,
   input  logic                         read_last,
   input  logic [NBANK-1:0]             read_bank,
@@ -59,8 +60,8 @@ module rbd_bin_store
   logic [NBANK:0][SLOTS-1:0]  writer_choice;   // first free slot outside bank k, or anywhere at NBANK
   logic [SLOTS-1:0]           writer_slot;
   logic                       writer_fire;
-  logic [NBANK-1:0]           writer_bank;
   logic [ROW_W-1:0]           writer_row;
+  logic                       dispatch_single;
   logic                       marker_fire;
 
   // READY QUEUE
@@ -99,21 +100,12 @@ module rbd_bin_store
     end
   end
 
-  always_comb begin
-    writer_banks = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (writer_free[slot]) begin
-        writer_banks = writer_banks | writer_slot_bank[slot];
-      end
-    end
-    if (!writer_request) begin
-      writer_banks = '0;
-    end
-  end
-
   // SLOT CHOICE
-  // A choice is prepared for every bank the dispatcher might take, so the
-  // dispatcher's late decision only drives the final select.
+  // The writer goes first because a writer stall shifts its input lane
+  // against the other slices' lanes, which then collide in the crossbar.
+  // It leaves the dispatcher's bank alone when that is the only bank the
+  // dispatcher can read, so the dispatcher loses a cycle only when both
+  // have one bank left and it is the same.
   for (genvar avoid = 0; avoid <= NBANK; avoid++) begin : g_writer_choice
     logic [SLOTS-1:0] allowed;
 
@@ -128,11 +120,13 @@ module rbd_bin_store
     assign writer_choice[avoid] = allowed & ~(allowed - SLOTS'(1));
   end
 
+  assign dispatch_single = (dispatch_banks != '0) && ((dispatch_banks & (dispatch_banks - 1'b1)) == '0);
+
   always_comb begin
-    writer_slot = read_fire ? '0 : writer_choice[NBANK];
+    writer_slot = writer_choice[NBANK];
     for (int bank = 0; bank < NBANK; bank++) begin
-      if (read_fire && read_bank[bank]) begin
-        writer_slot = writer_slot | writer_choice[bank];
+      if (dispatch_single && dispatch_banks[bank] && writer_choice[bank] != '0) begin
+        writer_slot = writer_choice[bank];
       end
     end
   end
@@ -146,7 +140,7 @@ module rbd_bin_store
     writer_bank = '0;
     writer_row  = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (writer_slot[slot]) begin
+      if (writer_fire && writer_slot[slot]) begin
         writer_bank = writer_bank | writer_slot_bank[slot];
         writer_row  = writer_row | writer_slot_row[slot];
       end
@@ -156,7 +150,7 @@ module rbd_bin_store
   // BANK REQUESTS
   always_comb begin
     for (int bank = 0; bank < NBANK; bank++) begin
-      bank_valid[bank] = read_bank[bank] || (writer_fire && writer_bank[bank]);
+      bank_valid[bank] = read_bank[bank] || writer_bank[bank];
       bank_write[bank] = !read_bank[bank];
       bank_row[bank]   = read_bank[bank] ? read_row : writer_row;
     end

@@ -19,7 +19,8 @@ module rbd_dispatch
   output logic [SLOTS-1:0]             packet_unread,
 
   // BANK ARBITRATION
-  input  logic [NBANK-1:0]             writer_banks,
+  output logic [NBANK-1:0]             dispatch_banks,
+  input  logic [NBANK-1:0]             writer_bank,
   output logic                         read_fire,
   output logic                         read_last,
   output logic [NBANK-1:0]             read_bank,
@@ -50,9 +51,7 @@ module rbd_dispatch
 
   // SLOT CHOICE
   logic [NBANK:0][SLOTS-1:0]    read_choice;       // first unread slot outside bank k, or anywhere at NBANK
-  logic [NBANK-1:0]             avoid_possible;
-  logic                         writer_single_bank;
-  logic                         avoid_writer;
+  logic                         read_possible;
   logic [SLOTS-1:0]             read_slot;
 
   // BEAT CREDITS
@@ -92,21 +91,28 @@ module rbd_dispatch
     end
 
     assign read_choice[avoid] = allowed & ~(allowed - SLOTS'(1));
-    if (avoid < NBANK) begin : g_possible
-      assign avoid_possible[avoid] = (allowed != '0);
-    end
   end
 
   // BANK CHOICE
-  // When the writer's bin has free slots in one bank only, the dispatcher
-  // reads elsewhere if it can, because otherwise the writer stalls.
-  assign writer_single_bank = (writer_banks != '0) && ((writer_banks & (writer_banks - 1'b1)) == '0);
-  assign avoid_writer       = writer_single_bank && ((writer_banks & avoid_possible) != '0);
+  // The writer has the bank it took, and the dispatcher reads elsewhere.
+  assign read_possible = packet_active && (beat_credits != '0) && !bist_active;
 
   always_comb begin
-    read_slot = avoid_writer ? '0 : read_choice[NBANK];
+    dispatch_banks = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (packet_unread[slot]) begin
+        dispatch_banks = dispatch_banks | slot_bank[slot];
+      end
+    end
+    if (!read_possible) begin
+      dispatch_banks = '0;
+    end
+  end
+
+  always_comb begin
+    read_slot = (writer_bank == '0) ? read_choice[NBANK] : '0;
     for (int bank = 0; bank < NBANK; bank++) begin
-      if (avoid_writer && writer_banks[bank]) begin
+      if (writer_bank[bank]) begin
         read_slot = read_slot | read_choice[bank];
       end
     end
@@ -126,7 +132,7 @@ module rbd_dispatch
     end
   end
 
-  assign read_fire = packet_active && (beat_credits != '0) && !bist_active;
+  assign read_fire = read_possible && (read_slot != '0);
   assign read_last = read_fire && ((packet_unread & (packet_unread - 1'b1)) == '0);
 
   // The next bin is popped in the cycle of the last read, so packets

@@ -95,7 +95,8 @@ module rbd_slice
   logic                         packet_active;
   logic [LBIN_W-1:0]            packet_bin;
   logic [SLOTS-1:0]             packet_unread;
-  logic [NBANK-1:0]             writer_banks;
+  logic [NBANK-1:0]             dispatch_banks;
+  logic [NBANK-1:0]             writer_bank;
   logic                         read_fire;
   logic                         read_last;
   logic [NBANK-1:0]             read_bank;
@@ -270,7 +271,8 @@ module rbd_slice
     .packet_active (packet_active),
     .packet_bin    (packet_bin),
     .packet_unread (packet_unread),
-    .writer_banks  (writer_banks),
+    .dispatch_banks (dispatch_banks),
+    .writer_bank    (writer_bank),
     .read_fire     (read_fire),
     .read_last     (read_last),
     .read_bank     (read_bank),
@@ -317,7 +319,8 @@ module rbd_slice
     .packet_active     (packet_active),
     .packet_bin        (packet_bin),
     .packet_unread     (packet_unread),
-    .writer_banks      (writer_banks),
+    .dispatch_banks    (dispatch_banks),
+    .writer_bank       (writer_bank),
     .read_fire         (read_fire),
     .read_last         (read_last),
     .read_bank         (read_bank),
