@@ -28,7 +28,10 @@ module rbd_balancer
   output logic [15:0]                   read_count
 );
 
-  localparam int LOAD_W = 16 + HASH_W;
+  localparam int COUNT_W = 12;
+  localparam int LOAD_W = COUNT_W + HASH_W;
+  localparam int PORTS = SLICES + 1;
+  localparam int POINTER_W = $clog2(PORTS);
 
   typedef enum logic [1:0] {
     PHASE_COUNT,
@@ -36,27 +39,31 @@ module rbd_balancer
     PHASE_PICK
   } phase_t;
 
-  logic [MAP_ENTRIES-1:0][15:0] count;
-  logic [SLICES:0]              arrived;
-  logic [MAP_ENTRIES-1:0][2:0]  increment;
-  logic [MAP_ENTRIES-1:0][16:0] sum;
-  logic [MAP_ENTRIES-1:0][15:0] saturated;
+  logic [MAP_ENTRIES-1:0][COUNT_W-1:0] count;
+  logic [POINTER_W-1:0]         tally_pointer;   // input looked at first
+  logic                         tally_found;
+  logic [HASH_W-1:0]            tally_choice;
+  logic                         tally_valid;
+  logic [HASH_W-1:0]            tally_hash;
+  logic [HASH_W-1:0]            port_hash;
+  logic [COUNT_W-1:0]           port_count;
+  logic [COUNT_W-1:0]           port_next;
   phase_t                       phase;
   logic [23:0]                  epoch_timer;
   logic                         scan_last;
 
   // scan pipeline
   logic                         sample_valid;
-  logic [15:0]                  sample_count;
+  logic [COUNT_W-1:0]           sample_count;
   logic [HASH_W-1:0]            sample_hash;
   logic [1:0]                   sample_slice;
 
   // per-slice results
   logic [SLICES-1:0]              seen;
   logic [SLICES-1:0][LOAD_W-1:0]  load;
-  logic [SLICES-1:0][15:0]        hot_count;
+  logic [SLICES-1:0][COUNT_W-1:0] hot_count;
   logic [SLICES-1:0][HASH_W-1:0]  hot_hash;
-  logic [SLICES-1:0][15:0]        cold_count;
+  logic [SLICES-1:0][COUNT_W-1:0] cold_count;
   logic [SLICES-1:0][HASH_W-1:0]  cold_hash;
 
   // pick
@@ -65,46 +72,53 @@ module rbd_balancer
   logic [1:0]                   busiest;
   logic [1:0]                   idlest;
 
-  // ARRIVAL COUNTERS
-  // Rays that reach the map-read stage while the scan runs are not counted,
-  // because the scan clears each counter as it reads it.
+  // ARRIVAL SAMPLING
+  // One arrival a cycle is counted, taken in rotation over the five
+  // inputs, so the counters hold a sample of each hash's traffic. A full
+  // count of five arrivals a cycle needs an adder per hash, which cost
+  // about 20,000 cells and missed the clock by 570 ps at placement.
+  always_comb begin
+    tally_found  = 1'b0;
+    tally_choice = '0;
+    for (int offset = PORTS - 1; offset >= 0; offset--) begin
+      int port;
+      port = (int'(tally_pointer) + offset) % PORTS;
+      if (arrival_valid[port]) begin
+        tally_found  = 1'b1;
+        tally_choice = arrival_hash[port];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arrived <= '0;
+      tally_pointer <= '0;
+      tally_valid   <= 1'b0;
     end else begin
-      arrived <= arrival_valid;
+      tally_pointer <= (tally_pointer == POINTER_W'(PORTS - 1)) ? '0 : tally_pointer + 1'b1;
+      tally_valid   <= tally_found && phase != PHASE_SCAN;
     end
+    tally_hash <= tally_choice;
   end
 
-  always_comb begin
-    for (int h = 0; h < MAP_ENTRIES; h++) begin
-      increment[h] = '0;
-      for (int i = 0; i <= SLICES; i++) begin
-        increment[h] += 3'(arrived[i] && arrival_hash[i] == HASH_W'(h));
-      end
-      sum[h] = {1'b0, count[h]} + 17'(increment[h]);
-    end
-  end
-
-  for (genvar h = 0; h < MAP_ENTRIES; h++) begin : g_saturate
-    assign saturated[h] = sum[h][16] ? 16'hffff : sum[h][15:0];
-  end
+  // COUNTERS
+  // The scan and the tally share one read port, since no arrival is
+  // counted while the scan runs.
+  assign port_hash  = (phase == PHASE_SCAN) ? scan_hash : tally_hash;
+  assign port_count = count[port_hash];
+  assign port_next  = (port_count == '1) ? port_count : port_count + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-    end else begin
-      for (int h = 0; h < MAP_ENTRIES; h++) begin
-        if (phase != PHASE_SCAN) begin
-          count[h] <= saturated[h];
-        end else if (scan_hash == HASH_W'(h)) begin
-          count[h] <= '0;
-        end
-      end
+    end else if (phase == PHASE_SCAN) begin
+      count[scan_hash] <= '0;
+    end else if (tally_valid) begin
+      count[tally_hash] <= port_next;
     end
   end
 
-  assign read_count = count[read_hash];
+  assign read_count = 16'(count[read_hash]);
 
   // EPOCH
   assign scan_last = (scan_hash == HASH_W'(MAP_ENTRIES - 1));
@@ -150,7 +164,7 @@ module rbd_balancer
     end else begin
       sample_valid <= (phase == PHASE_SCAN);
     end
-    sample_count <= count[scan_hash];
+    sample_count <= port_count;
     sample_hash  <= scan_hash;
     sample_slice <= scan_slice;
   end

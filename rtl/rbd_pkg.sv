@@ -27,8 +27,8 @@ package rbd_pkg;
   localparam int PKT_CREDITS = 16;
 
   // SCAN
-  localparam int SLICE_CHAINS = 8;
-  localparam int SPINE_CHAINS = 12;
+  localparam int SLICE_CHAINS = 9;
+  localparam int SPINE_CHAINS = 21;
   localparam int TOP_CHAINS = SLICES * SLICE_CHAINS + SPINE_CHAINS;
 
   // RING
