@@ -1,0 +1,103 @@
+{
+  "top": "rbd_slice",
+  "files": [
+    "rtl/rbd_pkg.sv",
+    "rtl/rbd_bank.sv",
+    "rtl/rbd_bin_hash.sv",
+    "rtl/rbd_bin_store.sv",
+    "rtl/rbd_clock_gate.sv",
+    "rtl/rbd_dispatch.sv",
+    "rtl/rbd_event_sync.sv",
+    "rtl/rbd_intake.sv",
+    "rtl/rbd_mbist.sv",
+    "rtl/rbd_quantize.sv",
+    "rtl/rbd_reset_sync.sv",
+    "rtl/rbd_ring_node.sv",
+    "rtl/rbd_skid.sv",
+    "rtl/rbd_slice.sv",
+    "rtl/rbd_slice_regs.sv",
+    "rtl/rbd_sram_64x256.sv",
+    "rtl/rbd_sync.sv",
+    "rtl/rbd_xbar_rx.sv",
+    "rtl/rbd_xbar_tx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rbd_tb",
+    "files": [
+      "rtl/rbd_balancer.sv",
+      "rtl/rbd_bin_table.sv",
+      "rtl/rbd_clock_mux.sv",
+      "rtl/rbd_reentry_key.sv",
+      "rtl/rbd_spill.sv",
+      "rtl/rbd_spine.sv",
+      "rtl/rbd_spine_regs.sv",
+      "rtl/rbd_top.sv",
+      "rtl/rbd_xbar.sv",
+      "rtl/rbd_xbar_skid.sv",
+      "tb/rbd_cluster.sv",
+      "tb/rbd_l2_model.sv",
+      "tb/rbd_ring_driver.sv",
+      "tb/rbd_scoreboard.sv",
+      "tb/rbd_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=spill_errors",
+      "+test=swap",
+      "+test=hot_bin",
+      "+test=ring",
+      "+test=bist",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rbd_ref.py",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rbd_slice/config.mk",
+    "sdc": [
+      "flow/rbd_slice/rbd_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design of a New AB\u00b2 Multiplier over GF(2^m) using Cellular Automata"
+    ]
+  }
+}

@@ -1,0 +1,25 @@
+export DESIGN_NAME = rbd_slice
+export DESIGN_NICKNAME = rbd_slice
+
+include $(dir $(DESIGN_CONFIG))/../settings.mk
+
+export VERILOG_FILES ?= $(RBD_ROOT)/rtl/rbd_pkg.sv $(filter-out %/rbd_pkg.sv,$(sort $(wildcard $(RBD_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(RBD_FLOW)/rbd_slice/rbd_slice.sdc
+
+# OUTLINE
+# 62 x 1.728 um by 21 x 8.64 um, so every copy's origin and pins stay on the top's grid.
+export DIE_AREA = 0 0 107.136 181.44
+export CORE_AREA = 0 0 107.136 181.44
+export PLACE_DENSITY = 0.62
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# SCAN
+export RBD_SCAN_CHAINS = 9
+export RBD_SCAN_FIRST = 0
+
+# PINS
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5

@@ -1,0 +1,32 @@
+export DESIGN_NAME = rbd_top
+export DESIGN_NICKNAME = rbd_top
+
+include $(dir $(DESIGN_CONFIG))/../settings.mk
+
+# The slice enters as its Liberty view, so its own RTL stays out.
+export VERILOG_FILES ?= $(RBD_ROOT)/rtl/rbd_pkg.sv $(filter-out %/rbd_pkg.sv %/rbd_slice.sv,$(sort $(wildcard $(RBD_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(RBD_FLOW)/rbd_top/rbd_top.sdc
+
+# SLICE VIEWS
+export RBD_SLICE_VIEWS ?= $(RBD_ROOT)/build/rbd_slice/views
+export ADDITIONAL_LEFS += $(RBD_SLICE_VIEWS)/rbd_slice.lef
+export ADDITIONAL_LIBS += $(RBD_SLICE_VIEWS)/rbd_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(RBD_SLICE_VIEWS)/rbd_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(RBD_SLICE_VIEWS)/rbd_slice_fast.lib
+
+# OUTLINE
+# Two slices and the 69.12 um spine across, two slices and the 8.64 um channel up.
+export DIE_AREA = 0 0 283.392 371.52
+export CORE_AREA = 0 0 283.392 371.52
+export PLACE_DENSITY = 0.55
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PORTS
+export PRE_GLOBAL_PLACE_TCL = $(RBD_FLOW)/rbd_top/port_buffers.tcl
+
+# SCAN
+export RBD_SCAN_CHAINS = 21
+export RBD_SCAN_FIRST = 36

@@ -1,0 +1,83 @@
+# CLUSTER PINS
+# Each cluster port is placed on its slice's pin at the die edge, so the two abut and no wire
+# or buffer is needed. Ports that no slice pin takes (the constant slice number in
+# clu<n>_pkt_bin) go on the next tracks above the slice's pin column.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set spare_y {}
+set spare {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] in {POWER GROUND} || ![regexp {^clu(\d)_} $name -> slice]} {
+    continue
+  }
+  set slice_pin ""
+  set net [$port getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] eq "u_slice$slice"} {
+        set slice_pin $iterm
+      }
+    }
+  }
+  if {$slice_pin eq ""} {
+    dict lappend spare $slice $name
+    continue
+  }
+  set slice_mpin [lindex [[$slice_pin getMTerm] getMPins] 0]
+  set shape [lindex [$slice_mpin getGeometry] 0]
+  set box [$slice_pin getBBox]
+  set layer [[$shape getTechLayer] getName]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set height [ord::dbu_to_microns [$box dy]]
+  set width [ord::dbu_to_microns [$box dx]]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
+  dict set spare_y $slice [expr {max([dict exists $spare_y $slice] ? [dict get $spare_y $slice] : 0, $y)}]
+  dict set spare_x $slice $x
+}
+dict for {slice names} $spare {
+  set y [dict get $spare_y $slice]
+  foreach name [lsort -dictionary $names] {
+    set y [expr {$y + 0.096}]
+    place_pin -pin_name $name -layer M4 -location [list [dict get $spare_x $slice] $y] -pin_size {0.192 0.024} -force_to_die_boundary
+  }
+}
+
+# SOUTH EDGE PINS
+# Spill, ring, test, clock and reset pins enter on the south edge within the spine, about 820
+# of them, so they alternate between M5 and M7 and each layer's half is spread over the width.
+set die [$block getDieArea]
+set master [[ord::get_db] findMaster rbd_slice]
+set spine_left [expr {[ord::dbu_to_microns [$master getWidth]] + 1.0}]
+set spine_right [expr {[ord::dbu_to_microns [$die xMax]] - [ord::dbu_to_microns [$master getWidth]] - 1.0}]
+set south {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] ni {POWER GROUND} && ![string match {clu*} $name]} {
+    lappend south $name
+  }
+}
+set south [lsort -dictionary $south]
+set layers {M5 {0.048 0.012} M7 {0.064 0.016}}
+set halves [dict create M5 {} M7 {}]
+set index 0
+foreach name $south {
+  dict lappend halves [expr {$index % 2 ? "M7" : "M5"}] $name
+  incr index
+}
+dict for {layer names} $halves {
+  lassign [dict get $layers $layer] pitch offset
+  set width [ord::dbu_to_microns [[$tech findLayer $layer] getWidth]]
+  set first [expr {int(ceil(($spine_left - $offset) / $pitch))}]
+  set last [expr {int(floor(($spine_right - $offset) / $pitch))}]
+  set step [expr {($last - $first) / max([llength $names] - 1, 1)}]
+  if {$step < 1} {
+    utl::error FLW 941 "[llength $names] pins do not fit on $layer in the spine"
+  }
+  set track $first
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer -location [list [expr {$offset + $pitch * $track}] 0] -pin_size [list $width 0.192] -force_to_die_boundary
+    incr track $step
+  }
+}

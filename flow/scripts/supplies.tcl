@@ -1,0 +1,2 @@
+# Cells added by repair after the grid was built take their supplies here.
+global_connect

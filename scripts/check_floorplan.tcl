@@ -1,0 +1,446 @@
+set failures 0
+
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL $message"
+}
+
+proc pass {message} {
+  puts "ok   $message"
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc on_grid {value pitch} {
+  set steps [expr {$value / $pitch}]
+  return [expr {abs($steps - round($steps)) < 1e-6}]
+}
+
+proc config_value {file name} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line "^export $name\\s*\\??=\\s*(.*)\$" $text -> value]} {
+    error "$name is not set in $file"
+  }
+  return [string trim $value]
+}
+
+foreach name {RBD_LEVEL RBD_ODB} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL $name is not set"
+    exit 1
+  }
+}
+set level $::env(RBD_LEVEL)
+if {$level ni {rbd_slice rbd_top}} {
+  puts "FAIL unknown level $level"
+  exit 1
+}
+set config flow/$level/config.mk
+set limits signoff/$level.limits.toml
+foreach path [list $::env(RBD_ODB) $config $limits] {
+  if {![file readable $path]} {
+    puts "FAIL cannot read $path"
+    exit 1
+  }
+}
+read_db $::env(RBD_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# OUTLINE AND GRID
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set targets [dict create rbd_slice {107.136 181.44} rbd_top {283.392 371.52}]
+lassign [dict get $targets $level] target_width target_height
+if {[$die xMin] != 0 || [$die yMin] != 0} {
+  fail "die origin is not at 0 0"
+} elseif {abs($die_width - $target_width) > 1e-6 || abs($die_height - $target_height) > 1e-6} {
+  fail "die is $die_width x $die_height um, planned $target_width x $target_height"
+} elseif {![on_grid $die_width 1.728] || ![on_grid $die_height 8.64]} {
+  fail "die $die_width x $die_height is off the 1.728 x 8.64 um grid"
+} else {
+  pass "die $die_width x $die_height um on the 1.728 x 8.64 um grid"
+}
+
+# ROUTING LAYERS
+set handle [open $limits]
+set limit_text [read $handle]
+close $handle
+regexp -line {^top_layer\s*=\s*"(\w+)"} $limit_text -> limit_layer
+regexp -line {^top_supply_layer\s*=\s*"(\w+)"} $limit_text -> supply_layer
+set flow_layer [config_value $config MAX_ROUTING_LAYER]
+if {$flow_layer ne $limit_layer} {
+  fail "flow routes up to $flow_layer, the limit is $limit_layer"
+} else {
+  pass "signal routing up to $flow_layer"
+}
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $limit_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
+
+# PINS
+set pin_faults 0
+set pin_sides {}
+foreach port [$block getBTerms] {
+  set supply [expr {[$port getSigType] in {POWER GROUND}}]
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      set allowed [expr {$supply ? $supply_level : $top_level}]
+      if {[$layer getRoutingLevel] > $allowed} {
+        fail "pin [$port getName] on [$layer getName], above the limit"
+        incr pin_faults
+      }
+      if {$supply} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box xMin] <= [$die xMin]} {
+        set side west
+      } elseif {[$box xMax] >= [$die xMax]} {
+        set side east
+      } elseif {[$box yMin] <= [$die yMin]} {
+        set side south
+      } elseif {[$box yMax] >= [$die yMax]} {
+        set side north
+      } else {
+        set side inside
+      }
+      dict set pin_sides [$port getName] [list $side [microns $x] [microns $y] [$layer getName]]
+    }
+  }
+  if {!$supply && ![dict exists $pin_sides [$port getName]]} {
+    fail "pin [$port getName] is not placed"
+    incr pin_faults
+  }
+}
+
+proc check_pins {pattern side low high layers} {
+  global pin_sides
+  set count 0
+  set misses 0
+  dict for {name place} $pin_sides {
+    if {![string match $pattern $name]} {
+      continue
+    }
+    incr count
+    lassign $place where x y layer
+    set along [expr {$side in {west east} ? $y : $x}]
+    if {$where ne $side || $along < $low || $along > $high || $layer ni $layers} {
+      incr misses
+      if {$misses <= 3} {
+        fail "pin $name at $where [format %.3f $along] on $layer, wanted $side $low to $high on $layers"
+      }
+    }
+  }
+  if {$count == 0} {
+    fail "no pin matches $pattern"
+  } elseif {$misses} {
+    fail "$misses of $count pins $pattern misplaced"
+  } else {
+    pass "$count pins $pattern on the $side edge, $low to $high um, on $layers"
+  }
+}
+
+# MACROS
+proc macros_of {block name} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $name} {
+      lappend names [$inst getName]
+    }
+  }
+  set found {}
+  foreach name [lsort -dictionary $names] {
+    lappend found [$block findInst $name]
+  }
+  return $found
+}
+
+# SCAN CHAINS
+# Scan loads and ports reached from a net, through any buffers that repair put in between.
+proc scan_reach {net} {
+  set loads {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach port [$net getBTerms] {
+      lappend ports [$port getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match {scan_lockup_*} [$inst getName]])} {
+        lappend loads $inst
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return [list $loads $ports]
+}
+
+proc trace_chain {block start_net} {
+  set net $start_net
+  set flops {}
+  for {set guard 0} {$guard < 100000} {incr guard} {
+    lassign [scan_reach $net] loads ports
+    if {[llength $loads] > 1} {
+      fail "scan net [$net getName] feeds [llength $loads] scan inputs"
+    }
+    if {![llength $loads]} {
+      return [list $flops $ports]
+    }
+    set next [lindex $loads 0]
+    if {[string match SDFH* [[$next getMaster] getName]]} {
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
+    } else {
+      set net [[$next findITerm Q] getNet]
+    }
+    if {$net eq "NULL"} {
+      return [list $flops {}]
+    }
+  }
+  return [list $flops {}]
+}
+
+proc check_chains {block first count other_file} {
+  set lengths {}
+  set traced 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set index [expr {$first + $chain}]
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      fail "scan_in\[$index\] is not connected"
+      lappend lengths 0
+      continue
+    }
+    lassign [trace_chain $block [$port getNet]] flops end_ports
+    if {"scan_out\[$index\]" ni $end_ports} {
+      fail "chain $index does not end on scan_out\[$index\]"
+    }
+    if {[llength $flops] && [string match {*stage1*} [[lindex $flops end] getName]]} {
+      fail "chain $index ends on synchronizer stage [[lindex $flops end] getName]"
+    }
+    lappend lengths [llength $flops]
+    incr traced [llength $flops]
+  }
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr total
+    }
+  }
+  set unscanned 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match DFF* $name] || [string match DHL* $name] || [string match DLL* $name] && ![string match {scan_lockup_*} [$inst getName]]} {
+      incr unscanned
+    }
+  }
+  if {$traced != $total} {
+    fail "chains hold $traced of $total scan flops"
+  } else {
+    pass "chains hold all $total scan flops"
+  }
+  if {$unscanned} {
+    fail "$unscanned flops or latches are not scan cells"
+  }
+  set all $lengths
+  if {$other_file ne ""} {
+    if {![file readable $other_file]} {
+      fail "cannot read $other_file"
+    } else {
+      set handle [open $other_file]
+      lappend all {*}[read $handle]
+      close $handle
+    }
+  }
+  set longest [tcl::mathfunc::max {*}$all]
+  set shortest [tcl::mathfunc::min {*}$all]
+  if {$longest > 800} {
+    fail "longest chain has $longest flops, above 800"
+  } elseif {$shortest < 0.9 * $longest} {
+    fail "chains range from $shortest to $longest flops, more than 10% apart"
+  } else {
+    pass "chains of $shortest to $longest flops ([join $lengths { }])"
+  }
+  return $lengths
+}
+
+# UTILIZATION
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match FILL* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "info utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+if {[info exists ::env(RBD_UTILIZATION_MAX)] && $utilization > $::env(RBD_UTILIZATION_MAX)} {
+  fail [format "utilization %.1f%% is above %s%%" $utilization $::env(RBD_UTILIZATION_MAX)]
+}
+
+set scan_first [config_value $config RBD_SCAN_FIRST]
+set scan_count [config_value $config RBD_SCAN_CHAINS]
+set other_chains [expr {[info exists ::env(RBD_OTHER_CHAINS)] ? $::env(RBD_OTHER_CHAINS) : ""}]
+
+if {$level eq "rbd_slice"} {
+  # BANK PAIRS
+  set banks [macros_of $block fakeram7_64x256]
+  if {[llength $banks] != 4} {
+    fail "[llength $banks] fakeram7_64x256 banks, planned 4"
+  } else {
+    foreach inst $banks side {west east west east} end {south south north north} {
+      set box [$inst getBBox]
+      set orient [$inst getOrient]
+      set wanted [expr {$side eq "west" ? "MY" : "R0"}]
+      set flush_x [expr {$side eq "west" ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax]}]
+      set flush_y [expr {$end eq "south" ? [$box yMin] == [$core yMin] : [$box yMax] == [$core yMax]}]
+      if {$orient ne $wanted || !$flush_x || !$flush_y} {
+        fail "[$inst getName] is $orient at [microns [$box xMin]] [microns [$box yMin]], wanted $wanted flush $side $end"
+      } else {
+        pass "[$inst getName] $orient flush $side $end"
+      }
+    }
+  }
+
+  # PIN BANDS
+  set master [[ord::get_db] findMaster fakeram7_64x256]
+  set band_low [microns [$master getHeight]]
+  set band_high [expr {$die_height - $band_low}]
+  check_pins {clu_*} west $band_low $band_high {M4 M6}
+  foreach pattern {xbar_* ring_* scan_* test_mode core_* ring_clk} {
+    check_pins $pattern east $band_low $band_high {M4 M6}
+  }
+} else {
+  # SLICE PLACES
+  set slice_width 107.136
+  set slice_height 181.44
+  set spine_left $slice_width
+  set spine_right [expr {$die_width - $slice_width}]
+  set north_bottom [expr {$die_height - $slice_height}]
+  set places [dict create \
+    u_slice0 [list 0 0 R0] \
+    u_slice1 [list 0 $north_bottom R0] \
+    u_slice2 [list $spine_right 0 MY] \
+    u_slice3 [list $spine_right $north_bottom MY]]
+  dict for {name place} $places {
+    lassign $place x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "no instance $name"
+      continue
+    }
+    set box [$inst getBBox]
+    set at_x [microns [$box xMin]]
+    set at_y [microns [$box yMin]]
+    if {[$inst getOrient] ne $orient || abs($at_x - $x) > 1e-6 || abs($at_y - $y) > 1e-6} {
+      fail "$name is [$inst getOrient] at $at_x $at_y, wanted $orient at $x $y"
+    } elseif {![on_grid $at_x 1.728] || ![on_grid $at_y 8.64]} {
+      fail "$name origin $at_x $at_y is off the grid"
+    } else {
+      pass "$name $orient at $at_x $at_y"
+    }
+  }
+
+  # KEEP-OUT
+  set centre_x [expr {$die_width / 2}]
+  set centre_y [expr {0.3 * $die_height}]
+  set keepout ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {abs([microns [$box getDX]] - 10) < 0.01 && abs([microns [$box getDY]] - 30) < 0.01} {
+      set keepout $box
+    }
+  }
+  if {$keepout eq ""} {
+    fail "no 10 x 30 um placement blockage"
+  } else {
+    set box_x [expr {[microns [$keepout xMin]] + 5}]
+    set box_y [expr {[microns [$keepout yMin]] + 15}]
+    if {abs($box_x - $centre_x) > 0.1 || abs($box_y - $centre_y) > 0.3} {
+      fail "keep-out centred at $box_x $box_y, wanted $centre_x $centre_y"
+    } else {
+      pass "keep-out centred at $box_x $box_y"
+    }
+    set intruders 0
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMin] < [$keepout xMax] && [$keepout xMin] < [$cell xMax] && [$cell yMin] < [$keepout yMax] && [$keepout yMin] < [$cell yMax]} {
+        incr intruders
+        if {$intruders <= 3} {
+          fail "[$inst getName] lies in the keep-out"
+        }
+      }
+    }
+    if {!$intruders} {
+      pass "keep-out clear of cells"
+    }
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box xMin] <= [$keepout xMin] && [$box xMax] >= [$keepout xMax] && [$box yMin] <= [$keepout yMin] && [$box yMax] >= [$keepout yMax]} {
+        lappend blocked [[$box getTechLayer] getName]
+      }
+    }
+    foreach layer {M1 M2 M3 M4 M5} {
+      if {$layer ni $blocked} {
+        fail "keep-out has no $layer routing blockage"
+      }
+    }
+    if {"M6" in $blocked || "M7" in $blocked} {
+      fail "keep-out blocks M6 or M7, which the spine's wires need"
+    }
+  }
+
+  # PIN EDGES
+  set south_layers {M5 M7}
+  foreach pattern {spill_* ring_* scan_* test_mode core_* ring_clk} {
+    check_pins $pattern south $spine_left $spine_right $south_layers
+  }
+  set band_low 0
+  check_pins {clu0_*} west 0 $slice_height {M4 M6}
+  check_pins {clu1_*} west $north_bottom $die_height {M4 M6}
+  check_pins {clu2_*} east 0 $slice_height {M4 M6}
+  check_pins {clu3_*} east $north_bottom $die_height {M4 M6}
+}
+
+set lengths [check_chains $block $scan_first $scan_count $other_chains]
+if {[info exists ::env(RBD_CHAINS_OUT)]} {
+  set handle [open $::env(RBD_CHAINS_OUT) w]
+  puts $handle $lengths
+  close $handle
+}
+
+if {$failures} {
+  puts "FLOORPLAN CHECK FAILED: $failures faults"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
+exit 0
