@@ -182,8 +182,23 @@ module rbd_xbar
   end
 
   assign map_load = head_valid & (~map_valid | granted);
-  assign arrival_valid = map_load;
-  assign arrival_hash = map_hash;
+  // ARRIVALS
+  // Registered, so the balancer's sampling stays off the grant path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= '0;
+    end else begin
+      arrival_valid <= map_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PORTS; i++) begin
+      if (map_load[i]) begin
+        arrival_hash[i] <= head_hash[i];
+      end
+    end
+  end
 
   // REQUESTS
   always_comb begin
