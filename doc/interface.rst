@@ -788,7 +788,8 @@ Spine node
      - ``ARRIVAL_COUNT``
      - S
      - 0
-     - 15:0 arrivals of that hash in the current epoch, saturating
+     - 11:0 sampled arrivals of that hash in the current epoch, saturating
+       (one arrival a cycle is counted, in rotation over the five inputs)
    * - 0x40 + w
      - ``MAP`` w
      - S
@@ -944,8 +945,9 @@ Where requests meet
      - The marker follows them in the same lane, so they leave in the packet
        that the marker closes.
    * - Writer and dispatcher on one bank
-     - The dispatcher avoids the writer's bank when it has a choice. If both
-       need the same bank, the dispatcher wins and the writer stalls a cycle.
+     - The writer chooses first and avoids the dispatcher's bank when that is
+       the dispatcher's only one. If both need the same bank, the writer wins
+       and the dispatcher waits a cycle.
    * - A swap against rays in the routing pipeline
      - Rays granted before the close reach the old owner ahead of the marker.
        Rays waiting with the old entry at the exchange are retagged with the

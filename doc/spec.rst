@@ -176,9 +176,12 @@ Counting from the edge at which the bin enters the ready queue:
 #. bank mux into the packet output register, ``clu_pkt_*`` (``rbd_dispatch``)
 
 The first beat is on the cluster pins after the 5th edge, against a limit of 6.
-Both pipelines stall as a whole at a stage whose successor is full. The RTL
-carries an assertion for each limit, and the testbench checks the sum of the
-two at the pins.
+Both pipelines stall as a whole at a stage whose successor is full. The
+testbench checks both limits, using the memory model's log of SRAM writes, on
+every ray and packet that it finds uncontended. It counts the transfer edge as
+the first cycle and ends at the sampled pins, so it reports one cycle more
+than the lists above: at most 12 and 6 in ``test=workload`` at the RTL of the
+first full integration.
 
 Throughput
 ----------
@@ -191,23 +194,29 @@ for four different slices in every cycle (a rotating permutation), and the
 clusters return beat credits at once.
 
 The writer and the dispatcher share the four banks of a slice. Each cycle the
-dispatcher takes one unread slot of its packet and the writer one free slot of
-its bin. Both choose among banks:
+writer takes one free slot of its bin and the dispatcher one unread slot of
+its packet. Both choose among banks, and the writer chooses first:
 
-- When the writer's bin has free slots in one bank only, the dispatcher avoids
-  that bank if its packet has an unread slot elsewhere.
-- Otherwise the dispatcher chooses first and the writer takes a free slot in
-  another bank.
-- When both are left with the same single bank, the dispatcher wins and the
-  writer stalls one cycle.
+- When the dispatcher can read in one bank only, the writer avoids that bank
+  if its bin has a free slot elsewhere.
+- The dispatcher then reads in a bank other than the writer's.
+- When both are left with the same single bank, the writer wins and the
+  dispatcher waits one cycle.
 
-The first rule matters. Without it, the last free slot of a bin lies in the
-bank being read in about a quarter of bins, which costs 0.24 cycles a bin and
-limits the group to 4 x 8 / 8.24 = 3.88 rays a cycle. With it, a stall needs
-both sides forced onto one bank. The writer is forced for about one ray in
-eight (the last of a bin), the dispatcher for about one beat in eight, and
-they meet in one bank a quarter of the time, so we expect a stall in about
-1/8 x 1/8 x 1/4 = 0.4% of cycles.
+The writer goes first because a writer stall holds one slice's receive lane,
+and the rotating workload's rays then meet at the crossbar outputs for several
+cycles until the lanes line up again. A dispatcher wait costs one beat and
+nothing upstream. With the dispatcher first, about 1% of writes stalled and
+each crossbar input lost 4.2% of its cycles (3.844 rays a cycle in
+``test=workload``). With the writer first the same run gives 3.946.
+
+Without the single-bank rule, the last free slot of a bin lies in the bank
+being read in about a quarter of bins, which costs 0.24 cycles a bin and
+limits the group to 4 x 8 / 8.24 = 3.88 rays a cycle. With it, a conflict
+needs both sides forced onto one bank. The writer is forced for about one ray
+in eight (the last of a bin), the dispatcher for about one beat in eight, and
+they meet in one bank a quarter of the time, so we expect a dispatcher wait
+in about 1/8 x 1/8 x 1/4 = 0.4% of cycles.
 
 Bin ownership
 =============
@@ -295,14 +304,21 @@ Rays that spilled meanwhile re-enter and read the new map.
 Balancer
 --------
 
-``rbd_balancer`` counts rays entering the map-read stage per hash, from slices
-and re-entry, with 16-bit saturating counters over ``EPOCH_LEN`` core cycles.
-At the end of an epoch, with the balancer enabled, it sums the counts by owner
-slice. If the busiest slice exceeds the idlest by more than the threshold (in
-rays), it proposes to swap the busiest slice's hottest hash with the idlest
-slice's coldest hash. Ties go to the lowest index. The scan takes up to
-2^HASH_W cycles, and the counters clear at the epoch end. A proposal made while
-a swap runs is dropped.
+``rbd_balancer`` samples the rays entering the map-read stage, from slices
+and re-entry. Each cycle it counts one arrival, taken in rotation over the
+five inputs, in a 12-bit saturating counter of that ray's hash, over
+``EPOCH_LEN`` core cycles. With one input active every arrival is counted;
+with all five active, about one in five. A full count of five arrivals a
+cycle needs an adder for every hash, which cost about 20,000 cells and the
+top's worst placed path (-572 ps), and the balancer only compares loads.
+
+At the end of an epoch, with the balancer enabled, it sums the sampled counts
+by owner slice. If the busiest slice exceeds the idlest by more than the
+threshold (in sampled rays), it proposes to swap the busiest slice's hottest
+hash with the idlest slice's coldest hash. Ties go to the lowest index. The
+scan takes 2^HASH_W cycles and clears each counter as it reads it, and rays
+arriving during the scan are not counted. A proposal made while a swap runs
+is dropped.
 
 Spill and re-entry
 ------------------
