@@ -66,28 +66,32 @@ module rbd_spill
 
   logic [PTR_W-1:0]  size;
   logic [PTR_W-1:0]  index_mask;
-  logic [PTR_W-1:0]  write_ptr;      // entry of the write head
+  logic [PTR_W-1:0]  write_ptr;      // entry of the next write
   logic [PTR_W-1:0]  ack_ptr;        // write responses received
   logic [PTR_W-1:0]  read_ptr;       // reads issued
   logic [PTR_W-1:0]  response_ptr;   // read responses received
   logic [2:0]        reserved;       // re-entry buffer places held by reads
 
   // write queue
-  logic [1:0]        count;
-  logic [1:0]        count_next;
-  logic              pop;
+  logic              head_busy;
   logic              issue;
-  logic              head_load;
+  logic              spare_valid;
   logic [RAY_W-1:0]  spare_data;
   logic              head_clk;
   logic              spare_clk;
+  logic              spare_load;
+
+  // registered responses
+  logic              write_done;
+  logic [1:0]        write_resp;
+  logic              read_done;
+  logic [1:0]        read_resp;
+  logic [RAY_W-1:0]  read_data;
 
   // read side
   logic              read_issue;
-  logic              read_done;
   logic              read_ok;
   logic              read_drop;
-  logic              write_done;
 
   function automatic logic [AXI_ADDR_W-1:0] entry_address(input logic [PTR_W-1:0] entry);
     logic [AXI_ADDR_W-6:0] offset;
@@ -111,105 +115,116 @@ module rbd_spill
   assign arburst = 2'b01;
 
   // WRITE QUEUE
-  // The head drives W directly. AW and W of one entry are raised together
-  // with the head and each drops on its own handshake.
-  assign pop = (count != 2'd0) && (!awvalid || awready) && (!wvalid || wready);
-  assign issue = (push_valid && count == 2'd0) || (pop && (count == 2'd2 || push_valid));
-  assign head_load = issue;
-
-  always_comb begin
-    count_next = count;
-    if (push_valid && !pop) begin
-      count_next = count + 2'd1;
-    end else if (pop && !push_valid) begin
-      count_next = count - 2'd1;
-    end
-  end
+  // A new write is issued only once AW and W of the previous one are both
+  // accepted, so the port's ready inputs, which arrive late in the cycle,
+  // reach only the two valid flops. The port then takes at most one write
+  // every two cycles.
+  assign head_busy = awvalid || wvalid;
+  assign issue = !head_busy && (spare_valid || push_valid);
+  assign spare_load = push_valid && (head_busy || spare_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count      <= 2'd0;
-      push_ready <= 1'b0;
-      awvalid    <= 1'b0;
-      wvalid     <= 1'b0;
-      write_ptr  <= '0;
+      spare_valid <= 1'b0;
+      push_ready  <= 1'b0;
+      awvalid     <= 1'b0;
+      wvalid      <= 1'b0;
+      write_ptr   <= '0;
+      spill_count <= '0;
     end else begin
-      count      <= count_next;
-      push_ready <= (count_next != 2'd2);
-      awvalid    <= issue || (awvalid && !awready);
-      wvalid     <= issue || (wvalid && !wready);
-      if (pop) begin
-        write_ptr <= write_ptr + PTR_W'(1);
+      spare_valid <= spare_load || (spare_valid && !issue);
+      push_ready  <= !(spare_load || (spare_valid && !issue));
+      awvalid     <= issue || (awvalid && !awready);
+      wvalid      <= issue || (wvalid && !wready);
+      if (issue) begin
+        write_ptr   <= write_ptr + PTR_W'(1);
+        spill_count <= spill_count + 32'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      awaddr <= entry_address(pop ? write_ptr + PTR_W'(1) : write_ptr);
+      awaddr <= entry_address(write_ptr);
     end
   end
 
   rbd_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load),
+    .enable    (issue),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   rbd_clock_gate u_spare_gate (
     .clk       (clk),
-    .enable    (push_valid),
+    .enable    (spare_load),
     .scan_en   (scan_en),
     .gated_clk (spare_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    wdata <= (count == 2'd2) ? spare_data : push_data;
+    wdata <= spare_valid ? spare_data : push_data;
   end
 
   always_ff @(posedge spare_clk) begin
     spare_data <= push_data;
   end
 
-  // WRITE RESPONSES
-  assign write_done = bvalid && bready;
-
+  // RESPONSE REGISTERS
+  // B and R are always accepted, so they are registered before any pointer,
+  // counter or error register sees them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bready  <= 1'b0;
-      ack_ptr <= '0;
+      bready     <= 1'b0;
+      rready     <= 1'b0;
+      write_done <= 1'b0;
+      read_done  <= 1'b0;
     end else begin
-      bready <= 1'b1;
-      if (write_done) begin
-        ack_ptr <= ack_ptr + PTR_W'(1);
-      end
+      bready     <= 1'b1;
+      rready     <= 1'b1;
+      write_done <= bvalid && bready;
+      read_done  <= rvalid && rready;
+    end
+    write_resp <= bresp;
+    read_resp  <= rresp;
+    read_data  <= rdata;
+  end
+
+  // WRITE RESPONSES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_ptr <= '0;
+    end else if (write_done) begin
+      ack_ptr <= ack_ptr + PTR_W'(1);
     end
   end
 
   // RE-ENTRY READS
   // A read waits for the write response of its entry and for a free place
-  // in the re-entry buffer, so R is always accepted.
-  assign read_issue = (!arvalid || arready) && !error && read_ptr != ack_ptr && reserved != 3'(REENTRY_DEPTH);
-  assign read_done = rvalid && rready;
-  assign read_ok = read_done && rresp == 2'b00;
-  assign read_drop = read_done && rresp != 2'b00;
+  // in the re-entry buffer, so R is always accepted. Like writes, a read is
+  // issued only once the previous address is accepted.
+  assign read_issue = !arvalid && !error && read_ptr != ack_ptr && reserved != 3'(REENTRY_DEPTH);
+  assign read_ok = read_done && read_resp == 2'b00;
+  assign read_drop = read_done && read_resp != 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arvalid      <= 1'b0;
-      rready       <= 1'b0;
-      read_ptr     <= '0;
-      response_ptr <= '0;
-      reserved     <= '0;
+      arvalid       <= 1'b0;
+      read_ptr      <= '0;
+      response_ptr  <= '0;
+      reserved      <= '0;
+      reentry_count <= '0;
     end else begin
       arvalid <= read_issue || (arvalid && !arready);
-      rready  <= 1'b1;
       if (read_issue) begin
         read_ptr <= read_ptr + PTR_W'(1);
       end
       if (read_done) begin
         response_ptr <= response_ptr + PTR_W'(1);
+      end
+      if (read_ok) begin
+        reentry_count <= reentry_count + 32'd1;
       end
       reserved <= reserved + 3'(read_issue) - 3'(reentry_pop) - 3'(read_drop);
     end
@@ -222,7 +237,7 @@ module rbd_spill
   end
 
   assign reentry_valid = read_ok;
-  assign reentry_data = rdata;
+  assign reentry_data = read_data;
 
   // STICKY ERROR
   always_ff @(posedge clk) begin
@@ -232,15 +247,15 @@ module rbd_spill
       error_resp  <= 2'b00;
       error_index <= '0;
     end else if (!error) begin
-      if (write_done && bresp != 2'b00) begin
+      if (write_done && write_resp != 2'b00) begin
         error       <= 1'b1;
         error_read  <= 1'b0;
-        error_resp  <= bresp;
+        error_resp  <= write_resp;
         error_index <= 24'(ack_ptr & index_mask);
       end else if (read_drop) begin
         error       <= 1'b1;
         error_read  <= 1'b1;
-        error_resp  <= rresp;
+        error_resp  <= read_resp;
         error_index <= 24'(response_ptr & index_mask);
       end
     end
@@ -259,21 +274,6 @@ module rbd_spill
   end
 
   assign room = (size_log2 != 5'd0) && (fill < size);
-
-  // COUNTERS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spill_count   <= '0;
-      reentry_count <= '0;
-    end else begin
-      if (pop) begin
-        spill_count <= spill_count + 32'd1;
-      end
-      if (read_ok) begin
-        reentry_count <= reentry_count + 32'd1;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
