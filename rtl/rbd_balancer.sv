@@ -47,7 +47,12 @@ module rbd_balancer
   logic [HASH_W-1:0]            tally_hash;
   logic [HASH_W-1:0]            port_hash;
   logic [COUNT_W-1:0]           port_count;
-  logic [COUNT_W-1:0]           port_next;
+  logic                         update_valid;
+  logic [HASH_W-1:0]            update_hash;
+  logic [COUNT_W-1:0]           update_count;
+  logic [COUNT_W-1:0]           update_next;
+  logic [MAP_ENTRIES-1:0]       update_select;   // one-hot hash of the update
+  logic [MAP_ENTRIES-1:0]       scan_select;     // one-hot hash being scanned
   phase_t                       phase;
   logic [23:0]                  epoch_timer;
   logic                         scan_last;
@@ -102,19 +107,51 @@ module rbd_balancer
   end
 
   // COUNTERS
-  // The scan and the tally share one read port, since no arrival is
-  // counted while the scan runs.
+  // The update takes two cycles: the first reads the counter and decodes
+  // its hash, the second writes it. A hash sampled in two cycles running
+  // takes the value being written instead of the stale read.
   assign port_hash  = (phase == PHASE_SCAN) ? scan_hash : tally_hash;
   assign port_count = count[port_hash];
-  assign port_next  = (port_count == '1) ? port_count : port_count + 1'b1;
+  assign update_next = (update_count == '1) ? update_count : update_count + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= tally_valid && phase != PHASE_SCAN;
+    end
+    update_hash <= tally_hash;
+    update_count <= (update_valid && update_hash == tally_hash) ? update_next : port_count;
+    for (int h = 0; h < MAP_ENTRIES; h++) begin
+      update_select[h] <= (tally_hash == HASH_W'(h));
+    end
+  end
+
+  // The scan clears each counter through a one-hot pointer, so no
+  // decoder sits in front of the counter array.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_select <= '0;
+    end else if (phase == PHASE_COUNT) begin
+      scan_select <= MAP_ENTRIES'(1);
+    end else if (phase == PHASE_SCAN) begin
+      scan_select <= scan_select << 1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (phase == PHASE_SCAN) begin
-      count[scan_hash] <= '0;
-    end else if (tally_valid) begin
-      count[tally_hash] <= port_next;
+    end else begin
+      for (int h = 0; h < MAP_ENTRIES; h++) begin
+        if (phase == PHASE_SCAN) begin
+          if (scan_select[h]) begin
+            count[h] <= '0;
+          end
+        end else if (update_valid && update_select[h]) begin
+          count[h] <= update_next;
+        end
+      end
     end
   end
 
