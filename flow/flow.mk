@@ -1,5 +1,5 @@
 RBD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-RBD_BUILD = $(RBD_ROOT)/build
+RBD_BUILD ?= $(RBD_ROOT)/build
 NUM_CORES ?= 8
 
 # The platform config overwrites DONT_USE_CELLS, so it is given on make's command line.
@@ -10,6 +10,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(RBD_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(RBD_BUILD)/$(1) \
 	NUM_CORES=$(NUM_CORES) \
+	RBD_SLICE_VIEWS=$(RBD_BUILD)/rbd_slice/views \
 	DONT_USE_CELLS='$(RBD_DONT_USE)'
 
 RBD_RESULTS = $(RBD_BUILD)/$(1)/results/asap7/$(1)/base
@@ -35,11 +36,11 @@ slice-cts:
 # Views are written one corner a session, from the SDC without drivers. They are remade only
 # when the placed slice changes, since a new view restarts the top from synthesis.
 RBD_VIEWS = $(RBD_BUILD)/rbd_slice/views
-slice-views: $(RBD_VIEWS)/rbd_slice_fast.lib
+slice-views: $(RBD_VIEWS)/rbd_slice_typical.lib
 
-$(RBD_VIEWS)/rbd_slice_fast.lib: $(call RBD_RESULTS,rbd_slice)/3_place.odb
+$(RBD_VIEWS)/rbd_slice_typical.lib: $(call RBD_RESULTS,rbd_slice)/3_place.odb
 	mkdir -p $(RBD_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  RBD_ABSTRACT=1 RBD_CORNER=$$corner RBD_VIEWS=$(RBD_VIEWS) RBD_ODB=$< \
 	  RBD_SDC=$(RBD_ROOT)/flow/rbd_slice/rbd_slice.sdc \
 	  openroad -exit -no_init -threads $(NUM_CORES) $(RBD_ROOT)/flow/scripts/abstract.tcl \
@@ -50,6 +51,8 @@ $(call RBD_RESULTS,rbd_slice)/3_place.odb:
 	$(MAKE) -f $(RBD_ROOT)/flow/flow.mk slice-place
 
 # TOP
+RBD_TOP_SYNTH = $(call RBD_RESULTS,rbd_top)/1_2_yosys.v
+
 top-synth: slice-views
 	$(call ORFS,rbd_top) synth
 
@@ -60,8 +63,11 @@ top-place: slice-views
 	$(call ORFS,rbd_top) place
 
 # CI
-# The slice is built from scratch through global placement and detailed placement, then held
-# to its constraints in every mode and to its floorplan. Each step stops make on a fault.
+# The slice is built from scratch through placement and held to its constraints in every
+# mode. The top is not placed in CI, so its early sign-off reads the synthesized netlist and
+# the floorplan check reads its settings.
+.PHONY: early-slice early-top check-floorplan-top-placed ci-slice-checks ci-top-checks
+.PHONY: pictures picture-slice picture-top
 RBD_MODES = func bist shift
 RBD_SLICE_PLACED = $(call RBD_RESULTS,rbd_slice)/3_place.odb
 RBD_TOP_PLACED = $(call RBD_RESULTS,rbd_top)/3_place.odb
@@ -70,9 +76,9 @@ RBD_CHECKS = $(RBD_BUILD)/checks
 ci-slice-place:
 	rm -rf $(RBD_BUILD)/rbd_slice
 	$(MAKE) -f $(RBD_ROOT)/flow/flow.mk slice-place
-	$(MAKE) -f $(RBD_ROOT)/flow/flow.mk ci-slice-checks check-floorplan-slice
+	$(MAKE) -f $(RBD_ROOT)/flow/flow.mk ci-slice-checks
 
-ci-slice-checks:
+ci-slice-checks: $(RBD_SLICE_PLACED)
 	mkdir -p $(RBD_CHECKS)
 	for mode in $(RBD_MODES); do \
 	  RBD_ODB=$(RBD_SLICE_PLACED) RBD_SDC=$(RBD_ROOT)/flow/rbd_slice/rbd_slice.sdc SIGNOFF_MODE=$$mode \
@@ -81,62 +87,80 @@ ci-slice-checks:
 	  tail -1 $(RBD_CHECKS)/rbd_slice_$$mode.log; \
 	done
 
-ci-top-checks:
+ci-top-checks: $(RBD_TOP_PLACED)
 	mkdir -p $(RBD_CHECKS)
 	for mode in $(RBD_MODES); do \
 	  RBD_ODB=$(RBD_TOP_PLACED) RBD_SDC=$(RBD_ROOT)/flow/rbd_top/rbd_top.sdc SIGNOFF_MODE=$$mode \
-	  RBD_EXTRA_LIBS=$(RBD_BUILD)/rbd_slice/views/rbd_slice_slow.lib \
+	  RBD_EXTRA_LIBS=$(RBD_VIEWS)/rbd_slice_slow.lib \
 	  openroad -exit -no_init -threads $(NUM_CORES) $(RBD_ROOT)/flow/scripts/ci_check.tcl \
 	    > $(RBD_CHECKS)/rbd_top_$$mode.log 2>&1 || { tail -20 $(RBD_CHECKS)/rbd_top_$$mode.log; exit 1; }; \
 	  tail -1 $(RBD_CHECKS)/rbd_top_$$mode.log; \
 	done
 
-# FLOORPLAN CHECKS
-check-floorplan: check-floorplan-slice check-floorplan-top
+$(RBD_TOP_PLACED):
+	$(MAKE) -f $(RBD_ROOT)/flow/flow.mk top-place
 
-check-floorplan-slice:
+# EARLY SIGNOFF
+# The slice views that the top's configuration names follow the build folder.
+RBD_SIGNOFF = signoff run -j $(NUM_CORES) -D build=$(RBD_BUILD)
+
+early-slice: $(RBD_SLICE_PLACED)
+	cd $(RBD_ROOT) && $(RBD_SIGNOFF) signoff/rbd_slice.toml --early $(RBD_SLICE_PLACED) --out $(RBD_BUILD)/signoff-early/rbd_slice
+
+early-top: top-synth
+	cd $(RBD_ROOT) && $(RBD_SIGNOFF) signoff/rbd_top.toml --early $(RBD_TOP_SYNTH) --out $(RBD_BUILD)/signoff-early/rbd_top
+
+signoff-early: early-slice early-top
+
+# FLOORPLAN CHECKS
+check-floorplan: $(RBD_SLICE_PLACED)
 	mkdir -p $(RBD_CHECKS)
 	cd $(RBD_ROOT) && RBD_LEVEL=rbd_slice RBD_ODB=$(RBD_SLICE_PLACED) RBD_CHAINS_OUT=$(RBD_CHECKS)/rbd_slice_chains.txt \
-	  openroad -exit -no_init scripts/check_floorplan.tcl | tee $(RBD_CHECKS)/rbd_slice_floorplan.log | grep -v '^\[INFO'
-	grep -q 'FLOORPLAN CHECK PASSED' $(RBD_CHECKS)/rbd_slice_floorplan.log
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(RBD_CHECKS)/rbd_slice_floorplan.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(RBD_CHECKS)/rbd_slice_floorplan.log; exit $$status
+	cd $(RBD_ROOT) && RBD_LEVEL=rbd_top \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(RBD_CHECKS)/rbd_top_settings.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(RBD_CHECKS)/rbd_top_settings.log; exit $$status
 
-check-floorplan-top: check-floorplan-slice
+check-floorplan-top-placed: check-floorplan $(RBD_TOP_PLACED)
 	cd $(RBD_ROOT) && RBD_LEVEL=rbd_top RBD_ODB=$(RBD_TOP_PLACED) RBD_OTHER_CHAINS=$(RBD_CHECKS)/rbd_slice_chains.txt \
-	  openroad -exit -no_init scripts/check_floorplan.tcl | tee $(RBD_CHECKS)/rbd_top_floorplan.log | grep -v '^\[INFO'
-	grep -q 'FLOORPLAN CHECK PASSED' $(RBD_CHECKS)/rbd_top_floorplan.log
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(RBD_CHECKS)/rbd_top_floorplan.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(RBD_CHECKS)/rbd_top_floorplan.log; exit $$status
 
 # CHECK SELF-TEST
 # A placed slice with a turned and overlapping macro, a pin on the wrong edge, a broken chain
-# and an open supply, and an SDC with a name that matches nothing and missing output delays.
-# Every check must fail on them with its own message.
-RBD_SELFTEST = $(RBD_BUILD)/checks/selftest
+# and an open supply, an SDC with a name that matches nothing and missing output delays, and
+# top settings off the grid, above the layer limit and with a chain short. Every check must
+# fail on them with its own message.
+RBD_SELFTEST = $(RBD_CHECKS)/selftest
 
-check-selftest:
+check-floorplan-selftest: $(RBD_SLICE_PLACED)
+	rm -rf $(RBD_SELFTEST)
 	mkdir -p $(RBD_SELFTEST)
 	RBD_ODB=$(RBD_SLICE_PLACED) RBD_BAD_ODB=$(RBD_SELFTEST)/bad.odb \
-	  openroad -exit -no_init $(RBD_ROOT)/flow/tests/corrupt_placement.tcl > $(RBD_SELFTEST)/corrupt.log 2>&1
+	  openroad -exit -no_init -threads 1 $(RBD_ROOT)/flow/tests/corrupt_placement.tcl > $(RBD_SELFTEST)/corrupt.log 2>&1
 	sed -e '/cluster_outputs$$/d' $(RBD_ROOT)/flow/rbd_slice/rbd_slice.sdc > $(RBD_SELFTEST)/bad.sdc
 	echo 'set_input_delay 0 -clock core_clk [get_ports no_such_port]' >> $(RBD_SELFTEST)/bad.sdc
+	sed -e 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' \
+	  -e 's/^export RBD_SCAN_CHAINS = .*/export RBD_SCAN_CHAINS = 20/' \
+	  -e 's/^export \(DIE\|CORE\)_AREA = .*/export \1_AREA = 0 0 283.4 371.52/' \
+	  $(RBD_ROOT)/flow/rbd_top/config.mk > $(RBD_SELFTEST)/bad_top.mk
 	cd $(RBD_ROOT) && ! RBD_LEVEL=rbd_slice RBD_ODB=$(RBD_SELFTEST)/bad.odb \
-	  openroad -exit -no_init scripts/check_floorplan.tcl > $(RBD_SELFTEST)/floorplan.log 2>&1
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(RBD_SELFTEST)/floorplan.log 2>&1
 	for message in 'wanted MY flush west south' 'pins clu_\* misplaced' 'does not end on scan_out' 'FLOORPLAN CHECK FAILED'; do \
 	  grep -q "$$message" $(RBD_SELFTEST)/floorplan.log || { echo "floorplan check missed: $$message"; exit 1; }; \
 	done
+	cd $(RBD_ROOT) && ! RBD_LEVEL=rbd_top RBD_CONFIG=$(RBD_SELFTEST)/bad_top.mk \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(RBD_SELFTEST)/settings.log 2>&1
+	for message in 'off the 1.728 x 8.64 um grid\|planned 283.392' 'routes up to M8' 'the package wants' 'FLOORPLAN CHECK FAILED'; do \
+	  grep -q "$$message" $(RBD_SELFTEST)/settings.log || { echo "settings check missed: $$message"; exit 1; }; \
+	done
 	! RBD_ODB=$(RBD_SELFTEST)/bad.odb RBD_SDC=$(RBD_SELFTEST)/bad.sdc SIGNOFF_MODE=func \
-	  openroad -exit -no_init $(RBD_ROOT)/flow/scripts/ci_check.tcl > $(RBD_SELFTEST)/ci.log 2>&1
+	  openroad -exit -no_init -threads $(NUM_CORES) $(RBD_ROOT)/flow/scripts/ci_check.tcl > $(RBD_SELFTEST)/ci.log 2>&1
 	for message in 'SDC names nothing' 'unconstrained endpoints' 'overlaps' 'supply pin .* is unconnected' 'check_power_grid VDD'; do \
 	  grep -q "$$message" $(RBD_SELFTEST)/ci.log || { echo "CI check missed: $$message"; exit 1; }; \
 	done
 	@echo 'CHECK SELF-TEST PASSED: every check failed on its fault'
-
-# EARLY SIGNOFF
-signoff-early: signoff-early-slice signoff-early-top
-
-signoff-early-slice:
-	cd $(RBD_ROOT) && signoff run signoff/rbd_slice.toml --early $(RBD_SLICE_PLACED) --out build/signoff-early/rbd_slice
-
-signoff-early-top:
-	cd $(RBD_ROOT) && signoff run signoff/rbd_top.toml --early $(if $(wildcard $(RBD_TOP_PLACED)),$(RBD_TOP_PLACED),$(call RBD_RESULTS,rbd_top)/1_2_yosys.v) --out build/signoff-early/rbd_top
 
 # LAYOUT PICTURES
 RBD_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef)
@@ -150,6 +174,10 @@ define RBD_PICTURE
 	  -rd lefs="$(RBD_LEFS) $(2)" -rd png=$(RBD_ROOT)/runs/$(1)_placed.png -rd aspect=$(3)
 endef
 
-pictures:
+pictures: picture-slice picture-top
+
+picture-slice:
 	$(call RBD_PICTURE,rbd_slice,,1.69)
-	$(call RBD_PICTURE,rbd_top,$(RBD_BUILD)/rbd_slice/views/rbd_slice.lef,1.31)
+
+picture-top:
+	$(call RBD_PICTURE,rbd_top,$(RBD_VIEWS)/rbd_slice.lef,1.31)

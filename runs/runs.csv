@@ -2,3 +2,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 rbd_slice_first_placement,rbd_slice,3_place,0.0119,0.0,,0.099,,11118
 rbd_slice_nine_chains,rbd_slice,3_place,0.0025,0.0,,0.099,,11118
 rbd_top_first_placement,rbd_top,3_place,-0.5724,-356.07,,,,90831
+rbd_slice_writer_bank,rbd_slice,3_place,0.0018,0.0,,0.099,,11187
+rbd_top_sampled_balancer,rbd_top,3_place,-0.3686,-223.87,,0.200,,90157

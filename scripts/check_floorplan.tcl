@@ -29,56 +29,143 @@ proc config_value {file name} {
   return [string trim $value]
 }
 
-foreach name {RBD_LEVEL RBD_ODB} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL $name is not set"
-    exit 1
-  }
+if {![info exists ::env(RBD_LEVEL)] || $::env(RBD_LEVEL) eq ""} {
+  puts "FAIL RBD_LEVEL is not set"
+  exit 1
 }
 set level $::env(RBD_LEVEL)
 if {$level ni {rbd_slice rbd_top}} {
   puts "FAIL unknown level $level"
   exit 1
 }
-set config flow/$level/config.mk
+set config [expr {[info exists ::env(RBD_CONFIG)] ? $::env(RBD_CONFIG) : "flow/$level/config.mk"}]
+set slice_config flow/rbd_slice/config.mk
 set limits signoff/$level.limits.toml
-foreach path [list $::env(RBD_ODB) $config $limits] {
+set package rtl/rbd_pkg.sv
+foreach path [list $config $slice_config $limits $package] {
   if {![file readable $path]} {
     puts "FAIL cannot read $path"
     exit 1
   }
 }
-read_db $::env(RBD_ODB)
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set core [$block getCoreArea]
 
-# OUTLINE AND GRID
-set die_width [microns [$die dx]]
-set die_height [microns [$die dy]]
-set targets [dict create rbd_slice {107.136 181.44} rbd_top {283.392 371.52}]
-lassign [dict get $targets $level] target_width target_height
-if {[$die xMin] != 0 || [$die yMin] != 0} {
-  fail "die origin is not at 0 0"
-} elseif {abs($die_width - $target_width) > 1e-6 || abs($die_height - $target_height) > 1e-6} {
-  fail "die is $die_width x $die_height um, planned $target_width x $target_height"
-} elseif {![on_grid $die_width 1.728] || ![on_grid $die_height 8.64]} {
-  fail "die $die_width x $die_height is off the 1.728 x 8.64 um grid"
-} else {
-  pass "die $die_width x $die_height um on the 1.728 x 8.64 um grid"
+# The top is checked on its settings alone unless a placed database is given.
+set placed [expr {[info exists ::env(RBD_ODB)] && $::env(RBD_ODB) ne ""}]
+if {!$placed && $level eq "rbd_slice"} {
+  puts "FAIL RBD_ODB is not set"
+  exit 1
+}
+if {$placed && ![file readable $::env(RBD_ODB)]} {
+  puts "FAIL cannot read $::env(RBD_ODB)"
+  exit 1
 }
 
-# ROUTING LAYERS
+# OUTLINE SETTINGS
+# The top is two slices and the 69.12 um spine wide, and two slices and the 8.64 um channel
+# high, so the slice outline fixes both.
+proc outline_of {file} {
+  set area [config_value $file DIE_AREA]
+  if {[llength $area] != 4 || [lrange $area 0 1] ne {0 0}} {
+    error "DIE_AREA in $file is not 0 0 WIDTH HEIGHT"
+  }
+  if {[config_value $file CORE_AREA] ne $area} {
+    error "CORE_AREA in $file differs from DIE_AREA"
+  }
+  return [lrange $area 2 3]
+}
+if {[catch {outline_of $slice_config} slice_outline] || [catch {outline_of $config} outline]} {
+  puts "FAIL [expr {[info exists outline] ? $outline : $slice_outline}]"
+  exit 1
+}
+lassign $slice_outline slice_width slice_height
+if {$level eq "rbd_slice"} {
+  set target_width 107.136
+  set target_height 181.44
+} else {
+  set target_width [expr {2 * $slice_width + 69.12}]
+  set target_height [expr {2 * $slice_height + 8.64}]
+}
+lassign $outline width height
+if {abs($width - $target_width) > 1e-6 || abs($height - $target_height) > 1e-6} {
+  fail "flow outline $width x $height um, planned $target_width x $target_height"
+} elseif {![on_grid $width 1.728] || ![on_grid $height 8.64]} {
+  fail "flow outline $width x $height is off the 1.728 x 8.64 um grid"
+} else {
+  pass "flow outline $width x $height um on the 1.728 x 8.64 um grid"
+}
+
+# ROUTING LAYER SETTINGS
 set handle [open $limits]
 set limit_text [read $handle]
 close $handle
-regexp -line {^top_layer\s*=\s*"(\w+)"} $limit_text -> limit_layer
-regexp -line {^top_supply_layer\s*=\s*"(\w+)"} $limit_text -> supply_layer
+if {![regexp -line {^top_layer\s*=\s*"M(\d)"} $limit_text -> limit_level] ||
+    ![regexp -line {^top_supply_layer\s*=\s*"M(\d)"} $limit_text -> supply_limit_level]} {
+  puts "FAIL no top_layer or top_supply_layer in $limits"
+  exit 1
+}
+set limit_layer M$limit_level
+set supply_layer M$supply_limit_level
 set flow_layer [config_value $config MAX_ROUTING_LAYER]
 if {$flow_layer ne $limit_layer} {
   fail "flow routes up to $flow_layer, the limit is $limit_layer"
 } else {
   pass "signal routing up to $flow_layer"
+}
+if {$level eq "rbd_slice"} {
+  set pin_layers [concat [config_value $config IO_PLACER_H] [config_value $config IO_PLACER_V]]
+  foreach layer $pin_layers {
+    if {![regexp {^M(\d)$} $layer -> number] || $number > $limit_level} {
+      fail "flow places pins on $layer, above $limit_layer"
+    }
+  }
+}
+
+# SCAN SETTINGS
+set handle [open $package]
+set package_text [read $handle]
+close $handle
+foreach name {SLICE_CHAINS SPINE_CHAINS} {
+  if {![regexp "localparam int $name = (\\d+);" $package_text -> chains($name)]} {
+    puts "FAIL $name is not declared in $package"
+    exit 1
+  }
+}
+set scan_first [config_value $config RBD_SCAN_FIRST]
+set scan_count [config_value $config RBD_SCAN_CHAINS]
+if {$level eq "rbd_slice"} {
+  set wanted [list 0 $chains(SLICE_CHAINS)]
+} else {
+  set wanted [list [expr {4 * $chains(SLICE_CHAINS)}] $chains(SPINE_CHAINS)]
+}
+if {[list $scan_first $scan_count] ne $wanted} {
+  fail "flow stitches chains $scan_first up, $scan_count of them, the package wants [lindex $wanted 0] up, [lindex $wanted 1]"
+} else {
+  pass "flow stitches $scan_count chains from scan_in\[$scan_first\]"
+}
+
+if {!$placed} {
+  if {$failures} {
+    puts "FLOORPLAN CHECK FAILED: $failures faults"
+    exit 1
+  }
+  puts "FLOORPLAN CHECK PASSED (settings)"
+  exit 0
+}
+
+read_db $::env(RBD_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# PLACED OUTLINE
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+if {[$die xMin] != 0 || [$die yMin] != 0} {
+  fail "die origin is not at 0 0"
+} elseif {abs($die_width - $width) > 1e-6 || abs($die_height - $height) > 1e-6} {
+  fail "die is $die_width x $die_height um, the flow sets $width x $height"
+} else {
+  pass "die $die_width x $die_height um"
 }
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $limit_layer] getRoutingLevel]
@@ -303,8 +390,6 @@ if {[info exists ::env(RBD_UTILIZATION_MAX)] && $utilization > $::env(RBD_UTILIZ
   fail [format "utilization %.1f%% is above %s%%" $utilization $::env(RBD_UTILIZATION_MAX)]
 }
 
-set scan_first [config_value $config RBD_SCAN_FIRST]
-set scan_count [config_value $config RBD_SCAN_CHAINS]
 set other_chains [expr {[info exists ::env(RBD_OTHER_CHAINS)] ? $::env(RBD_OTHER_CHAINS) : ""}]
 
 if {$level eq "rbd_slice"} {
@@ -337,8 +422,6 @@ if {$level eq "rbd_slice"} {
   }
 } else {
   # SLICE PLACES
-  set slice_width 107.136
-  set slice_height 181.44
   set spine_left $slice_width
   set spine_right [expr {$die_width - $slice_width}]
   set north_bottom [expr {$die_height - $slice_height}]

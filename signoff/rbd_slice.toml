@@ -1,10 +1,13 @@
 include = "signoff/rbd_slice.limits.toml"
 design = "designs/rbd_slice.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/rbd_slice/results/asap7/rbd_slice/base/1_2_yosys.v"
-odb = "build/rbd_slice/results/asap7/rbd_slice/base/6_final.odb"
-gds = "build/rbd_slice/results/asap7/rbd_slice/base/6_final.gds"
+synth = "$build/rbd_slice/results/asap7/rbd_slice/base/1_2_yosys.v"
+odb = "$build/rbd_slice/results/asap7/rbd_slice/base/6_final.odb"
+gds = "$build/rbd_slice/results/asap7/rbd_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"

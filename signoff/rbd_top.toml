@@ -1,10 +1,13 @@
 include = "signoff/rbd_top.limits.toml"
 design = "designs/rbd_top.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/rbd_top/results/asap7/rbd_top/base/1_2_yosys.v"
-odb = "build/rbd_top/results/asap7/rbd_top/base/6_final.odb"
-gds = "build/rbd_top/results/asap7/rbd_top/base/6_final.gds"
+synth = "$build/rbd_top/results/asap7/rbd_top/base/1_2_yosys.v"
+odb = "$build/rbd_top/results/asap7/rbd_top/base/6_final.odb"
+gds = "$build/rbd_top/results/asap7/rbd_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,9 +27,9 @@ model = ["tb/rbd_bench_pkg.sv", "tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "rbd_slice"
-lef = "build/rbd_slice/views/rbd_slice.lef"
-gds = "build/rbd_slice/results/asap7/rbd_slice/base/6_final.gds"
-lib = { slow = "build/rbd_slice/views/rbd_slice_slow.lib", fast = "build/rbd_slice/views/rbd_slice_fast.lib" }
+lef = "$build/rbd_slice/views/rbd_slice.lef"
+gds = "$build/rbd_slice/results/asap7/rbd_slice/base/6_final.gds"
+lib = { slow = "$build/rbd_slice/views/rbd_slice_slow.lib", fast = "$build/rbd_slice/views/rbd_slice_fast.lib", typical = "$build/rbd_slice/views/rbd_slice_typical.lib" }
 
 # Shift keeps the functional port figures, and the tester takes 40% of the period on the scan pins.
 [[timing.port]]

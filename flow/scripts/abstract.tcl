@@ -2,7 +2,7 @@
 # the slow clock-to-output, which hides hold at the top.
 source [file dirname [info script]]/kit_libs.tcl
 set corner $::env(RBD_CORNER)
-set kit_corner [dict get {slow SS fast FF} $corner]
+set kit_corner [dict get {slow SS fast FF typical TT} $corner]
 foreach lib [kit_libs $kit_corner] {
   read_liberty $lib
 }
