@@ -52,6 +52,7 @@ module rbd_bin_table
 
   typedef enum logic [1:0] {
     SWAP_IDLE,
+    SWAP_READ,
     SWAP_CLOSE,
     SWAP_WAIT
   } swap_state_t;
@@ -140,7 +141,7 @@ module rbd_bin_table
     end
     for (int p = 0; p < BINS; p++) begin
       open_next[p] = open[p];
-      if (close && (p == bin_index(lookup_a) || p == bin_index(lookup_b))) begin
+      if (close && (p == bin_index(swap_bin_a) || p == bin_index(swap_bin_b))) begin
         open_next[p] = 1'b0;
       end else if (exchange && (p == bin_index(swap_bin_a) || p == bin_index(swap_bin_b))) begin
         open_next[p] = 1'b1;
@@ -189,9 +190,11 @@ module rbd_bin_table
   end
 
   // SWAP SEQUENCER
+  // The two map entries are read into registers a cycle ahead of the
+  // close, which keeps the 128-entry reads off the close and count logic.
   assign lookup_a = map[swap_hash_a];
   assign lookup_b = map[swap_hash_b];
-  assign close = (state == SWAP_CLOSE) && (lookup_a != lookup_b);
+  assign close = (state == SWAP_CLOSE) && (swap_bin_a != swap_bin_b);
   assign drained = !marker_a && !marker_b && credit[bin_index(swap_bin_a)] == FULL && credit[bin_index(swap_bin_b)] == FULL;
   assign exchange = (state == SWAP_WAIT) && exchange_ready;
 
@@ -205,8 +208,11 @@ module rbd_bin_table
       case (state)
         SWAP_IDLE: begin
           if (held_valid || balance_swap_valid) begin
-            state <= SWAP_CLOSE;
+            state <= SWAP_READ;
           end
+        end
+        SWAP_READ: begin
+          state <= SWAP_CLOSE;
         end
         SWAP_CLOSE: begin
           if (close) begin
@@ -234,7 +240,7 @@ module rbd_bin_table
       swap_hash_a <= held_valid ? held_a : balance_swap_a;
       swap_hash_b <= held_valid ? held_b : balance_swap_b;
     end
-    if (close) begin
+    if (state == SWAP_READ) begin
       swap_bin_a <= lookup_a;
       swap_bin_b <= lookup_b;
     end
