@@ -61,12 +61,10 @@ module rbd_xbar
   logic [PORTS-1:0][HASH_W-1:0]         map_hash;
   logic [PORTS-1:0][PBIN_W-1:0]         map_tag;
   logic [PORTS-1:0][SLICES-1:0]         map_slice;    // one-hot owner
-  logic [PORTS-1:0][BINS_PER_SLICE-1:0] map_local;    // one-hot local bin
   logic [PORTS-1:0]                     map_load;
   logic [PORTS-1:0]                     map_clk;
   logic [PORTS-1:0][PBIN_W-1:0]         tag_next;
   logic [PORTS-1:0][1:0]                next_slice;
-  logic [PORTS-1:0][LBIN_W-1:0]         next_local;
   logic [PORTS-1:0][LBIN_W-1:0]         map_tag_local;
 
   // grant
@@ -136,7 +134,6 @@ module rbd_xbar
 
     assign map_data[i] = held_data;
     assign next_slice[i] = tag_next[i][PBIN_W-1 -: 2];
-    assign next_local[i] = tag_next[i][LBIN_W-1:0];
     assign map_tag_local[i] = map_tag[i][LBIN_W-1:0];
   end
 
@@ -166,9 +163,6 @@ module rbd_xbar
       map_tag[i] <= tag_next[i];
       for (int s = 0; s < SLICES; s++) begin
         map_slice[i][s] <= (next_slice[i] == 2'(s));
-      end
-      for (int b = 0; b < BINS_PER_SLICE; b++) begin
-        map_local[i][b] <= (next_local[i] == LBIN_W'(b));
       end
     end
   end
@@ -205,7 +199,7 @@ module rbd_xbar
     for (int i = 0; i < PORTS; i++) begin
       ray_routable[i] = 1'b0;
       for (int s = 0; s < SLICES; s++) begin
-        ray_routable[i] |= map_slice[i][s] && |(map_local[i] & routable[s*BINS_PER_SLICE +: BINS_PER_SLICE]);
+        ray_routable[i] |= map_slice[i][s] && routable[s*BINS_PER_SLICE + int'(map_tag[i][LBIN_W-1:0])];
       end
     end
   end
@@ -266,7 +260,15 @@ module rbd_xbar
     end
   end
 
-  assign take_local = map_local;
+  // The local bin is decoded in the grant cycle, beside the arbiters, to
+  // keep the decoder out of the map read.
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      for (int b = 0; b < BINS_PER_SLICE; b++) begin
+        take_local[i][b] = (map_tag[i][LBIN_W-1:0] == LBIN_W'(b));
+      end
+    end
+  end
 
   // SLICE OUTPUT REGISTERS
   for (genvar o = 0; o < SLICES; o++) begin : g_output
