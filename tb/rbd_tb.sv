@@ -841,6 +841,8 @@ module rbd_tb;
   // RANDOM BINS WITH SPILL
   task automatic test_random();
     real random_rate;
+    config_t unapplied = rotated_config(6);
+    longint returns_before;
     latency_probe();
     set_spill(4);
     apply_shadows();
@@ -856,7 +858,24 @@ module rbd_tb;
     consume_slowly(3);
     core_cycles(scaled(600));
     consume_slowly(0);
+
+    // Shadows written without APPLY change no binning, in the slices or at re-entry
+    // Every ray is delivered before the next apply, so each is held to the applied box and matrix.
+    set_age_limit(1);
+    apply_shadows();
+    returns_before = u_l2.returns_total;
+    unapplied.box_exp = 8'sd1;
+    unapplied.base[0] = 16'd3;
+    unapplied.base[1] = 16'hFFFE;
+    unapplied.base[2] = 16'd5;
+    write_shadows(unapplied);
+    core_cycles(scaled(300));
     stop_traffic();
+    wait_delivered(2000);
+    u_scoreboard.report_missing(12);
+    if (length_scale >= 100 && u_l2.returns_total == returns_before)
+      fail("no ray re-entered while the shadows differed from the applied box");
+    write_shadows(u_scoreboard.current_config());
     if (length_scale >= 100 && u_l2.writes_total == 0)
       fail("no ray was spilled in the random-bin run");
   endtask
@@ -1173,6 +1192,38 @@ module rbd_tb;
     ring_write(SPINE_NODE, REG_ARRIVAL_INDEX, 32'h0);
   endtask
 
+  // A frame that passes the spine without writing it, whether a read or a frame for a slice, must leave
+  // the spine's registers alone, so every one is read again after frames that carry its address.
+  task automatic check_register_hold();
+    logic [7:0] addresses[$];
+    logic [31:0] values[$];
+    logic [31:0] resets[$];
+    logic [31:0] data;
+    addresses = '{REG_BOX_EXP, REG_BOX_BASE, REG_BOX_BASE + 8'd1, REG_BOX_BASE + 8'd2, REG_HASH_ROW, REG_BAL_CTRL,
+                  REG_EPOCH_LEN, REG_SPILL_BASE_LO, REG_SPILL_BASE_HI, REG_SPILL_SIZE, REG_ARRIVAL_INDEX};
+    values = '{32'h0000_00A5, 32'h0000_1357, 32'h0000_2468, 32'h0000_0ACE, 32'h0000_5A5A, 32'h1234_0001,
+               32'h00AB_CDEF, 32'h8765_4320, 32'h0000_005C, 32'h0000_000D, 32'h0000_005D};
+    resets = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h1, 32'h0100_0000, 32'd4096, 32'h0, 32'h0, 32'h0, 32'h0};
+    foreach (addresses[i])
+      ring_write(SPINE_NODE, addresses[i], values[i]);
+
+    // Reads of the spine and of a slice, and writes that the slice ignores or that keep its value
+    foreach (addresses[i]) begin
+      int node = slice_node(i % SLICES);
+      expect_register(SPINE_NODE, addresses[i], values[i], "spine register read-back");
+      ring_read(node, addresses[i], data);
+      if (addresses[i] == REG_AGE_LIMIT)
+        ring_write(node, REG_AGE_LIMIT, 32'd32);
+      else if (addresses[i] > REG_AGE_LIMIT)
+        ring_write(node, addresses[i], ~values[i]);
+    end
+
+    foreach (addresses[i])
+      expect_register(SPINE_NODE, addresses[i], values[i], "spine register after frames that do not write it");
+    foreach (addresses[i])
+      ring_write(SPINE_NODE, addresses[i], resets[i]);
+  endtask
+
   // Reference vectors give the hash of each ray, and the packets must carry the bins those hashes map to.
   task automatic run_vectors();
     string sets[5] = '{"quantize", "quantize_reset", "quantize_wide", "quantize_tiny", "quantize_huge"};
@@ -1270,21 +1321,28 @@ module rbd_tb;
     config_t cfg;
     int hash_a;
     int hash_b;
+    int arrival_hashes[3] = '{9, 41, 60};
+    int arrival_rays[3] = '{37, 11, 0};
     check_reset_values();
 
-    // Arrival counter within one long epoch
+    // Arrival counters within one long epoch
+    // With a single input active, the balancer counts every arrival.
     ring_write(SPINE_NODE, REG_EPOCH_LEN, 32'h00FF_FFFF);
     ring_write(SPINE_NODE, REG_BAL_CTRL, 32'hFFFF_0001);
     apply_shadows();
-    hash_set = '{9};
     traffic_mask = 4'b0001;
-    start_traffic(MODE_HASH_SET, 37);
-    wait_budget();
+    foreach (arrival_hashes[i]) begin
+      hash_set = '{arrival_hashes[i]};
+      start_traffic(MODE_HASH_SET, arrival_rays[i]);
+      wait_budget();
+    end
     traffic_mask = 4'b1111;
     wait_delivered(1500);
-    ring_write(SPINE_NODE, REG_ARRIVAL_INDEX, 32'd9);
-    snapshot(SPINE_NODE, requested, completed);
-    expect_register(SPINE_NODE, REG_ARRIVAL_COUNT, 32'd37, "ARRIVAL_COUNT");
+    foreach (arrival_hashes[i]) begin
+      ring_write(SPINE_NODE, REG_ARRIVAL_INDEX, 32'(arrival_hashes[i]));
+      snapshot(SPINE_NODE, requested, completed);
+      expect_register(SPINE_NODE, REG_ARRIVAL_COUNT, 32'(arrival_rays[i]), $sformatf("ARRIVAL_COUNT of hash %0d", arrival_hashes[i]));
+    end
     ring_write(SPINE_NODE, REG_BAL_CTRL, 32'h0100_0000);
     ring_write(SPINE_NODE, REG_EPOCH_LEN, 32'd4096);
     ring_write(SPINE_NODE, REG_ARRIVAL_INDEX, 32'd0);
@@ -1292,6 +1350,7 @@ module rbd_tb;
 
     latency_probe();
     check_read_back();
+    check_register_hold();
     run_vectors();
 
     // Snapshots under traffic
@@ -1361,6 +1420,8 @@ module rbd_tb;
       if (!status[0])
         fail($sformatf("BIST of slice %0d never finished, status %h", n, status));
       ring_read(slice_node(n), REG_BIST_CYCLES, cycles);
+      if (cycles < 32'd1280 || cycles > 32'd1300)
+        fail($sformatf("BIST of slice %0d took %0d cycles, expected 1280 operations and done within 1300", n, cycles));
       if (int'(cycles[15:0]) > worst_cycles)
         worst_cycles = int'(cycles[15:0]);
     end
@@ -1410,6 +1471,27 @@ module rbd_tb;
       for (int b = 0; b < NBANK; b++)
         expect_register(slice_node(n), REG_BIST_BANK + 8'(b), 32'h0, "BIST_BANK without faults");
     end
+
+    // A second BIST without a core reset runs the whole March again
+    // The faults are in slice 0 alone and above row 31, one bit and row for each macro.
+    for (int b = 0; b < NBANK; b++) begin
+      rbd_bench_pkg::fault_enable[0][b] = 1'b1;
+      rbd_bench_pkg::fault_row[0][b] = 6'(63 - 5 * b);
+      rbd_bench_pkg::fault_bit[0][b] = 8'(101 + 29 * b);
+      rbd_bench_pkg::fault_value[0][b] = b[0];
+    end
+    run_bist(worst);
+    if (worst > clean_worst)
+      clean_worst = worst;
+    expect_register(slice_node(0), REG_BIST_STATUS, 32'h1 | (32'((1 << NBANK) - 1) << 8), "BIST_STATUS with faults in slice 0");
+    for (int b = 0; b < NBANK; b++)
+      expect_register(slice_node(0), REG_BIST_BANK + 8'(b), 32'h1 | (32'(rbd_bench_pkg::fault_row[0][b]) << 8), "BIST_BANK of slice 0");
+    for (int n = 1; n < SLICES; n++) begin
+      expect_register(slice_node(n), REG_BIST_STATUS, 32'h1, "BIST_STATUS beside a failing slice");
+      for (int b = 0; b < NBANK; b++)
+        expect_register(slice_node(n), REG_BIST_BANK + 8'(b), 32'h0, "BIST_BANK beside a failing slice");
+    end
+    rbd_bench_pkg::clear_faults();
 
     // One stuck-at cell in every macro, each at its own address
     core_reset_pulse(RESET_PS);
