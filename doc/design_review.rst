@@ -123,7 +123,7 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        short.
      - low
      - Recounted as 5 cycles against the limit of 6.
-     - latency assertions in the RTL, ``test=workload``
+     - latency checks in the testbench (every run), ``test=workload``
    * - S1
      - A swap waiting for the routing pipeline to hold no ray of its hashes
        deadlocks when the spill buffer is full of such rays, which can
@@ -146,3 +146,18 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
      - No design change. The workload picks only bins with fewer than 8 rays
        outstanding, and the uniform random case is measured on its own.
      - ``test=workload``, ``test=random``
+
+Status of the covering runs
+===========================
+
+- Every bench run named above passes at commit ac83f0a, through
+  ``signoff run --only bench`` at both levels and ``make bench``. The
+  throughput case of R9 gives 3.953 rays a cycle (``test=workload``).
+- ``make model`` passes both Murphi models, and the pipeline model with the
+  earlier swap rule shows the S1 deadlock in four cycles. The credit
+  assertion of R2 is in ``rbd_bin_table`` and held in every bench run.
+- ``make params`` (R6) elaborates and passes ``test=random`` at 16 and 48
+  bins per slice.
+- ``scripts/check_floorplan`` (R11, R13) passes on the placed slice and on
+  both levels' flow settings. Global routing of the top, which R11 also
+  names, has not been run, and neither has ``signoff ir`` for R10.

@@ -514,7 +514,10 @@ The spill port is an AXI4 master on ``core_clk`` with single-beat transfers of
      - 1 whenever the core domain is out of reset
 
 Writes are issued in entry order and reads in entry order, each ID in order.
-W may be presented before, with or after its AW, as AXI4 allows. A read is
+AWVALID and WVALID rise together, and a new write starts only in the cycle
+after both handshakes of the previous one, so at most one write and one read
+are issued every two cycles.
+A read is
 issued only for an entry whose write response has arrived. At most four
 reads are outstanding. BID, RID and RLAST are not checked. The record is
 written and read back unchanged in bits 255:0. The channels the block does not

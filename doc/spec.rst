@@ -54,7 +54,9 @@ Units
 Slice
 -----
 
-The slice is planned at 24,000 cells around four ``fakeram7_64x256`` macros.
+The slice was planned at 24,000 cells around four ``fakeram7_64x256``
+macros. Its first synthesis gave 32,341 cells and 6,633 flops (run
+``rbd_slice_writer_bank``).
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +99,12 @@ which is exactly one macro. The same formula fills 64 rows at 16 and 48 bins.
 Spine
 -----
 
-The spine is planned at 16,000 cells and about 8,000 flops.
+The spine was planned at 16,000 cells and about 8,000 flops. Its first
+synthesis gave 78,206 cells and about 15,300 flops (run
+``rbd_top_spine_paths``). The five-port crossbar with its skids and map-read
+registers, the map and credit lookups of the bin table, and the snapshot
+copies in both clock domains take most of it, and the figure is above the
+locked size of 32,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +349,13 @@ response. A re-entry read is issued only for an entry whose write response
 has arrived, only with room reserved in the four-entry re-entry buffer, and
 only while no error is recorded. Read data pass through ``rbd_reentry_key``
 (three stages) to crossbar input 4.
+
+The port's inputs arrive 500 ps into the cycle, so no pointer or counter is
+updated from them in the same cycle. A write is issued only once AW and W of
+the previous write are both accepted, a read only once the previous AR is
+accepted, and B and R are registered before they are used. The port therefore
+takes at most one write and one read every two core cycles. This bounds the
+spill rate, not the sustained workload, which does not spill.
 
 Errors
 ------
@@ -620,17 +634,17 @@ Every flop is a scan flop, the synchronizers included. Chains hold at most 800
 flops and are balanced within 10%, which we take as the shortest chain being
 at least 90% of the longest. The plan's flop counts give the chain count:
 
-- 4 slices x 6,000 + 8,000 in the spine = 32,000 flops
-- 32,000 / 800 = 40 chains at least
-- 8 chains a slice (750 flops each) and 12 in the spine (667 each), so 44 in
-  all
+- 4 slices x 6,633 + about 15,300 in the spine = about 41,800 flops, from
+  the first synthesis (runs ``rbd_slice_writer_bank`` and
+  ``rbd_top_spine_paths``)
+- 41,800 / 800 = 53 chains at least
+- 9 chains a slice (736 or 737 flops each) and 21 in the spine (728 or 729
+  each), so 57 in all, 1.2% apart
 
-At these estimates the spine's chains are 11% shorter than the slices', just
-outside the balance. The balance is met if the spine has at least
-12 x 0.9 x 750 = 8,100 flops. If the first synthesis leaves the spine below
-that, the spine drops to 11 chains (727 flops each, 3% apart) and the top's
-chain count becomes 43. Each slice stitches its own chains, and all chains
-reach the south edge of the top.
+The plan's estimate of 8 chains a slice and 12 in the spine rested on 6,000
+and 8,000 flops. At 6,633 flops a slice, 8 chains held 829 flops each, so the
+package now declares 9 and 21. Each slice stitches its own chains, and all
+chains reach the south edge of the top, which adds 2 x 57 scan pins there.
 
 In test mode each bank's read register captures a fixed function of the
 collar outputs (write data XOR address and controls) instead of the macro. The
@@ -830,9 +844,12 @@ is padded or cut to reach an estimate.
    * - Figure
      - Plan
    * - Cells
-     - slice 24,000, spine 16,000, total 112,000 with 16 macros
+     - planned slice 24,000 and spine 16,000; first synthesis slice 32,341
+       and spine 78,206 (runs ``rbd_slice_writer_bank``,
+       ``rbd_top_spine_paths``), so about 207,600 in all with 16 macros
    * - Flops
-     - about 6,000 a slice and 8,000 in the spine
+     - planned about 6,000 a slice and 8,000 in the spine; first synthesis
+       6,633 a slice and about 15,300 in the spine
    * - Slice utilization
      - 54% (standard cells and macros over the core)
    * - SLVT cells

@@ -4,3 +4,4 @@ rbd_slice_nine_chains,rbd_slice,3_place,0.0025,0.0,,0.099,,11118
 rbd_top_first_placement,rbd_top,3_place,-0.5724,-356.07,,,,90831
 rbd_slice_writer_bank,rbd_slice,3_place,0.0018,0.0,,0.099,,11187
 rbd_top_sampled_balancer,rbd_top,3_place,-0.3686,-223.87,,0.200,,90157
+rbd_top_spine_paths,rbd_top,3_place,-0.2869,-359.12,0.0119,0.194,,

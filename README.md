@@ -25,25 +25,31 @@ in [doc/interface.rst](doc/interface.rst), the design review table is
 ## Status
 
 The design is **not signed off**. This is the trial netlist: full-size RTL,
-testbench, models, constraints and both levels placed. Clock trees, routing,
-GDS and the full `signoff run` come next. Open items stand in
-[signoff/pending](signoff/pending) with their figures.
+testbench, models, constraints and both levels placed. The slice meets its
+placed timing; the top misses by 287 ps in the crossbar grant and is over its
+locked size. Clock trees, routing, GDS and the full `signoff run` come next.
+Open items stand in [signoff/pending](signoff/pending) with their figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (`bench_rays_per_cycle`) | at least 3.9 rays a cycle | 3.953 | `signoff run signoff/rbd_top.toml --only bench`, commit ae40abc |
-| Uniformly random bins | no bound | 2.607 rays a cycle | same run |
+| Sustained throughput (`bench_rays_per_cycle`) | at least 3.9 rays a cycle | 3.953 | `signoff run signoff/rbd_top.toml --only bench`, commit ac83f0a |
+| Uniformly random bins (`bench_random_rays_per_cycle`) | no bound | 2.57 rays a cycle | same run |
 | BIST, all 16 macros at once (`bench_bist_cycles`) | at most 2,000 core cycles | 1,284 | same run |
-| Intake to SRAM write | at most 12 cycles | 12 by the bench's count (11 register stages) | `test=workload`, same run |
-| Ready bin to first beat | at most 6 cycles | 6 by the bench's count (5 register stages) | `test=workload`, same run |
-| Mutants caught | 26 of 30, 14 of 20 in control | passed, 7 survivors listed in runs/bench_and_mutants.rst | `--only mutants`, commit d40ed28 |
-| Slice placed setup WNS at SS (func, bist) | no worse than -45 ps | see runs/runs.csv | runs/ |
-| Top placed setup WNS at SS (func, bist) | no worse than -45 ps | see runs/runs.csv | runs/ |
-| Slice cells (synthesis) | 48,000 locked, 1.5x allowed | 32,532 | runs/rbd_slice_first_placement.rst |
-| Spine cells (top synthesis) | 32,000 locked, 1.5x allowed | 91,749 before the balancer change | runs/rbd_top_first_placement.rst |
-| Scan chains | at most 800 flops, within 10% | 736 to 756 flops, 57 chains | runs/rbd_top_first_placement.rst |
-| SLVT share | at most 28% per level | slice 10.8% | runs/rbd_slice_first_placement.rst |
-| Slice utilization | 54% at RTL freeze | 57.3% placed | runs/rbd_slice_first_placement.rst |
+| Intake to SRAM write | at most 12 cycles | 11 register stages; worst 12 by the bench's count | `test=workload`, same run |
+| Ready bin to first beat | at most 6 cycles | 5 register stages; worst 6 by the bench's count | `test=workload`, same run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | passed at both levels; 2 top survivors still need tests | [runs/bench_and_mutants.rst](runs/bench_and_mutants.rst) |
+| 16 and 48 bins per slice | elaborate and pass a short run | pass | `make params`, commit ac83f0a |
+| Slice placed setup WNS at SS, func and bist | no worse than -45 ps | +1.8 ps | run `rbd_slice_writer_bank` |
+| Top placed setup WNS at SS, func and bist | no worse than -45 ps | **-286.9 ps** (open) | run `rbd_top_spine_paths` |
+| Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,341 | run `rbd_slice_writer_bank` |
+| Top (spine) cells at synthesis | at most 48,000 (1.5 x 32,000) | **78,206** (open) | run `rbd_top_spine_paths` |
+| Flops | plan 6,000 a slice, 8,000 spine | 6,633 a slice, about 15,300 spine | same runs |
+| Scan chains | at most 800 flops, within 10% | 36 slice chains of 736 to 737, 21 spine chains of 728 to 729 | same runs |
+| SLVT share | at most 28% a level | slice 6.0%, top 10.1% | same runs |
+| Slice utilization | 54% at RTL freeze | 57.6% placed | run `rbd_slice_writer_bank` |
+
+The run records are in [runs/](runs/), one `.rst` each, with the table
+[runs/runs.csv](runs/runs.csv).
 
 Not yet run: clock trees, routing, GDS, DRC, LVS, IR drop, power, hold,
 equivalence, gate-level simulation, coverage, crossings and flat timing.
