@@ -371,17 +371,68 @@ software account for them.
 Protocol model findings
 =======================
 
-The protocol above is model-checked in Murphi before the RTL of
-``rbd_bin_table``, ``rbd_balancer``, ``rbd_spill`` and ``rbd_bin_store`` is
-written. ``make model`` runs two models. ``model/murphi/rbd_messages.m``
-models the messages between the spine, two slices and the spill buffer, with
-two bins of two slots and a two-entry spill buffer, and treats any message
-that a state does not expect as an error. ``model/murphi/rbd_pipeline.m``
-models the routing pipeline cycle by cycle, with the map, credit and open
-tables and only the stalls and bypasses stated here. Both check ownership (a
-slot holds at most one ray, a ray is stored once), data (a delivered ray is the
-one sent), order (a flush marker never passes a ray granted to its bin) and
-deadlock (every ray is delivered and every swap completes).
+The protocol above is model-checked in Murphi. ``make model`` runs two
+models. ``model/murphi/rbd_messages.m`` models the messages between the
+spine, two slices and the spill buffer, with one bin of two slots a slice,
+two hashes and a two-entry spill buffer, and treats any message that a state
+does not expect as an error. ``model/murphi/rbd_pipeline.m`` models the
+routing pipeline cycle by cycle, with the map, credit and open tables and
+only the stalls and bypasses stated here. Both check ownership (credits,
+rays in flight and occupied slots add up to the bin size, and a stored ray
+belongs to its hash's current owner), data (each ray is in exactly one
+place), order (a flush marker never passes a ray granted to its bin before
+the close) and deadlock (rumur's deadlock detection, and that every swap and
+every ray can still complete).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - messages
+     - 1,255,896
+     - 7,420,720
+     - 41 s
+     - no error
+   * - pipeline
+     - 1,062,414
+     - 5,024,688
+     - 220 s
+     - no error
+   * - pipeline with the earlier swap rule
+     - 222
+     - 224
+     - under 1 s
+     - deadlock (second review case S1)
+
+The figures come from ``make model`` at 4 threads on the first integration.
+With the earlier rule (the swap waits until no ray of its hashes is in the
+routing pipeline) the model reaches the deadlock in four cycles: two rays of
+hash A fill a spill buffer of two entries while both bins are closed, and a
+third ray of hash A then waits in a map-read register for spill room that
+only an open bin can free. The bench's ``test=swap`` repeats this case on the
+RTL with a buffer of four entries.
+
+What the models leave out, to finish within five minutes:
+
+- The pipeline model holds one ray in each input skid instead of two, and
+  its slices take their output register every cycle. Receive-lane stalls
+  are covered by the message model only.
+- The spill port writes the buffer in its grant cycle, and the re-entry
+  buffer and key pipeline are one register.
+- AXI error responses, the balancer's choice of hashes and the ring are not
+  modelled.
+- Two bins in one slice, which share a lane and a queue, are not modelled.
+- Swap completion is checked as reachable, which a path without traffic
+  always gives. A swap whose bins are never closed therefore also passes.
+
+Two decisions were taken while writing the models, and the RTL follows
+them: a slot freed by a read is not written in the same cycle, and a marker
+that is still in its lane after the exchange at most flushes a partial bin
+early.
 
 Clocks and modes
 ================
