@@ -72,6 +72,10 @@ Verilog, KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make model` | Both Murphi models (outside CI, about five minutes) |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
 
+A clean clone of commit ac83f0a passed `make test` (10 passed, 0 failed) in
+38 minutes with `NUM_CORES=4 SIGNOFF_JOBS=4` on a shared machine; the mutant
+runs take most of it.
+
 ## Layout
 
 | Folder | Contents |
