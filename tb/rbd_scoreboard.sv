@@ -41,6 +41,7 @@ module rbd_scoreboard (
     int      old_bin;
     int      new_bin;
     realtime t_start;
+    realtime t_closed;
     realtime t_confirm;
   } map_change_t;
 
@@ -231,12 +232,14 @@ module rbd_scoreboard (
   endfunction
 
   // The value a hash held when the ray entered and every value it took while the ray was in flight.
+  // A ray that enters after its swap was seen closing the bins is granted only by the new entry,
+  // either at the exchange in its map-read register or after it spilled and re-entered.
   function automatic bit bin_allowed(int hash, int bin, realtime t_accept, realtime t_deliver);
     int value_at_accept = reset_bin(hash);
     foreach (map_changes[i]) begin
       if (map_changes[i].hash != hash)
         continue;
-      if (map_changes[i].t_confirm < t_accept)
+      if (map_changes[i].t_confirm < t_accept || map_changes[i].t_closed <= t_accept)
         value_at_accept = map_changes[i].new_bin;
       else if (map_changes[i].t_start <= t_deliver && (bin == map_changes[i].old_bin || bin == map_changes[i].new_bin))
         return 1'b1;
@@ -297,10 +300,17 @@ module rbd_scoreboard (
     int bin_b = map_now[hash_b];
     if (bin_a == bin_b)
       return;
-    map_changes.push_back('{hash_a, bin_a, bin_b, now_ps(), NEVER});
-    map_changes.push_back('{hash_b, bin_b, bin_a, now_ps(), NEVER});
+    map_changes.push_back('{hash_a, bin_a, bin_b, now_ps(), NEVER, NEVER});
+    map_changes.push_back('{hash_b, bin_b, bin_a, now_ps(), NEVER, NEVER});
     map_now[hash_a] = bin_b;
     map_now[hash_b] = bin_a;
+  endfunction
+
+  function automatic void swap_seen_closed(int hash_a, int hash_b);
+    realtime t_now = now_ps();
+    foreach (map_changes[i])
+      if ((map_changes[i].hash == hash_a || map_changes[i].hash == hash_b) && map_changes[i].t_confirm == NEVER)
+        map_changes[i].t_closed = t_now;
   endfunction
 
   function automatic void open_balancer();
@@ -317,7 +327,7 @@ module rbd_scoreboard (
         continue;
       if (!balancer_open)
         fail($sformatf("map entry %0d reads %s, expected %s", h, bin_name(snapshot[h]), bin_name(map_now[h])));
-      map_changes.push_back('{h, map_now[h], snapshot[h], (balancer_since > window_start) ? balancer_since : window_start, t_now});
+      map_changes.push_back('{h, map_now[h], snapshot[h], (balancer_since > window_start) ? balancer_since : window_start, NEVER, t_now});
       map_now[h] = snapshot[h];
       changed++;
     end

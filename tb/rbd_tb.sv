@@ -979,6 +979,11 @@ module rbd_tb;
     int changed[$];
     int hash_a;
     int hash_b;
+    int slice_hashes[SLICES][$];
+    int plan_slice[7] = '{1, 1, 1, 2, 2, 0, 3};
+    int plan_rank[7] = '{0, 1, 2, 0, 1, 0, 0};
+    int plan_rays[7] = '{4, 5, 3, 2, 4, 2, 1};
+    logic [255:0] ray;
     latency_probe();
     set_spill(6);
     apply_shadows();
@@ -1059,6 +1064,87 @@ module rbd_tb;
     stop_traffic();
     check_live_map(20);
     u_scoreboard.quiet = 1'b1;
+    wait_delivered(3000);
+
+    // Rays that arrive while a swap waits on a withheld bin
+    // Slice 2 spends its beat credits on another bin, so bin 2.9 keeps two rays and the swap cannot drain.
+    set_spill(6);
+    apply_shadows();
+    hold_credits(2, 1'b1);
+    traffic_mask = 4'b0001;
+    bin_set = '{make_bin(2, 10)};
+    start_traffic(MODE_BIN_SET, 2 * SLOTS);
+    wait_budget();
+    core_cycles(80);
+    hash_a = hash_in_bin(make_bin(2, 9));
+    hash_b = hash_in_bin(make_bin(1, 12));
+    hash_set = '{hash_a};
+    start_traffic(MODE_HASH_SET, 2);
+    wait_budget();
+    core_cycles(40);
+    request_swap(hash_a, hash_b);
+    for (int poll = 0; poll < 8; poll++) begin
+      snapshot(SPINE_NODE, requested, completed);
+      ring_read(SPINE_NODE, REG_SWAP_STATUS, swap_status);
+      if (swap_status[16])
+        break;
+    end
+    if (!swap_status[16])
+      fail($sformatf("swap of hashes %0d and %0d never showed in progress, status %h", hash_a, hash_b, swap_status));
+    u_scoreboard.swap_seen_closed(hash_a, hash_b);
+
+    // Closed bins send these rays to spill, and they re-enter into the new bins
+    start_traffic(MODE_HASH_SET, SLOTS / 2);
+    wait_budget();
+    hash_set = '{hash_b};
+    start_traffic(MODE_HASH_SET, SLOTS / 2);
+    wait_budget();
+    core_cycles(200);
+    snapshot(SPINE_NODE, requested, completed);
+    ring_read(SPINE_NODE, REG_SWAP_STATUS, swap_status);
+    if (!swap_status[16])
+      fail($sformatf("swap finished while bin %0d.%0d could not drain, status %h", 2, 9, swap_status));
+    hold_credits(2, 1'b0);
+    check_live_map(10);
+    traffic_mask = 4'b1111;
+    wait_delivered(3000);
+    u_scoreboard.quiet = 1'b1;
+
+    // Balancer choice from known arrival counts
+    // Arrivals stop for one whole epoch so that its scan clears every counter, and a long epoch then
+    // holds the planned counts. With one cluster sending and nothing spilled, every arrival is counted.
+    core_cycles(1200);
+    ring_write(SPINE_NODE, REG_EPOCH_LEN, 32'h00FF_FFFF);
+    ring_write(SPINE_NODE, REG_BAL_CTRL, (32'd8 << 16) | 32'd1);
+    apply_shadows();
+    core_cycles(200);
+    for (int h = 0; h < MAP_ENTRIES; h++)
+      slice_hashes[u_scoreboard.map_now[h] >> LBIN_W].push_back(h);
+    foreach (plan_rays[i])
+      for (int r = 0; r < plan_rays[i]; r++) begin
+        if (!ray_for_hash(slice_hashes[plan_slice[i]][plan_rank[i]], ray))
+          $fatal(1, "bench has no key for hash %0d", slice_hashes[plan_slice[i]][plan_rank[i]]);
+        push_ray(0, ray);
+      end
+    while (cluster_pending(0) != 0)
+      core_cycles(1);
+    core_cycles(40);
+
+    // Slice 1 is busiest with 12 rays and slice 3 idlest with 1. The hottest hash of slice 1 is its
+    // second, and the coldest of slice 3 is its second, which counts 0 and is the lowest such index.
+    hash_a = slice_hashes[1][1];
+    hash_b = slice_hashes[3][1];
+    u_scoreboard.quiet = 1'b0;
+    u_scoreboard.swap_requested(hash_a, hash_b);
+    swaps_expected++;
+    ring_write(SPINE_NODE, REG_EPOCH_LEN, 32'd64);
+    apply_shadows();
+    u_scoreboard.quiet = 1'b0;
+    check_live_map(10);
+    ring_write(SPINE_NODE, REG_BAL_CTRL, 32'd256 << 16);
+    ring_write(SPINE_NODE, REG_EPOCH_LEN, 32'd1024);
+    apply_shadows();
+    wait_delivered(3000);
   endtask
 
   // HOT BIN
