@@ -1015,21 +1015,32 @@ Testbench runs
        ``FIGURE rays_per_cycle`` over the steady window, at least 3.9.
    * - ``test=random``
      - Uniformly random bins with spilling on. Prints
-       ``FIGURE random_rays_per_cycle`` with no bound.
+       ``FIGURE random_rays_per_cycle`` with no bound. Ends with new box and
+       matrix shadows written but not applied while rays re-enter, whose
+       bins must follow the applied values.
    * - ``test=spill_errors``
      - SLVERR on a write and DECERR on a read, checked in ``SPILL_ERROR``.
    * - ``test=swap``
      - Ring and balancer swaps under traffic with a receive lane stalled, and
-       an apply after swaps.
+       an apply after swaps. The case of the second review (a full spill
+       buffer of both hashes) must finish. Rays of the swapped hashes offered
+       while the swap is in progress must reach the new owner, and a
+       balancer epoch with known counts must swap exactly the predicted
+       pair.
    * - ``test=hot_bin``
      - All clusters aim at one nearly full bin whose cluster withholds beat
        credits.
    * - ``test=ring``
-     - Every register, broadcast, unmapped addresses, and snapshots of the
-       counters and map under traffic compared with the scoreboard.
+     - Every register, broadcast, unmapped addresses, read-write registers
+       held across other writes, arrival counts of three hashes, and
+       snapshots of the counters and map under traffic compared with the
+       scoreboard.
    * - ``test=bist``
-     - BIST of every macro over the ring. Prints ``FIGURE bist_cycles``, the
-       largest ``BIST_CYCLES``, at most 2,000.
+     - BIST of every macro over the ring, once clean and once with one
+       stuck-at fault a macro, then again with faults above row 31 in slice 0
+       only. Each bank's pass and first failing address are checked, and
+       ``BIST_CYCLES`` must lie between 1,280 and 1,300. Prints
+       ``FIGURE bist_cycles``, the largest ``BIST_CYCLES``, at most 2,000.
    * - ``test=resets``
      - Each reset alone and both together at the minimum length, in mid-traffic
        and during spill traffic, after odd and even numbers of applies, and an

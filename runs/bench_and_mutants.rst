@@ -94,8 +94,8 @@ Three remain, each with its reason:
 - Bit 29 of a 32-bit packet counter needs 2^29 packets, out of reach of a
   short run. The low bits are checked exactly against the scoreboard.
 
-Survivors at commit ac83f0a
----------------------------
+Survivors at commits ac83f0a and 9cb3599
+----------------------------------------
 
 The RTL changes after d40ed28 moved the draw. The CI run of commit ac83f0a
 (``signoff run --only lock,design,bench,mutants`` at both levels, from a clean
@@ -120,15 +120,25 @@ counter bit and an age register bit stuck at 1, the slice's box copy loading
 without an apply, and a reset synchronizer stage stuck in the quantize
 stage's valid logic, which have not been analysed.
 
+Commit 9cb3599 added both tests to ``test=swap``, and each fails on a
+hand-mutated copy of the RTL. The CI run of 9cb3599 (clean clone, 8 jobs)
+then caught the balancer mutant. The swap-close mutant still survives: the
+new check covers the two bins of the swap it makes, and the surviving
+mutant most likely cuts the close of one other bin index, since the tool
+unrolls the loop over bins. It stays open, with the slice-level survivors.
+
 .. list-table::
    :header-rows: 1
 
-   * - Figure (commit ac83f0a)
+   * - Figure
      - rbd_top
      - rbd_slice
-   * - mutants
-     - PASS, 5 survivors, 802 s at 4 jobs
-     - PASS, 4 survivors, at 4 jobs
+   * - mutants, commit ac83f0a, 4 jobs
+     - PASS, 5 survivors, 802 s
+     - PASS, 4 survivors, 221 s
+   * - mutants, commit 9cb3599, 8 jobs
+     - PASS, 4 survivors, 498 s
+     - PASS, 4 survivors, 156 s
    * - ``bench_rays_per_cycle``
      - 3.953
      - 3.953

@@ -32,12 +32,12 @@ Open items stand in [signoff/pending](signoff/pending) with their figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (`bench_rays_per_cycle`) | at least 3.9 rays a cycle | 3.953 | `signoff run signoff/rbd_top.toml --only bench`, commit ac83f0a |
+| Sustained throughput (`bench_rays_per_cycle`) | at least 3.9 rays a cycle | 3.953 | `signoff run signoff/rbd_top.toml --only bench`, commits ac83f0a and 9cb3599 |
 | Uniformly random bins (`bench_random_rays_per_cycle`) | no bound | 2.57 rays a cycle | same run |
 | BIST, all 16 macros at once (`bench_bist_cycles`) | at most 2,000 core cycles | 1,284 | same run |
 | Intake to SRAM write | at most 12 cycles | 11 register stages; worst 12 by the bench's count | `test=workload`, same run |
 | Ready bin to first beat | at most 6 cycles | 5 register stages; worst 6 by the bench's count | `test=workload`, same run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | passed at both levels; 2 top survivors still need tests | [runs/bench_and_mutants.rst](runs/bench_and_mutants.rst) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | passed at both levels; the swap-close survivor still needs a test | [runs/bench_and_mutants.rst](runs/bench_and_mutants.rst) |
 | 16 and 48 bins per slice | elaborate and pass a short run | pass | `make params`, commit ac83f0a |
 | Slice placed setup WNS at SS, func and bist | no worse than -45 ps | +1.8 ps | run `rbd_slice_writer_bank` |
 | Top placed setup WNS at SS, func and bist | no worse than -45 ps | **-286.9 ps** (open) | run `rbd_top_spine_paths` |
@@ -72,9 +72,10 @@ Verilog, KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make model` | Both Murphi models (outside CI, about five minutes) |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
 
-A clean clone of commit ac83f0a passed `make test` (10 passed, 0 failed) in
-38 minutes with `NUM_CORES=4 SIGNOFF_JOBS=4` on a shared machine; the mutant
-runs take most of it.
+A clean clone of commit 9cb3599 passed `bash .ci/run` (10 passed, 0 failed)
+in 32 minutes at the default 8 jobs. The mutant runs, the Verilator builds of
+the 16 and 48 bin check and the slice placement take most of it, so the
+suite is over its 20-minute aim.
 
 ## Layout
 
