@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RBD_RESULTS = $(RBD_BUILD)/$(1)/results/asap7/$(1)/base
 RBD_LOGS = $(RBD_BUILD)/$(1)/logs/asap7/$(1)/base
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-views
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views
 .PHONY: top-synth top-floorplan top-place
 .PHONY: ci-slice-place signoff-early check-floorplan check-floorplan-selftest
 
@@ -33,19 +33,41 @@ slice-place:
 slice-cts:
 	$(call ORFS,rbd_slice) cts
 
+slice-route:
+	$(call ORFS,rbd_slice) route
+
+# Fill, extraction, the final report and the GDS.
+slice-final:
+	$(call ORFS,rbd_slice) finish
+
 # Views are written one corner a session, from the SDC without drivers. They are remade only
-# when the placed slice changes, since a new view restarts the top from synthesis.
+# when the slice that they come from changes, since a new view restarts the top from synthesis.
+# RBD_VIEW_SOURCE = place writes them from the placed slice with estimated parasitics and ideal
+# clocks (CI and early top runs); final writes them from the routed slice with its extracted
+# parasitics and built clock tree.
 RBD_VIEWS = $(RBD_BUILD)/rbd_slice/views
+RBD_VIEW_SOURCE ?= place
+ifeq ($(RBD_VIEW_SOURCE),final)
+RBD_VIEW_ODB = $(call RBD_RESULTS,rbd_slice)/6_final.odb
+RBD_VIEW_ENV = RBD_SPEF=$(call RBD_RESULTS,rbd_slice)/6_final.spef
+else
+RBD_VIEW_ODB = $(call RBD_RESULTS,rbd_slice)/3_place.odb
+RBD_VIEW_ENV =
+endif
 slice-views: $(RBD_VIEWS)/rbd_slice_typical.lib
 
-$(RBD_VIEWS)/rbd_slice_typical.lib: $(call RBD_RESULTS,rbd_slice)/3_place.odb
+$(RBD_VIEWS)/rbd_slice_typical.lib: $(RBD_VIEW_ODB)
 	mkdir -p $(RBD_VIEWS)
 	for corner in slow fast typical; do \
-	  RBD_ABSTRACT=1 RBD_CORNER=$$corner RBD_VIEWS=$(RBD_VIEWS) RBD_ODB=$< \
+	  RBD_ABSTRACT=1 RBD_CORNER=$$corner RBD_VIEWS=$(RBD_VIEWS) RBD_ODB=$< $(RBD_VIEW_ENV) \
 	  RBD_SDC=$(RBD_ROOT)/flow/rbd_slice/rbd_slice.sdc \
 	  openroad -exit -no_init -threads $(NUM_CORES) $(RBD_ROOT)/flow/scripts/abstract.tcl \
 	    > $(RBD_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
+	echo $(RBD_VIEW_SOURCE) > $(RBD_VIEWS)/source.txt
+
+$(call RBD_RESULTS,rbd_slice)/6_final.odb:
+	$(MAKE) -f $(RBD_ROOT)/flow/flow.mk slice-final
 
 $(call RBD_RESULTS,rbd_slice)/3_place.odb:
 	$(MAKE) -f $(RBD_ROOT)/flow/flow.mk slice-place

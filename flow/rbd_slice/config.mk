@@ -3,6 +3,10 @@ export DESIGN_NICKNAME = rbd_slice
 
 include $(dir $(DESIGN_CONFIG))/../settings.mk
 
+# The banks' write pins sit at the edge of hold by design (see cts_post.tcl), so the flow keeps
+# a smaller hold margin here than at the top.
+export HOLD_SLACK_MARGIN = 10
+
 export VERILOG_FILES ?= $(RBD_ROOT)/rtl/rbd_pkg.sv $(filter-out %/rbd_pkg.sv,$(sort $(wildcard $(RBD_ROOT)/rtl/*.sv)))
 export SDC_FILE = $(RBD_FLOW)/rbd_slice/rbd_slice.sdc
 

@@ -30,6 +30,8 @@ if {$mode eq "shift"} {
   # The flow leaves scan_en free so that shift paths get hold repair, and holds the ring clock
   # mux on ring_clk because the tree builder stops on two clocks through one mux.
   set_case_analysis 0 [get_ports test_mode]
+  # Scan enable reaches ring_clk registers only while shifting, when core_clk clocks them.
+  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 } else {
   # Functional and BIST modes hold the scan enable low and the ring clock mux on ring_clk.
   set_case_analysis 0 [get_ports scan_en]
@@ -80,6 +82,11 @@ set_input_delay {*}$core -max $scan_budget [get_ports {scan_en test_mode scan_in
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+if {$mode eq "flow"} {
+  # Scan enable is held in func and bist and has 4 ns in shift, so the flow gives it the whole
+  # period and spends no repair on its tree.
+  set_input_delay {*}$core -max 0 [get_ports scan_en]
+}
 
 # RESETS
 # core_rst_n and ring_rst_n are asynchronous and reach only the first stage of rbd_reset_sync

@@ -7,9 +7,18 @@ foreach lib [kit_libs $kit_corner] {
   read_liberty $lib
 }
 read_db $::env(RBD_ODB)
-read_sdc $::env(RBD_SDC)
-source [file dirname [info script]]/parasitics.tcl
-estimate_parasitics -placement
+if {[info exists ::env(RBD_SPEF)]} {
+  # The routed slice: its built tree and extracted parasitics.
+  set ::clock_tree_built 1
+  read_sdc $::env(RBD_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RBD_SPEF)
+} else {
+  # The placed slice: ideal clocks and estimated parasitics.
+  read_sdc $::env(RBD_SDC)
+  source [file dirname [info script]]/parasitics.tcl
+  estimate_parasitics -placement
+}
 
 # The model counts source latency into its arcs, so it is cleared.
 set_clock_latency -source 0 [all_clocks]
