@@ -817,7 +817,8 @@ Commands
   ``SPILL_SIZE_LOG2`` may change at an apply only while ``SPILL_FILL`` is 0.
   A core reset returns the core copies to their reset values while the ring
   registers keep theirs, so software applies again after a core reset.
-- ``SNAPSHOT`` copies every S value of the node from one core cycle. The
+- ``SNAPSHOT`` copies every S value of the node from one core cycle, except
+  that the spine's ``ARRIVAL_COUNT`` comes from the cycle before. The
   sequence is to read ``SNAP_COUNT``, write ``SNAPSHOT``, read ``SNAP_COUNT``
   until it has increased, then read the copies. A copy is at most 25 ns
   older than the increment. ``ARRIVAL_INDEX`` is taken with the snapshot.
@@ -978,7 +979,8 @@ Where requests meet
    * - A ring write against the core
      - A configuration write takes effect only at the next apply.
    * - A snapshot against counter updates
-     - All S values of one node come from one core cycle. Nodes of a
+     - All S values of one node come from one core cycle (the spine's
+       ``ARRIVAL_COUNT`` from the cycle before). Nodes of a
        broadcast snapshot copy at different cycles.
    * - A ring read against a core value
      - It returns the last completed snapshot.

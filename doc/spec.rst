@@ -262,6 +262,18 @@ one credit of a bin is taken a cycle. The owner therefore never receives a ray
 for which it has no slot, and the credit stays within 0 to 8, which the RTL
 asserts.
 
+The grant starts from registers. Each map-read register carries the routable
+bit of its bin, which is written at every edge with the value that the bin's
+routable flag takes at that edge. The bin table gives two vectors for it: bins
+that stay open with a credit whatever is taken, and bins that keep their last
+credit only if no ray of theirs is granted in this cycle. The crossbar clears
+the bit of a register whose bin loses its last credit to a grant of another
+input, found by comparing the five registers' bins. An assertion holds every
+valid register's bit to the bin table's flag. The hash is decoded to one-hot
+on its way into the crossbar's skid, so that the map read is an AND-OR, and
+each output selects its data by the arbiter's pick, which the lane's ready
+does not gate. The output register loads only when the pick is granted.
+
 Bin store and dispatch
 ----------------------
 
@@ -299,7 +311,9 @@ three steps:
    back at 8, which means both bins are empty at their owners.
 #. Exchange. In one cycle map[A] becomes pB and map[B] becomes pA, and both
    bins open. Every map-read register that holds hash A is retagged to pB and
-   hash B to pA, including a skid head that reads the map in that same cycle.
+   hash B to pA. A skid head that reads the map in that same cycle gets the
+   old entry, so its ray requests nothing for one cycle and is retagged at
+   the end of it.
 
 The drain step has no condition on the routing pipeline. An earlier form
 waited for the pipeline to hold no ray of A or B, and it deadlocked when the

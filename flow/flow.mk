@@ -11,13 +11,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(RBD_BUILD)/$(1) \
 	NUM_CORES=$(NUM_CORES) \
 	RBD_SLICE_VIEWS=$(RBD_BUILD)/rbd_slice/views \
+	RBD_SLICE_GDS=$(RBD_BUILD)/rbd_slice/results/asap7/rbd_slice/base/6_final.gds \
 	DONT_USE_CELLS='$(RBD_DONT_USE)'
 
 RBD_RESULTS = $(RBD_BUILD)/$(1)/results/asap7/$(1)/base
 RBD_LOGS = $(RBD_BUILD)/$(1)/logs/asap7/$(1)/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 .PHONY: ci-slice-place signoff-early check-floorplan check-floorplan-selftest
 
 # SLICE
@@ -83,6 +84,15 @@ top-floorplan: slice-views
 
 top-place: slice-views
 	$(call ORFS,rbd_top) place
+
+top-cts: slice-views
+	$(call ORFS,rbd_top) cts
+
+top-route: slice-views
+	$(call ORFS,rbd_top) route
+
+top-final: slice-views
+	$(call ORFS,rbd_top) finish
 
 # CI
 # The slice is built from scratch through placement and held to its constraints in every

@@ -45,7 +45,8 @@ module rbd_balancer
   logic [HASH_W-1:0]            tally_choice;
   logic                         tally_valid;
   logic [HASH_W-1:0]            tally_hash;
-  logic [HASH_W-1:0]            port_hash;
+  logic [COUNT_W-1:0]           tally_read;
+  logic [COUNT_W-1:0]           scan_read;
   logic [COUNT_W-1:0]           port_count;
   logic                         update_valid;
   logic [HASH_W-1:0]            update_hash;
@@ -55,6 +56,7 @@ module rbd_balancer
   logic [MAP_ENTRIES-1:0]       scan_select;     // one-hot hash being scanned
   phase_t                       phase;
   logic [23:0]                  epoch_timer;
+  logic                         epoch_end;
   logic                         scan_last;
 
   // scan pipeline
@@ -76,6 +78,9 @@ module rbd_balancer
   logic [1:0]                   pick_slice;
   logic [1:0]                   busiest;
   logic [1:0]                   idlest;
+  logic                         propose_ready;
+  logic [LOAD_W-1:0]            busiest_load;
+  logic [LOAD_W-1:0]            idlest_load;
 
   // ARRIVAL SAMPLING
   // One arrival a cycle is counted, taken in rotation over the five
@@ -109,16 +114,19 @@ module rbd_balancer
   // COUNTERS
   // The update takes two cycles: the first reads the counter and decodes
   // its hash, the second writes it. A hash sampled in two cycles running
-  // takes the value being written instead of the stale read.
-  assign port_hash  = (phase == PHASE_SCAN) ? scan_hash : tally_hash;
-  assign port_count = count[port_hash];
+  // takes the value being written instead of the stale read. The scan and
+  // the tally read separately, and the phase picks between them only at
+  // the end, off the reads' selects.
+  assign tally_read = count[tally_hash];
+  assign scan_read = count[scan_hash];
+  assign port_count = (phase == PHASE_SCAN) ? scan_read : tally_read;
   assign update_next = (update_count == '1) ? update_count : update_count + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
     end else begin
-      update_valid <= tally_valid && phase != PHASE_SCAN;
+      update_valid <= tally_valid && phase != PHASE_SCAN && !epoch_end;
     end
     update_hash <= tally_hash;
     update_count <= (update_valid && update_hash == tally_hash) ? update_next : port_count;
@@ -128,14 +136,20 @@ module rbd_balancer
   end
 
   // The scan clears each counter through a one-hot pointer, so no
-  // decoder sits in front of the counter array.
+  // decoder sits in front of the counter array. The pointer is zero
+  // outside the scan and no update is pending during it, so the counters
+  // need no phase decode.
+  assign epoch_end = (phase == PHASE_COUNT) && (epoch_timer + 24'd1 >= epoch_length);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_select <= '0;
-    end else if (phase == PHASE_COUNT) begin
+    end else if (epoch_end) begin
       scan_select <= MAP_ENTRIES'(1);
     end else if (phase == PHASE_SCAN) begin
       scan_select <= scan_select << 1;
+    end else begin
+      scan_select <= '0;
     end
   end
 
@@ -144,10 +158,8 @@ module rbd_balancer
       count <= '0;
     end else begin
       for (int h = 0; h < MAP_ENTRIES; h++) begin
-        if (phase == PHASE_SCAN) begin
-          if (scan_select[h]) begin
-            count[h] <= '0;
-          end
+        if (scan_select[h]) begin
+          count[h] <= '0;
         end else if (update_valid && update_select[h]) begin
           count[h] <= update_next;
         end
@@ -155,7 +167,10 @@ module rbd_balancer
     end
   end
 
-  assign read_count = 16'(count[read_hash]);
+  // The status read is registered, so it trails the counters by a cycle.
+  always_ff @(posedge clk) begin
+    read_count <= 16'(count[read_hash]);
+  end
 
   // EPOCH
   assign scan_last = (scan_hash == HASH_W'(MAP_ENTRIES - 1));
@@ -247,13 +262,18 @@ module rbd_balancer
     end
   end
 
+  // The two loads are read into registers a cycle ahead of the comparison,
+  // so the proposal follows one cycle after the last pick.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      propose_ready <= 1'b0;
       propose_valid <= 1'b0;
     end else begin
-      propose_valid <= enable && phase == PHASE_PICK && pick_index == 3'(SLICES + 1) && seen[busiest] && seen[idlest]
-                       && load[busiest] - load[idlest] > LOAD_W'(threshold);
+      propose_ready <= enable && phase == PHASE_PICK && pick_index == 3'(SLICES + 1) && seen[busiest] && seen[idlest];
+      propose_valid <= propose_ready && busiest_load - idlest_load > LOAD_W'(threshold);
     end
+    busiest_load <= load[busiest];
+    idlest_load <= load[idlest];
     propose_a <= hot_hash[busiest];
     propose_b <= cold_hash[idlest];
   end

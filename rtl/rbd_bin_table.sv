@@ -6,11 +6,13 @@ module rbd_bin_table
   input  logic                               rst_n,
 
   // MAP READ FOR THE CROSSBAR INPUTS
-  input  logic [SLICES:0][HASH_W-1:0]        lookup_hash,
+  input  logic [SLICES:0][MAP_ENTRIES-1:0]   lookup_hot,
   output logic [SLICES:0][PBIN_W-1:0]        lookup_tag,
 
   // GRANT AND CREDIT RETURN
   output logic [SLICES*BINS_PER_SLICE-1:0]   routable,
+  output logic [SLICES*BINS_PER_SLICE-1:0]   route_sure,     // routable at the next edge
+  output logic [SLICES*BINS_PER_SLICE-1:0]   route_if_free,  // unless a ray takes its credit now
   input  logic [SLICES-1:0][SLICES:0]        take_grant,    // output slice, input
   input  logic [SLICES:0][BINS_PER_SLICE-1:0] take_local,   // one-hot local bin of each input
   input  logic [SLICES-1:0]                  credit_valid,
@@ -78,6 +80,12 @@ module rbd_bin_table
   logic              exchange_ready;
   logic [PBIN_W-1:0] lookup_a;
   logic [PBIN_W-1:0] lookup_b;
+  logic [MAP_ENTRIES-1:0] swap_hot_a;   // one-hot swap_hash_a
+  logic [MAP_ENTRIES-1:0] swap_hot_b;
+  logic              marker_a_next;
+  logic              marker_b_next;
+  logic [SLICES-1:0] marker_valid_next;
+  logic [SLICES-1:0][LBIN_W-1:0] marker_bin_next;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [PBIN_W-1:0] scan_entry;       // only the slice field is scanned
   /* verilator lint_on UNUSEDSIGNAL */
@@ -93,15 +101,13 @@ module rbd_bin_table
   endfunction
 
   // MAP READ
-  // A skid head read in the exchange cycle sees the exchanged entries, the
-  // same as a ray already held in a map-read register.
+  // A skid head read in the exchange cycle sees the old entry. The crossbar
+  // holds such a ray back for one cycle and retags it.
   always_comb begin
     for (int i = 0; i <= SLICES; i++) begin
-      lookup_tag[i] = map[lookup_hash[i]];
-      if (exchange && lookup_hash[i] == swap_hash_a) begin
-        lookup_tag[i] = swap_bin_b;
-      end else if (exchange && lookup_hash[i] == swap_hash_b) begin
-        lookup_tag[i] = swap_bin_a;
+      lookup_tag[i] = '0;
+      for (int h = 0; h < MAP_ENTRIES; h++) begin
+        lookup_tag[i] |= {PBIN_W{lookup_hot[i][h]}} & map[h];
       end
     end
   end
@@ -149,6 +155,15 @@ module rbd_bin_table
     end
   end
 
+  // A bin is routable at the next edge if it stays open and has a credit
+  // left after this cycle's take and return.
+  always_comb begin
+    for (int p = 0; p < BINS; p++) begin
+      route_sure[p] = open_next[p] && (give[p] || credit[p] > 4'd1);
+      route_if_free[p] = open_next[p] && !give[p] && credit[p] == 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit   <= {BINS{FULL}};
@@ -162,7 +177,7 @@ module rbd_bin_table
         end else if (give[p] && !take[p]) begin
           credit[p] <= credit[p] + 4'd1;
         end
-        routable[p] <= open_next[p] && (give[p] || credit[p] > 4'd1 || (credit[p] == 4'd1 && !take[p]));
+        routable[p] <= route_sure[p] || (route_if_free[p] && !take[p]);
 
         assert (!(take[p] && !give[p] && credit[p] == 4'd0));
         assert (!(give[p] && !take[p] && credit[p] == FULL));
@@ -192,8 +207,15 @@ module rbd_bin_table
   // SWAP SEQUENCER
   // The two map entries are read into registers a cycle ahead of the
   // close, which keeps the 128-entry reads off the close and count logic.
-  assign lookup_a = map[swap_hash_a];
-  assign lookup_b = map[swap_hash_b];
+  // Reads and the exchange select entries by one-hot copies of the hashes.
+  always_comb begin
+    lookup_a = '0;
+    lookup_b = '0;
+    for (int h = 0; h < MAP_ENTRIES; h++) begin
+      lookup_a |= {PBIN_W{swap_hot_a[h]}} & map[h];
+      lookup_b |= {PBIN_W{swap_hot_b[h]}} & map[h];
+    end
+  end
   assign close = (state == SWAP_CLOSE) && (swap_bin_a != swap_bin_b);
   assign drained = !marker_a && !marker_b && credit[bin_index(swap_bin_a)] == FULL && credit[bin_index(swap_bin_b)] == FULL;
   assign exchange = (state == SWAP_WAIT) && exchange_ready;
@@ -239,6 +261,8 @@ module rbd_bin_table
     if (state == SWAP_IDLE) begin
       swap_hash_a <= held_valid ? held_a : balance_swap_a;
       swap_hash_b <= held_valid ? held_b : balance_swap_b;
+      swap_hot_a  <= MAP_ENTRIES'(1) << (held_valid ? held_a : balance_swap_a);
+      swap_hot_b  <= MAP_ENTRIES'(1) << (held_valid ? held_b : balance_swap_b);
     end
     if (state == SWAP_READ) begin
       swap_bin_a <= lookup_a;
@@ -255,39 +279,63 @@ module rbd_bin_table
         map[h] <= reset_entry(h);
       end
     end else if (exchange) begin
-      map[swap_hash_a] <= swap_bin_b;
-      map[swap_hash_b] <= swap_bin_a;
+      for (int h = 0; h < MAP_ENTRIES; h++) begin
+        if (swap_hot_b[h]) begin
+          map[h] <= swap_bin_a;
+        end else if (swap_hot_a[h]) begin
+          map[h] <= swap_bin_b;
+        end
+      end
     end
   end
 
   // FLUSH MARKERS
   // Both bins can belong to one slice, and the marker of bin A then goes first.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      marker_a <= 1'b0;
-      marker_b <= 1'b0;
-    end else if (close) begin
-      marker_a <= 1'b1;
-      marker_b <= 1'b1;
+  // The per-slice marker outputs are registers, because they gate the
+  // crossbar's grant.
+  always_comb begin
+    marker_a_next = marker_a;
+    marker_b_next = marker_b;
+    if (close) begin
+      marker_a_next = 1'b1;
+      marker_b_next = 1'b1;
     end else begin
       if (marker_sent[swap_bin_a[PBIN_W-1 -: 2]] && marker_a) begin
-        marker_a <= 1'b0;
+        marker_a_next = 1'b0;
       end
       if (marker_sent[swap_bin_b[PBIN_W-1 -: 2]] && marker_b && !(marker_a && swap_bin_a[PBIN_W-1 -: 2] == swap_bin_b[PBIN_W-1 -: 2])) begin
-        marker_b <= 1'b0;
+        marker_b_next = 1'b0;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      marker_valid_next[s] = 1'b0;
+      marker_bin_next[s] = swap_bin_b[LBIN_W-1:0];
+      if (marker_a_next && swap_bin_a[PBIN_W-1 -: 2] == 2'(s)) begin
+        marker_valid_next[s] = 1'b1;
+        marker_bin_next[s] = swap_bin_a[LBIN_W-1:0];
+      end else if (marker_b_next && swap_bin_b[PBIN_W-1 -: 2] == 2'(s)) begin
+        marker_valid_next[s] = 1'b1;
       end
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_a <= 1'b0;
+      marker_b <= 1'b0;
+      marker_valid <= '0;
+    end else begin
+      marker_a <= marker_a_next;
+      marker_b <= marker_b_next;
+      marker_valid <= marker_valid_next;
+    end
+    marker_bin <= marker_bin_next;
+  end
+
+  always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      marker_valid[s] = 1'b0;
-      marker_bin[s] = swap_bin_b[LBIN_W-1:0];
-      if (marker_a && swap_bin_a[PBIN_W-1 -: 2] == 2'(s)) begin
-        marker_valid[s] = 1'b1;
-        marker_bin[s] = swap_bin_a[LBIN_W-1:0];
-      end else if (marker_b && swap_bin_b[PBIN_W-1 -: 2] == 2'(s)) begin
-        marker_valid[s] = 1'b1;
+      if (rst_n) begin
+        assert (marker_valid[s] == ((marker_a && swap_bin_a[PBIN_W-1 -: 2] == 2'(s)) || (marker_b && swap_bin_b[PBIN_W-1 -: 2] == 2'(s))));
       end
     end
   end

@@ -33,6 +33,10 @@ module rbd_reentry_key
   logic [1:0]                  read_index;
   logic [2:0]                  count;
 
+  logic                        head_valid;
+  logic [RAY_W-1:0]            head_ray;
+  logic                        head_clk;
+  logic                        head_load;
   logic                        quantize_ready;
   logic                        cells_valid;
   logic                        cells_ready;
@@ -59,7 +63,32 @@ module rbd_reentry_key
     assign entry[k] = stored;
   end
 
-  assign pop = (count != 3'd0) && quantize_ready;
+  // HEAD
+  // The entry is read into a head register ahead of the quantizer, which
+  // keeps the 256-bit read select off the quantizer's first stage.
+  assign head_load = (count != 3'd0) && (!head_valid || quantize_ready);
+  assign pop = head_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (quantize_ready) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  rbd_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_ray <= entry[read_index];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,9 +111,9 @@ module rbd_reentry_key
   rbd_quantize u_quantize (
     .clk        (clk),
     .rst_n      (rst_n),
-    .in_valid   (count != 3'd0),
+    .in_valid   (head_valid),
     .in_ready   (quantize_ready),
-    .in_ray     (entry[read_index]),
+    .in_ray     (head_ray),
     .box_exp    (box_exp),
     .box_base_x (box_base_x),
     .box_base_y (box_base_y),

@@ -71,6 +71,8 @@ module rbd_spill
   logic [PTR_W-1:0]  read_ptr;       // reads issued
   logic [PTR_W-1:0]  response_ptr;   // read responses received
   logic [2:0]        reserved;       // re-entry buffer places held by reads
+  logic [PTR_W-1:0]  fill_next;
+  logic              room_below;     // fill below the size, registered
 
   // write queue
   logic              head_busy;
@@ -265,15 +267,21 @@ module rbd_spill
   // A ray from a slice takes a place, a re-entered ray that is granted to an
   // owner or lost to a read error frees one, and a re-entered ray that spills
   // again keeps its own.
+  // Room is registered from the next fill, because it feeds the crossbar's
+  // requests. Only the disabled size is read directly.
+  assign fill_next = fill + 21'(push_valid && push_new) - 21'(reentry_granted) - 21'(read_drop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill <= '0;
+      fill       <= '0;
+      room_below <= 1'b0;
     end else begin
-      fill <= fill + 21'(push_valid && push_new) - 21'(reentry_granted) - 21'(read_drop);
+      fill       <= fill_next;
+      room_below <= fill_next < size;
     end
   end
 
-  assign room = (size_log2 != 5'd0) && (fill < size);
+  assign room = (size_log2 != 5'd0) && room_below;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

@@ -103,9 +103,11 @@ module rbd_spine
   logic [SLICES:0]                     xbar_in_ready;
   logic [SLICES:0][RAY_W-1:0]          xbar_in_data;
   logic [SLICES:0][HASH_W-1:0]         xbar_in_hash;
-  logic [SLICES:0][HASH_W-1:0]         lookup_hash;
+  logic [SLICES:0][MAP_ENTRIES-1:0]    lookup_hot;
   logic [SLICES:0][PBIN_W-1:0]         lookup_tag;
   logic [BINS-1:0]                     routable;
+  logic [BINS-1:0]                     route_sure;
+  logic [BINS-1:0]                     route_if_free;
   logic [SLICES-1:0][SLICES:0]         take_grant;
   logic [SLICES:0][BINS_PER_SLICE-1:0] take_local;
   logic [SLICES-1:0]                   marker_valid;
@@ -216,9 +218,11 @@ module rbd_spine
     .spill_new       (spill_push_new),
     .spill_room      (spill_room),
     .reentry_granted (reentry_granted),
-    .lookup_hash     (lookup_hash),
+    .lookup_hot      (lookup_hot),
     .lookup_tag      (lookup_tag),
     .routable        (routable),
+    .route_sure      (route_sure),
+    .route_if_free   (route_if_free),
     .take_grant      (take_grant),
     .take_local      (take_local),
     .marker_valid    (marker_valid),
@@ -237,9 +241,11 @@ module rbd_spine
   rbd_bin_table u_bin_table (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
-    .lookup_hash        (lookup_hash),
+    .lookup_hot         (lookup_hot),
     .lookup_tag         (lookup_tag),
     .routable           (routable),
+    .route_sure         (route_sure),
+    .route_if_free      (route_if_free),
     .take_grant         (take_grant),
     .take_local         (take_local),
     .credit_valid       (slice_credit_valid),

@@ -141,6 +141,7 @@ module rbd_spine_regs
   logic                        swap_event;
   logic                        done_event;
   logic                        capture;
+  logic                        capture_armed;
   logic                        done_toggle;
   snapshot_t                   core_snapshot;
   snapshot_t                   live;
@@ -336,14 +337,18 @@ module rbd_spine_regs
   end
 
   // SNAPSHOT CAPTURE
-  // The arrival index is loaded with the command and the copy is taken one
-  // cycle later, so every value of the copy comes from that one cycle.
+  // The arrival index is loaded with the command and the copy is taken two
+  // cycles later, because the balancer's registered read of that hash
+  // needs the cycle between. The arrival count is then one cycle older than
+  // the other values of the copy, which all come from one cycle.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      capture     <= 1'b0;
-      done_toggle <= 1'b0;
+      capture_armed <= 1'b0;
+      capture       <= 1'b0;
+      done_toggle   <= 1'b0;
     end else begin
-      capture <= snapshot_event;
+      capture_armed <= snapshot_event;
+      capture       <= capture_armed;
       if (capture) begin
         done_toggle <= !done_toggle;
       end

@@ -28,9 +28,11 @@ module rbd_xbar
   output logic                                reentry_granted, // re-entered ray to its owner
 
   // BIN TABLE
-  output logic [SLICES:0][HASH_W-1:0]         lookup_hash,
+  output logic [SLICES:0][MAP_ENTRIES-1:0]    lookup_hot,      // skid head hash, one-hot
   input  logic [SLICES:0][PBIN_W-1:0]         lookup_tag,
-  input  logic [SLICES*BINS_PER_SLICE-1:0]    routable,
+  input  logic [SLICES*BINS_PER_SLICE-1:0]    routable,        // checks the live bits only
+  input  logic [SLICES*BINS_PER_SLICE-1:0]    route_sure,
+  input  logic [SLICES*BINS_PER_SLICE-1:0]    route_if_free,
   output logic [SLICES-1:0][SLICES:0]         take_grant,
   output logic [SLICES:0][BINS_PER_SLICE-1:0] take_local,
   input  logic [SLICES-1:0]                   marker_valid,
@@ -48,12 +50,14 @@ module rbd_xbar
 );
 
   localparam int PORTS = SLICES + 1;
-  localparam int SKID_W = RAY_W + HASH_W;
+  localparam int SKID_W = RAY_W + HASH_W + MAP_ENTRIES;
 
   // input skid heads
   logic [PORTS-1:0]                     head_valid;
   logic [PORTS-1:0][RAY_W-1:0]          head_data;
   logic [PORTS-1:0][HASH_W-1:0]         head_hash;
+  logic [PORTS-1:0][MAP_ENTRIES-1:0]    head_hot;
+  logic [PORTS-1:0][MAP_ENTRIES-1:0]    in_hot;
 
   // map-read registers
   logic [PORTS-1:0]                     map_valid;
@@ -64,11 +68,22 @@ module rbd_xbar
   logic [PORTS-1:0]                     map_load;
   logic [PORTS-1:0]                     map_clk;
   logic [PORTS-1:0][PBIN_W-1:0]         tag_next;
+  logic [PORTS-1:0][PBIN_W-1:0]         held_tag;
+  logic [PORTS-1:0]                     stale;        // loaded with an old entry at the exchange
   logic [PORTS-1:0][1:0]                next_slice;
   logic [PORTS-1:0][LBIN_W-1:0]         map_tag_local;
 
-  // grant
+  // live routable bits
   logic [PORTS-1:0]                     ray_routable;
+  logic [PORTS-1:0]                     granted_owner;
+  logic [PORTS-1:0]                     sure_load;
+  logic [PORTS-1:0]                     free_load;
+  logic [PORTS-1:0]                     taken_load;
+  logic [PORTS-1:0]                     sure_hold;
+  logic [PORTS-1:0]                     free_hold;
+  logic [PORTS-1:0]                     taken_hold;
+
+  // grant
   logic [PORTS-1:0][PORTS-1:0]          request;      // output, input
   logic [PORTS-1:0][PORTS-1:0]          pick;
   logic [PORTS-1:0][PORTS-1:0]          grant;
@@ -94,6 +109,10 @@ module rbd_xbar
     return result;
   endfunction
 
+  function automatic int bin_index(input logic [PBIN_W-1:0] tag);
+    return int'(tag[PBIN_W-1 -: 2]) * BINS_PER_SLICE + int'(tag[LBIN_W-1:0]);
+  endfunction
+
   function automatic logic [PORTS-1:0] above(input logic [PORTS-1:0] one_hot);
     logic [PORTS-1:0] result;
     result = '0;
@@ -104,7 +123,11 @@ module rbd_xbar
   endfunction
 
   // INPUT SKIDS
+  // The hash is decoded on its way into the skid, so that the map read at the skid head is an
+  // AND-OR of one-hot selects instead of a 128-way mux behind a high-fanout binary select.
   for (genvar i = 0; i < PORTS; i++) begin : g_input
+    assign in_hot[i] = MAP_ENTRIES'(1) << in_hash[i];
+
     rbd_xbar_skid #(
       .WIDTH (SKID_W)
     ) u_skid (
@@ -113,10 +136,10 @@ module rbd_xbar
       .scan_en   (scan_en),
       .in_valid  (in_valid[i]),
       .in_ready  (in_ready[i]),
-      .in_data   ({in_hash[i], in_data[i]}),
+      .in_data   ({in_hot[i], in_hash[i], in_data[i]}),
       .out_valid (head_valid[i]),
       .out_ready (map_load[i]),
-      .out_data  ({head_hash[i], head_data[i]})
+      .out_data  ({head_hot[i], head_hash[i], head_data[i]})
     );
 
     rbd_clock_gate u_map_gate (
@@ -137,20 +160,40 @@ module rbd_xbar
     assign map_tag_local[i] = map_tag[i][LBIN_W-1:0];
   end
 
-  assign lookup_hash = head_hash;
+  assign lookup_hot = head_hot;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PORTS; i++) begin
+      if (rst_n && head_valid[i]) begin
+        assert (head_hot[i] == MAP_ENTRIES'(1) << head_hash[i]);
+      end
+    end
+  end
 
   // MAP-READ REGISTERS
   // A held ray is retagged when its hash takes part in an exchange, so a ray
-  // that waited through a swap goes to the bin its hash owns now.
+  // that waited through a swap goes to the bin its hash owns now. A ray that
+  // read the map in the exchange cycle got the old entry. It is marked stale,
+  // requests nothing for one cycle and is retagged at its end, which keeps
+  // the exchange compare off the map read.
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
-      tag_next[i] = map_tag[i];
-      if (map_load[i]) begin
-        tag_next[i] = lookup_tag[i];
-      end else if (exchange && map_hash[i] == swap_hash_a) begin
-        tag_next[i] = swap_bin_b;
-      end else if (exchange && map_hash[i] == swap_hash_b) begin
-        tag_next[i] = swap_bin_a;
+      held_tag[i] = map_tag[i];
+      if ((exchange || stale[i]) && map_hash[i] == swap_hash_a) begin
+        held_tag[i] = swap_bin_b;
+      end else if ((exchange || stale[i]) && map_hash[i] == swap_hash_b) begin
+        held_tag[i] = swap_bin_a;
+      end
+      tag_next[i] = map_load[i] ? lookup_tag[i] : held_tag[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PORTS; i++) begin
+      if (!rst_n) begin
+        stale[i] <= 1'b0;
+      end else begin
+        stale[i] <= exchange && map_load[i] && (head_hash[i] == swap_hash_a || head_hash[i] == swap_hash_b);
       end
     end
   end
@@ -194,22 +237,71 @@ module rbd_xbar
     end
   end
 
-  // REQUESTS
+  // LIVE ROUTABLE BITS
+  // Each map-read register carries the routable bit of its bin, so that the
+  // requests start from flops instead of a 128-way read of the bin table's
+  // routable vector. At every edge the bit takes the value that the bin
+  // table's routable flop of the register's next bin takes at that edge:
+  // routable if sure, or if it has its last credit and no ray of that bin is
+  // granted to its owner in this cycle. The bin table gives the two vectors,
+  // and a grant can only take the bin of one of the five map-read registers,
+  // so comparing tags stands in for the credit take. The assertion below
+  // holds the bit to the bin table's vector on every valid register.
   always_comb begin
-    for (int i = 0; i < PORTS; i++) begin
-      ray_routable[i] = 1'b0;
+    for (int j = 0; j < PORTS; j++) begin
+      granted_owner[j] = 1'b0;
       for (int s = 0; s < SLICES; s++) begin
-        ray_routable[i] |= map_slice[i][s] && routable[s*BINS_PER_SLICE + int'(map_tag[i][LBIN_W-1:0])];
+        granted_owner[j] |= grant[s][j];
+      end
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      sure_load[i] = 1'b0;
+      free_load[i] = 1'b0;
+      for (int b = 0; b < SLICES * BINS_PER_SLICE; b++) begin
+        sure_load[i] |= bin_index(lookup_tag[i]) == b && route_sure[b];
+        free_load[i] |= bin_index(lookup_tag[i]) == b && route_if_free[b];
+      end
+      sure_hold[i] = route_sure[bin_index(held_tag[i])];
+      free_hold[i] = route_if_free[bin_index(held_tag[i])];
+      taken_load[i] = 1'b0;
+      taken_hold[i] = 1'b0;
+      for (int j = 0; j < PORTS; j++) begin
+        taken_load[i] |= granted_owner[j] && lookup_tag[i] == map_tag[j];
+        taken_hold[i] |= granted_owner[j] && held_tag[i] == map_tag[j];
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ray_routable <= '1;
+    end else begin
+      for (int i = 0; i < PORTS; i++) begin
+        if (map_load[i]) begin
+          ray_routable[i] <= sure_load[i] || (free_load[i] && !taken_load[i]);
+        end else begin
+          ray_routable[i] <= sure_hold[i] || (free_hold[i] && !taken_hold[i]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PORTS; i++) begin
+      if (rst_n && map_valid[i]) begin
+        assert (ray_routable[i] == routable[bin_index(map_tag[i])]);
+      end
+    end
+  end
+
+  // REQUESTS
+
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
       for (int s = 0; s < SLICES; s++) begin
-        request[s][i] = map_valid[i] && ray_routable[i] && map_slice[i][s];
+        request[s][i] = map_valid[i] && !stale[i] && ray_routable[i] && map_slice[i][s];
       end
-      request[SLICES][i] = map_valid[i] && !ray_routable[i] && (i == SLICES || spill_room);
+      request[SLICES][i] = map_valid[i] && !stale[i] && !ray_routable[i] && (i == SLICES || spill_room);
     end
   end
 
@@ -279,12 +371,14 @@ module rbd_xbar
     assign send_marker[o] = marker_valid[o] && can_load[o];
     assign ray_load[o] = |grant[o];
 
+    // The data and bin select on the pick, which the lane's ready does not
+    // gate: the registers load only when the pick is granted.
     always_comb begin
       ray_data = '0;
       ray_bin = '0;
       for (int i = 0; i < PORTS; i++) begin
-        ray_data |= {RAY_W{grant[o][i]}} & map_data[i];
-        ray_bin |= {LBIN_W{grant[o][i]}} & map_tag_local[i];
+        ray_data |= {RAY_W{pick[o][i]}} & map_data[i];
+        ray_bin |= {LBIN_W{pick[o][i]}} & map_tag_local[i];
       end
     end
 
@@ -317,10 +411,11 @@ module rbd_xbar
   assign marker_sent = send_marker;
 
   // SPILL OUTPUT
+  // The data selects on the pick; the spill port takes it only with spill_valid.
   always_comb begin
     spill_data = '0;
     for (int i = 0; i < PORTS; i++) begin
-      spill_data |= {RAY_W{grant[SLICES][i]}} & map_data[i];
+      spill_data |= {RAY_W{pick[SLICES][i]}} & map_data[i];
     end
   end
 

@@ -11,6 +11,7 @@ export SDC_FILE = $(RBD_FLOW)/rbd_top/rbd_top.sdc
 export RBD_SLICE_VIEWS ?= $(RBD_ROOT)/build/rbd_slice/views
 export ADDITIONAL_LEFS += $(RBD_SLICE_VIEWS)/rbd_slice.lef
 export ADDITIONAL_LIBS += $(RBD_SLICE_VIEWS)/rbd_slice_slow.lib
+export ADDITIONAL_GDS += $(RBD_SLICE_GDS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(RBD_SLICE_VIEWS)/rbd_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(RBD_SLICE_VIEWS)/rbd_slice_fast.lib
 
