@@ -40,6 +40,16 @@ module rbd_bin_store
   output logic                         ray_written
 );
 
+  // Simulations start from random values, so the assertions wait until the
+  // reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int BINS = BINS_PER_SLICE;
   localparam int QUEUE_W = $clog2(BINS + 1);
 
@@ -298,7 +308,7 @@ module rbd_bin_store
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(writer_request && writer_free == '0))
         else $error("ray received for bin %0d with no free slot", rx_bin);
       assert (queue_count <= QUEUE_W'(BINS))

@@ -49,6 +49,16 @@ module rbd_bin_table
   output logic                               swap_busy
 );
 
+  // Simulations start from random values, so the assertions wait until the
+  // reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int BINS = SLICES * BINS_PER_SLICE;
   localparam logic [3:0] FULL = 4'(SLOTS);
 
@@ -179,8 +189,10 @@ module rbd_bin_table
         end
         routable[p] <= route_sure[p] || (route_if_free[p] && !take[p]);
 
-        assert (!(take[p] && !give[p] && credit[p] == 4'd0));
-        assert (!(give[p] && !take[p] && credit[p] == FULL));
+        if (reset_seen) begin
+          assert (!(take[p] && !give[p] && credit[p] == 4'd0));
+          assert (!(give[p] && !take[p] && credit[p] == FULL));
+        end
       end
     end
   end
@@ -334,7 +346,7 @@ module rbd_bin_table
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (marker_valid[s] == ((marker_a && swap_bin_a[PBIN_W-1 -: 2] == 2'(s)) || (marker_b && swap_bin_b[PBIN_W-1 -: 2] == 2'(s))));
       end
     end

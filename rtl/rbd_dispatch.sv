@@ -41,6 +41,16 @@ module rbd_dispatch
   output logic [LBIN_W-1:0]            xbar_credit_bin
 );
 
+  // Simulations start from random values, so the assertions wait until the
+  // reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int CREDIT_W = $clog2(PKT_CREDITS + 1);
   localparam int BEAT_STAGES = 3;   // bank input, SRAM, read register
 
@@ -246,7 +256,7 @@ module rbd_dispatch
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (beat_credits <= CREDIT_W'(PKT_CREDITS))
         else $error("beat credits above %0d", PKT_CREDITS);
       assert (!(packet_active && packet_unread == '0))

@@ -25,6 +25,16 @@ module rbd_reentry_key
   output logic [HASH_W-1:0]            out_hash
 );
 
+  // Simulations start from random values, so the assertions wait until the
+  // reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = 4;
 
   logic [DEPTH-1:0][RAY_W-1:0] entry;
@@ -103,7 +113,9 @@ module rbd_reentry_key
         read_index <= read_index + 2'd1;
       end
       count <= count + 3'(push_valid) - 3'(pop);
-      assert (!(push_valid && count == 3'(DEPTH)));
+      if (reset_seen) begin
+        assert (!(push_valid && count == 3'(DEPTH)));
+      end
     end
   end
 

@@ -61,6 +61,16 @@ module rbd_spill
   output logic [20:0]           fill
 );
 
+  // Simulations start from random values, so the assertions wait until the
+  // reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int PTR_W = 21;
   localparam int REENTRY_DEPTH = 4;
 
@@ -284,7 +294,7 @@ module rbd_spill
   assign room = (size_log2 != 5'd0) && room_below;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push_valid && !push_ready));
       assert (!(read_ok && reserved == 3'd0));
     end

@@ -49,6 +49,16 @@ module rbd_xbar
   output logic [SLICES:0][HASH_W-1:0]         arrival_hash
 );
 
+  // Simulations start from random values, so the assertions wait until the
+  // reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int PORTS = SLICES + 1;
   localparam int SKID_W = RAY_W + HASH_W + MAP_ENTRIES;
 
@@ -164,7 +174,7 @@ module rbd_xbar
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < PORTS; i++) begin
-      if (rst_n && head_valid[i]) begin
+      if (rst_n && reset_seen && head_valid[i]) begin
         assert (head_hot[i] == MAP_ENTRIES'(1) << head_hash[i]);
       end
     end
@@ -288,7 +298,7 @@ module rbd_xbar
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < PORTS; i++) begin
-      if (rst_n && map_valid[i]) begin
+      if (rst_n && reset_seen && map_valid[i]) begin
         assert (ray_routable[i] == routable[bin_index(map_tag[i])]);
       end
     end

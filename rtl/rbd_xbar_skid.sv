@@ -13,6 +13,16 @@ module rbd_xbar_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
+  // Simulations start from random values, so the assertions wait until the
+  // reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [1:0]       count;
   logic [1:0]       count_next;
   logic             push;
@@ -75,7 +85,7 @@ module rbd_xbar_skid #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && count == 2'd2));
     end
   end
