@@ -14,6 +14,7 @@ module rbd_cluster #(
 
   // CONTROLS
   bit hold_credits = 1'b0;       // consume nothing while set
+  int allowance = 0;             // beats still consumed while credits are held
   int consume_gap = 0;           // idle cycles after each consumed beat
   int random_gap = 0;            // extra random idle cycles, 0 to this value
   bit enabled = 1'b0;            // set once the first reset has acted
@@ -68,6 +69,7 @@ module rbd_cluster #(
     if (!core_rst_n || !enabled) begin
       buffered = 0;
       gap_left = 0;
+      allowance = 0;
     end else begin
       if (pkt_valid) begin
         beats_received++;
@@ -78,9 +80,11 @@ module rbd_cluster #(
       end
       if (gap_left > 0) begin
         gap_left--;
-      end else if (buffered > 0 && !hold_credits) begin
+      end else if (buffered > 0 && (!hold_credits || allowance > 0)) begin
         buffered--;
         credit_next = 1'b1;
+        if (hold_credits)
+          allowance--;
         gap_left = consume_gap + (random_gap > 0 ? $urandom_range(random_gap) : 0);
       end
     end

@@ -90,6 +90,12 @@ module rbd_scoreboard (
   int          other_hash_of_id[bit [31:0]];
   int          delivered_bin[bit [31:0]];
   bit          loss_allowed[bit [31:0]];
+  bit          must_spill[bit [31:0]];
+  bit          age_probe[bit [31:0]];         // lone rays whose age flush is timed
+  int          age_probe_limit = 0;           // AGE_LIMIT applied while they wait
+  int          age_probe_seen = 0;
+  int          age_probe_earliest = 0;
+  int          age_probe_latest = 0;
   int          offered_by_bin[PBINS];
 
   // COUNTS SINCE THE LAST CORE RESET
@@ -361,6 +367,19 @@ module rbd_scoreboard (
     loss_allowed[id] = 1'b1;
   endfunction
 
+  // A ray offered while both bins of its swap are closed may reach a bin only through the spill buffer.
+  function automatic void expect_spill(bit [31:0] id);
+    must_spill[id] = 1'b1;
+  endfunction
+
+  function automatic int stored_in(int slice);
+    int count = 0;
+    foreach (in_flight[id])
+      if (in_flight[id].t_write != 0.0 && in_flight[id].written_slice == slice)
+        count++;
+    return count;
+  endfunction
+
   function automatic int in_flight_count();
     return in_flight.num();
   endfunction
@@ -505,6 +524,9 @@ module rbd_scoreboard (
         continue;
       if (in_flight[entry.ray_id].t_write != 0.0)
         fail($sformatf("ray %h written to SRAM twice", entry.ray_id));
+      if (must_spill.exists(entry.ray_id) && !spilled.exists(entry.ray_id))
+        fail($sformatf("ray %h, offered while its swap had closed both bins, was written in slice %0d without spilling",
+                       entry.ray_id, entry.slice));
       in_flight[entry.ray_id].t_write = entry.time_ps;
       in_flight[entry.ray_id].written_slice = entry.slice;
       rays_written[entry.slice]++;
@@ -619,6 +641,21 @@ module rbd_scoreboard (
                          bin_name(bin), bin_name(ray.expected_bin), ray.t_accept, hashes));
         end
       end
+    end
+
+    // A lone ray leaves by age, no earlier than AGE_LIMIT - 1 ticks of 16 cycles after its write
+    if (age_probe.exists(id) && ray.t_write != 0.0) begin
+      int waited = cycles_between(ray.t_write, t_now);
+      if (age_probe_seen == 0 || waited < age_probe_earliest)
+        age_probe_earliest = waited;
+      if (waited > age_probe_latest)
+        age_probe_latest = waited;
+      age_probe_seen++;
+      if (!(first && last))
+        fail($sformatf("cluster %0d: lone ray %h of bin %s was sent in a packet of several beats", n, id, bin_name(bin)));
+      else if (waited < 16 * (age_probe_limit - 1) || waited > 16 * age_probe_limit + 32)
+        fail($sformatf("cluster %0d: lone ray %h of bin %s was sent %0d cycles after its write, AGE_LIMIT %0d allows %0d to %0d",
+                       n, id, bin_name(bin), waited, age_probe_limit, 16 * (age_probe_limit - 1), 16 * age_probe_limit + 32));
     end
 
     // Uncontended rays lose their claim when their owner dispatches near their write

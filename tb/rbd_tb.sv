@@ -353,6 +353,25 @@ module rbd_tb;
     endcase
   endfunction
 
+  // Beats that the slice can still send before it runs out of credits
+  function automatic int beats_open(int n);
+    case (n)
+      0: return PKT_CREDITS - u_cluster0.buffered + u_cluster0.allowance;
+      1: return PKT_CREDITS - u_cluster1.buffered + u_cluster1.allowance;
+      2: return PKT_CREDITS - u_cluster2.buffered + u_cluster2.allowance;
+      default: return PKT_CREDITS - u_cluster3.buffered + u_cluster3.allowance;
+    endcase
+  endfunction
+
+  function automatic void allow_beats(int n, int beats);
+    case (n)
+      0: u_cluster0.allowance += beats;
+      1: u_cluster1.allowance += beats;
+      2: u_cluster2.allowance += beats;
+      default: u_cluster3.allowance += beats;
+    endcase
+  endfunction
+
   function automatic void consume_slowly(int random_gap);
     u_cluster0.random_gap = random_gap;
     u_cluster1.random_gap = random_gap;
@@ -860,8 +879,10 @@ module rbd_tb;
     consume_slowly(0);
 
     // Shadows written without APPLY change no binning, in the slices or at re-entry
-    // Every ray is delivered before the next apply, so each is held to the applied box and matrix.
+    // Every ray is delivered before the next apply, so each is held to the applied box and matrix. The
+    // applied matrix folds in every cell bit, so that a base of any axis taken early moves the bin.
     set_age_limit(1);
+    write_shadows(rotated_config(7));
     apply_shadows();
     returns_before = u_l2.returns_total;
     unapplied.box_exp = 8'sd1;
@@ -970,6 +991,124 @@ module rbd_tb;
         return h;
     return 0;
   endfunction
+
+  // Lets a slice whose cluster withholds credits send every ray that it holds, and no more, so that it
+  // is out of beat credits again afterwards.
+  task automatic release_stored(input int slice);
+    int open_beats = beats_open(slice);
+    int stored = u_scoreboard.stored_in(slice);
+    if (stored > open_beats)
+      allow_beats(slice, stored - open_beats);
+  endtask
+
+  function automatic bit all_delivered(bit [31:0] ids[$]);
+    foreach (ids[i])
+      if (!u_scoreboard.delivered.exists(ids[i]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int spilled_probes();
+    int count = 0;
+    foreach (u_scoreboard.must_spill[id])
+      if (u_scoreboard.spilled.exists(id))
+        count++;
+    return count;
+  endfunction
+
+  // Every physical bin in turn is closed by a swap that cannot finish, because a ray waits in one of its
+  // two bins while every cluster withholds its beat credits. Rays of both hashes offered once the swap
+  // shows in progress must spill, never enter a bin before the exchange, and then reach the new bins.
+  task automatic swap_close_sweep();
+    realtime requested;
+    realtime completed;
+    logic [31:0] swap_status;
+    logic [255:0] ray;
+    int first_bins[$];
+    int second_bins[$];
+    set_spill(6);
+    set_age_limit(1);
+    apply_shadows();
+
+    // Spend the beat credits of every slice on two full packets
+    for (int n = 0; n < SLICES; n++) begin
+      hold_credits(n, 1'b1);
+      for (int r = 0; r < 2 * SLOTS; r++) begin
+        void'(ray_for_bin(make_bin(n, BINS_PER_SLICE - 1), ray));
+        push_ray(n, ray);
+      end
+    end
+    for (int i = 0; i < 3000 && !(beats_open(0) == 0 && beats_open(1) == 0 && beats_open(2) == 0 && beats_open(3) == 0); i++)
+      core_cycles(1);
+    for (int n = 0; n < SLICES; n++)
+      if (beats_open(n) != 0)
+        fail($sformatf("slice %0d kept %0d beat credits after two packets with credits withheld", n, beats_open(n)));
+
+    // Bins of slices 0 and 1, and 2 and 3, are paired in even rows, 0 and 3, and 1 and 2, in odd rows
+    for (int b = 0; b < BINS_PER_SLICE; b++) begin
+      first_bins.push_back(make_bin(0, b));
+      second_bins.push_back(make_bin(b % 2 == 0 ? 1 : 3, b));
+      first_bins.push_back(make_bin(2, b));
+      second_bins.push_back(make_bin(b % 2 == 0 ? 3 : 1, b));
+    end
+
+    foreach (first_bins[p]) begin
+      int bin_a = first_bins[p];
+      int bin_b = second_bins[p];
+      int hash_a = hash_in_bin(bin_a);
+      int hash_b = hash_in_bin(bin_b);
+      bit [31:0] held_id;
+      bit [31:0] ids[$];
+
+      // One ray waits in bin A, so the swap cannot drain
+      void'(ray_for_hash(hash_a, ray));
+      held_id = ray[255:224];
+      ids.push_back(held_id);
+      push_ray(p % SLICES, ray);
+      for (int i = 0; i < 100 && !(u_scoreboard.in_flight.exists(held_id) && u_scoreboard.in_flight[held_id].t_write != 0.0); i++)
+        core_cycles(1);
+
+      request_swap(hash_a, hash_b);
+      snapshot(SPINE_NODE, requested, completed);
+      ring_read(SPINE_NODE, REG_SWAP_STATUS, swap_status);
+      if (!swap_status[16] || int'(swap_status[15:0]) != swaps_expected - 1) begin
+        fail($sformatf("swap of bins %0d.%0d and %0d.%0d with a ray held in the first shows status %h, expected %0d completed and one in progress",
+                       bin_a >> LBIN_W, bin_a % BINS_PER_SLICE, bin_b >> LBIN_W, bin_b % BINS_PER_SLICE, swap_status, swaps_expected - 1));
+        break;
+      end
+      u_scoreboard.swap_seen_closed(hash_a, hash_b);
+
+      // Two rays of each hash from other clusters
+      for (int r = 0; r < 4; r++) begin
+        void'(ray_for_hash(r % 2 == 0 ? hash_a : hash_b, ray));
+        u_scoreboard.expect_spill(ray[255:224]);
+        ids.push_back(ray[255:224]);
+        push_ray((p + 1 + r) % SLICES, ray);
+      end
+      core_cycles(60);
+
+      // Both owners send what they hold, the swap exchanges, and the spilled rays re-enter into the new bins
+      for (int i = 0; i < 300 && !(all_delivered(ids) && u_scoreboard.stored_in(bin_a >> LBIN_W) == 0
+                                   && u_scoreboard.stored_in(bin_b >> LBIN_W) == 0); i++) begin
+        release_stored(bin_a >> LBIN_W);
+        release_stored(bin_b >> LBIN_W);
+        core_cycles(8);
+      end
+      if (!all_delivered(ids)) begin
+        fail($sformatf("rays of the swap of bins %0d.%0d and %0d.%0d were not delivered after their owners sent their bins",
+                       bin_a >> LBIN_W, bin_a % BINS_PER_SLICE, bin_b >> LBIN_W, bin_b % BINS_PER_SLICE));
+        break;
+      end
+    end
+
+    for (int n = 0; n < SLICES; n++)
+      hold_credits(n, 1'b0);
+    check_live_map(10);
+    u_scoreboard.quiet = 1'b1;
+    wait_delivered(3000);
+    $display("[%0t] swap sweep: %0d swaps, %0d rays offered while both bins were closed, %0d of them spilled", $realtime,
+             first_bins.size(), u_scoreboard.must_spill.num(), spilled_probes());
+  endtask
 
   task automatic test_swap();
     realtime requested;
@@ -1145,6 +1284,8 @@ module rbd_tb;
     ring_write(SPINE_NODE, REG_EPOCH_LEN, 32'd1024);
     apply_shadows();
     wait_delivered(3000);
+
+    swap_close_sweep();
   endtask
 
   // HOT BIN
@@ -1272,6 +1413,10 @@ module rbd_tb;
     ring_write(SPINE_NODE, REG_SPILL_BASE_HI, 32'h0);
     ring_write(SPINE_NODE, REG_SPILL_SIZE, 32'd19);
     expect_register(SPINE_NODE, REG_SPILL_SIZE, 32'd19, "SPILL_SIZE_LOG2 read-back");
+    ring_write(SPINE_NODE, REG_SPILL_SIZE, 32'd31);
+    ring_read(SPINE_NODE, REG_SPILL_SIZE, data);
+    if (data > 32'd20)
+      fail($sformatf("SPILL_SIZE_LOG2 reads %0d after a write of 31, and may hold at most 20", data));
     ring_write(SPINE_NODE, REG_SPILL_SIZE, 32'd0);
     ring_write(SPINE_NODE, REG_ARRIVAL_INDEX, 32'hFFFF_FF00 | 32'(MAP_ENTRIES - 1));
     expect_register(SPINE_NODE, REG_ARRIVAL_INDEX, 32'(MAP_ENTRIES - 1), "ARRIVAL_INDEX read-back");
@@ -1360,6 +1505,31 @@ module rbd_tb;
     apply_shadows();
   endtask
 
+  // One ray in every bin, each offered alone, so every bin leaves by its own age timer
+  task automatic age_sweep();
+    int limit = 4;
+    logic [255:0] ray;
+    set_age_limit(limit);
+    apply_shadows();
+    u_scoreboard.age_probe_limit = limit;
+    for (int b = 0; b < BINS_PER_SLICE; b++) begin
+      for (int n = 0; n < SLICES; n++) begin
+        void'(ray_for_bin(make_bin(n, b), ray));
+        u_scoreboard.age_probe[ray[255:224]] = 1'b1;
+        push_ray(n, ray);
+      end
+      core_cycles(6);
+    end
+    wait_delivered(1000);
+    u_scoreboard.report_missing(12);
+    $display("[%0t] age sweep: %0d lone rays sent %0d to %0d cycles after their writes at AGE_LIMIT %0d", $realtime,
+             u_scoreboard.age_probe_seen, u_scoreboard.age_probe_earliest, u_scoreboard.age_probe_latest, limit);
+    if (u_scoreboard.age_probe_seen != SLICES * BINS_PER_SLICE)
+      fail($sformatf("age sweep timed %0d lone rays, expected %0d", u_scoreboard.age_probe_seen, SLICES * BINS_PER_SLICE));
+    set_age_limit(32);
+    apply_shadows();
+  endtask
+
   // Counters are read back under traffic and compared with the counts at the request and shortly after it.
   task automatic check_counters(input bit exact);
     logic [31:0] count_before;
@@ -1407,8 +1577,8 @@ module rbd_tb;
     config_t cfg;
     int hash_a;
     int hash_b;
-    int arrival_hashes[3] = '{9, 41, 60};
-    int arrival_rays[3] = '{37, 11, 0};
+    int arrival_hashes[4] = '{9, 41, 60, 100};
+    int arrival_rays[4] = '{37, 11, 0, 4200};
     check_reset_values();
 
     // Arrival counters within one long epoch
@@ -1427,7 +1597,8 @@ module rbd_tb;
     foreach (arrival_hashes[i]) begin
       ring_write(SPINE_NODE, REG_ARRIVAL_INDEX, 32'(arrival_hashes[i]));
       snapshot(SPINE_NODE, requested, completed);
-      expect_register(SPINE_NODE, REG_ARRIVAL_COUNT, 32'(arrival_rays[i]), $sformatf("ARRIVAL_COUNT of hash %0d", arrival_hashes[i]));
+      expect_register(SPINE_NODE, REG_ARRIVAL_COUNT, 32'(arrival_rays[i] < 4095 ? arrival_rays[i] : 4095),
+                      $sformatf("ARRIVAL_COUNT of hash %0d", arrival_hashes[i]));
     end
     ring_write(SPINE_NODE, REG_BAL_CTRL, 32'h0100_0000);
     ring_write(SPINE_NODE, REG_EPOCH_LEN, 32'd4096);
@@ -1438,6 +1609,7 @@ module rbd_tb;
     check_read_back();
     check_register_hold();
     run_vectors();
+    age_sweep();
 
     // Snapshots under traffic
     start_traffic(MODE_PERMUTE_RANDOM, -1);
@@ -1468,6 +1640,11 @@ module rbd_tb;
     apply_shadows();
     check_live_map(2);
     core_cycles(400);
+
+    // A swap of a hash with itself completes at once and leaves the map alone
+    request_swap(hash_a, hash_a);
+    check_live_map(4);
+    u_scoreboard.quiet = 1'b1;
 
     // Idle counters match exactly
     drain();
