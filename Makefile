@@ -39,3 +39,48 @@ signoff-ci-top:
 
 signoff-ci-slice:
 	signoff run signoff/rbd_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci/rbd_slice
+
+# FULL BUILD AND SIGN-OFF
+# Both levels from RTL to GDS, signoff at both levels, then the project's own checks of what
+# signoff does not measure. signoff's verdicts are in build/signoff/<level>/report.json.
+RBD_FINAL_SLICE = $(RBD_BUILD)/rbd_slice/results/asap7/rbd_slice/base
+RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/base
+RBD_OWN = $(RBD_BUILD)/checks-own
+
+.PHONY: signoff layouts signoff-runs own-checks flat-timing layout-check ir-sum scan-shift reset-x
+
+signoff:
+	scripts/run_steps.sh layouts signoff-runs flat-timing layout-check ir-sum scan-shift reset-x
+
+layouts:
+	$(MAKE) -f flow/flow.mk slice-final
+	$(MAKE) -f flow/flow.mk slice-views RBD_VIEW_SOURCE=final
+	$(MAKE) -f flow/flow.mk top-final RBD_VIEW_SOURCE=final
+
+signoff-runs:
+	signoff run signoff/rbd_slice.toml -D build=$(RBD_BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/rbd_slice
+	signoff run signoff/rbd_top.toml -D build=$(RBD_BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/rbd_top
+
+own-checks: flat-timing layout-check ir-sum scan-shift reset-x
+
+flat-timing:
+	mkdir -p $(RBD_OWN)/flat
+	RBD_TOP_NETLIST=$(RBD_FINAL_TOP)/6_final.v RBD_SLICE_NETLIST=$(RBD_FINAL_SLICE)/6_final.v \
+	  RBD_TOP_SPEF=$(RBD_FINAL_TOP)/6_final.spef RBD_SLICE_SPEF=$(RBD_FINAL_SLICE)/6_final.spef \
+	  RBD_OUT=$(RBD_OWN)/flat sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl
+
+layout-check:
+	RBD_OUT=$(RBD_OWN)/layout RBD_SLICE_ODB=$(RBD_FINAL_SLICE)/6_final.odb \
+	  RBD_SLICE_SPEF=$(RBD_FINAL_SLICE)/6_final.spef RBD_TOP_ODB=$(RBD_FINAL_TOP)/6_final.odb \
+	  RBD_FLAT_OUT=$(RBD_OWN)/flat openroad -exit -no_init -threads 1 scripts/check_layout.tcl
+
+ir-sum:
+	python3 scripts/ir_sum.py build/signoff/rbd_top/report.json build/signoff/rbd_slice/report.json
+
+scan-shift:
+	scripts/scan_shift.sh rbd_slice $(RBD_FINAL_SLICE)/6_final.v
+	scripts/scan_shift.sh rbd_top $(RBD_FINAL_TOP)/6_final.v $(RBD_FINAL_SLICE)/6_final.v
+
+reset-x:
+	scripts/reset_x.sh rbd_slice $(RBD_FINAL_SLICE)/6_final.v
+	scripts/reset_x.sh rbd_top $(RBD_FINAL_TOP)/6_final.v $(RBD_FINAL_SLICE)/6_final.v

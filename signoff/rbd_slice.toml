@@ -92,12 +92,6 @@ modes = ["func", "bist"]
 reason = "both resets are asynchronous inputs, each synchronized by rbd_reset_sync in the core and the ring domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "resets are not used while shifting, and the scan flops have no reset pin"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.apply_toggle", "u_regs.snapshot_toggle", "u_regs.bist_start_toggle", "u_regs.snapshot_done_toggle", "u_mbist.done_toggle"]
 reason = "apply, snapshot and BIST commands and their done replies cross as toggles into rbd_event_sync"
@@ -109,8 +103,15 @@ reason = "ring-domain shadows are held until apply, and the core copies load onl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.counters_held", "u_mbist.fail", "u_mbist.fail_row", "u_mbist.done"]
+from = ["u_regs.counters_held", "u_mbist.fail", "u_mbist.fail_row", "u_mbist.done", "u_mbist.cycles"]
 reason = "core counters and BIST results are held until their done toggle is synchronized, which loads the ring copies"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.ring_*"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "a scan chain that ends in the ring domain reaches scan_out, which is only read while shifting, when core_clk clocks both domains"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -6,6 +6,8 @@ include $(dir $(DESIGN_CONFIG))/../settings.mk
 # The banks' write pins sit at the edge of hold by design (see cts_post.tcl), so the flow keeps
 # a smaller hold margin here than at the top.
 export HOLD_SLACK_MARGIN = 10
+# signoff's extracted setup slack at SS came 25 ps below the flow's at the first routed slice.
+export SETUP_SLACK_MARGIN = 30
 
 export VERILOG_FILES ?= $(RBD_ROOT)/rtl/rbd_pkg.sv $(filter-out %/rbd_pkg.sv,$(sort $(wildcard $(RBD_ROOT)/rtl/*.sv)))
 export SDC_FILE = $(RBD_FLOW)/rbd_slice/rbd_slice.sdc

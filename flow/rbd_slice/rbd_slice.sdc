@@ -30,8 +30,8 @@ if {[info exists ::env(RBD_ABSTRACT)]} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 } elseif {$mode eq "flow"} {
-  # The flow leaves scan_en free so that shift paths get hold repair with the functional ones.
-  set_case_analysis 0 [get_ports test_mode]
+  # The flow leaves scan_en and test_mode free, so that shift paths get hold repair with the
+  # functional ones and both nets are buffered. Inputs under case analysis are not.
   # Scan enable reaches ring_clk registers only while shifting, when core_clk clocks them.
   set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 } else {
@@ -98,9 +98,9 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 if {$mode eq "flow"} {
-  # Scan enable is held in func and bist and has 4 ns in shift, so the flow gives it the whole
-  # period and spends no repair on its tree.
-  set_input_delay {*}$core -max 0 [get_ports scan_en]
+  # Scan enable and test select are held in func and bist and have 4 ns in shift, so the flow
+  # gives them the whole period and spends no repair on their trees.
+  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 }
 
 # RESETS
@@ -120,8 +120,15 @@ if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 909
   # Same bound for the ring_clk to core_clk crossings.
   set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 909
-  # The clocks are asynchronous, so no hold relation exists between them.
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-  # Same for the other direction.
-  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  if {$mode eq "flow"} {
+    # In shift both domains run on core_clk, so each crossing is a same-clock hold path
+    # there. The flow gives it that hold check, with the two trees' latencies counted.
+    set_min_delay 20 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+    set_min_delay 20 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  } else {
+    # The clocks are asynchronous, so no hold relation exists between them.
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+    # Same for the other direction.
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  }
 }

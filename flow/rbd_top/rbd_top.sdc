@@ -106,8 +106,15 @@ if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 909
   # Same bound for the ring_clk to core_clk crossings.
   set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 909
-  # The clocks are asynchronous, so no hold relation exists between them.
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-  # Same for the other direction.
-  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  if {$mode eq "flow"} {
+    # In shift both domains run on core_clk, so each crossing is a same-clock hold path
+    # there. The flow gives it that hold check, with the two trees' latencies counted.
+    set_min_delay 20 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+    set_min_delay 20 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  } else {
+    # The clocks are asynchronous, so no hold relation exists between them.
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+    # Same for the other direction.
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  }
 }

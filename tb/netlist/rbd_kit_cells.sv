@@ -1,0 +1,71 @@
+// CLOCK GATES
+`define RBD_ICG(name) \
+module name (output GCLK, input ENA, input SE, input CLK); \
+  reg enable_latched; \
+  always @(CLK or ENA or SE) \
+    if (!CLK) \
+      enable_latched = ENA | SE; \
+  assign GCLK = CLK & enable_latched; \
+endmodule
+
+// LATCHES
+`define RBD_LATCH(name, open_level) \
+module name (output Q, input D, input CLK); \
+  reg state; \
+  always @(CLK or D) \
+    if (CLK === open_level) \
+      state = D; \
+    else if (CLK !== !open_level) \
+      state = (state === D) ? state : 1'bx; \
+  assign Q = state; \
+endmodule
+
+`RBD_ICG(ICGx1_ASAP7_75t_L)
+`RBD_ICG(ICGx1_ASAP7_75t_R)
+`RBD_ICG(ICGx1_ASAP7_75t_SL)
+`RBD_ICG(ICGx2_ASAP7_75t_L)
+`RBD_ICG(ICGx2_ASAP7_75t_R)
+`RBD_ICG(ICGx2_ASAP7_75t_SL)
+`RBD_ICG(ICGx3_ASAP7_75t_L)
+`RBD_ICG(ICGx3_ASAP7_75t_R)
+`RBD_ICG(ICGx3_ASAP7_75t_SL)
+`RBD_ICG(ICGx4_ASAP7_75t_L)
+`RBD_ICG(ICGx4_ASAP7_75t_R)
+`RBD_ICG(ICGx4_ASAP7_75t_SL)
+`RBD_ICG(ICGx5_ASAP7_75t_L)
+`RBD_ICG(ICGx5_ASAP7_75t_R)
+`RBD_ICG(ICGx5_ASAP7_75t_SL)
+`RBD_ICG(ICGx2p67DC_ASAP7_75t_L)
+`RBD_ICG(ICGx2p67DC_ASAP7_75t_R)
+`RBD_ICG(ICGx2p67DC_ASAP7_75t_SL)
+`RBD_ICG(ICGx4DC_ASAP7_75t_L)
+`RBD_ICG(ICGx4DC_ASAP7_75t_R)
+`RBD_ICG(ICGx4DC_ASAP7_75t_SL)
+`RBD_ICG(ICGx5p33DC_ASAP7_75t_L)
+`RBD_ICG(ICGx5p33DC_ASAP7_75t_R)
+`RBD_ICG(ICGx5p33DC_ASAP7_75t_SL)
+`RBD_ICG(ICGx6p67DC_ASAP7_75t_L)
+`RBD_ICG(ICGx6p67DC_ASAP7_75t_R)
+`RBD_ICG(ICGx6p67DC_ASAP7_75t_SL)
+`RBD_ICG(ICGx8DC_ASAP7_75t_L)
+`RBD_ICG(ICGx8DC_ASAP7_75t_R)
+`RBD_ICG(ICGx8DC_ASAP7_75t_SL)
+
+`RBD_LATCH(DLLx1_ASAP7_75t_L, 1'b0)
+`RBD_LATCH(DLLx1_ASAP7_75t_R, 1'b0)
+`RBD_LATCH(DLLx1_ASAP7_75t_SL, 1'b0)
+`RBD_LATCH(DLLx2_ASAP7_75t_L, 1'b0)
+`RBD_LATCH(DLLx2_ASAP7_75t_R, 1'b0)
+`RBD_LATCH(DLLx2_ASAP7_75t_SL, 1'b0)
+`RBD_LATCH(DLLx3_ASAP7_75t_L, 1'b0)
+`RBD_LATCH(DLLx3_ASAP7_75t_R, 1'b0)
+`RBD_LATCH(DLLx3_ASAP7_75t_SL, 1'b0)
+`RBD_LATCH(DHLx1_ASAP7_75t_L, 1'b1)
+`RBD_LATCH(DHLx1_ASAP7_75t_R, 1'b1)
+`RBD_LATCH(DHLx1_ASAP7_75t_SL, 1'b1)
+`RBD_LATCH(DHLx2_ASAP7_75t_L, 1'b1)
+`RBD_LATCH(DHLx2_ASAP7_75t_R, 1'b1)
+`RBD_LATCH(DHLx2_ASAP7_75t_SL, 1'b1)
+`RBD_LATCH(DHLx3_ASAP7_75t_L, 1'b1)
+`RBD_LATCH(DHLx3_ASAP7_75t_R, 1'b1)
+`RBD_LATCH(DHLx3_ASAP7_75t_SL, 1'b1)
