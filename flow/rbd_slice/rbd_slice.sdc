@@ -125,6 +125,12 @@ if {$mode ne "shift"} {
     # there. The flow gives it that hold check, with the two trees' latencies counted.
     set_min_delay 20 -from [get_clocks core_clk] -to [get_clocks ring_clk]
     set_min_delay 20 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+    # A scan chain that passes between the domains is a shift path, timed in shift alone.
+    set scan_inputs [get_pins -quiet -hierarchical */SI]
+    if {[llength $scan_inputs]} {
+      set_false_path -setup -from [get_clocks core_clk] -to [get_clocks ring_clk] -through $scan_inputs
+      set_false_path -setup -from [get_clocks ring_clk] -to [get_clocks core_clk] -through $scan_inputs
+    }
   } else {
     # The clocks are asynchronous, so no hold relation exists between them.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
