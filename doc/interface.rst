@@ -1028,15 +1028,21 @@ Testbench runs
        buffer of both hashes) must finish. Rays of the swapped hashes offered
        while the swap is in progress must reach the new owner, and a
        balancer epoch with known counts must swap exactly the predicted
-       pair.
+       pair. A sweep then holds 64 swaps open in turn, one ray parked in bin
+       A with its cluster out of beat credits, and requires every ray offered
+       between close and exchange to spill before any SRAM write and to
+       arrive only in the new bin.
    * - ``test=hot_bin``
      - All clusters aim at one nearly full bin whose cluster withholds beat
        credits.
    * - ``test=ring``
      - Every register, broadcast, unmapped addresses, read-write registers
-       held across other writes, arrival counts of three hashes, and
-       snapshots of the counters and map under traffic compared with the
-       scoreboard.
+       held across other writes, arrival counts of four hashes with one
+       saturated at 4,095, a swap of a hash with itself, the
+       ``SPILL_SIZE_LOG2`` limit, snapshots of the counters and map under
+       traffic compared with the scoreboard, and one lone ray in every bin at
+       ``AGE_LIMIT`` 4, which must leave as a one-beat packet 48 to 96 cycles
+       after its write.
    * - ``test=bist``
      - BIST of every macro over the ring, once clean and once with one
        stuck-at fault a macro, then again with faults above row 31 in slice 0

@@ -99,7 +99,7 @@ top-final: slice-views
 # mode. The top is not placed in CI, so its early sign-off reads the synthesized netlist and
 # the floorplan check reads its settings.
 .PHONY: early-slice early-top check-floorplan-top-placed ci-slice-checks ci-top-checks
-.PHONY: pictures picture-slice picture-top
+.PHONY: pictures picture-slice picture-top picture-slice-routed picture-top-routed
 RBD_MODES = func bist shift
 RBD_SLICE_PLACED = $(call RBD_RESULTS,rbd_slice)/3_place.odb
 RBD_TOP_PLACED = $(call RBD_RESULTS,rbd_top)/3_place.odb
@@ -198,18 +198,25 @@ check-floorplan-selftest: $(RBD_SLICE_PLACED)
 RBD_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef)
 
 # $(1) level, $(2) extra LEF files, $(3) height over width
+# Arguments: level, extra LEFs, aspect, stage database, picture name.
 define RBD_PICTURE
 	mkdir -p $(RBD_CHECKS)
-	echo 'read_db $(call RBD_RESULTS,$(1))/3_place.odb; write_def $(RBD_CHECKS)/$(1)_placed.def' > $(RBD_CHECKS)/$(1)_def.tcl
-	openroad -exit -no_init $(RBD_CHECKS)/$(1)_def.tcl > $(RBD_CHECKS)/$(1)_def.log 2>&1
-	klayout -zz -r $(RBD_ROOT)/flow/scripts/layout_image.py -rd def=$(RBD_CHECKS)/$(1)_placed.def \
-	  -rd lefs="$(RBD_LEFS) $(2)" -rd png=$(RBD_ROOT)/runs/$(1)_placed.png -rd aspect=$(3)
+	echo 'read_db $(call RBD_RESULTS,$(1))/$(4).odb; write_def $(RBD_CHECKS)/$(1)_$(5).def' > $(RBD_CHECKS)/$(1)_$(5)_def.tcl
+	openroad -exit -no_init $(RBD_CHECKS)/$(1)_$(5)_def.tcl > $(RBD_CHECKS)/$(1)_$(5)_def.log 2>&1
+	klayout -zz -r $(RBD_ROOT)/flow/scripts/layout_image.py -rd def=$(RBD_CHECKS)/$(1)_$(5).def \
+	  -rd lefs="$(RBD_LEFS) $(2)" -rd png=$(RBD_ROOT)/runs/$(1)_$(5).png -rd aspect=$(3)
 endef
 
 pictures: picture-slice picture-top
 
 picture-slice:
-	$(call RBD_PICTURE,rbd_slice,,1.69)
+	$(call RBD_PICTURE,rbd_slice,,1.69,3_place,placed)
 
 picture-top:
-	$(call RBD_PICTURE,rbd_top,$(RBD_VIEWS)/rbd_slice.lef,1.31)
+	$(call RBD_PICTURE,rbd_top,$(RBD_VIEWS)/rbd_slice.lef,1.31,3_place,placed)
+
+picture-slice-routed:
+	$(call RBD_PICTURE,rbd_slice,,1.69,6_final,routed)
+
+picture-top-routed:
+	$(call RBD_PICTURE,rbd_top,$(RBD_VIEWS)/rbd_slice.lef,1.31,6_final,routed)

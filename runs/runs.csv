@@ -5,3 +5,7 @@ rbd_top_first_placement,rbd_top,3_place,-0.5724,-356.07,,,,90831
 rbd_slice_writer_bank,rbd_slice,3_place,0.0018,0.0,,0.099,,11187
 rbd_top_sampled_balancer,rbd_top,3_place,-0.3686,-223.87,,0.200,,90157
 rbd_top_spine_paths,rbd_top,3_place,-0.2869,-359.12,0.0119,0.194,,
+rbd_top_live_routable,rbd_top,3_place,-0.3308,-23.48,0.0131,0.193,,
+rbd_top_onehot_hash,rbd_top,3_place,-0.2818,-224.74,,0.190,,
+rbd_top_spine_reads,rbd_top,3_place,-0.7276,,,0.192,,
+rbd_slice_routed,rbd_slice,6_final,-0.0247,-0.7966,-0.0417,0.000,0,11457
