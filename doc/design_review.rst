@@ -150,8 +150,9 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
 Status of the covering runs
 ===========================
 
-- Every bench run named above passes at commit ac83f0a, through
-  ``signoff run --only bench`` at both levels and ``make bench``. The
+- Every bench run named above passes at commit 3ac61e8, through
+  ``signoff run`` at the slice level (run ``rbd_slice_second``) and
+  ``make bench``. The
   throughput case of R9 gives 3.953 rays a cycle (``test=workload``).
 - ``make model`` passes both Murphi models, and the pipeline model with the
   earlier swap rule shows the S1 deadlock in four cycles. The credit
@@ -160,4 +161,11 @@ Status of the covering runs
   bins per slice.
 - ``scripts/check_floorplan`` (R11, R13) passes on the placed slice and on
   both levels' flow settings. Global routing of the top, which R11 also
-  names, has not been run, and neither has ``signoff ir`` for R10.
+  names, has not finished in a run yet. ``signoff ir`` for R10 passes at the
+  slice (0.50% against 0.8%, run ``rbd_slice_second``); the top's drop has not
+  been measured.
+- The four-state reset simulation of R5 is ``scripts/reset_x.sh``, which
+  passes on the routed slice netlists of runs ``rbd_slice_routed`` and
+  ``rbd_slice_second``, and on the placed top of run ``rbd_top_spine_paths``
+  with the first of them: every control output is known once the reset has
+  acted.

@@ -157,3 +157,46 @@ assertion in ``rbd_dispatch`` fires before the reset has acted when an own
 Verilator run starts from random register values; the sign-off's gate-level
 runs carry no assertions, and the bench passes from random and all-ones
 starts with assertions off.
+
+Survivors at commit 3ac61e8
+---------------------------
+
+The bench gained three checks, each seen to fail on a hand-mutated copy of
+the RTL: a sweep in ``test=swap`` that holds 64 swaps open in turn and
+requires rays offered between close and exchange to spill and arrive only in
+the new bin (close stuck off for bin 77 alone: "ray 000024dc, offered while
+its swap had closed both bins, was written in slice 2 without spilling"), a
+lone ray in every bin at ``AGE_LIMIT`` 4 in ``test=ring`` (an age bit stuck at
+1 sends a packet 8 cycles after its write), and a hash matrix in
+``test=random`` that reads every cell bit (a box base loaded without an
+apply puts a ray in bin 2.14 instead of 2.16). ``signoff run --only
+lock,design,bench,mutants`` then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All mutants
+     - Control
+     - Survivors
+   * - ``rbd_slice``
+     - 30 of 30
+     - 19 of 20
+     - 1
+   * - ``rbd_top``
+     - 28 of 30
+     - 18 of 20
+     - 4
+
+The slice's survivor drops the reset of the quantizer's first valid, which
+loads the intake's valid, 0 from the first reset edge, so it differs only
+under a reset shorter than two edges. At the top, the same-slice compare of
+the second flush marker stuck at 1 sends bin B's marker a second time one
+cycle later when A and B belong to different slices. The second marker
+reaches a bin that is already flushed and costs one lane cycle, and neither
+the marker count nor the exact latency during a swap is specified, so no
+check can fail on it. The other three are the packet counter's bit 29, the
+inverted first synchronizer stage and the BIST row bit, explained above.
+Coverage is 100% of lines at both levels, and 99.6% (slice) and 99.8% (top)
+of branches. The one uncovered top branch, in ``rbd_ring_node``, needs eight
+valid ring bytes in a row, which no legal frame has.

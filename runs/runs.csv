@@ -9,3 +9,4 @@ rbd_top_live_routable,rbd_top,3_place,-0.3308,-23.48,0.0131,0.193,,
 rbd_top_onehot_hash,rbd_top,3_place,-0.2818,-224.74,,0.190,,
 rbd_top_spine_reads,rbd_top,3_place,-0.7276,,,0.192,,
 rbd_slice_routed,rbd_slice,6_final,-0.0247,-0.7966,-0.0417,0.000,0,11457
+rbd_slice_second,rbd_slice,6_final,-0.0040,-0.0095,0.0062,0.000,0,11524

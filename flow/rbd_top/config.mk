@@ -24,11 +24,13 @@ export PLACE_DENSITY = 0.55
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Timing repair runs once, after the tree, on the worst tenth of the failing endpoints. Over
-# all 1,918 of them it managed about one endpoint every six seconds. The global route stage
+# Timing repair runs once, after the tree, on the worst tenth of the failing endpoints and with
+# -max_passes 300. Over all 1,918 of them it managed about one endpoint every six seconds, and
+# over the worst tenth alone it ran past 30 minutes, stalled at -109 ps. The global route stage
 # routes without a second round.
 export SKIP_INCREMENTAL_REPAIR = 1
 export TNS_END_PERCENT = 10
+export RBD_REPAIR_PASSES = 300
 
 # PORTS
 export PRE_GLOBAL_PLACE_TCL = $(RBD_FLOW)/rbd_top/port_buffers.tcl

@@ -19,6 +19,11 @@ set ::clock_tree_built 1
 read_sdc $::env(RBD_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+# RBD_REPAIR_PASSES caps the repair where it runs too long to finish, as at the top.
+if {[info exists ::env(RBD_REPAIR_PASSES)]} {
+  repair_timing_helper -max_passes $::env(RBD_REPAIR_PASSES)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 estimate_parasitics -placement

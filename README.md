@@ -15,7 +15,7 @@ The block is built in ASAP7 at 1.1 GHz as two levels: the hardened slice
 `rbd_slice`, placed four times (west copies R0, east copies MY), and the top
 `rbd_top`, which holds the spine logic and the four slices.
 
-![Top level placed](runs/rbd_top_placed.png)
+![Slice routed](runs/rbd_slice_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the design review table is
@@ -24,37 +24,46 @@ in [doc/interface.rst](doc/interface.rst), the design review table is
 
 ## Status
 
-The design is **not signed off**. This is the trial netlist: full-size RTL,
-testbench, models, constraints and both levels placed. The slice meets its
-placed timing; the top misses by 287 ps in the crossbar grant and is over its
-locked size. Clock trees, routing, GDS and the full `signoff run` come next.
-Open items stand in [signoff/pending](signoff/pending) with their figures.
+The design is **not signed off**. The slice goes from RTL to GDS and has a
+whole `signoff run`: 24 checks pass, and it misses setup by 4 ps on three
+endpoints, the slew limit by 4 ps on five pins and the port skew limit on two
+registers. The top has its clock tree but is not routed yet, and its timing
+misses by more than 100 ps. Open items stand in
+[signoff/pending](signoff/pending) with their figures.
+
+RTL freeze is **not declared**: the top's remaining setup misses start in
+the crossbar's input skids and map-read enables, which need RTL changes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (`bench_rays_per_cycle`) | at least 3.9 rays a cycle | 3.953 | `signoff run signoff/rbd_top.toml --only bench`, commits ac83f0a and 9cb3599 |
-| Uniformly random bins (`bench_random_rays_per_cycle`) | no bound | 2.57 rays a cycle | same run |
+| Sustained throughput (`bench_rays_per_cycle`) | at least 3.9 rays a cycle | 3.953 | `signoff run`, both levels, run `rbd_slice_second` |
+| Uniformly random bins (`bench_random_rays_per_cycle`) | no bound | 2.588 rays a cycle | same run |
 | BIST, all 16 macros at once (`bench_bist_cycles`) | at most 2,000 core cycles | 1,284 | same run |
 | Intake to SRAM write | at most 12 cycles | 11 register stages; worst 12 by the bench's count | `test=workload`, same run |
 | Ready bin to first beat | at most 6 cycles | 5 register stages; worst 6 by the bench's count | `test=workload`, same run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | passed at both levels; the swap-close survivor still needs a test | [runs/bench_and_mutants.rst](runs/bench_and_mutants.rst) |
-| 16 and 48 bins per slice | elaborate and pass a short run | pass | `make params`, commit ac83f0a |
-| Slice placed setup WNS at SS, func and bist | no worse than -45 ps | +1.8 ps | run `rbd_slice_writer_bank` |
-| Top placed setup WNS at SS, func and bist | no worse than -45 ps | **-286.9 ps** (open) | run `rbd_top_spine_paths` |
-| Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,341 | run `rbd_slice_writer_bank` |
-| Top (spine) cells at synthesis | at most 48,000 (1.5 x 32,000) | **78,206** (open) | run `rbd_top_spine_paths` |
-| Flops | plan 6,000 a slice, 8,000 spine | 6,633 a slice, about 15,300 spine | same runs |
-| Scan chains | at most 800 flops, within 10% | 36 slice chains of 736 to 737, 21 spine chains of 728 to 729 | same runs |
-| SLVT share | at most 28% a level | slice 6.0%, top 10.1% | same runs |
-| Slice utilization | 54% at RTL freeze | 57.6% placed | run `rbd_slice_writer_bank` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice 30 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | [runs/bench_and_mutants.rst](runs/bench_and_mutants.rst) |
+| Coverage | 90% of lines and branches | slice 100% and 99.6%; top 100% and 99.8% | `signoff run --only coverage`, commit 3ac61e8 |
+| 16 and 48 bins per slice | elaborate and pass a short run | pass | `make params`, commit 9b5dd03 |
+| Slice setup WNS at SS, func and bist | at least 0 | **-4.0 ps** on 3 endpoints (open) | `signoff run`, run `rbd_slice_second` |
+| Slice hold WNS, every mode and corner | at least 0 | +6.2 ps (func, FF) | same run |
+| Slice DRC, LVS, equivalence, crossings, gate runs | pass | pass | same run |
+| Slice IR drop | at most 0.8% | 0.50% | same run |
+| Slice power, workload at TT | no bound | 44.0 mW | same run |
+| Slice utilization | 54% at RTL freeze | 59.6% (112.32 x 190.08 um gives 54%) | same run |
+| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | **-131.8 ps** after the tree, repair still running (open) | run `rbd_top_routed`, flow's own estimate |
+| Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,337 | run `rbd_slice_routed` |
+| Top (spine) cells at synthesis | at most 48,000 (1.5 x 32,000) | **85,912** (open) | run `rbd_top_routed` |
+| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737, 21 spine chains of 746 to 747 | `scripts/scan_shift.sh` on the routed slice and an earlier placed top |
 
 The run records are in [runs/](runs/), one `.rst` each, with the table
-[runs/runs.csv](runs/runs.csv).
+[runs/runs.csv](runs/runs.csv). Timing figures on paths through the banks
+rest on the typical-only SRAM model and are estimates.
 
-Not yet run: clock trees, routing, GDS, DRC, LVS, IR drop, power, hold,
-equivalence, gate-level simulation, coverage, crossings and flat timing.
-Timing figures on paths through the banks rest on the typical-only SRAM
-model and are estimates.
+Not yet run at the top: detailed routing, GDS, the full `signoff run`, flat
+timing across both levels and the own layout checks that need the top's
+final database (`make signoff` runs them all). The RTL returns the shadow
+value when `SWAP_REQ` is read, where the interface says a write-only
+register reads 0.
 
 ## Tools
 
@@ -71,9 +80,15 @@ Verilog, KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make bench` | Every bench run with Verilator (`scripts/run_bench.sh`) |
 | `make model` | Both Murphi models (outside CI, about five minutes) |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
+| `make -f flow/flow.mk slice-final`, `top-final` | The flow of each level to GDS (`RBD_VIEW_SOURCE=final` gives the top the routed slice's views) |
+| `make signoff` | Both levels to GDS, `signoff run` at both levels, then the own checks: flat timing across both levels (`scripts/flat_timing.tcl`), slice outline, utilization, channels, SLVT share, macro path slack, chains and port skew (`scripts/check_layout.tcl`), the two levels' IR sum (`scripts/ir_sum.py`), a scan shift through every chain (`scripts/scan_shift.sh`) and a four-state reset run (`scripts/reset_x.sh`) |
 
-A clean clone of commit 9cb3599 passed `bash .ci/run` (10 passed, 0 failed)
-in 32 minutes at the default 8 jobs. The mutant runs, the Verilator builds of
+`make signoff` has not yet run end to end; its steps ran one by one as the
+run records say, and the own checks of the top's final database have not run.
+
+A clean clone of commit 9b5dd03 passed `bash .ci/run` with HOME unset
+(10 passed, 0 failed) in 58 minutes at 4 jobs on a machine busy with layout
+runs; commit 9cb3599 took 32 minutes at the default 8 jobs. The mutant runs, the Verilator builds of
 the 16 and 48 bin check and the slice placement take most of it, so the
 suite is over its 20-minute aim.
 
@@ -82,7 +97,7 @@ suite is over its 20-minute aim.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `rbd_pkg.sv` derives every width from `BINS_PER_SLICE` |
-| `tb/` | Testbench, cluster, L2 and ring models, scoreboard, memory model |
+| `tb/` | Testbench, cluster, L2 and ring models, scoreboard, memory model; `tb/netlist/` holds the netlist benches of the scan shift and reset checks |
 | `model/` | Reference model, case generator, Murphi models |
 | `tests/cases/` | Vectors written by `model/gen_cases.py` |
 | `flow/` | Constraints, flow settings and Tcl hooks per level |
