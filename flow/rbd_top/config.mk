@@ -36,6 +36,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 10
 export RBD_REPAIR_PASSES = 300
+# The routed top of run rbd_top_second_route takes its tree without any repair, since setup
+# repair after the tree stalled for hours. Hold repair alone (run rbd_top_hold_study) placed
+# 12,790 buffers in 23 minutes and legalized; it is the next run's setting.
+export RBD_CTS_REPAIR ?= none
 
 # PORTS
 export PRE_GLOBAL_PLACE_TCL = $(RBD_FLOW)/rbd_top/port_buffers.tcl
@@ -48,3 +52,6 @@ export RBD_SCAN_FIRST = 36
 # The first routed top ended detailed routing with no violations but with an open net, and the
 # flow stopped before writing the database.
 export POST_DETAIL_ROUTE_TCL = $(RBD_FLOW)/scripts/route_post.tcl
+# That hook's pin-overlap wires on the abutting cluster ports stop extraction (ODB-0420), so the
+# final stage takes them off again.
+export PRE_FINAL_REPORT_TCL = $(RBD_FLOW)/scripts/final_pre.tcl

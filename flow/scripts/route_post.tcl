@@ -1,7 +1,8 @@
 # ABUTTING PORTS
 # A cluster port lies on its slice's pin at the die edge, so the detailed router leaves the net
 # without a wire and the flow's routed-design check calls it open. Each such net gets a wire
-# on the overlap of the two pin shapes, which adds no metal beyond the pins.
+# on the overlap of the two pin shapes, which adds no metal beyond the pins. The final stage
+# takes these wires off again ahead of extraction (flow/scripts/final_pre.tcl).
 proc rbd_abutting_port_wires {} {
   set block [ord::get_db_block]
   set added 0
