@@ -133,10 +133,17 @@ close $handle
 set counts {}
 set faults {}
 set section ""
+set driver ""
+set partial [dict create]
 foreach line $lines {
   if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
     dict set counts $kind $count
     set section $kind
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "partially unannotated"} {
+    set driver $name
+    dict set partial $driver {}
+  } elseif {[regexp {^  (\S+)$} $line -> name] && $section eq "partially unannotated" && $driver ne ""} {
+    dict lappend partial $driver $name
   } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "unannotated"} {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
@@ -157,8 +164,34 @@ foreach line $lines {
 if {[dict size $counts] != 2} {
   stop "report_parasitic_annotation gave no counts ($annotation)"
 }
-if {[dict get $counts {partially unannotated}] > 0} {
-  stop "[dict get $counts {partially unannotated}] drivers partially annotated ($annotation)"
+# A cluster port lies on its slice's pin at the die edge, so its net has no wire and no top-level
+# parasitics, and only the slice's half is annotated. Those nets are the only partial ones
+# allowed: an input port whose unannotated loads all lie in its own slice, or a driver in a
+# slice whose only unannotated load is that slice's cluster port. Any other is a fault.
+set abutting 0
+dict for {name loads} $partial {
+  if {[regexp {^clu(\d)_} $name -> n]} {
+    set ok [expr {[llength $loads] > 0}]
+    foreach load $loads {
+      if {![string match "u_slice$n/*" $load]} {
+        set ok 0
+      }
+    }
+  } elseif {[regexp {^u_slice(\d)/} $name -> n]} {
+    set ok [expr {[llength $loads] == 1 && [regexp "^clu${n}_" [lindex $loads 0]]}]
+  } else {
+    set ok 0
+  }
+  if {!$ok} {
+    stop "driver $name partially annotated, and not an abutting cluster port ($annotation)"
+  }
+  incr abutting
+}
+if {$abutting != [dict get $counts {partially unannotated}]} {
+  stop "[dict get $counts {partially unannotated}] drivers partially annotated, $abutting of them read ($annotation)"
+}
+if {$abutting > 0} {
+  puts "annotation: $abutting abutting cluster port nets carry only the slice's parasitics"
 }
 if {[llength $faults]} {
   stop "[llength $faults] loaded drivers without parasitics, first [lindex $faults 0] ($annotation)"

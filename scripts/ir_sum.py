@@ -31,7 +31,11 @@ def drop_of(path, level):
         found["figures"] = figures["ir_drop_pct"]
     ir_check = report.get("checks", {}).get("ir", {})
     if isinstance(ir_check, dict) and isinstance(ir_check.get("figures"), dict) and "ir_drop_pct" in ir_check["figures"]:
-        found["checks.ir"] = ir_check["figures"]["ir_drop_pct"]
+        value = ir_check["figures"]["ir_drop_pct"]
+        # signoff 1.6 gives a check's figure as a record with its value.
+        if isinstance(value, dict) and "value" in value:
+            value = value["value"]
+        found["checks.ir"] = value
     if not found:
         fail(f"{path} has no ir_drop_pct figure (ir not run: {'ir' in report.get('not_run', [])})")
     values = set()

@@ -101,6 +101,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_slice*.core_rst_n", "u_slice*.ring_rst_n"]
+modes = ["func", "bist"]
+reason = "each slice takes both resets at its pins and synchronizes them inside with rbd_reset_sync, which the slice's own crossings check judged at its level"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func", "bist"]
@@ -122,6 +129,18 @@ scheme = "qualified"
 from = ["u_spine.u_regs.shadow_*"]
 reason = "ring-domain shadows are held until apply, and the core copies load only on the synchronized apply event"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_regs.core_snapshot*"]
+reason = "the core snapshot is held until its done toggle is synchronized into the ring domain, whose event alone opens the ring copy's clock gate"
+
+[[crossing]]
+scheme = "other"
+from = ["u_slice*.scan_out", "u_spine.u_regs.credit_words*", "u_spine.u_regs.map_words*", "u_spine.u_regs.ring_snapshot*"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "a scan chain that ends in the ring domain, in the spine or in a slice, reaches scan_out, which is only read while shifting, when core_clk clocks both domains"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -137,6 +156,16 @@ reason = "lockup latches where a scan chain passes from the core to the ring dom
 what = "constant_output"
 names = ["spill_awlen", "spill_awsize", "spill_awburst", "spill_wstrb", "spill_wlast", "spill_arlen", "spill_arsize", "spill_arburst", "spill_awid", "spill_arid"]
 reason = "every spill transfer is one 256-bit beat with all strobes, so burst fields and the fixed write and read IDs are constants"
+
+[[allow]]
+what = "constant_output"
+names = ["spill_awaddr[0]", "spill_awaddr[1]", "spill_awaddr[2]", "spill_awaddr[3]", "spill_awaddr[4]", "spill_araddr[0]", "spill_araddr[1]", "spill_araddr[2]", "spill_araddr[3]", "spill_araddr[4]"]
+reason = "each spill entry is one 32-byte ray record at the spill base plus 32 times its index, so the five low address bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["spill_bid[0]", "spill_bid[1]", "spill_bid[2]", "spill_bid[3]", "spill_rid[0]", "spill_rid[1]", "spill_rid[2]", "spill_rid[3]", "spill_rlast"]
+reason = "the spill port uses one write ID and one read ID with responses in order and single-beat reads, so response IDs and rlast carry nothing"
 
 [[allow]]
 what = "constant_output"
