@@ -166,10 +166,11 @@ Status of the covering runs
   names, ends without overflow once the spine is 138.24 um wide (run
   ``rbd_top_first_route``); at the planned 69.12 um it overflowed (run
   ``rbd_top_wide_spine``).
-- ``signoff ir`` for R10 passes at the slice (0.51% against 0.8%, run
-  ``rbd_slice_eco``). The top's sign-off reads its drop from the points on
-  the M9 straps under each bump pad, and has not run, since there is no
-  routed top yet.
+- ``signoff ir`` for R10 passes at both levels: 0.51% at the slice against
+  0.8% (run ``rbd_slice_eco``) and 2.105% at the top against 2.2%, read from
+  the points on the M9 straps under each bump pad (run
+  ``rbd_top_second_route``); ``scripts/ir_sum.py`` adds them to 2.611%
+  against 3%.
 - The four-state reset simulation of R5 is ``scripts/reset_x.sh``, which
-  passes on the ECO slice netlist of run ``rbd_slice_eco``. It has not run
-  on a routed top.
+  passes on the ECO slice netlist of run ``rbd_slice_eco`` and on the routed
+  top's netlist of run ``rbd_top_second_route``.

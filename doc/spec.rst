@@ -836,7 +836,7 @@ by routing, not by cells. The plan was 69.12 um, for 8,000 flops and about
 3,800 um² of cells. The spine synthesized to about 95,000 cells and
 14,400 um², and at 69.12 um the first global route of the top overflowed over
 the whole spine height and about 45 um into the slices on both sides (run
-``rbd_top_spill_decode``). We doubled the spine to 138.24 um, where its cells
+``rbd_top_spill_decode``). The spine is doubled to 138.24 um, where its cells
 take about 28% of the spine and channel area. Beside the keep-out each channel
 is (138.24 - 10) / 2 = 64.12 um wide and carries one south slice's link (about
 535 nets) and half the spill path (about 265 nets).

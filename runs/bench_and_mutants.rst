@@ -1,7 +1,7 @@
 Bench and mutants on the first integrated RTL
 =============================================
 
-We ran ``signoff run signoff/rbd_top.toml --only lock,design,bench,mutants``
+The project ran ``signoff run signoff/rbd_top.toml --only lock,design,bench,mutants``
 and the same at the slice level (the slice is tested where it stands, as
 ``dut.u_slice0`` to ``dut.u_slice3``), with the bench's eight runs. Figures
 come from the run at commit d40ed28 unless a row says otherwise.
@@ -205,7 +205,7 @@ Survivors at commit 3036cbf
 ---------------------------
 
 The mutant run on the RTL before commit 3036cbf passed both levels with seven
-survivors, six at the top and one at the slice level. We read each against
+survivors, six at the top and one at the slice level. Each was read against
 the RTL and the interface specification. Only one of them changes anything
 that the specification fixes at a port or register within a run of practical
 length: bit 0 of the
@@ -335,7 +335,7 @@ of its module, passes all eight runs, the three new checks included.
 The draw at 3036cbf kept the same survivors apart from the caught one. At
 the slice level one drawn mutant (the BIST controller's active flag stuck in
 its drain logic) was proved equivalent and replaced. The eight runs take
-18.6 s in our own build, against 18.3 s before, and 15.6 s in the sign-off's
+18.6 s in the project's own build, against 18.3 s before, and 15.6 s in the sign-off's
 bench. ``test=swap`` grew from 58,381 to 61,386 cycles, ``test=ring`` from
 60,688 to 64,150 and ``test=bist`` from 12,403 to 15,941.
 

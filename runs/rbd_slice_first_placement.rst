@@ -1,7 +1,7 @@
 Slice placement with the first complete RTL
 ===========================================
 
-We synthesized ``rbd_slice`` at 909 ps and ran it through detailed placement with the
+``rbd_slice`` was synthesized at 909 ps and run through detailed placement with the
 flow settings of ``flow/settings.mk``. Timing figures are at the slow corner with
 estimated parasitics and ideal clocks, so hold is not judged. The banks have only a
 typical view, so every figure on a bank path is an estimate.

@@ -1,7 +1,7 @@
 First routed slice
 ==================
 
-We took ``rbd_slice`` from synthesis to GDS with the ORFS flow (run
+``rbd_slice`` went from synthesis to GDS with the ORFS flow (run
 ``rbd_slice_routed``, build folder ``build/pd1``, 8 threads, 47 minutes, of
 which detailed routing took 33) and ran the whole ``signoff run
 signoff/rbd_slice.toml`` on it (877 s at 6 jobs).

@@ -2,7 +2,7 @@ Second routed slice
 ===================
 
 Run ``rbd_slice_routed`` failed signoff on setup at SS, shift-mode hold, an
-unbuffered ``test_mode``, the gate runs and two unlisted crossings. We fixed
+unbuffered ``test_mode``, the gate runs and two unlisted crossings. The fixes went into
 the RTL assertions (commit 47f5d95), the crossing list and the flow's own
 constraints (commit 9b5dd03): ``test_mode`` is left free so that repair
 buffers it, each crossing gets the hold check that shift sees, scan paths

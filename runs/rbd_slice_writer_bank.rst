@@ -2,7 +2,7 @@ Slice placement after the bin store and dispatcher changes
 ==========================================================
 
 The bin store now gives the writer the first choice of bank, and the dispatcher takes a
-bin straight from the writer when the ready queue is empty. We reran ``rbd_slice`` from
+bin straight from the writer when the ready queue is empty. ``rbd_slice`` was rerun from
 synthesis through detailed placement with unchanged flow settings (run
 ``rbd_slice_writer_bank``). Timing is at SS with estimated parasitics and ideal clocks.
 The banks have only a typical view, so every figure on a bank path is an estimate.
@@ -52,8 +52,8 @@ Worst path groups
 
 No path fails. The closest groups in func are listed by start and end register. Most of
 them start at the head of the receive skid buffer, which drives the slot choice, the
-bin state and the skid itself. The slack is thin, so we expect the clock tree and
-extraction to move it in either direction.
+bin state and the skid itself. The slack is thin, so the clock tree and
+extraction may move it in either direction.
 
 .. list-table::
    :header-rows: 1

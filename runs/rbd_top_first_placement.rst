@@ -1,7 +1,7 @@
 Top placement on the placed slice views
 =======================================
 
-We synthesized ``rbd_top`` with the slice as its Liberty view and placed it to
+``rbd_top`` was synthesized with the slice as its Liberty view and placed to
 detailed placement. The slice views were written from the placed slice of the
 nine-chain run, one corner a session, so every top figure on a slice path is an
 estimate. Timing is at the slow corner with estimated parasitics and ideal clocks.

@@ -4,8 +4,8 @@ Top placement with the grant started from registers
 Run ``rbd_top_spine_paths`` left the crossbar's grant as the top's worst path
 (-286.9 ps): a 128-way read of the routable vector behind the map-read
 register, the request and round-robin pick, and then the 256-bit lane select.
-We changed the RTL in three rounds, checked all eight bench runs after each,
-and placed ``rbd_top`` on the placed slice views of run
+The RTL changed in three rounds, with all eight bench runs after each, and
+``rbd_top`` was placed on the placed slice views of run
 ``rbd_slice_writer_bank`` each time. Timing is at SS in func with estimated
 parasitics and ideal clocks, read with an own OpenSTA script that groups the
 violating endpoints by register.

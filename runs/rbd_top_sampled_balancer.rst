@@ -2,7 +2,7 @@ Top placement with the sampling balancer
 ========================================
 
 The balancer now counts one arrival a cycle, taken in rotation over the five crossbar
-inputs, in place of an adder per hash. We resynthesized ``rbd_top`` and placed it to
+inputs, in place of an adder per hash. ``rbd_top`` was resynthesized and placed to
 detailed placement on the slice views of run ``rbd_slice_writer_bank`` (run
 ``rbd_top_sampled_balancer``). The flow settings are those of the first top placement.
 Timing is at SS with estimated parasitics and ideal clocks, and every figure on a slice
@@ -130,7 +130,7 @@ lookup into the crossbar's one-hot local bin, the balancer's counter clear and i
 at a decoded hash, and the swap's map lookup into the bin table's wait and open logic.
 
 None of these is a floorplan or placement fault. The logic depth alone exceeds the
-period, and the port budget is the specification's. We changed no setting for this
+period, and the port budget is the specification's. No setting changed for this
 run. The fixes belong in the RTL:
 
 .. list-table::

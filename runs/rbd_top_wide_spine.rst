@@ -16,8 +16,8 @@ only M7 is free and runs the wrong way::
 
 The plan sized the spine for 8,000 flops and 3,800 um² of cells. The spine
 has about 95,000 cells and 14,400 um², and each of the crossbar's five
-outputs selects 256 bits from 15 queue entries. We stopped the route, doubled
-the spine to 138.24 um and lowered the placement density to 0.35, so that the
+outputs selects 256 bits from 15 queue entries. The route was stopped, the spine doubled to
+138.24 um and the placement density lowered to 0.35, so that the
 spine's cells spread over the wider channel (commit 4d61fb6). The bump array
 and its power sources follow the die.
 

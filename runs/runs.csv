@@ -18,3 +18,5 @@ rbd_top_wide_spine,rbd_top,3_place,-0.2490,-170.98,0.0127,0.192,,
 rbd_slice_eco,rbd_slice,6_final,0.0135,0.0,0.0081,0.000,0,11529
 rbd_top_first_route,rbd_top,3_place,-0.3705,-317.22,0.0131,,,
 rbd_top_first_route,rbd_top,5_2_route,,,,0.000,0,
+rbd_top_hold_study,rbd_top,4_cts,,,-0.0615,,,
+rbd_top_second_route,rbd_top,6_final,-0.4819,-518.2,-0.1779,0.000,0,94116

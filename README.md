@@ -16,7 +16,7 @@ The block is built in ASAP7 at 1.1 GHz as two levels: the hardened slice
 `rbd_top`, which holds the spine logic and the four slices on a
 352.512 x 371.52 um die.
 
-![Top placed](runs/rbd_top_placed.png)
+![Top routed, run rbd_top_second_route](runs/rbd_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the design review table is
@@ -26,21 +26,25 @@ in [doc/interface.rst](doc/interface.rst), the design review table is
 ## Status
 
 The slice is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run
-`rbd_slice_eco`, commit 0bed9b2). The top is **not signed off**.
-At the planned 69.12 um spine the top's global route overflowed over the
-whole spine, so the spine is now 138.24 um wide and the die 352.512 x
-371.52 um. There the top's global route has no overflow and its detailed
-route ended with no violations, but the flow's own check found an open net
-and stopped before writing the database (run `rbd_top_first_route`). So there
-is no routed top, no top GDS, no top `signoff run` and no flat timing yet, and
-the top misses its placed timing target by 325 ps. Open items stand in
-[signoff/pending](signoff/pending) with their figures.
+`rbd_slice_eco`, commit 0bed9b2). The top is **routed, has its GDS and has
+run the whole `signoff run`, and is not signed off** (run
+`rbd_top_second_route`). At the planned 69.12 um spine the top's global
+route overflowed, so the spine is 138.24 um wide and the die 352.512 x
+371.52 um. The top routes with no violations and no overflow, and its
+sign-off passes every check but five, which stand open in
+[signoff/pending](signoff/pending) with their figures: slack (setup -481.9
+ps at SS, hold -177.9 ps at SS and -114.6 ps at FF, since the clock tree had
+no repair), clocks (port register skew 87.7 ps against 45.45 ps), electrical
+(slew on 320 pins, and no top-level buffer on the 2,092 cluster ports, which
+abut the slices' pins), parasitics (those abutting nets have no top-level
+wire) and size (82,892 spine cells against 48,000). Flat timing across both
+levels has run in every mode at SS and FF and fails with the same misses.
 
 RTL freeze is declared at commit 3036cbf. The slice still stands at its
 first outline (59.6%); the outline that gives 54% at the frozen netlist is
 stated in the specification and has not been built. The frozen RTL's spine
 chains hold 849 or 850 flops, over the 800 limit, and need the package's
-spine chain count raised from 21 to 23, which is not done yet.
+spine chain count raised from 21 to 23, which is not done.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,22 +63,29 @@ spine chain count raised from 21 to 23, which is not done yet.
 | Slice IR drop | at most 0.8% | 0.51% | same run |
 | Slice power, workload at TT | no bound | 44.0 mW | same run |
 | Slice utilization | 54% at RTL freeze | **59.6%** (112.32 x 190.08 um gives 54%, not built) | same run |
-| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | **-370.5 ps** placed, ideal clocks (open; -249.0 ps in the placement of run `rbd_top_wide_spine`); not routed | run `rbd_top_first_route`, flow's own estimate |
-| Top global route | no overflow | 0 overflow, 37.7% of M2 to M7 | run `rbd_top_first_route` |
-| Top detailed route | no violations, every net routed | 0 violations, **an open net**, database not written (open) | run `rbd_top_first_route` |
-| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737 (`scripts/scan_shift.sh` on the ECO slice, pass); **21 spine chains of 849 to 850** (open: the frozen RTL has 17,838 spine flops and needs 23 chains), not yet shifted on a top netlist | runs `rbd_slice_eco`, `rbd_top_first_route` (flow's stitching report) |
-| Four-state reset run | no control output unknown | slice pass; top not run | `scripts/reset_x.sh`, run `rbd_slice_eco` |
+| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | **-370.5 ps** placed, ideal clocks (-249.0 ps in the placement of run `rbd_top_wide_spine`); **-481.9 ps** routed, 2,702 endpoints | runs `rbd_top_first_route` (flow's estimate), `rbd_top_second_route` (`signoff run`) |
+| Top hold WNS, every mode and corner | at least 0 | **-177.9 ps** at SS, **-114.6 ps** at FF (no repair after the tree; repair alone gave -61.5 ps at FF in a placement study) | run `rbd_top_second_route`; [runs/rbd_top_hold_study.rst](runs/rbd_top_hold_study.rst) |
+| Top port register skew | at most 45.45 ps | **87.7 ps** at SS | run `rbd_top_second_route` |
+| Top global and detailed route | no overflow; no violations, every net routed | 0 overflow (37.7% of M2 to M7); 0 violations, 2,092 cluster port nets joined by abutment of the port and slice pins | runs `rbd_top_first_route`, `rbd_top_second_route` |
+| Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | pass (DRC on 274 of 1,368 windows, signoff's sample) | `signoff run`, run `rbd_top_second_route` |
+| Top IR drop; both levels added | at most 2.2%; at most 3% | 2.105%; 2.611% (`scripts/ir_sum.py`) | same run |
+| Top power, workload at TT | no bound | 223.0 mW, each slice at 44.05 mW | same run |
+| Flat timing across both levels, every mode, SS and FF | no violation | **fails**: setup -483.2 ps (func SS), hold -174.0 ps (func SS), -114.6 ps (func FF), shift SS setup -160.4 ps on the raw ring reset into slice 3 | `make flat-timing`, run `rbd_top_second_route` |
+| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; **21 spine chains of 849 to 850** (open: the frozen RTL has 17,838 spine flops and needs 23 chains); `scripts/scan_shift.sh` shifts all 57 chains of the routed top, pass | runs `rbd_slice_eco`, `rbd_top_second_route` |
+| Four-state reset run | no control output unknown | slice pass; top pass | `scripts/reset_x.sh`, runs `rbd_slice_eco`, `rbd_top_second_route` |
 | Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,471 | run `rbd_slice_third` |
-| Top (spine) cells at synthesis | at most 48,000 (1.5 x 32,000) | **95,052** (open) | run `rbd_top_spill_decode` |
+| Top (spine) cells | at most 48,000 (1.5 x 32,000) | **95,052** at synthesis, **82,892** in the final netlist, buffers and ties aside (open) | runs `rbd_top_spill_decode`, `rbd_top_second_route` |
 
 The run records are in [runs/](runs/), one `.rst` each, with the table
 [runs/runs.csv](runs/runs.csv) and signoff's recorded figures in
 [runs/signoff.csv](runs/signoff.csv). Timing figures on paths through the
 banks rest on the typical-only SRAM model and are estimates.
 
-Not run at the top in this pass: the clock tree's hold repair, extracted
-timing, GDS, the full `signoff run`, flat timing across both levels and the
-own layout checks that need the top's final database.
+Not done at the top in this pass: timing repair after the clock tree (hold
+or setup), an ECO round, port buffers between the cluster ports and the
+slices, and the 23-chain spine. The own layout check (`scripts/check_layout.tcl`)
+fails on the slice's 59.6% utilization, the 850-flop spine chains and the
+port register skew between the slices and the spine (77 to 208 ps at SS).
 
 ## Tools
 
@@ -96,14 +107,15 @@ Debian's `rumur`.
 | `make top-sources` | Prints the bump-pad power sources of `signoff/rbd_top.toml` from the top's floorplan |
 | `make signoff` | Both levels to GDS, `signoff run` at both levels, then the own checks: flat timing across both levels (`scripts/flat_timing.tcl`), slice outline, utilization, channels, SLVT share, macro path slack, chains and port skew (`scripts/check_layout.tcl`), the two levels' IR sum (`scripts/ir_sum.py`), a scan shift through every chain (`scripts/scan_shift.sh`) and a four-state reset run (`scripts/reset_x.sh`) |
 
-`make signoff` has not yet run end to end; its steps ran one by one as the
-run records say, and it stops at the top's detailed route until the open net
-is found.
+`make signoff` has not run end to end as one command; its steps ran one by
+one, as the run records say. Without the pending rows it ends SIGNOFF FAIL
+at the top.
 
-A clean clone of commit 7fa364e passed `bash .ci/run` with HOME unset (all
-four sequences) in 22 minutes on an otherwise idle machine. The 16 and 48
-bin check (1,299 s, two Verilator builds) and the top's sign-off run with its
-mutants (852 s) set that time, so the suite is just over its 20-minute aim.
+A clean clone of commit 11f60a2 passed `bash .ci/run` with HOME unset (all
+four sequences) in 23.4 minutes, run at nice 19 beside a six-job top
+`signoff run`; commit 7fa364e took 22 minutes on an otherwise idle machine.
+The 16 and 48 bin check and the top's sign-off run with its mutants set that
+time, so the suite is just over its 20-minute aim.
 
 ## Layout
 
