@@ -103,7 +103,9 @@ Run on the final netlists of this run and of run ``rbd_slice_eco``:
   buffer chain with 244 ps of slew), hold -156.3 ps (648); shift FF hold
   -93.1 ps (1,274). Its first attempt stopped on the 2,092 abutting port nets,
   which carry only the slice's parasitics; the check now accepts exactly those
-  and fails on any other partial annotation.
+  and fails on any other partial annotation. Given the top's SPEF cut after
+  its first 50,000 nets, it stopped with ``driver test_mode partially
+  annotated, and not an abutting cluster port``.
 - ``make layout-check``: 25 faults. Slice utilization 59.63% against 54%;
   longest spine chain 850 flops against 800; port register skew between the
   slices' port registers and the spine's at SS 77.1 to 207.9 ps against 45
