@@ -83,6 +83,15 @@ synchronized done event), and the scan chains that end in the ring domain.
      - 82,892 cells in the final netlist, buffers and ties aside, against
        48,000
 
+With the new pending rows and the listed items, the whole run again
+(``-j 6``, 76 minutes beside the CI suite, build folder
+``build/signoff/rbd_top``) ended::
+
+    SIGNOFF OPEN rbd_top (not signed off): 25 passed; open: size, parasitics,
+    slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+with the same figures as the first (record passed, 21 of 21 within 2%).
+
 Figures that pass: IR drop 2.105% (ir), power 223.0 mW at TT on the
 workload with each slice at its own run's 44.05 mW, wire 1,656,208 um,
 cell area 16,171.6 um2 (signoff's figures, recorded in

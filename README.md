@@ -31,7 +31,7 @@ run the whole `signoff run`, and is not signed off** (run
 `rbd_top_second_route`). At the planned 69.12 um spine the top's global
 route overflowed, so the spine is 138.24 um wide and the die 352.512 x
 371.52 um. The top routes with no violations and no overflow, and its
-sign-off passes every check but five, which stand open in
+whole sign-off run ends SIGNOFF OPEN: 25 checks pass, and five stand open in
 [signoff/pending](signoff/pending) with their figures: slack (setup -481.9
 ps at SS, hold -177.9 ps at SS and -114.6 ps at FF, since the clock tree had
 no repair), clocks (port register skew 87.7 ps against 45.45 ps), electrical
