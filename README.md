@@ -111,11 +111,11 @@ Debian's `rumur`.
 one, as the run records say. Without the pending rows it ends SIGNOFF FAIL
 at the top.
 
-A clean clone of commit 11f60a2 passed `bash .ci/run` with HOME unset (all
-four sequences) in 23.4 minutes, run at nice 19 beside a six-job top
-`signoff run`; commit 7fa364e took 22 minutes on an otherwise idle machine.
-The 16 and 48 bin check and the top's sign-off run with its mutants set that
-time, so the suite is just over its 20-minute aim.
+A clean clone of commit e8871a5 passed `bash .ci/run` with HOME unset (all
+four sequences) in 28.6 minutes on an otherwise idle machine; the 16 and 48
+bin check took 1,713 s of that (1,299 s at commit 7fa364e, whose clone
+passed in 22 minutes), and the top's sign-off run with its mutants 960 s.
+So the suite is over its 20-minute aim, well within the 180-minute limit.
 
 ## Layout
 
