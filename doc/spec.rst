@@ -271,14 +271,20 @@ that stay open with a credit whatever is taken, and bins that keep their last
 credit only if no ray of theirs is granted in this cycle. The crossbar clears
 the bit of a register whose bin loses its last credit to a grant of another
 input, found by comparing the five registers' bins. An assertion holds every
-valid register's bit to the bin table's flag. Because the map was read a
-cycle earlier, the bit's read of the two vectors is the only 128-way read
-in front of it. The hash is decoded to one-hot for the map read, so that the
-read is an AND-OR.
+valid register's bit to the bin table's flag. Because the map was read as the
+ray entered its queue, the bit's read of the two vectors is the only 128-way
+read in front of it. The hash is decoded to one-hot for the map read, so that
+the read is an AND-OR. The skid places keep their entries current through an
+exchange, and assertions hold every skid head and map-read register to the
+map. The requests of each map-read register to the five outputs are
+registers as well, loaded from the register's next state, so the arbiters
+start from flops.
 
 Each output selects its data by the arbiter's pick, which the lane's ready
 does not gate. A ray stays in its input queue entry until it is granted, and
-the map-read register holds only its tag, hash and routable bit. The output
+the map-read register holds only its tag, hash and routable bit. Each input
+selects the entry at its issue pointer ahead of the grant, so each output
+chooses among five rays, not fifteen entries. The output
 data register loads whenever the lane is free, and ``xbar_rx_valid`` marks
 the cycles in which it holds a granted ray. No clock-gate enable in the
 crossbar or the spill port depends on the grant.

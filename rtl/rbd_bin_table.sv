@@ -113,8 +113,8 @@ module rbd_bin_table
   endfunction
 
   // MAP READ
-  // A skid head read in the exchange cycle sees the old entry. The crossbar
-  // holds such a ray back for one cycle and retags it.
+  // A ray pushed in the exchange cycle reads the old entry, and the crossbar
+  // retags it on its way into the queue.
   always_comb begin
     for (int i = 0; i <= SLICES; i++) begin
       lookup_tag[i] = '0;

@@ -221,6 +221,7 @@ module rbd_spine
     .reentry_granted (reentry_granted),
     .lookup_hot      (lookup_hot),
     .lookup_tag      (lookup_tag),
+    .map_state       (map_state),
     .routable        (routable),
     .route_sure      (route_sure),
     .route_if_free   (route_if_free),

@@ -28,8 +28,9 @@ module rbd_xbar
   output logic                                reentry_granted, // re-entered ray to its owner
 
   // BIN TABLE
-  output logic [SLICES:0][MAP_ENTRIES-1:0]    lookup_hot,      // skid head hash, one-hot
+  output logic [SLICES:0][MAP_ENTRIES-1:0]    lookup_hot,      // pushed hash, one-hot
   input  logic [SLICES:0][PBIN_W-1:0]         lookup_tag,
+  input  logic [MAP_ENTRIES-1:0][PBIN_W-1:0]  map_state,       // for the assertions
   input  logic [SLICES*BINS_PER_SLICE-1:0]    routable,        // checks the live bits only
   input  logic [SLICES*BINS_PER_SLICE-1:0]    route_sure,
   input  logic [SLICES*BINS_PER_SLICE-1:0]    route_if_free,
@@ -60,15 +61,16 @@ module rbd_xbar
   end
 
   localparam int PORTS = SLICES + 1;
-  localparam int TAG_W = HASH_W + MAP_ENTRIES;
 
   // input queues
   logic [PORTS-1:0]                     head_valid;
   logic [PORTS-1:0][HASH_W-1:0]         head_hash;
+  logic [PORTS-1:0][PBIN_W-1:0]         head_bin;
   logic [PORTS-1:0][2:0]                entry_ptr;    // one-hot, entry of the map-read ray
   logic [PORTS-1:0][2:0][RAY_W-1:0]     entry_data;
   logic [PORTS-1:0][MAP_ENTRIES-1:0]    head_hot;
   logic [PORTS-1:0][MAP_ENTRIES-1:0]    in_hot;
+  logic [PORTS-1:0][RAY_W-1:0]          head_ray;     // entry at the issue pointer
 
   // map-read registers
   logic [PORTS-1:0]                     map_valid;
@@ -77,8 +79,11 @@ module rbd_xbar
   logic [PORTS-1:0][SLICES-1:0]         map_slice;    // one-hot owner
   logic [PORTS-1:0]                     map_load;
   logic [PORTS-1:0][PBIN_W-1:0]         tag_next;
+  logic [PORTS-1:0][PBIN_W-1:0]         load_tag;
   logic [PORTS-1:0][PBIN_W-1:0]         held_tag;
-  logic [PORTS-1:0]                     stale;        // loaded with an old entry at the exchange
+  logic [PORTS-1:0]                     valid_next;
+  logic [PORTS-1:0]                     routable_next;
+  logic [PORTS-1:0][SLICES-1:0]         slice_next;
   logic [PORTS-1:0][LBIN_W-1:0]         map_tag_local;
 
   // live routable bits
@@ -92,6 +97,8 @@ module rbd_xbar
   logic [PORTS-1:0]                     taken_hold;
 
   // grant
+  logic [SLICES-1:0][PORTS-1:0]         owner_request; // registered, output, input
+  logic [PORTS-1:0]                     spill_request; // registered, without the room
   logic [PORTS-1:0][PORTS-1:0]          request;      // output, input
   logic [PORTS-1:0][PORTS-1:0]          pick;
   logic [PORTS-1:0][PORTS-1:0]          grant;
@@ -121,6 +128,15 @@ module rbd_xbar
     return int'(tag[PBIN_W-1 -: 2]) * BINS_PER_SLICE + int'(tag[LBIN_W-1:0]);
   endfunction
 
+  function automatic logic [PBIN_W-1:0] retag(input logic [PBIN_W-1:0] tag, input logic [HASH_W-1:0] hash);
+    if (hash == swap_hash_a) begin
+      return swap_bin_b;
+    end else if (hash == swap_hash_b) begin
+      return swap_bin_a;
+    end
+    return tag;
+  endfunction
+
   function automatic logic [PORTS-1:0] above(input logic [PORTS-1:0] one_hot);
     logic [PORTS-1:0] result;
     result = '0;
@@ -131,40 +147,60 @@ module rbd_xbar
   endfunction
 
   // INPUT QUEUES
-  // The hash is decoded on its way into the skid, so that the map read at the skid head is an
-  // AND-OR of one-hot selects instead of a 128-way mux behind a high-fanout binary select.
-  // The ray itself stays in its queue entry until it is granted.
+  // The map is read as the ray is pushed, so the map-read register loads its
+  // entry from a flop and the routable bit's read of the bin vectors is the
+  // only 128-way read in front of it. The hash is decoded to one-hot for the
+  // read, which is then an AND-OR. The ray itself stays in its queue entry
+  // until it is granted.
   for (genvar i = 0; i < PORTS; i++) begin : g_input
     assign in_hot[i] = MAP_ENTRIES'(1) << in_hash[i];
 
     rbd_xbar_skid #(
-      .WIDTH (RAY_W),
-      .TAG_W (TAG_W)
+      .WIDTH (RAY_W)
     ) u_skid (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .in_valid   (in_valid[i]),
-      .in_ready   (in_ready[i]),
-      .in_data    (in_data[i]),
-      .in_tag     ({in_hot[i], in_hash[i]}),
-      .head_valid (head_valid[i]),
-      .head_take  (map_load[i]),
-      .head_tag   ({head_hot[i], head_hash[i]}),
-      .issue_pop  (granted[i]),
-      .issue_ptr  (entry_ptr[i]),
-      .entry_data (entry_data[i])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .in_valid    (in_valid[i]),
+      .in_ready    (in_ready[i]),
+      .in_data     (in_data[i]),
+      .in_hash     (in_hash[i]),
+      .in_hot      (in_hot[i]),
+      .in_bin      (lookup_tag[i]),
+      .exchange    (exchange),
+      .swap_hash_a (swap_hash_a),
+      .swap_hash_b (swap_hash_b),
+      .swap_bin_a  (swap_bin_a),
+      .swap_bin_b  (swap_bin_b),
+      .head_valid  (head_valid[i]),
+      .head_take   (map_load[i]),
+      .head_hash   (head_hash[i]),
+      .head_hot    (head_hot[i]),
+      .head_bin    (head_bin[i]),
+      .issue_pop   (granted[i]),
+      .issue_ptr   (entry_ptr[i]),
+      .entry_data  (entry_data[i])
     );
 
     assign map_tag_local[i] = map_tag[i][LBIN_W-1:0];
+
+    // The issue pointer is a flop, so each input selects its ray before the
+    // grant is known and the outputs only choose among five inputs.
+    always_comb begin
+      head_ray[i] = '0;
+      for (int k = 0; k < 3; k++) begin
+        head_ray[i] |= {RAY_W{entry_ptr[i][k]}} & entry_data[i][k];
+      end
+    end
   end
 
-  assign lookup_hot = head_hot;
+  assign lookup_hot = in_hot;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < PORTS; i++) begin
       if (rst_n && reset_seen && head_valid[i]) begin
         assert (head_hot[i] == MAP_ENTRIES'(1) << head_hash[i]);
+        assert (head_bin[i] == map_state[head_hash[i]]);
       end
     end
   end
@@ -172,29 +208,20 @@ module rbd_xbar
   // MAP-READ REGISTERS
   // A held ray is retagged when its hash takes part in an exchange, so a ray
   // that waited through a swap goes to the bin its hash owns now. A ray that
-  // read the map in the exchange cycle got the old entry. It is marked stale,
-  // requests nothing for one cycle and is retagged at its end, which keeps
-  // the exchange compare off the map read.
+  // moves up from the skid head at the exchange is retagged on its way in.
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
-      held_tag[i] = map_tag[i];
-      if ((exchange || stale[i]) && map_hash[i] == swap_hash_a) begin
-        held_tag[i] = swap_bin_b;
-      end else if ((exchange || stale[i]) && map_hash[i] == swap_hash_b) begin
-        held_tag[i] = swap_bin_a;
-      end
-      tag_next[i] = map_load[i] ? lookup_tag[i] : held_tag[i];
-    end
-  end
-
-  // The owner is decoded from both candidate tags, so the late load only
-  // picks a result.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < PORTS; i++) begin
-      if (!rst_n) begin
-        stale[i] <= 1'b0;
-      end else begin
-        stale[i] <= exchange && map_load[i] && (head_hash[i] == swap_hash_a || head_hash[i] == swap_hash_b);
+      held_tag[i] = exchange ? retag(map_tag[i], map_hash[i]) : map_tag[i];
+      load_tag[i] = exchange ? retag(head_bin[i], head_hash[i]) : head_bin[i];
+      tag_next[i] = map_load[i] ? load_tag[i] : held_tag[i];
+      valid_next[i] = map_load[i] | (map_valid[i] & ~granted[i]);
+      for (int s = 0; s < SLICES; s++) begin
+        // Decoded from both candidate tags, so the late load only picks a result.
+        if (map_load[i]) begin
+          slice_next[i][s] = (load_tag[i][PBIN_W-1 -: 2] == 2'(s));
+        end else begin
+          slice_next[i][s] = (held_tag[i][PBIN_W-1 -: 2] == 2'(s));
+        end
       end
     end
   end
@@ -205,13 +232,7 @@ module rbd_xbar
         map_hash[i] <= head_hash[i];
       end
       map_tag[i] <= tag_next[i];
-      for (int s = 0; s < SLICES; s++) begin
-        if (map_load[i]) begin
-          map_slice[i][s] <= (lookup_tag[i][PBIN_W-1 -: 2] == 2'(s));
-        end else begin
-          map_slice[i][s] <= (held_tag[i][PBIN_W-1 -: 2] == 2'(s));
-        end
-      end
+      map_slice[i] <= slice_next[i];
     end
   end
 
@@ -219,7 +240,7 @@ module rbd_xbar
     if (!rst_n) begin
       map_valid <= '0;
     end else begin
-      map_valid <= map_load | (map_valid & ~granted);
+      map_valid <= valid_next;
     end
   end
 
@@ -260,19 +281,28 @@ module rbd_xbar
       end
     end
     for (int i = 0; i < PORTS; i++) begin
+      // A loading ray reads the vectors by its skid entry, not by the retagged
+      // one. The two differ only for the swapped pair at the exchange, which
+      // are both drained, full and reopening, and are closed to every grant
+      // in that cycle, so both reads give the same bit.
       sure_load[i] = 1'b0;
       free_load[i] = 1'b0;
       for (int b = 0; b < SLICES * BINS_PER_SLICE; b++) begin
-        sure_load[i] |= bin_index(lookup_tag[i]) == b && route_sure[b];
-        free_load[i] |= bin_index(lookup_tag[i]) == b && route_if_free[b];
+        sure_load[i] |= bin_index(head_bin[i]) == b && route_sure[b];
+        free_load[i] |= bin_index(head_bin[i]) == b && route_if_free[b];
       end
       sure_hold[i] = route_sure[bin_index(held_tag[i])];
       free_hold[i] = route_if_free[bin_index(held_tag[i])];
       taken_load[i] = 1'b0;
       taken_hold[i] = 1'b0;
       for (int j = 0; j < PORTS; j++) begin
-        taken_load[i] |= granted_owner[j] && lookup_tag[i] == map_tag[j];
+        taken_load[i] |= granted_owner[j] && head_bin[i] == map_tag[j];
         taken_hold[i] |= granted_owner[j] && held_tag[i] == map_tag[j];
+      end
+      if (map_load[i]) begin
+        routable_next[i] = sure_load[i] || (free_load[i] && !taken_load[i]);
+      end else begin
+        routable_next[i] = sure_hold[i] || (free_hold[i] && !taken_hold[i]);
       end
     end
   end
@@ -281,13 +311,7 @@ module rbd_xbar
     if (!rst_n) begin
       ray_routable <= '1;
     end else begin
-      for (int i = 0; i < PORTS; i++) begin
-        if (map_load[i]) begin
-          ray_routable[i] <= sure_load[i] || (free_load[i] && !taken_load[i]);
-        end else begin
-          ray_routable[i] <= sure_hold[i] || (free_hold[i] && !taken_hold[i]);
-        end
-      end
+      ray_routable <= routable_next;
     end
   end
 
@@ -295,18 +319,45 @@ module rbd_xbar
     for (int i = 0; i < PORTS; i++) begin
       if (rst_n && reset_seen && map_valid[i]) begin
         assert (ray_routable[i] == routable[bin_index(map_tag[i])]);
+        assert (map_tag[i] == map_state[map_hash[i]]);
       end
     end
   end
 
   // REQUESTS
+  // Registered from the map-read registers' next state, so the arbiters
+  // start from flops. The spill room is a flop of the spill port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner_request <= '0;
+      spill_request <= '0;
+    end else begin
+      for (int i = 0; i < PORTS; i++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          owner_request[s][i] <= valid_next[i] && routable_next[i] && slice_next[i][s];
+        end
+        spill_request[i] <= valid_next[i] && !routable_next[i];
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
       for (int s = 0; s < SLICES; s++) begin
-        request[s][i] = map_valid[i] && !stale[i] && ray_routable[i] && map_slice[i][s];
+        request[s][i] = owner_request[s][i];
       end
-      request[SLICES][i] = map_valid[i] && !stale[i] && !ray_routable[i] && (i == SLICES || spill_room);
+      request[SLICES][i] = spill_request[i] && (i == SLICES || spill_room);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PORTS; i++) begin
+      if (rst_n && reset_seen) begin
+        assert (spill_request[i] == (map_valid[i] && !ray_routable[i]));
+        for (int s = 0; s < SLICES; s++) begin
+          assert (owner_request[s][i] == (map_valid[i] && ray_routable[i] && map_slice[i][s]));
+        end
+      end
     end
   end
 
@@ -377,14 +428,12 @@ module rbd_xbar
     assign ray_load[o] = |grant[o];
 
     // The data and bin select on the pick, which the lane's ready does not
-    // gate. The pick and the issue pointer together select one ray entry.
+    // gate.
     always_comb begin
       ray_data = '0;
       ray_bin = '0;
       for (int i = 0; i < PORTS; i++) begin
-        for (int k = 0; k < 3; k++) begin
-          ray_data |= {RAY_W{pick[o][i] && entry_ptr[i][k]}} & entry_data[i][k];
-        end
+        ray_data |= {RAY_W{pick[o][i]}} & head_ray[i];
         ray_bin |= {LBIN_W{pick[o][i]}} & map_tag_local[i];
       end
     end
@@ -425,9 +474,7 @@ module rbd_xbar
   always_comb begin
     spill_data = '0;
     for (int i = 0; i < PORTS; i++) begin
-      for (int k = 0; k < 3; k++) begin
-        spill_data |= {RAY_W{pick[SLICES][i] && entry_ptr[i][k]}} & entry_data[i][k];
-      end
+      spill_data |= {RAY_W{pick[SLICES][i]}} & head_ray[i];
     end
   end
 

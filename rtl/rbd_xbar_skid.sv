@@ -1,27 +1,39 @@
 // Input queue of a crossbar port: a two-entry skid for the map read and three ray entries.
-module rbd_xbar_skid #(
-  parameter int WIDTH = 8,
-  parameter int TAG_W = 8
+module rbd_xbar_skid
+  import rbd_pkg::*;
+#(
+  parameter int WIDTH = 8
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // PUSH
-  input  logic                  in_valid,
-  output logic                  in_ready,
-  input  logic [WIDTH-1:0]      in_data,
-  input  logic [TAG_W-1:0]      in_tag,
+  input  logic                   in_valid,
+  output logic                   in_ready,
+  input  logic [WIDTH-1:0]       in_data,
+  input  logic [HASH_W-1:0]      in_hash,
+  input  logic [MAP_ENTRIES-1:0] in_hot,
+  input  logic [PBIN_W-1:0]      in_bin,        // map entry, read in the push cycle
+
+  // EXCHANGE
+  input  logic                   exchange,
+  input  logic [HASH_W-1:0]      swap_hash_a,
+  input  logic [HASH_W-1:0]      swap_hash_b,
+  input  logic [PBIN_W-1:0]      swap_bin_a,
+  input  logic [PBIN_W-1:0]      swap_bin_b,
 
   // MAP-READ HEAD
-  output logic                  head_valid,
-  input  logic                  head_take,
-  output logic [TAG_W-1:0]      head_tag,
+  output logic                   head_valid,
+  input  logic                   head_take,
+  output logic [HASH_W-1:0]      head_hash,
+  output logic [MAP_ENTRIES-1:0] head_hot,
+  output logic [PBIN_W-1:0]      head_bin,
 
   // RAY ENTRIES
-  input  logic                  issue_pop,
-  output logic [2:0]            issue_ptr,     // one-hot, entry of the oldest ray
-  output logic [2:0][WIDTH-1:0] entry_data
+  input  logic                   issue_pop,
+  output logic [2:0]             issue_ptr,     // one-hot, entry of the oldest ray
+  output logic [2:0][WIDTH-1:0]  entry_data
 );
 
   // Simulations start from random values, so the assertions wait until the
@@ -34,13 +46,25 @@ module rbd_xbar_skid #(
     end
   end
 
-  logic [1:0]       count;
-  logic [1:0]       count_next;
-  logic             push;
-  logic             head_load;
-  logic [TAG_W-1:0] spare_tag;
-  logic             spare_clk;
-  logic [2:0]       write_ptr;     // one-hot
+  logic [1:0]             count;
+  logic [1:0]             count_next;
+  logic                   push;
+  logic                   head_load;
+  logic [HASH_W-1:0]      spare_hash;
+  logic [MAP_ENTRIES-1:0] spare_hot;
+  logic [PBIN_W-1:0]      spare_bin;
+  logic                   spare_clk;
+  logic [2:0]             write_ptr;     // one-hot
+
+  // The entry that a swap gives a hash. Applied only with the exchange.
+  function automatic logic [PBIN_W-1:0] retag(input logic [PBIN_W-1:0] bin, input logic [HASH_W-1:0] hash);
+    if (hash == swap_hash_a) begin
+      return swap_bin_b;
+    end else if (hash == swap_hash_b) begin
+      return swap_bin_a;
+    end
+    return bin;
+  endfunction
 
   assign push = in_valid && in_ready;
   assign head_valid = (count != 2'd0);
@@ -73,7 +97,8 @@ module rbd_xbar_skid #(
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_tag <= (count == 2'd2) ? spare_tag : in_tag;
+      head_hash <= (count == 2'd2) ? spare_hash : in_hash;
+      head_hot  <= (count == 2'd2) ? spare_hot : in_hot;
     end
   end
 
@@ -85,7 +110,30 @@ module rbd_xbar_skid #(
   );
 
   always_ff @(posedge spare_clk) begin
-    spare_tag <= in_tag;
+    spare_hash <= in_hash;
+    spare_hot  <= in_hot;
+  end
+
+  // MAP ENTRIES
+  // Both skid places keep the map entry of their ray current: at the
+  // exchange each is retagged, the word being pushed too, since it read the
+  // old entry.
+  always_ff @(posedge clk) begin
+    if (push) begin
+      spare_bin <= exchange ? retag(in_bin, in_hash) : in_bin;
+    end else if (exchange) begin
+      spare_bin <= retag(spare_bin, spare_hash);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load && count == 2'd2) begin
+      head_bin <= exchange ? retag(spare_bin, spare_hash) : spare_bin;
+    end else if (head_load) begin
+      head_bin <= exchange ? retag(in_bin, in_hash) : in_bin;
+    end else if (exchange) begin
+      head_bin <= retag(head_bin, head_hash);
+    end
   end
 
   // RAY ENTRIES

@@ -43,6 +43,7 @@ export RBD_CTS_REPAIR ?= none
 
 # PORTS
 export PRE_GLOBAL_PLACE_TCL = $(RBD_FLOW)/rbd_top/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(RBD_FLOW)/rbd_top/place_repair.tcl
 
 # SCAN
 export RBD_SCAN_CHAINS = 21
