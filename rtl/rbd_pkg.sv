@@ -28,7 +28,7 @@ package rbd_pkg;
 
   // SCAN
   localparam int SLICE_CHAINS = 9;
-  localparam int SPINE_CHAINS = 21;
+  localparam int SPINE_CHAINS = 23;
   localparam int TOP_CHAINS = SLICES * SLICE_CHAINS + SPINE_CHAINS;
 
   // RING

@@ -36,17 +36,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 10
 export RBD_REPAIR_PASSES = 300
-# The routed top of run rbd_top_second_route takes its tree without any repair, since setup
-# repair after the tree stalled for hours. Hold repair alone (run rbd_top_hold_study) placed
-# 12,790 buffers in 23 minutes and legalized; it is the next run's setting.
-export RBD_CTS_REPAIR ?= none
+# Setup is repaired at placement. After the tree only hold is repaired: over the whole
+# design, setup repair after the tree stalled for hours (run rbd_top_second_route).
+export RBD_CTS_REPAIR ?= hold
 
 # PORTS
 export PRE_GLOBAL_PLACE_TCL = $(RBD_FLOW)/rbd_top/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(RBD_FLOW)/rbd_top/place_repair.tcl
 
 # SCAN
-export RBD_SCAN_CHAINS = 21
+export RBD_SCAN_CHAINS = 23
 export RBD_SCAN_FIRST = 36
 
 # ROUTE
