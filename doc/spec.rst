@@ -732,11 +732,12 @@ and 8,000 flops. At 6,633 flops a slice, 8 chains held 829 flops each, so the
 package now declares 9 and 21. Each slice stitches its own chains, and all
 chains reach the south edge of the top, which adds 2 x 57 scan pins there.
 
-The input queues of the frozen RTL (commit 3036cbf) raised the spine to
-17,838 flops, so its 21 chains hold 849 or 850 flops each, over the limit
-(run ``rbd_top_first_route``). The spine needs 23 chains (775 or 776 flops,
-within 5.4% of the slices' 736), which takes the package's ``SPINE_CHAINS``
-from 21 to 23 and the top to 61 chains. That change has not been made.
+The input queues of commit 3036cbf raised the spine to 17,838 flops, so its
+21 chains held 849 or 850 flops each, over the limit (run
+``rbd_top_first_route``). The crossbar of commit 7e0a393 brings the spine's
+synthesis to 16,623 flops (run ``rbd_top_map_at_push``), and the package
+declares 23 spine chains (722 or 723 flops, within 2% of the slices' 736), so
+the top has 59 chains.
 
 In test mode each bank's read register captures a fixed function of the
 collar outputs (write data XOR address and controls) instead of the macro. The
@@ -784,8 +785,14 @@ Utilization counts standard cells and macros over the core, and the core is
 the whole outline. The 54% is the plan's estimate, and the outline is fixed at
 RTL freeze from the first synthesis's cell area.
 
-The RTL is frozen at commit 3036cbf (RTL freeze), and later changes go in as
-ECOs. The slice routed from the frozen RTL (run ``rbd_slice_third``) has 5,300 um²
+The RTL was first frozen at commit 3036cbf. The top's placed timing then
+missed the period by 370 ps in the spine, which needed RTL changes, so the
+crossbar was changed and the spine's chain count raised, and the freeze moved
+to commit 984803a (RTL freeze). The slice's modules are the same at both
+commits, and the package differs only in the spine chain count.
+Later changes go in as ECOs.
+
+The slice routed from the frozen RTL (run ``rbd_slice_third``) has 5,300 um²
 of cells after the clock tree, hold buffers and repair, so cells and banks take
 11,524 um² of the 19,439 um² outline (59.6%, signoff's figure). The outline
 that gives 54% at that netlist is 65 x 1.728 by 22 x 8.64 = 112.32 x
