@@ -20,3 +20,5 @@ rbd_top_first_route,rbd_top,3_place,-0.3705,-317.22,0.0131,,,
 rbd_top_first_route,rbd_top,5_2_route,,,,0.000,0,
 rbd_top_hold_study,rbd_top,4_cts,,,-0.0615,,,
 rbd_top_second_route,rbd_top,6_final,-0.4819,-518.2,-0.1779,0.000,0,94116
+rbd_top_ray_select,rbd_top,3_place,-0.0526,-0.817,,,,
+rbd_top_map_at_push,rbd_top,3_place,0.0002,0.0,,,,
