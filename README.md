@@ -40,11 +40,15 @@ abut the slices' pins), parasitics (those abutting nets have no top-level
 wire) and size (82,892 spine cells against 48,000). Flat timing across both
 levels has run in every mode at SS and FF and fails with the same misses.
 
-RTL freeze is declared at commit 3036cbf. The slice still stands at its
-first outline (59.6%); the outline that gives 54% at the frozen netlist is
-stated in the specification and has not been built. The frozen RTL's spine
-chains hold 849 or 850 flops, over the 800 limit, and need the package's
-spine chain count raised from 21 to 23, which is not done.
+RTL freeze is declared at commit 984803a. It moved there from commit 3036cbf
+when the crossbar was changed for the top's placed timing (map read at the
+push, registered requests, each input's ray selected ahead of the grant) and
+the spine's chains went from 21 to 23. The slice's modules did not change. The
+top placed from the new freeze (run `rbd_top_third_route`) misses setup by
+12.7 ps at SS, within the 45 ps that placement allows. The routed figures
+above and in the table come from the older RTL until that run is routed. The
+slice still stands at its first outline (59.6%); the outline that gives 54% at
+the frozen netlist is stated in the specification and has not been built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,7 +67,7 @@ spine chain count raised from 21 to 23, which is not done.
 | Slice IR drop | at most 0.8% | 0.51% | same run |
 | Slice power, workload at TT | no bound | 44.0 mW | same run |
 | Slice utilization | 54% at RTL freeze | **59.6%** (112.32 x 190.08 um gives 54%, not built) | same run |
-| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | **-370.5 ps** placed, ideal clocks (-249.0 ps in the placement of run `rbd_top_wide_spine`); **-481.9 ps** routed, 2,702 endpoints | runs `rbd_top_first_route` (flow's estimate), `rbd_top_second_route` (`signoff run`) |
+| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | -12.7 ps placed, ideal clocks, 15 endpoints, TNS -0.08 ns (was -370.5 ps at commit 3036cbf, run `rbd_top_first_route`); **-481.9 ps** routed at commit 3036cbf, 2,702 endpoints | run `rbd_top_third_route` (flow's estimate, read in func and bist), [runs/rbd_top_map_at_push.rst](runs/rbd_top_map_at_push.rst); run `rbd_top_second_route` (`signoff run`) |
 | Top hold WNS, every mode and corner | at least 0 | **-177.9 ps** at SS, **-114.6 ps** at FF (no repair after the tree; repair alone gave -61.5 ps at FF in a placement study) | run `rbd_top_second_route`; [runs/rbd_top_hold_study.rst](runs/rbd_top_hold_study.rst) |
 | Top port register skew | at most 45.45 ps | **87.7 ps** at SS | run `rbd_top_second_route` |
 | Top global and detailed route | no overflow; no violations, every net routed | 0 overflow (37.7% of M2 to M7); 0 violations, 2,092 cluster port nets joined by abutment of the port and slice pins | runs `rbd_top_first_route`, `rbd_top_second_route` |
@@ -71,10 +75,10 @@ spine chain count raised from 21 to 23, which is not done.
 | Top IR drop; both levels added | at most 2.2%; at most 3% | 2.105%; 2.611% (`scripts/ir_sum.py`) | same run |
 | Top power, workload at TT | no bound | 223.0 mW, each slice at 44.05 mW | same run |
 | Flat timing across both levels, every mode, SS and FF | no violation | **fails**: setup -483.2 ps (func SS), hold -174.0 ps (func SS), -114.6 ps (func FF), shift SS setup -160.4 ps on the raw ring reset into slice 3 | `make flat-timing`, run `rbd_top_second_route` |
-| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; **21 spine chains of 849 to 850** (open: the frozen RTL has 17,838 spine flops and needs 23 chains); `scripts/scan_shift.sh` shifts all 57 chains of the routed top, pass | runs `rbd_slice_eco`, `rbd_top_second_route` |
+| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723 in the placed top of the frozen RTL (21 of 849 to 850 at commit 3036cbf); `scripts/scan_shift.sh` shifted all 57 chains of the routed top of commit 3036cbf, pass | runs `rbd_slice_eco`, `rbd_top_third_route` (placed), `rbd_top_second_route` |
 | Four-state reset run | no control output unknown | slice pass; top pass | `scripts/reset_x.sh`, runs `rbd_slice_eco`, `rbd_top_second_route` |
 | Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,471 | run `rbd_slice_third` |
-| Top (spine) cells | at most 48,000 (1.5 x 32,000) | **95,052** at synthesis, **82,892** in the final netlist, buffers and ties aside (open) | runs `rbd_top_spill_decode`, `rbd_top_second_route` |
+| Top (spine) cells | at most 48,000 (1.5 x 32,000) | **82,043** at synthesis (95,052 at commit 3036cbf), **82,892** in the final netlist of commit 3036cbf, buffers and ties aside (open) | runs `rbd_top_map_at_push`, `rbd_top_spill_decode`, `rbd_top_second_route` |
 
 The run records are in [runs/](runs/), one `.rst` each, with the table
 [runs/runs.csv](runs/runs.csv) and signoff's recorded figures in
