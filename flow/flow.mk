@@ -117,6 +117,18 @@ top-route: slice-views
 top-final: slice-views
 	$(call ORFS,rbd_top) finish
 
+# TOP ECO
+# A round on the routed top, as a flow variant beside the base run, like the slice's.
+RBD_TOP_ECO_RESULTS = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/$(RBD_ECO_VARIANT)
+.PHONY: top-eco
+top-eco: $(RBD_TOP_ECO_RESULTS)/6_final.gds
+
+$(RBD_TOP_ECO_RESULTS)/6_final.gds: $(call RBD_RESULTS,rbd_top)/6_final.odb $(RBD_ROOT)/flow/rbd_top/eco.tcl
+	$(call ORFS,rbd_top) FLOW_VARIANT=$(RBD_ECO_VARIANT) \
+	  RBD_ECO_SOURCE=$(call RBD_RESULTS,rbd_top) \
+	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(call ORFS,rbd_top) FLOW_VARIANT=$(RBD_ECO_VARIANT) do-6_report do-gds
+
 # CI
 # The slice is built from scratch through placement and held to its constraints in every
 # mode. The top is not placed in CI, so its early sign-off reads the synthesized netlist and
