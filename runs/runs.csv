@@ -22,3 +22,5 @@ rbd_top_hold_study,rbd_top,4_cts,,,-0.0615,,,
 rbd_top_second_route,rbd_top,6_final,-0.4819,-518.2,-0.1779,0.000,0,94116
 rbd_top_ray_select,rbd_top,3_place,-0.0526,-0.817,,,,
 rbd_top_map_at_push,rbd_top,3_place,0.0002,0.0,,,,
+rbd_top_third_route,rbd_top,3_place,-0.0127,-0.081,,,,
+rbd_top_third_route,rbd_top,5_1_grt,,,,0.000,,

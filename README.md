@@ -57,8 +57,8 @@ the frozen netlist is stated in the specification and has not been built.
 | BIST, all 16 macros at once (`bench_bist_cycles`) | at most 2,000 core cycles | 1,284 | same run |
 | Intake to SRAM write | at most 12 cycles | 11 register stages; worst 12 by the bench's count | `test=workload`, same run |
 | Ready bin to first beat | at most 6 cycles | 5 register stages; worst 6 by the bench's count | `test=workload`, same run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | slice 30 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | [runs/bench_and_mutants.rst](runs/bench_and_mutants.rst), commit f3f3680 |
-| Coverage | 90% of lines and branches | slice 100% and 99.6%; top 100% and 99.5% | `signoff run`, run `rbd_slice_eco`; CI clone of commit e74ca20 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice 30 of 30 and 19 of 20; top 27 of 30 and 18 of 20 (the same five survivors as before the freeze moved) | [runs/bench_and_mutants.rst](runs/bench_and_mutants.rst), commit f3f3680; CI clone of the frozen RTL |
+| Coverage | 90% of lines and branches | slice 100% and 99.6%; top 100% and 99.3% (578 of 582 branches) | `signoff run`, run `rbd_slice_eco`; CI clone of the frozen RTL |
 | 16 and 48 bins per slice | elaborate and pass short runs | pass (`test=random`, `test=swap`) | `make params`, CI clone of commit e74ca20 |
 | Slice setup WNS at SS, func and bist | at least 0 | +13.5 ps | `signoff run`, run `rbd_slice_eco` |
 | Slice hold WNS, every mode and corner | at least 0 | +8.1 ps (shift, FF) | same run |
@@ -115,11 +115,12 @@ Debian's `rumur`.
 one, as the run records say. Without the pending rows it ends SIGNOFF FAIL
 at the top.
 
-A clean clone of commit e8871a5 passed `bash .ci/run` with HOME unset (all
-four sequences) in 28.6 minutes on an otherwise idle machine; the 16 and 48
-bin check took 1,713 s of that (1,299 s at commit 7fa364e, whose clone
-passed in 22 minutes), and the top's sign-off run with its mutants 960 s.
-So the suite is over its 20-minute aim, well within the 180-minute limit.
+A clean clone of the frozen RTL (the tree of commit 6e3e21f, whose
+specification then named the freeze commit by an earlier hash) passed
+`bash .ci/run` with HOME unset (all four sequences) in 25.7 minutes, niced,
+beside a top placement at 8 threads; the 16 and 48 bin check took 1,540 s of
+that and the top's sign-off run with its mutants 921 s. So the suite is over
+its 20-minute aim, well within the 180-minute limit.
 
 ## Layout
 
