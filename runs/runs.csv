@@ -24,3 +24,5 @@ rbd_top_ray_select,rbd_top,3_place,-0.0526,-0.817,,,,
 rbd_top_map_at_push,rbd_top,3_place,0.0002,0.0,,,,
 rbd_top_third_route,rbd_top,3_place,-0.0127,-0.081,,,,
 rbd_top_third_route,rbd_top,5_1_grt,,,,0.000,,
+rbd_top_third_route,rbd_top,4_cts,-0.4666,-26.74,-0.0489,,,
+rbd_top_third_route,rbd_top,6_final,-0.3737,-62.77,-0.0574,0.000,0,92628

@@ -136,7 +136,7 @@ reason = "the core snapshot is held until its done toggle is synchronized into t
 
 [[crossing]]
 scheme = "other"
-from = ["u_slice*.scan_out", "u_spine.u_regs.credit_words*", "u_spine.u_regs.map_words*", "u_spine.u_regs.ring_snapshot*"]
+from = ["u_slice*.scan_out", "u_spine.u_regs.credit_words*", "u_spine.u_regs.ring_snapshot*", "u_spine.u_regs.u_event_done.toggle_seen"]
 to = ["scan_out"]
 modes = ["func", "bist"]
 reason = "a scan chain that ends in the ring domain, in the spine or in a slice, reaches scan_out, which is only read while shifting, when core_clk clocks both domains"

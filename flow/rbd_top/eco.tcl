@@ -46,6 +46,23 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
+# RING CLOCK MUX COPIES
+# A copy of the ring clock mux that the tree builder made while the mux input was off has no
+# core_clk input (run rbd_top_third_route), so it takes the net of the original's input.
+set mux [$block findInst u_spine.u_clock_mux.u_mux]
+if {$mux eq "NULL"} {
+  error "no ring clock mux"
+}
+set mux_root [[$mux findITerm A1] getNet]
+foreach inst [$block getInsts] {
+  if {![string match *u_clock_mux.u_mux [$inst getName]]} continue
+  set copy_pin [$inst findITerm A1]
+  if {[$copy_pin getNet] eq "NULL"} {
+    puts "ECO: ring clock mux copy [$inst getName] takes [$mux_root getName] on A1"
+    $copy_pin connect $mux_root
+  }
+}
+
 # PARASITICS
 # The resizer estimates the nets that it changes from placement, and every other net keeps
 # its extracted parasitics.

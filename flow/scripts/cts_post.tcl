@@ -14,9 +14,19 @@ foreach entry $::sram_clock_pins {
 }
 
 # RING CLOCK MUX
+# The tree builder may clone the mux while its input is off, and the clone then has no
+# core_clk input, so in shift its ring registers get no clock. Every copy takes the root.
 foreach entry $::clock_mux_inputs {
   lassign $entry pin root
   $pin connect $root
+  foreach inst [$block getInsts] {
+    if {![string match *u_clock_mux.u_mux [$inst getName]]} continue
+    set copy_pin [$inst findITerm A1]
+    if {[$copy_pin getNet] eq "NULL"} {
+      puts "ring clock mux copy [$inst getName] takes [$root getName] on A1"
+      $copy_pin connect $root
+    }
+  }
 }
 
 # PORT BUDGETS

@@ -16,7 +16,7 @@ The block is built in ASAP7 at 1.1 GHz as two levels: the hardened slice
 `rbd_top`, which holds the spine logic and the four slices on a
 352.512 x 371.52 um die.
 
-![Top routed, run rbd_top_second_route](runs/rbd_top_routed.png)
+![Top routed, run rbd_top_third_route](runs/rbd_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the design review table is
@@ -26,29 +26,47 @@ in [doc/interface.rst](doc/interface.rst), the design review table is
 ## Status
 
 The slice is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run
-`rbd_slice_eco`, commit 0bed9b2). The top is **routed, has its GDS and has
-run the whole `signoff run`, and is not signed off** (run
-`rbd_top_second_route`). At the planned 69.12 um spine the top's global
-route overflowed, so the spine is 138.24 um wide and the die 352.512 x
-371.52 um. The top routes with no violations and no overflow, and its
-whole sign-off run ends SIGNOFF OPEN: 25 checks pass, and five stand open in
-[signoff/pending](signoff/pending) with their figures: slack (setup -481.9
-ps at SS, hold -177.9 ps at SS and -114.6 ps at FF, since the clock tree had
-no repair), clocks (port register skew 87.7 ps against 45.45 ps), electrical
-(slew on 320 pins, and no top-level buffer on the 2,092 cluster ports, which
-abut the slices' pins), parasitics (those abutting nets have no top-level
-wire) and size (82,892 spine cells against 48,000). Flat timing across both
-levels has run in every mode at SS and FF and fails with the same misses.
+`rbd_slice_eco`, commit 0bed9b2), and did so again on the slice rebuilt from
+a clean build folder with the same figures. The top is **routed and has its
+GDS, and is not signed off** (run `rbd_top_third_route`, RTL freeze at commit
+984803a). At the planned 69.12 um spine the top's global route overflowed,
+so the spine is 138.24 um wide and the die 352.512 x 371.52 um. The top
+routes with no violations and no overflow. Its sign-off run left out drc,
+gatesim and record for time (bench, coverage and mutants run in CI on the
+same RTL). Of the rest, 14 checks pass, five stand open in
+[signoff/pending](signoff/pending) with their figures, two fail on one defect
+that the run found, and crossings failed on a stale entry:
+
+- slack: setup -373.7 ps at SS on a scan input path, and on functional paths
+  about -140 ps in the spill queue and crossbar lanes, which the tree clocks
+  early once the 5% derates act on its long unshared branches; hold -57.4 ps
+  at SS and -54.0 ps at FF, worst on scan inputs; no repair after routing
+- clocks: clock slew 71.9 ps against 60 ps on one pin (the port register
+  skew now passes)
+- electrical: slew on 245 pins, and no top-level buffer on the 2,092 cluster
+  ports, which abut the slices' pins
+- parasitics: those abutting nets have no top-level wire
+- size: 72,052 spine cells against 48,000
+- structure and constrained fail, and the scan shift check loses
+  one of 59 chains: the tree builder copied the ring clock mux while its
+  core_clk input was off, so slice 1's ring clock has no clock in shift.
+  The flow now joins every copy (`flow/scripts/cts_post.tcl`), and the top
+  has not been rebuilt with it; an ECO round on the routed top stopped in
+  its setup repair (GRT-0703). Crossings failed on a stale entry for chain
+  ends and passes with it updated.
+
+Flat timing across both levels has run in every mode at SS and FF and fails
+with the same misses. The record of the run is
+[runs/rbd_top_third_route.rst](runs/rbd_top_third_route.rst).
 
 RTL freeze is declared at commit 984803a. It moved there from commit 3036cbf
 when the crossbar was changed for the top's placed timing (map read at the
 push, registered requests, each input's ray selected ahead of the grant) and
 the spine's chains went from 21 to 23. The slice's modules did not change. The
-top placed from the new freeze (run `rbd_top_third_route`) misses setup by
-12.7 ps at SS, within the 45 ps that placement allows. The routed figures
-above and in the table come from the older RTL until that run is routed. The
-slice still stands at its first outline (59.6%); the outline that gives 54% at
-the frozen netlist is stated in the specification and has not been built.
+top placed from the new freeze misses setup by 12.7 ps at SS, within the 45
+ps that placement allows. The slice still stands at its first outline
+(59.6%); the outline that gives 54% at the frozen netlist is stated in the
+specification and has not been built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -67,29 +85,30 @@ the frozen netlist is stated in the specification and has not been built.
 | Slice IR drop | at most 0.8% | 0.51% | same run |
 | Slice power, workload at TT | no bound | 44.0 mW | same run |
 | Slice utilization | 54% at RTL freeze | **59.6%** (112.32 x 190.08 um gives 54%, not built) | same run |
-| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | -12.7 ps placed, ideal clocks, 15 endpoints, TNS -0.08 ns (was -370.5 ps at commit 3036cbf, run `rbd_top_first_route`); **-481.9 ps** routed at commit 3036cbf, 2,702 endpoints | run `rbd_top_third_route` (flow's estimate, read in func and bist), [runs/rbd_top_map_at_push.rst](runs/rbd_top_map_at_push.rst); run `rbd_top_second_route` (`signoff run`) |
-| Top hold WNS, every mode and corner | at least 0 | **-177.9 ps** at SS, **-114.6 ps** at FF (no repair after the tree; repair alone gave -61.5 ps at FF in a placement study) | run `rbd_top_second_route`; [runs/rbd_top_hold_study.rst](runs/rbd_top_hold_study.rst) |
-| Top port register skew | at most 45.45 ps | **87.7 ps** at SS | run `rbd_top_second_route` |
-| Top global and detailed route | no overflow; no violations, every net routed | 0 overflow (37.7% of M2 to M7); 0 violations, 2,092 cluster port nets joined by abutment of the port and slice pins | runs `rbd_top_first_route`, `rbd_top_second_route` |
-| Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | pass (DRC on 274 of 1,368 windows, signoff's sample) | `signoff run`, run `rbd_top_second_route` |
+| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | -12.7 ps placed, ideal clocks, 15 endpoints, TNS -0.08 ns (was -370.5 ps at commit 3036cbf, run `rbd_top_first_route`); **-373.7 ps** routed on a scan input path, 1,344 endpoints, and about -140 ps on functional paths (spill queue, crossbar lanes; flat timing) | run `rbd_top_third_route` (placement read in func and bist; `signoff run`), [runs/rbd_top_map_at_push.rst](runs/rbd_top_map_at_push.rst) |
+| Top hold WNS, every mode and corner | at least 0 | **-57.4 ps** at SS, **-54.0 ps** at FF, worst on scan inputs, after hold repair at the tree (11,825 buffers) | run `rbd_top_third_route` |
+| Top port register skew | at most 45.45 ps | pass (`signoff run`); the own check across levels reads 57 to 132 ps at SS between the slices and the spine | run `rbd_top_third_route` |
+| Top global and detailed route | no overflow; no violations, every net routed | 0 overflow (30.65% of M2 to M7); 0 violations, 1,344,453 um of wire; 2,092 cluster port nets joined by abutment of the port and slice pins | run `rbd_top_third_route` |
+| Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | LVS, equivalence, RTL match, grid pass; crossings pass with the updated entry; **structure fails** (undriven input of the ring clock mux copy); drc and gatesim not run on this layout (DRC passed on 274 of 1,368 windows of run `rbd_top_second_route`) | run `rbd_top_third_route`; run `rbd_top_second_route` |
 | Top IR drop; both levels added | at most 2.2%; at most 3% | 2.105%; 2.611% (`scripts/ir_sum.py`) | same run |
 | Top power, workload at TT | no bound | 223.0 mW, each slice at 44.05 mW | same run |
-| Flat timing across both levels, every mode, SS and FF | no violation | **fails**: setup -483.2 ps (func SS), hold -174.0 ps (func SS), -114.6 ps (func FF), shift SS setup -160.4 ps on the raw ring reset into slice 3 | `make flat-timing`, run `rbd_top_second_route` |
-| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723 in the placed top of the frozen RTL (21 of 849 to 850 at commit 3036cbf); `scripts/scan_shift.sh` shifted all 57 chains of the routed top of commit 3036cbf, pass | runs `rbd_slice_eco`, `rbd_top_third_route` (placed), `rbd_top_second_route` |
-| Four-state reset run | no control output unknown | slice pass; top pass | `scripts/reset_x.sh`, runs `rbd_slice_eco`, `rbd_top_second_route` |
+| Flat timing across both levels, every mode, SS and FF | no violation | **fails**: func SS setup -323.8 ps, hold -90.9 ps; func FF hold -60.2 ps; shift SS setup -205.7 ps, hold -138.7 ps; shift FF hold -103.6 ps | `make flat-timing`, run `rbd_top_third_route` |
+| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723; `scripts/scan_shift.sh` shifts 58 of the 59 chains of the routed top and **fails** on chain 17 (slice 1's ring clock on the mux copy) | runs `rbd_slice_eco`, `rbd_top_third_route` |
+| Four-state reset run | no control output unknown | slice pass; top pass | `scripts/reset_x.sh`, runs `rbd_slice_eco`, `rbd_top_third_route` |
 | Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,471 | run `rbd_slice_third` |
-| Top (spine) cells | at most 48,000 (1.5 x 32,000) | **82,043** at synthesis (95,052 at commit 3036cbf), **82,892** in the final netlist of commit 3036cbf, buffers and ties aside (open) | runs `rbd_top_map_at_push`, `rbd_top_spill_decode`, `rbd_top_second_route` |
+| Top (spine) cells | at most 48,000 (1.5 x 32,000) | **82,043** at synthesis (95,052 at commit 3036cbf), **72,052** in the final netlist, buffers and ties aside (open) | runs `rbd_top_map_at_push`, `rbd_top_third_route` |
 
 The run records are in [runs/](runs/), one `.rst` each, with the table
 [runs/runs.csv](runs/runs.csv) and signoff's recorded figures in
 [runs/signoff.csv](runs/signoff.csv). Timing figures on paths through the
 banks rest on the typical-only SRAM model and are estimates.
 
-Not done at the top in this pass: timing repair after the clock tree (hold
-or setup), an ECO round, port buffers between the cluster ports and the
-slices, and the 23-chain spine. The own layout check (`scripts/check_layout.tcl`)
-fails on the slice's 59.6% utilization, the 850-flop spine chains and the
-port register skew between the slices and the spine (77 to 208 ps at SS).
+Not done at the top in this pass: setup repair after the tree or after
+routing, a finished ECO round, port buffers between the cluster ports and
+the slices, and a tree whose gated branches share its delay chain. The own
+layout check (`scripts/check_layout.tcl`) fails on the slice's 59.6%
+utilization and the port register skew between the slices and the spine
+(57 to 132 ps at SS); the spine's chains now pass.
 
 ## Tools
 
