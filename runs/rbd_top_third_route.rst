@@ -150,7 +150,14 @@ Sign-off
 
 ``signoff run signoff/rbd_top.toml -D build=/work/main/build -j 8 --only
 ...`` ran every check but drc, gatesim, bench, coverage, mutants and record
-(build folder ``build/signoff/rbd_top``, 31 minutes). drc was left out for
+(build folder ``build/signoff/rbd_top``, 52 minutes, 42 of them in the
+routing check). It ended::
+
+    SIGNOFF FAIL rbd_top (not signed off): 15 passed; failed: structure, crossings,
+    constrained; open: size, parasitics, slack, clocks, electrical; not applicable:
+    antenna; not run: bench, coverage, mutants, gatesim, frozen, drc, rebuilt, goals,
+    faults, record
+ drc was left out for
 time: it is most of a whole run at the top, and its last pass (run
 ``rbd_top_second_route``) read only a sample of the windows. bench, coverage
 and mutants ran in CI on the same RTL. gatesim and record were not run.
@@ -160,13 +167,16 @@ and mutants ran in CI on the same RTL. gatesim and record were not run.
 
    * - Check
      - Result, run ``rbd_top_third_route``
-   * - lock, design, placement, macros, grid, power, ir, corners, equiv, rtl, lvs, sdc, exceptions
-     - pass
+   * - lock, design, placement, macros, grid, routing, power, ir, corners,
+       equiv, rtl, lvs, sdc, exceptions, levels
+     - pass; IR drop 2.093% (2.599% with the slice's, ``scripts/ir_sum.py``),
+       power 218.3 mW at TT, 176.2 mW of it in the slices
    * - slack
      - open: setup -373.7 ps at SS in func and bist on ``scan_in[57]`` into a
        scan input of the ring map copy, 1,344 endpoints, TNS -62.8 ns; hold
        -57.4 ps at SS (968 endpoints) and -54.0 ps at FF (1,695), the worst on
-       scan inputs (-481.9, -177.9 and -114.6 ps in run ``rbd_top_second_route``)
+       scan inputs (-481.9, -177.9 and -114.6 ps in run ``rbd_top_second_route``);
+       in shift setup -120.0 ps at SS, hold -138.7 ps at SS and -103.6 ps at FF
    * - clocks
      - open: clock slew 71.9 ps at TT on one pin; port register skew now
        within its bound (87.7 ps in run ``rbd_top_second_route``)

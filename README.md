@@ -33,14 +33,15 @@ GDS, and is not signed off** (run `rbd_top_third_route`, RTL freeze at commit
 so the spine is 138.24 um wide and the die 352.512 x 371.52 um. The top
 routes with no violations and no overflow. Its sign-off run left out drc,
 gatesim and record for time (bench, coverage and mutants run in CI on the
-same RTL). Of the rest, 14 checks pass, five stand open in
+same RTL). It ended SIGNOFF FAIL. Of the rest, 15 checks pass, five stand open in
 [signoff/pending](signoff/pending) with their figures, two fail on one defect
 that the run found, and crossings failed on a stale entry:
 
 - slack: setup -373.7 ps at SS on a scan input path, and on functional paths
   about -140 ps in the spill queue and crossbar lanes, which the tree clocks
   early once the 5% derates act on its long unshared branches; hold -57.4 ps
-  at SS and -54.0 ps at FF, worst on scan inputs; no repair after routing
+  at SS and -54.0 ps at FF in func and bist, worst on scan inputs, and
+  -138.7 ps at SS in shift; no repair after routing
 - clocks: clock slew 71.9 ps against 60 ps on one pin (the port register
   skew now passes)
 - electrical: slew on 245 pins, and no top-level buffer on the 2,092 cluster
@@ -86,12 +87,12 @@ specification and has not been built.
 | Slice power, workload at TT | no bound | 44.0 mW | same run |
 | Slice utilization | 54% at RTL freeze | **59.6%** (112.32 x 190.08 um gives 54%, not built) | same run |
 | Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | -12.7 ps placed, ideal clocks, 15 endpoints, TNS -0.08 ns (was -370.5 ps at commit 3036cbf, run `rbd_top_first_route`); **-373.7 ps** routed on a scan input path, 1,344 endpoints, and about -140 ps on functional paths (spill queue, crossbar lanes; flat timing) | run `rbd_top_third_route` (placement read in func and bist; `signoff run`), [runs/rbd_top_map_at_push.rst](runs/rbd_top_map_at_push.rst) |
-| Top hold WNS, every mode and corner | at least 0 | **-57.4 ps** at SS, **-54.0 ps** at FF, worst on scan inputs, after hold repair at the tree (11,825 buffers) | run `rbd_top_third_route` |
+| Top hold WNS, every mode and corner | at least 0 | **-57.4 ps** at SS, **-54.0 ps** at FF in func and bist, worst on scan inputs; **-138.7 ps** at SS and **-103.6 ps** at FF in shift; after hold repair at the tree (11,825 buffers) | run `rbd_top_third_route` |
 | Top port register skew | at most 45.45 ps | pass (`signoff run`); the own check across levels reads 57 to 132 ps at SS between the slices and the spine | run `rbd_top_third_route` |
 | Top global and detailed route | no overflow; no violations, every net routed | 0 overflow (30.65% of M2 to M7); 0 violations, 1,344,453 um of wire; 2,092 cluster port nets joined by abutment of the port and slice pins | run `rbd_top_third_route` |
 | Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | LVS, equivalence, RTL match, grid pass; crossings pass with the updated entry; **structure fails** (undriven input of the ring clock mux copy); drc and gatesim not run on this layout (DRC passed on 274 of 1,368 windows of run `rbd_top_second_route`) | run `rbd_top_third_route`; run `rbd_top_second_route` |
-| Top IR drop; both levels added | at most 2.2%; at most 3% | 2.105%; 2.611% (`scripts/ir_sum.py`) | same run |
-| Top power, workload at TT | no bound | 223.0 mW, each slice at 44.05 mW | same run |
+| Top IR drop; both levels added | at most 2.2%; at most 3% | 2.093%; 2.599% (`scripts/ir_sum.py`) | run `rbd_top_third_route`, run `rbd_slice_eco` |
+| Top power, workload at TT | no bound | 218.3 mW, of which 176.2 mW in the four slices | run `rbd_top_third_route` |
 | Flat timing across both levels, every mode, SS and FF | no violation | **fails**: func SS setup -323.8 ps, hold -90.9 ps; func FF hold -60.2 ps; shift SS setup -205.7 ps, hold -138.7 ps; shift FF hold -103.6 ps | `make flat-timing`, run `rbd_top_third_route` |
 | Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723; `scripts/scan_shift.sh` shifts 58 of the 59 chains of the routed top and **fails** on chain 17 (slice 1's ring clock on the mux copy) | runs `rbd_slice_eco`, `rbd_top_third_route` |
 | Four-state reset run | no control output unknown | slice pass; top pass | `scripts/reset_x.sh`, runs `rbd_slice_eco`, `rbd_top_third_route` |
