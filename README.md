@@ -135,12 +135,11 @@ Debian's `rumur`.
 one, as the run records say. Without the pending rows it ends SIGNOFF FAIL
 at the top.
 
-A clean clone of the frozen RTL (the tree of commit 6e3e21f, whose
-specification then named the freeze commit by an earlier hash) passed
-`bash .ci/run` with HOME unset (all four sequences) in 25.7 minutes, niced,
-beside a top placement at 8 threads; the 16 and 48 bin check took 1,540 s of
-that and the top's sign-off run with its mutants 921 s. So the suite is over
-its 20-minute aim, well within the 180-minute limit.
+A clean clone of commit 8613f4c passed `bash .ci/run` with HOME unset (all
+four sequences) in 22.0 minutes on an otherwise idle machine; the 16 and 48
+bin check took 1,318 s of that and the top's sign-off run with its mutants
+843 s. So the suite is over its 20-minute aim, well within the 180-minute
+limit.
 
 ## Layout
 
