@@ -242,3 +242,23 @@ The copy's input was joined to the clock root after the incremental global
 route had started, so the root net's route no longer reaches all its pins;
 joining it before ``global_route -start_incremental``, or removing that net's
 route first, is the likely mend. It was not tried again in this run.
+
+Whole sign-off run
+------------------
+
+The whole ``signoff run signoff/rbd_top.toml -D build=/work/main/build -j 6
+--record``, from a clean clone of commit 975d888 beside the checkout (build
+folder ``build/signoff/rbd_top_full``, 73 minutes, drc last to end), read
+this layout in every mode. It ended::
+
+    SIGNOFF OPEN rbd_top (not signed off): 22 passed; open: size, structure,
+    parasitics, slack, clocks, electrical, constrained; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+Every failure stood under its pending row. Beyond the run above, drc passed
+(the deck ran on 274 of the 1,368 windows; 209,555 markers lie in the 17
+rules that stock blocks break too and are not judged), gatesim passed its 16
+gate runs, bench, coverage and mutants passed (27 of 30 and 18 of 20, the
+same five survivors), crossings passed with the mended entry, and the figures
+went to ``runs/signoff.csv``. The structure and constrained failures of the
+mux copy were the same as above.
