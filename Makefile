@@ -47,27 +47,30 @@ signoff-ci-slice:
 # FULL BUILD AND SIGN-OFF
 # Both levels from RTL to GDS, signoff at both levels, then the project's own checks of what
 # signoff does not measure. signoff's verdicts are in build/signoff/<level>/report.json.
-# The delivered slice is the ECO round on its routed base run.
+# The delivered slice and top are the ECO rounds on their routed base runs.
 RBD_FINAL_SLICE = $(RBD_BUILD)/rbd_slice/results/asap7/rbd_slice/eco
-RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/base
+RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/eco
 RBD_OWN = $(RBD_BUILD)/checks-own
 
 .PHONY: signoff layouts signoff-runs own-checks flat-timing layout-check ir-sum scan-shift reset-x
+.PHONY: scan-isolation scan-isolation-selftest
 
 signoff:
-	scripts/run_steps.sh layouts signoff-runs flat-timing layout-check ir-sum scan-shift reset-x
+	scripts/run_steps.sh layouts signoff-runs flat-timing layout-check ir-sum scan-shift reset-x \
+	  scan-isolation
 
 layouts:
 	$(MAKE) -f flow/flow.mk slice-final
 	$(MAKE) -f flow/flow.mk slice-eco
 	$(MAKE) -f flow/flow.mk slice-views RBD_VIEW_SOURCE=eco
 	$(MAKE) -f flow/flow.mk top-final RBD_VIEW_SOURCE=eco
+	$(MAKE) -f flow/flow.mk top-eco RBD_VIEW_SOURCE=eco
 
 signoff-runs:
 	signoff run signoff/rbd_slice.toml -D build=$(RBD_BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/rbd_slice
 	signoff run signoff/rbd_top.toml -D build=$(RBD_BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/rbd_top
 
-own-checks: flat-timing layout-check ir-sum scan-shift reset-x
+own-checks: flat-timing layout-check ir-sum scan-shift reset-x scan-isolation
 
 flat-timing:
 	mkdir -p $(RBD_OWN)/flat
@@ -86,6 +89,18 @@ ir-sum:
 scan-shift:
 	scripts/scan_shift.sh rbd_slice $(RBD_FINAL_SLICE)/6_final.v
 	scripts/scan_shift.sh rbd_top $(RBD_FINAL_TOP)/6_final.v $(RBD_FINAL_SLICE)/6_final.v
+
+scan-isolation:
+	python3 scripts/check_scan_isolation.py $(RBD_FINAL_SLICE)/6_final.v --top rbd_slice
+	python3 scripts/check_scan_isolation.py $(RBD_FINAL_TOP)/6_final.v --top rbd_top
+
+# One functional input moved onto a scan input, and one scan enable moved onto a scan input.
+scan-isolation-selftest:
+	mkdir -p $(RBD_OWN)/scan_isolation
+	sed '0,/\.D(\([^)]*\))/s//.D(scan_in[0])/' $(RBD_FINAL_SLICE)/6_final.v > $(RBD_OWN)/scan_isolation/bad_d.v
+	! python3 scripts/check_scan_isolation.py $(RBD_OWN)/scan_isolation/bad_d.v --top rbd_slice
+	sed '0,/\.SE(\([^)]*\))/s//.SE(scan_in[1])/' $(RBD_FINAL_SLICE)/6_final.v > $(RBD_OWN)/scan_isolation/bad_se.v
+	! python3 scripts/check_scan_isolation.py $(RBD_OWN)/scan_isolation/bad_se.v --top rbd_slice
 
 reset-x:
 	scripts/reset_x.sh rbd_slice $(RBD_FINAL_SLICE)/6_final.v

@@ -647,6 +647,16 @@ sits at the south edge beside its pins. The resets go only to the first
 flop of a synchronizer and are not timed. ``test_mode`` is static in every
 mode and is held by case analysis.
 
+In ``func`` and ``bist`` the scan inputs carry no data. They keep an external
+delay of 40% of the period there, and every path from them is false. The
+exception rests on the final netlists of both levels: each load of a
+``scan_in`` port, through buffers and inverters, is a scan flop's SI pin, a
+lockup latch or a slice's ``scan_in`` pin, and every SE pin is driven from
+``scan_en``, which both modes hold at 0. ``make scan-isolation`` checks this
+with ``scripts/check_scan_isolation.py``. Without the exception a scan input
+reaching a ring-domain flop is held to the 909 ps crossing bound counted from
+the mean core register arrival, which no path can meet.
+
 Slice level
 -----------
 

@@ -118,16 +118,28 @@ top-final: slice-views
 	$(call ORFS,rbd_top) finish
 
 # TOP ECO
-# A round on the routed top, as a flow variant beside the base run, like the slice's.
+# A round on the routed top, as a flow variant beside the base run, in three stages, each with
+# its database: repair under the func constraints (slew, setup, hold), hold repair under the
+# shift constraints, and the incremental route of what the two changed.
 RBD_TOP_ECO_RESULTS = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/$(RBD_ECO_VARIANT)
+RBD_TOP_ECO = $(call ORFS,rbd_top) FLOW_VARIANT=$(RBD_ECO_VARIANT) \
+	RBD_ECO_SOURCE=$(call RBD_RESULTS,rbd_top) RBD_ECO_TNS_PERCENT=50 RBD_ECO_HOLD_MARGIN=5 \
+	RBD_ECO_CLOCK_SLEW=75
 .PHONY: top-eco
 top-eco: $(RBD_TOP_ECO_RESULTS)/6_final.gds
 
-$(RBD_TOP_ECO_RESULTS)/6_final.gds: $(call RBD_RESULTS,rbd_top)/6_final.odb $(RBD_ROOT)/flow/rbd_top/eco.tcl
-	$(call ORFS,rbd_top) FLOW_VARIANT=$(RBD_ECO_VARIANT) \
-	  RBD_ECO_SOURCE=$(call RBD_RESULTS,rbd_top) \
-	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(call ORFS,rbd_top) FLOW_VARIANT=$(RBD_ECO_VARIANT) do-6_report do-gds
+$(RBD_TOP_ECO_RESULTS)/5_4_eco_func.odb: $(call RBD_RESULTS,rbd_top)/6_final.odb $(RBD_ROOT)/flow/rbd_top/eco_repair.tcl
+	$(RBD_TOP_ECO) RBD_ECO_MODE=func RBD_ECO_INPUT=$< RBD_ECO_OUTPUT=$@ \
+	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_func run
+
+$(RBD_TOP_ECO_RESULTS)/5_4_eco_shift.odb: $(RBD_TOP_ECO_RESULTS)/5_4_eco_func.odb
+	$(RBD_TOP_ECO) RBD_ECO_MODE=shift RBD_ECO_INPUT=$< RBD_ECO_OUTPUT=$@ \
+	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_shift run
+
+$(RBD_TOP_ECO_RESULTS)/6_final.gds: $(RBD_TOP_ECO_RESULTS)/5_4_eco_shift.odb $(RBD_ROOT)/flow/rbd_top/eco_route.tcl
+	$(RBD_TOP_ECO) RBD_ECO_INPUT=$< \
+	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
+	$(RBD_TOP_ECO) do-6_report do-gds
 
 # CI
 # The slice is built from scratch through placement and held to its constraints in every

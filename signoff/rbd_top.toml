@@ -8,11 +8,13 @@ patience = 4
 build = "build"
 # The slice layout that the views come from: the ECO round of the routed slice.
 slice_layout = "eco"
+# The top layout: the ECO round on the routed base run.
+top_layout = "eco"
 
 [files]
 synth = "$build/rbd_top/results/asap7/rbd_top/base/1_2_yosys.v"
-odb = "$build/rbd_top/results/asap7/rbd_top/base/6_final.odb"
-gds = "$build/rbd_top/results/asap7/rbd_top/base/6_final.gds"
+odb = "$build/rbd_top/results/asap7/rbd_top/$top_layout/6_final.odb"
+gds = "$build/rbd_top/results/asap7/rbd_top/$top_layout/6_final.gds"
 
 [[mode]]
 name = "func"

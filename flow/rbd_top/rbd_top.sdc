@@ -82,6 +82,11 @@ set_input_delay {*}$core -max $scan_budget [get_ports {scan_en test_mode scan_in
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+if {$mode in {func bist}} {
+  # No register loads scan_in while scan_en is held at 0: its loads are scan inputs alone and
+  # every SE pin is on scan_en (make scan-isolation checks both final netlists).
+  set_false_path -from [get_ports {scan_in[*]}]
+}
 if {$mode eq "flow"} {
   # Scan enable is held in func and bist and has 4 ns in shift, so the flow gives it the whole
   # period and spends no repair on its tree.

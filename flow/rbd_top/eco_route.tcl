@@ -1,0 +1,179 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# LOAD
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RBD_ECO_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  lsort $pins
+}
+
+# SOURCE
+# The routed source is read into a database of its own, and a net is rerouted when its pins
+# changed or when one of its cells is new, resized or moved.
+set source_db [odb::dbDatabase_create]
+odb::read_db $source_db $::env(RBD_ECO_SOURCE)/6_final.odb
+set source_block [[$source_db getChip] getBlock]
+set cells_before [dict create]
+foreach inst [$source_block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$source_block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+odb::dbDatabase_destroy $source_db
+
+global_route -start_incremental
+
+# CHANGED NETS
+set touched_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  if {![dict exists $cells_before $name] ||
+      [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set touched_cells $name 1
+  }
+}
+
+# Reconnecting a pin marks the net for the incremental global router.
+proc mark_net {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    return
+  }
+  set iterm [lindex $iterms 0]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {!$changed} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  mark_net $net
+  incr rerouted
+}
+puts "ECO: [dict size $touched_cells] cells new, resized or moved; $rerouted nets rerouted"
+
+proc destroy_wire {net} {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy [$net getWire]
+  mark_net $net
+  return 1
+}
+
+# NEIGHBOURS
+# The router's pin access covers only the nets that it routes. When it later rips up an
+# untouched net beside a new cell, it stops on a pin without access point (DRT-1231), so the
+# signal nets of every cell within 3 um of a touched cell are rerouted as well.
+set halo [expr {3 * [$block getDbUnitsPerMicron]}]
+set areas {}
+foreach name [dict keys $touched_cells] {
+  set box [[$block findInst $name] getBBox]
+  lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} continue
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_low y_low x_high y_high
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {$x_high < $x0 || $x_low > $x1 || $y_high < $y0 || $y_low > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        incr neighbour_nets [destroy_wire $net]
+      }
+    }
+    break
+  }
+}
+puts "ECO: wires of $neighbour_nets neighbouring nets removed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+
+# DETAILED ROUTE
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+if {[env_var_exists_and_non_empty dbProcessNode]} {
+  lappend route_args -db_process_node $::env(dbProcessNode)
+}
+
+# A pin that still has no access point is named in the router's log. Its net is rerouted
+# too, and the router runs again, at most twice more.
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route {*}$route_args} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  if {$message ne "DRT-1231" || $attempt > 2} {
+    error "detailed route failed: $message"
+  }
+  set stream [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  set cleared 0
+  foreach {line pin_name} $pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      incr cleared [destroy_wire [$iterm getNet]]
+    }
+  }
+  if {$cleared == 0} {
+    error "detailed route stopped on DRT-1231, and no named pin's net could be cleared"
+  }
+  puts "ECO: wires of $cleared nets with pins without access point removed, route again"
+}
+
+# ABUTTING PORTS
+# The source database lost its pin-overlap wires ahead of extraction, so they are drawn again
+# for the routed-design check, and the final report takes them off once more.
+source $::env(RBD_FLOW)/scripts/route_post.tcl
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# The flow's constraints go with the database into the final report.
+set ::clock_tree_built 1
+read_sdc $::env(RBD_SDC)
+set_propagated_clock [all_clocks]
+
+puts "ECO END"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
