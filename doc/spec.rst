@@ -644,7 +644,8 @@ setup uncertainty.
 
 The spill port has the tightest inside budget, which is why ``rbd_spill``
 sits at the south edge beside its pins. The resets go only to the first
-flop of a synchronizer and are not timed. ``test_mode`` is static in every
+flop of a synchronizer. Each is bounded to one core period from its port,
+counted from the clock edge and not from the mean register arrival. ``test_mode`` is static in every
 mode and is held by case analysis.
 
 In ``func`` and ``bist`` the scan inputs carry no data. They keep an external

@@ -124,7 +124,7 @@ top-final: slice-views
 RBD_TOP_ECO_RESULTS = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/$(RBD_ECO_VARIANT)
 RBD_TOP_ECO = $(call ORFS,rbd_top) FLOW_VARIANT=$(RBD_ECO_VARIANT) \
 	RBD_ECO_SOURCE=$(call RBD_RESULTS,rbd_top) RBD_ECO_TNS_PERCENT=50 RBD_ECO_HOLD_MARGIN=5 \
-	RBD_ECO_CLOCK_SLEW=75
+	RBD_ECO_CLOCK_SLEW=75 RBD_ECO_HALO=0
 .PHONY: top-eco
 top-eco: $(RBD_TOP_ECO_RESULTS)/6_final.gds
 

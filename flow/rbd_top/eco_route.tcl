@@ -34,12 +34,22 @@ odb::dbDatabase_destroy $source_db
 global_route -start_incremental
 
 # CHANGED NETS
+# A threshold swap keeps the cell's footprint and pins, so it needs no new wires. The first
+# route of this stage rerouted the nets of 1,492 swapped cells and their neighbours (72,472
+# nets), and stopped after 1 hour 40 minutes on the port net ring_clk (DRT-0206).
+proc footprint {master} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master ""
+}
 set touched_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  if {![dict exists $cells_before $name] ||
-      [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $cells_before $name]} {
+    dict set touched_cells $name 1
+    continue
+  }
+  lassign [dict get $cells_before $name] master location
+  if {[footprint $master] ne [footprint [[$inst getMaster] getName]] || $location ne [$inst getLocation]} {
     dict set touched_cells $name 1
   }
 }
@@ -77,8 +87,12 @@ foreach net [$block getNets] {
 }
 puts "ECO: [dict size $touched_cells] cells new, resized or moved; $rerouted nets rerouted"
 
+# Port nets keep their wires unless their own pins changed.
 proc destroy_wire {net} {
   if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
     return 0
   }
   odb::dbWire_destroy [$net getWire]
@@ -89,16 +103,20 @@ proc destroy_wire {net} {
 # NEIGHBOURS
 # The router's pin access covers only the nets that it routes. When it later rips up an
 # untouched net beside a new cell, it stops on a pin without access point (DRT-1231), so the
-# signal nets of every cell within 3 um of a touched cell are rerouted as well.
-set halo [expr {3 * [$block getDbUnitsPerMicron]}]
+# signal nets of every cell within RBD_ECO_HALO of a touched cell can be rerouted as well. At
+# the top a 3 um halo took in 66,586 nets, so it is left at 0 there, and the router's
+# restarts below clear such nets one by one.
+set halo [expr {round($::env(RBD_ECO_HALO) * [$block getDbUnitsPerMicron])}]
 set areas {}
-foreach name [dict keys $touched_cells] {
-  set box [[$block findInst $name] getBBox]
-  lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+if {$halo > 0} {
+  foreach name [dict keys $touched_cells] {
+    set box [[$block findInst $name] getBBox]
+    lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
 }
 set neighbour_nets 0
-foreach inst [$block getInsts] {
+foreach inst [expr {[llength $areas] ? [$block getInsts] : {}}] {
   if {[[$inst getMaster] getType] eq "BLOCK"} continue
   set box [$inst getBBox]
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_low y_low x_high y_high
@@ -127,14 +145,14 @@ if {[env_var_exists_and_non_empty dbProcessNode]} {
 }
 
 # A pin that still has no access point is named in the router's log. Its net is rerouted
-# too, and the router runs again, at most twice more.
+# too, and the router runs again, at most four times more.
 for {set attempt 1} {1} {incr attempt} {
   set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
   utl::teeFileBegin $route_log
   set failed [catch {detailed_route {*}$route_args} message]
   utl::teeFileEnd
   if {!$failed} break
-  if {$message ne "DRT-1231" || $attempt > 2} {
+  if {$message ne "DRT-1231" || $attempt > 4} {
     error "detailed route failed: $message"
   }
   set stream [open $route_log]
