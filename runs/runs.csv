@@ -26,3 +26,5 @@ rbd_top_third_route,rbd_top,3_place,-0.0127,-0.081,,,,
 rbd_top_third_route,rbd_top,5_1_grt,,,,0.000,,
 rbd_top_third_route,rbd_top,4_cts,-0.4666,-26.74,-0.0489,,,
 rbd_top_third_route,rbd_top,6_final,-0.3737,-62.77,-0.0574,0.000,0,92628
+rbd_top_eco,rbd_top,5_4_eco_func,-0.0302,-0.05,0.0012,,,
+rbd_top_eco,rbd_top,5_4_eco_shift,-0.0655,-0.07,0.0025,,,

@@ -31,30 +31,40 @@ a clean build folder with the same figures. The top is **routed and has its
 GDS, and is not signed off** (run `rbd_top_third_route`, RTL freeze at commit
 984803a). At the planned 69.12 um spine the top's global route overflowed,
 so the spine is 138.24 um wide and the die 352.512 x 371.52 um. The top
-routes with no violations and no overflow. Its sign-off run left out drc,
-gatesim and record for time (bench, coverage and mutants run in CI on the
-same RTL). It ended SIGNOFF FAIL. Of the rest, 15 checks pass, five stand open in
-[signoff/pending](signoff/pending) with their figures, two fail on one defect
-that the run found, and crossings failed on a stale entry:
+routes with no violations and no overflow. Its whole sign-off run in every
+mode, with `--record`, ended SIGNOFF OPEN: 22 checks pass, drc, lvs,
+equivalence, gate runs, crossings, bench, coverage and mutants among them,
+and each of the seven that fail stands in [signoff/pending](signoff/pending)
+with its figures:
 
 - slack: setup -373.7 ps at SS on a scan input path, and on functional paths
   about -140 ps in the spill queue and crossbar lanes, which the tree clocks
   early once the 5% derates act on its long unshared branches; hold -57.4 ps
   at SS and -54.0 ps at FF in func and bist, worst on scan inputs, and
-  -138.7 ps at SS in shift; no repair after routing
-- clocks: clock slew 71.9 ps against 60 ps on one pin (the port register
-  skew now passes)
-- electrical: slew on 245 pins, and no top-level buffer on the 2,092 cluster
-  ports, which abut the slices' pins
+  -138.7 ps at SS in shift
+- clocks: clock slew 71.9 ps against 60 ps on one pin
+- electrical: slew on 245 pins (the unbuffered test_mode and scan_en nets),
+  and no top-level buffer on the 2,092 cluster ports, which abut the slices'
+  pins
 - parasitics: those abutting nets have no top-level wire
 - size: 72,052 spine cells against 48,000
-- structure and constrained fail, and the scan shift check loses
-  one of 59 chains: the tree builder copied the ring clock mux while its
-  core_clk input was off, so slice 1's ring clock has no clock in shift.
-  The flow now joins every copy (`flow/scripts/cts_post.tcl`), and the top
-  has not been rebuilt with it; an ECO round on the routed top stopped in
-  its setup repair (GRT-0703). Crossings failed on a stale entry for chain
-  ends and passes with it updated.
+- structure and constrained: the tree builder copied the ring clock mux while
+  its core_clk input was off, so slice 1's ring clock has no clock in shift
+  and the scan shift check loses one of 59 chains
+
+An ECO round on the routed top (`make -f flow/flow.mk top-eco`, run
+`rbd_top_eco`, [runs/rbd_top_eco.rst](runs/rbd_top_eco.rst)) joins the mux
+copy's input, buffers the test_mode and scan_en nets and the one slow clock
+pin, and repairs setup and hold under the sign-off constraints of func and
+then of shift. Before its route it reads setup -30.2 ps at SS in func (TNS
+-0.05 ns, from -138.0 ps and -61.8 ns) and hold +1.2 ps, and in shift hold
++2.5 ps (from -138.7 ps). Its incremental route stopped twice on a pin
+without access point beside the new cells and was stopped for time, so the
+ECO layout has no GDS and no sign-off run, and the delivered top is still run
+`rbd_top_third_route`. The scan inputs' paths are false in func
+and bist, proved on both final netlists by `make scan-isolation`, and the
+resets' bound now counts from the clock edge. Both constraint changes came
+after the sign-off run above, and no layout has been signed off with them.
 
 Flat timing across both levels has run in every mode at SS and FF and fails
 with the same misses. The record of the run is
@@ -86,11 +96,11 @@ specification and has not been built.
 | Slice IR drop | at most 0.8% | 0.51% | same run |
 | Slice power, workload at TT | no bound | 44.0 mW | same run |
 | Slice utilization | 54% at RTL freeze | **59.6%** (112.32 x 190.08 um gives 54%, not built) | same run |
-| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | -12.7 ps placed, ideal clocks, 15 endpoints, TNS -0.08 ns (was -370.5 ps at commit 3036cbf, run `rbd_top_first_route`); **-373.7 ps** routed on a scan input path, 1,344 endpoints, and about -140 ps on functional paths (spill queue, crossbar lanes; flat timing) | run `rbd_top_third_route` (placement read in func and bist; `signoff run`), [runs/rbd_top_map_at_push.rst](runs/rbd_top_map_at_push.rst) |
-| Top hold WNS, every mode and corner | at least 0 | **-57.4 ps** at SS, **-54.0 ps** at FF in func and bist, worst on scan inputs; **-138.7 ps** at SS and **-103.6 ps** at FF in shift; after hold repair at the tree (11,825 buffers) | run `rbd_top_third_route` |
+| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | -12.7 ps placed, ideal clocks, 15 endpoints, TNS -0.08 ns (was -370.5 ps at commit 3036cbf, run `rbd_top_first_route`); **-373.7 ps** routed on a scan input path, 1,344 endpoints, and about -140 ps on functional paths (spill queue, crossbar lanes; flat timing); ECO round before its route, scan input paths false: -30.2 ps, TNS -0.05 ns (run `rbd_top_eco`) | run `rbd_top_third_route` (placement read in func and bist; `signoff run`), [runs/rbd_top_map_at_push.rst](runs/rbd_top_map_at_push.rst) |
+| Top hold WNS, every mode and corner | at least 0 | **-57.4 ps** at SS, **-54.0 ps** at FF in func and bist, worst on scan inputs; **-138.7 ps** at SS and **-103.6 ps** at FF in shift; after hold repair at the tree (11,825 buffers); ECO round before its route: +1.2 ps in func, +2.5 ps in shift (2,449 hold buffers, run `rbd_top_eco`) | run `rbd_top_third_route` |
 | Top port register skew | at most 45.45 ps | pass (`signoff run`); the own check across levels reads 57 to 132 ps at SS between the slices and the spine | run `rbd_top_third_route` |
 | Top global and detailed route | no overflow; no violations, every net routed | 0 overflow (30.65% of M2 to M7); 0 violations, 1,344,453 um of wire; 2,092 cluster port nets joined by abutment of the port and slice pins | run `rbd_top_third_route` |
-| Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | LVS, equivalence, RTL match, grid pass; crossings pass with the updated entry; **structure fails** (undriven input of the ring clock mux copy); drc and gatesim not run on this layout (DRC passed on 274 of 1,368 windows of run `rbd_top_second_route`) | run `rbd_top_third_route`; run `rbd_top_second_route` |
+| Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | drc (274 of 1,368 windows), LVS, equivalence, RTL match, crossings, 16 gate runs and grid pass; **structure fails** (undriven input of the ring clock mux copy) | run `rbd_top_third_route`, whole `signoff run --record` |
 | Top IR drop; both levels added | at most 2.2%; at most 3% | 2.093%; 2.599% (`scripts/ir_sum.py`) | run `rbd_top_third_route`, run `rbd_slice_eco` |
 | Top power, workload at TT | no bound | 218.3 mW, of which 176.2 mW in the four slices | run `rbd_top_third_route` |
 | Flat timing across both levels, every mode, SS and FF | no violation | **fails**: func SS setup -323.8 ps, hold -90.9 ps; func FF hold -60.2 ps; shift SS setup -205.7 ps, hold -138.7 ps; shift FF hold -103.6 ps | `make flat-timing`, run `rbd_top_third_route` |
@@ -104,9 +114,9 @@ The run records are in [runs/](runs/), one `.rst` each, with the table
 [runs/signoff.csv](runs/signoff.csv). Timing figures on paths through the
 banks rest on the typical-only SRAM model and are estimates.
 
-Not done at the top in this pass: setup repair after the tree or after
-routing, a finished ECO round, port buffers between the cluster ports and
-the slices, and a tree whose gated branches share its delay chain. The own
+Not done at the top in this pass: a signed-off ECO layout, port buffers
+between the cluster ports and the slices, and a tree whose gated branches
+share its delay chain. The own
 layout check (`scripts/check_layout.tcl`) fails on the slice's 59.6%
 utilization and the port register skew between the slices and the spine
 (57 to 132 ps at SS); the spine's chains now pass.
@@ -127,18 +137,19 @@ Debian's `rumur`.
 | `make bench` | Every bench run with Verilator (`scripts/run_bench.sh`) |
 | `make model` | Both Murphi models (outside CI, about five minutes) |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
-| `make -f flow/flow.mk slice-final`, `slice-eco`, `top-final` | The slice to GDS, its ECO round, and the top to GDS (`RBD_VIEW_SOURCE=eco` gives the top the ECO slice's views and layout) |
+| `make -f flow/flow.mk slice-final`, `slice-eco`, `top-final`, `top-eco` | The slice to GDS, its ECO round, the top to GDS and its ECO round (`RBD_VIEW_SOURCE=eco` gives the top the ECO slice's views and layout) |
 | `make top-sources` | Prints the bump-pad power sources of `signoff/rbd_top.toml` from the top's floorplan |
-| `make signoff` | Both levels to GDS, `signoff run` at both levels, then the own checks: flat timing across both levels (`scripts/flat_timing.tcl`), slice outline, utilization, channels, SLVT share, macro path slack, chains and port skew (`scripts/check_layout.tcl`), the two levels' IR sum (`scripts/ir_sum.py`), a scan shift through every chain (`scripts/scan_shift.sh`) and a four-state reset run (`scripts/reset_x.sh`) |
+| `make signoff` | Both levels to GDS, `signoff run` at both levels, then the own checks: flat timing across both levels (`scripts/flat_timing.tcl`), slice outline, utilization, channels, SLVT share, macro path slack, chains and port skew (`scripts/check_layout.tcl`), the two levels' IR sum (`scripts/ir_sum.py`), a scan shift through every chain (`scripts/scan_shift.sh`), a four-state reset run (`scripts/reset_x.sh`) and the scan input isolation behind the func and bist false path (`scripts/check_scan_isolation.py`, `make scan-isolation`; `make scan-isolation-selftest` shows it failing on two corrupted netlists) |
 
 `make signoff` has not run end to end as one command; its steps ran one by
 one, as the run records say. Without the pending rows it ends SIGNOFF FAIL
 at the top.
 
-A clean clone of commit 8613f4c passed `bash .ci/run` with HOME unset (all
-four sequences) in 22.0 minutes on an otherwise idle machine; the 16 and 48
-bin check took 1,318 s of that and the top's sign-off run with its mutants
-843 s. So the suite is over its 20-minute aim, well within the 180-minute
+A clean clone of commit 04bc3bf, with the reset delay change of commit
+b816ba3 applied, passed `bash .ci/run` with HOME unset (all four sequences)
+in 26 minutes at low priority beside the top's detailed route; the 16 and 48
+bin check took 1,558 s of that and the top's sign-off run with its mutants
+941 s. So the suite is over its 20-minute aim, well within the 180-minute
 limit.
 
 ## Layout
