@@ -136,14 +136,31 @@ the nets of every cell that abuts a new cell, so that the router's rip-up
 finds access points; or every wire removed with the guides kept, which the
 flow's notes put at about the cost of a full detailed route here.
 
+A second read of the repairs
+----------------------------
+
+The shift stage's database was read again in fresh sessions at SS alone, by
+scripts outside the checkout (placement estimates on every net, then the routed source's extraction on
+each net that it names, the SDC of commit b816ba3)::
+
+    CHK func setup -159.0 ps  hold +0.4 ps  TNS -6.83 ns
+        scan_out[17] -159.0; u_balancer.group_count[45] -71.5; lane_data[30] -69.9
+    CHK shift setup +624.1 ps  hold -59.2 ps
+        u_reentry_key.g_entry[2].stored[35]/SI -59.2
+
+So the stages' own figures are not confirmed. Two causes are likely and
+neither was traced. A net that a repair split keeps the old extraction of
+its whole tree in a fresh session, while the repairing session estimated it
+anew. And the shift stage's hold repair sees only shift's 10 ns setup, so
+its buffers on the scan outputs' and other shared paths can cost func setup
+(``scan_out[17]`` read -59.4 ps before the round). The reset path is gone
+from shift with the new SDC (+624.1 ps on ``u_slice3/ring_rst_n``). Only the
+extraction of a routed ECO layout settles these figures.
+
 Not checked
 -----------
 
 The repair figures above come from the repair stages' own timing, with
 placement estimates on the changed nets and the routed extraction elsewhere.
 Sign-off's corners other than SS and FF, extraction of the new wires, drc,
-LVS and the own checks have not run on the ECO layout. The shift stage's
-setup miss (-65.5 ps, one endpoint) was not read; it is most likely the
-reset path into slice 3 that the base layout shows in func (-53.2 ps), which
-the SDC change of commit b816ba3 removes, but that is not verified on this
-database.
+LVS and the own checks have not run on the ECO layout.

@@ -56,9 +56,12 @@ An ECO round on the routed top (`make -f flow/flow.mk top-eco`, run
 `rbd_top_eco`, [runs/rbd_top_eco.rst](runs/rbd_top_eco.rst)) joins the mux
 copy's input, buffers the test_mode and scan_en nets and the one slow clock
 pin, and repairs setup and hold under the sign-off constraints of func and
-then of shift. Before its route it reads setup -30.2 ps at SS in func (TNS
+then of shift. Its repair stages report setup -30.2 ps at SS in func (TNS
 -0.05 ns, from -138.0 ps and -61.8 ns) and hold +1.2 ps, and in shift hold
-+2.5 ps (from -138.7 ps). Its incremental route stopped twice on a pin
++2.5 ps (from -138.7 ps). A fresh read of the last repair database does not
+confirm them: -71.5 ps on functional paths and -159.0 ps on a scan output in
+func, -59.2 ps of hold in shift, with old extraction on the split nets. Its
+incremental route stopped twice on a pin
 without access point beside the new cells and was stopped for time, so the
 ECO layout has no GDS and no sign-off run, and the delivered top is still run
 `rbd_top_third_route`. The scan inputs' paths are false in func
@@ -96,8 +99,8 @@ specification and has not been built.
 | Slice IR drop | at most 0.8% | 0.51% | same run |
 | Slice power, workload at TT | no bound | 44.0 mW | same run |
 | Slice utilization | 54% at RTL freeze | **59.6%** (112.32 x 190.08 um gives 54%, not built) | same run |
-| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | -12.7 ps placed, ideal clocks, 15 endpoints, TNS -0.08 ns (was -370.5 ps at commit 3036cbf, run `rbd_top_first_route`); **-373.7 ps** routed on a scan input path, 1,344 endpoints, and about -140 ps on functional paths (spill queue, crossbar lanes; flat timing); ECO round before its route, scan input paths false: -30.2 ps, TNS -0.05 ns (run `rbd_top_eco`) | run `rbd_top_third_route` (placement read in func and bist; `signoff run`), [runs/rbd_top_map_at_push.rst](runs/rbd_top_map_at_push.rst) |
-| Top hold WNS, every mode and corner | at least 0 | **-57.4 ps** at SS, **-54.0 ps** at FF in func and bist, worst on scan inputs; **-138.7 ps** at SS and **-103.6 ps** at FF in shift; after hold repair at the tree (11,825 buffers); ECO round before its route: +1.2 ps in func, +2.5 ps in shift (2,449 hold buffers, run `rbd_top_eco`) | run `rbd_top_third_route` |
+| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | -12.7 ps placed, ideal clocks, 15 endpoints, TNS -0.08 ns (was -370.5 ps at commit 3036cbf, run `rbd_top_first_route`); **-373.7 ps** routed on a scan input path, 1,344 endpoints, and about -140 ps on functional paths (spill queue, crossbar lanes; flat timing); ECO round before its route, scan input paths false: -30.2 ps, TNS -0.05 ns by its repair stage, -71.5 ps (and -159.0 ps on `scan_out[17]`) on a fresh read (run `rbd_top_eco`) | run `rbd_top_third_route` (placement read in func and bist; `signoff run`), [runs/rbd_top_map_at_push.rst](runs/rbd_top_map_at_push.rst) |
+| Top hold WNS, every mode and corner | at least 0 | **-57.4 ps** at SS, **-54.0 ps** at FF in func and bist, worst on scan inputs; **-138.7 ps** at SS and **-103.6 ps** at FF in shift; after hold repair at the tree (11,825 buffers); ECO round before its route: +1.2 ps in func, +2.5 ps in shift by its repair stages (2,449 hold buffers), -59.2 ps in shift on a fresh read (run `rbd_top_eco`) | run `rbd_top_third_route` |
 | Top port register skew | at most 45.45 ps | pass (`signoff run`); the own check across levels reads 57 to 132 ps at SS between the slices and the spine | run `rbd_top_third_route` |
 | Top global and detailed route | no overflow; no violations, every net routed | 0 overflow (30.65% of M2 to M7); 0 violations, 1,344,453 um of wire; 2,092 cluster port nets joined by abutment of the port and slice pins | run `rbd_top_third_route` |
 | Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | drc (274 of 1,368 windows), LVS, equivalence, RTL match, crossings, 16 gate runs and grid pass; **structure fails** (undriven input of the ring clock mux copy) | run `rbd_top_third_route`, whole `signoff run --record` |
