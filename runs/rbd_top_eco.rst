@@ -148,12 +148,15 @@ each net that it names, the SDC of commit b816ba3)::
     CHK shift setup +624.1 ps  hold -59.2 ps
         u_reentry_key.g_entry[2].stored[35]/SI -59.2
 
-So the stages' own figures are not confirmed. Two causes are likely and
-neither was traced. A net that a repair split keeps the old extraction of
-its whole tree in a fresh session, while the repairing session estimated it
-anew. And the shift stage's hold repair sees only shift's 10 ns setup, so
-its buffers on the scan outputs' and other shared paths can cost func setup
-(``scan_out[17]`` read -59.4 ps before the round). The reset path is gone
+The func stage's own database, read the same way, gives the same -71.5 ps
+on ``group_count`` (TNS -6.67 ns) and no miss on the scan outputs. So the
+stages' own figures are not confirmed, and there are two causes. The gap on
+functional paths comes with the fresh read: a net that a repair split keeps
+the old extraction of its whole tree there, while the repairing session
+estimated it anew. Which read is nearer the routed result was not traced.
+The scan output miss comes from the shift stage, whose hold repair sees only
+shift's 10 ns setup, so its buffers on the path to ``scan_out[17]`` cost func
+setup (-59.4 ps before the round). The reset path is gone
 from shift with the new SDC (+624.1 ps on ``u_slice3/ring_rst_n``). Only the
 extraction of a routed ECO layout settles these figures.
 
