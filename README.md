@@ -43,7 +43,8 @@ with its figures:
   at SS and -54.0 ps at FF in func and bist, worst on scan inputs, and
   -138.7 ps at SS in shift
 - clocks: clock slew 71.9 ps against 60 ps on one pin
-- electrical: slew on 245 pins (the unbuffered test_mode and scan_en nets),
+- electrical: slew on 245 pins, most on the test_mode and scan_en nets, which
+  case analysis kept from repair,
   and no top-level buffer on the 2,092 cluster ports, which abut the slices'
   pins
 - parasitics: those abutting nets have no top-level wire
@@ -60,9 +61,10 @@ then of shift. Its repair stages report setup -30.2 ps at SS in func (TNS
 -0.05 ns, from -138.0 ps and -61.8 ns) and hold +1.2 ps, and in shift hold
 +2.5 ps (from -138.7 ps). A fresh read of the last repair database does not
 confirm them: -71.5 ps on functional paths and -159.0 ps on a scan output in
-func, -59.2 ps of hold in shift, with old extraction on the split nets. Its
-incremental route stopped twice on a pin
-without access point beside the new cells and was stopped for time, so the
+func, and -59.2 ps of hold in shift. The first gap comes with the old
+extraction that the fresh read keeps on split nets, the scan output miss
+with the shift stage's hold buffers. Its incremental route stopped twice on
+a pin without access point beside the new cells and was stopped for time, so the
 ECO layout has no GDS and no sign-off run, and the delivered top is still run
 `rbd_top_third_route`. The scan inputs' paths are false in func
 and bist, proved on both final netlists by `make scan-isolation`, and the
