@@ -150,12 +150,11 @@ Debian's `rumur`.
 one, as the run records say. Without the pending rows it ends SIGNOFF FAIL
 at the top.
 
-A clean clone of commit 04bc3bf, with the reset delay change of commit
-b816ba3 applied, passed `bash .ci/run` with HOME unset (all four sequences)
-in 26 minutes at low priority beside the top's detailed route; the 16 and 48
-bin check took 1,558 s of that and the top's sign-off run with its mutants
-941 s. So the suite is over its 20-minute aim, well within the 180-minute
-limit.
+A clean clone of commit 5dfb85c passed `bash .ci/run` with HOME unset (all
+four sequences) in 28 minutes on a machine shared with two timing sessions;
+the 16 and 48 bin check took 1,513 s of that and the top's sign-off run with
+its mutants 898 s. Later commits change only the README and run records. So
+the suite is over its 20-minute aim, well within the 180-minute limit.
 
 ## Layout
 
