@@ -105,3 +105,5 @@ scan-isolation-selftest:
 reset-x:
 	scripts/reset_x.sh rbd_slice $(RBD_FINAL_SLICE)/6_final.v
 	scripts/reset_x.sh rbd_top $(RBD_FINAL_TOP)/6_final.v $(RBD_FINAL_SLICE)/6_final.v
+
+include flow/handoff.mk
