@@ -138,7 +138,10 @@ for name, path in merged_paths.items():
     diff.on_bbox_differs(count("cell outline differs"))
     diff.on_layer_in_a_only(lambda info: only.append(("a", info)))
     diff.on_layer_in_b_only(lambda info: only.append(("b", info)))
-    diff.compare(cell, block_cell, 0)
+    # Without Verbose the comparison stops at the first difference and names none. The merge
+    # reads the kit's cells from the kit and again from the block's GDS, so the top's copy of
+    # a cell that both use holds each of its shapes twice; duplicates are not differences.
+    diff.compare(cell, block_cell, pya.LayoutDiff.Verbose | pya.LayoutDiff.IgnoreDuplicates)
     for side, info in only:
         owner, owner_cell = (layout, cell) if side == "a" else (block_layout, block_cell)
         if shapes_in(owner_cell, owner.layer(info)):
@@ -147,6 +150,12 @@ for name, path in merged_paths.items():
         fail(f"{name}: {number} x {kind}")
     if not kinds:
         print(f"merged {name}: identical to {path}")
+        twice = []
+        counted = pya.LayoutDiff()
+        for event in ("polygon", "box", "path", "text"):
+            getattr(counted, f"on_{event}_in_a_only")(lambda *arguments: twice.append(1))
+        counted.compare(cell, block_cell, pya.LayoutDiff.Verbose)
+        print(f"note: {len(twice)} shapes of the merged {name} and its cells stand twice")
 
 # KEEP-OUT
 # No cell and no shape of the front end, M1 to M5 or their vias may reach into the box.
