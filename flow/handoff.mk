@@ -169,10 +169,10 @@ handoff-check-sdc: $(foreach level,rbd_slice rbd_top,$(foreach mode,$(HANDOFF_MO
 	exit $$failed
 
 # CHECK SELF-TEST
-# A slice abstract without one pin, a slice layout with one M2 shape taken out, the top's FF
-# Liberty in place of its SS one, and a top SDC that names a port it does not have; then each
-# check with one of its files missing. Every check must fail on each. It reads the facts and
-# the flat SS figures of make handoff-check.
+# A slice abstract without one pin, a slice layout with one M2 shape taken out, facts that
+# place u_slice2 R0, the top's FF Liberty in place of its SS one, and a top SDC that names a
+# port it does not have; then each check with one of its files missing. Every check must fail
+# on each. It reads the facts and the flat SS figures that make handoff-check leaves.
 HANDOFF_SELFTEST = $(HANDOFF_CHECKS)/selftest
 HANDOFF_MISSING = $(HANDOFF_SELFTEST)/missing
 
@@ -189,6 +189,10 @@ handoff-selftest: handoff-check-lef $(HANDOFF_CHECKS)/rbd_top_SS_flat.txt
 	  -rd facts=$(HANDOFF_CHECKS)/rbd_top_facts.txt -rd empty=fakeram7_64x256 \
 	  -rd merged=rbd_slice=$(HANDOFF_SELFTEST)/bad_slice.gds > $(HANDOFF_SELFTEST)/gds.log 2>&1
 	grep -q 'rbd_slice: 1 x .* only in the merged cell' $(HANDOFF_SELFTEST)/gds.log || { echo 'GDS check missed the lost shape'; exit 1; }
+	sed 's/^\(block u_slice2 rbd_slice\) MY /\1 R0 /' $(HANDOFF_CHECKS)/rbd_top_facts.txt > $(HANDOFF_SELFTEST)/turned_facts.txt
+	! klayout -b -r $(RBD_ROOT)/scripts/handoff_gds_check.py -rd design=rbd_top -rd gds=$(HANDOFF_TOP)/rbd_top.gds \
+	  -rd facts=$(HANDOFF_SELFTEST)/turned_facts.txt -rd empty=fakeram7_64x256 > $(HANDOFF_SELFTEST)/gds_turned.log 2>&1
+	grep -q 'u_slice2 (rbd_slice, R0 .* placed 0 times' $(HANDOFF_SELFTEST)/gds_turned.log || { echo 'GDS check missed the turned slice'; exit 1; }
 	! $(HANDOFF_LIBERTY_ENV) RBD_ROLE=model RBD_CORNER=SS RBD_LIB=$(HANDOFF_TOP)/rbd_top_FF.lib \
 	  RBD_FIGURES=$(HANDOFF_CHECKS)/rbd_top_SS_flat.txt \
 	  $(HANDOFF_STA) $(RBD_ROOT)/scripts/handoff_liberty_check.tcl > $(HANDOFF_SELFTEST)/liberty.log 2>&1

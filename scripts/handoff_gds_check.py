@@ -8,6 +8,10 @@ import pya
 # GDS layer numbers of the ASAP7 front end, M1 to M5 and V0 to V5.
 KEEP_OUT_LAYERS = set(range(1, 18)) | {18, 19, 20, 21, 25, 30, 35, 40, 45, 50, 55}
 
+# OpenDB orientations as KLayout writes them.
+ORIENTATIONS = {"R0": "r0", "R90": "r90", "R180": "r180", "R270": "r270",
+                "MX": "m0", "MY": "m90", "MXR90": "m45", "MYR90": "m135"}
+
 failures = []
 
 
@@ -97,7 +101,8 @@ for instance in top.each_inst():
     placed.setdefault(instance.cell.name, []).append(instance)
 for name, master, orient, box, width, height in blocks:
     matches = [instance for instance in placed.get(master, [])
-               if pya.DBox(0, 0, width, height).transformed(instance.dcplx_trans) == box]
+               if pya.DBox(0, 0, width, height).transformed(instance.dcplx_trans) == box
+               and str(instance.trans).split()[0] == ORIENTATIONS.get(orient)]
     if len(matches) != 1:
         fail(f"{name} ({master}, {orient} at {box}) is placed {len(matches)} times in the layout")
 for master in {block[1] for block in blocks}:
