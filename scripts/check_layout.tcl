@@ -28,7 +28,7 @@ file mkdir $out
 
 # LIMITS
 # Figures of the specification, and the two that it leaves open (see the skew section).
-set slice_outline {107.136 181.44}
+set slice_outline {114.048 190.08}
 set utilization_plan 54.0        ;# cells and macros over the core
 set pair_channel_min 16.0        ;# bank registers and collars of a pair at 60% density
 set slice_channel_max 10.0       ;# between north and south slices

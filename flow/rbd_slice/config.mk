@@ -16,9 +16,11 @@ export VERILOG_FILES ?= $(RBD_ROOT)/rtl/rbd_pkg.sv $(filter-out %/rbd_pkg.sv,$(s
 export SDC_FILE = $(RBD_FLOW)/rbd_slice/rbd_slice.sdc
 
 # OUTLINE
-# 62 x 1.728 um by 21 x 8.64 um, so every copy's origin and pins stay on the top's grid.
-export DIE_AREA = 0 0 107.136 181.44
-export CORE_AREA = 0 0 107.136 181.44
+# 66 x 1.728 um by 22 x 8.64 um, so every copy's origin and pins stay on the top's grid. The
+# specification derives the outline from the routed slice's cells and banks at 54% utilization
+# (see its Slice outline section).
+export DIE_AREA = 0 0 114.048 190.08
+export CORE_AREA = 0 0 114.048 190.08
 export PLACE_DENSITY = 0.62
 
 # ROUTING

@@ -105,9 +105,12 @@ if {$mode eq "flow"} {
 
 # RESETS
 # core_rst_n and ring_rst_n are asynchronous and reach only the first stage of rbd_reset_sync
-# chains. They get a zero input delay so that their paths start, and a bound below.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# chains. They get a zero input delay so that their paths start, and a bound below. The delay
+# counts from the clock edge itself, as at the top: counted from the mean register arrival, it
+# would spend the register latency of the level out of the latency-free bound before the port,
+# and the two levels would bound one reset path differently.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock $ring_clock 0 [get_ports ring_rst_n]
 # Each reset is bounded to one core period in place of its input delay.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] 909
 # Asynchronous reset inputs have no hold relation to either clock.
