@@ -780,21 +780,21 @@ Slice outline
    * - Item
      - Figure
    * - Outline
-     - 107.136 x 181.44 um (62 x 1.728 by 21 x 8.64), long side on the spine,
-       aspect 1.69
+     - 114.048 x 190.08 um (66 x 1.728 by 22 x 8.64), long side on the spine,
+       aspect 1.67
    * - Area
-     - 19,439 um²
+     - 21,678 um², against the 21,700 um² goal
    * - Macros
-     - 4 x 33.25 x 46.8 um = 4 x 1,556 = 6,224 um² (32.0% of the outline)
-   * - Standard cells
-     - 24,000 cells, about 4,270 um² (6,000 scan flops at 0.365 um² and
-       18,000 other cells at about 0.115 um²)
-   * - Utilization
-     - (4,270 + 6,224) / 19,439 = 54%
+     - 4 x 33.25 x 46.8 um = 4 x 1,556 = 6,224 um² (28.7% of the outline)
+   * - Cells and banks at the first routed slice
+     - 11,524 um² (run ``rbd_slice_third``), 53.2% of the outline
+   * - Utilization bound
+     - 54%
 
 Utilization counts standard cells and macros over the core, and the core is
-the whole outline. The 54% is the plan's estimate, and the outline is fixed at
-RTL freeze from the first synthesis's cell area.
+the whole outline. The plan's estimate was 54% at 24,000 cells (4,270 um² of
+cells and 6,224 um² of banks in 107.136 x 181.44 um), and both levels were
+first routed at that outline.
 
 The RTL was first frozen at commit 3036cbf. The top's placed timing then
 missed the period by 370 ps in the spine, which needed RTL changes, so the
@@ -805,13 +805,12 @@ Later changes go in as ECOs.
 
 The slice routed from the frozen RTL (run ``rbd_slice_third``) has 5,300 um²
 of cells after the clock tree, hold buffers and repair, so cells and banks take
-11,524 um² of the 19,439 um² outline (59.6%, signoff's figure). The outline
-that gives 54% at that netlist is 65 x 1.728 by 22 x 8.64 = 112.32 x
-190.08 um (21,350 um², 54.3%, aspect 1.69, about 5:3). With it the die grows
-to 2 x 112.32 + 138.24 = 362.88 um (210 x 1.728) by 2 x 190.08 + 8.64 =
-388.80 um (45 x 8.64), 141,087 um² against 130,965 um² now. Both levels were
-routed at the outline in the table above, and the move to the larger outline
-has not been made yet.
+11,524 um² of the 19,439 um² first outline (59.6%, signoff's figure). The
+outline is grown at the same aspect until that netlist fits under the 54%
+bound: 65 x 1.728 by 22 x 8.64 = 112.32 x 190.08 um gives 54.0% with no room
+for the extra buffers of a larger tree, and one more 1.728 um step gives
+114.048 x 190.08 um, 53.2%, which leaves 180 um² of room. That is the
+outline, and the die follows from it (see Die).
 
 The macros stand in two facing pairs, banks 0 and 1 at the south end and 2 and
 3 at the north end. The macro pins lie on one 46.8 um edge, so the western
@@ -819,13 +818,13 @@ macro of each pair is MY and both pin edges face the channel between them. The
 bank input registers, read registers and collars of a pair sit in that
 channel. Two banks of 519 flops (0.365 um²) and 263 collar muxes (0.131 um²)
 take about 450 um². At a local density of 60% they need 450 / (0.6 x 46.8) = 16 um,
-and we plan a 20 um channel. The macro pairs leave a middle band of
-181.44 - 2 x 46.8 = 87.8 um. Intake, quantize and the packet output sit in it
+and the outline leaves a 114.048 - 2 x 33.25 = 47.5 um channel. The macro
+pairs leave a middle band of 190.08 - 2 x 46.8 = 96.5 um. Intake, quantize and the packet output sit in it
 near the cluster edge, and the receive skid, bin store and dispatcher toward
 the spine edge.
 
-Slice pins lie within the middle band on M4 and M6 at two-track spacing, which
-gives 87.8 / 0.096 + 87.8 / 0.128 = 1,600 slots per edge:
+Slice pins lie within the middle band, 4.32 um clear of the macros, on M4 at
+two-track spacing, which gives 87.8 / 0.096 = 914 slots per edge:
 
 - Cluster edge: 258 ray-link and 265 packet-link pins, 523 in all.
 - Spine edge: 535 link pins, 18 ring, 18 test and 4 clock and reset pins, 575
@@ -843,27 +842,44 @@ Die
    * - Item
      - Figure
    * - Width
-     - 2 x 107.136 + 138.24 (spine) = 352.512 um (204 x 1.728)
+     - 6.912 (strip) + 114.048 + 134.784 (spine) + 114.048 + 6.912 (strip)
+       = 376.704 um (218 x 1.728)
    * - Height
-     - 2 x 181.44 + 8.64 (channel) = 371.52 um (43 x 8.64)
+     - 2 x 190.08 + 8.64 (channel) = 388.80 um (45 x 8.64)
+   * - Area
+     - 146,463 um², against the 147,000 um² goal
+   * - West slice origin
+     - x = 6.912 um (4 x 1.728)
    * - East slice origin
-     - x = 107.136 + 138.24 = 245.376 um (142 x 1.728)
+     - x = 6.912 + 114.048 + 134.784 = 255.744 um (148 x 1.728), MY
    * - North slice origin
-     - y = 181.44 + 8.64 = 190.08 um (22 x 8.64)
+     - y = 190.08 + 8.64 = 198.72 um (23 x 8.64)
    * - Keep-out
-     - 10 x 30 um on the spine axis, x 171.256 to 181.256 um, centred at 30%
-       of the height (y 96.456 to 126.456 um)
+     - 10 x 30 um on the spine axis, x 183.352 to 193.352 um, centred at 30%
+       of the height (y 101.64 to 131.64 um)
 
 The keep-out is for the chip's droop detector and thermal sensor and holds no
-cells and no M1 to M5 routing. M6 and M7 pass over it. The spine width is set
-by routing, not by cells. The plan was 69.12 um, for 8,000 flops and about
-3,800 um² of cells. The spine synthesized to about 95,000 cells and
-14,400 um², and at 69.12 um the first global route of the top overflowed over
-the whole spine height and about 45 um into the slices on both sides (run
-``rbd_top_spill_decode``). The spine is doubled to 138.24 um, where its cells
-take about 28% of the spine and channel area. Beside the keep-out each channel
-is (138.24 - 10) / 2 = 64.12 um wide and carries one south slice's link (about
-535 nets) and half the spill path (about 265 nets).
+cells and no M1 to M5 routing. M6 and M7 pass over it.
+
+The west and east edges carry a port-buffer strip each. Every cluster port
+lies on the die edge level with its slice pin, and one ``BUFx4`` in the strip
+joins the two on the same track, so that the top's part of the cluster
+budget is one cell and about 7 um of wire (see Port budgets). A strip of
+4 x 1.728 = 6.912 um leaves 5.9 um of rows between the end caps and the 1 um
+row halo at the slice, where a row holds 14 buffers. The 523 cluster pins of a
+slice lie in its 87.8 um middle band, about 1.6 pins a row, so each buffer
+sits within a row or two of its pin.
+
+The spine width is set by routing, not by cells. The plan was 69.12 um, for
+8,000 flops and about 3,800 um² of cells. The spine synthesized to about
+82,000 cells and 14,400 um², and at 69.12 um the first global route of the
+top overflowed over the whole spine height and about 45 um into the slices on
+both sides (run ``rbd_top_spill_decode``). At 138.24 um and 371.52 um of
+height it routed without overflow (runs ``rbd_top_wide_spine`` and
+``rbd_top_third_route``), with its cells at about 28% of the spine and channel
+area. The slices' 54% outline makes the spine 388.80 um high, so 134.784 um
+gives it 52,404 um², more than the 51,360 um² it routed in, and leaves the two
+strips inside the 147,000 um² goal.
 
 The spill unit and re-entry key sit at the south edge beside the keep-out. The
 crossbar and bin table sit at mid-height between the slices' spine-edge pins.

@@ -23,7 +23,7 @@ RBD_ECO_VARIANT = eco
 RBD_ECO_RESULTS = $(RBD_BUILD)/rbd_slice/results/asap7/rbd_slice/$(RBD_ECO_VARIANT)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route-gate top-route top-final
 .PHONY: ci-slice-place signoff-early check-floorplan check-floorplan-selftest
 
 # SLICE
@@ -111,10 +111,32 @@ top-place: slice-views
 top-cts: slice-views
 	$(call ORFS,rbd_top) cts
 
-top-route: slice-views
+# Detailed routing waits for the route gate: the sign-off SDC of every mode on the global
+# route's parasitics, one corner a session (flow/rbd_top/route_gate.tcl).
+RBD_GATE_SETUP_PS ?= -15
+RBD_GATE_HOLD_PS ?= -5
+RBD_GATE = $(RBD_BUILD)/rbd_top/gate
+
+top-grt: slice-views
+	$(call ORFS,rbd_top) grt
+
+top-route-gate: top-grt
+	mkdir -p $(RBD_GATE)
+	status=0; for mode in func bist shift; do for corner in SS FF; do \
+	  RBD_FLOW=$(RBD_ROOT)/flow RBD_ODB=$(call RBD_RESULTS,rbd_top)/5_1_grt.odb \
+	  RBD_GUIDES=$(call RBD_RESULTS,rbd_top)/route.guide RBD_SDC=$(RBD_ROOT)/flow/rbd_top/rbd_top.sdc \
+	  RBD_SLICE_VIEWS=$(RBD_VIEWS) SIGNOFF_MODE=$$mode RBD_CORNER=$$corner \
+	  RBD_GATE_SETUP_PS=$(RBD_GATE_SETUP_PS) RBD_GATE_HOLD_PS=$(RBD_GATE_HOLD_PS) \
+	  openroad -exit -no_init -threads 2 $(RBD_ROOT)/flow/rbd_top/route_gate.tcl \
+	    > $(RBD_GATE)/$${mode}_$$corner.log 2>&1 & \
+	done; for job in $$(jobs -p); do wait $$job || status=1; done; done; \
+	grep -h '^GATE\|^FAIL' $(RBD_GATE)/*.log; \
+	[ $$(grep -l '^GATE PASS' $(RBD_GATE)/*.log | wc -l) -eq 6 ] && [ $$status -eq 0 ]
+
+top-route: top-route-gate
 	$(call ORFS,rbd_top) route
 
-top-final: slice-views
+top-final: top-route
 	$(call ORFS,rbd_top) finish
 
 # TOP ECO
@@ -231,7 +253,7 @@ check-floorplan-selftest: $(RBD_SLICE_PLACED)
 	done
 	cd $(RBD_ROOT) && ! RBD_LEVEL=rbd_top RBD_CONFIG=$(RBD_SELFTEST)/bad_top.mk \
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(RBD_SELFTEST)/settings.log 2>&1
-	for message in 'off the 1.728 x 8.64 um grid\|planned 352.512' 'routes up to M8' 'the package wants' 'FLOORPLAN CHECK FAILED'; do \
+	for message in 'off the 1.728 x 8.64 um grid\|planned 376.704' 'routes up to M8' 'the package wants' 'FLOORPLAN CHECK FAILED'; do \
 	  grep -q "$$message" $(RBD_SELFTEST)/settings.log || { echo "settings check missed: $$message"; exit 1; }; \
 	done
 	! RBD_ODB=$(RBD_SELFTEST)/bad.odb RBD_SDC=$(RBD_SELFTEST)/bad.sdc SIGNOFF_MODE=func \

@@ -61,8 +61,8 @@ if {$placed && ![file readable $::env(RBD_ODB)]} {
 }
 
 # OUTLINE SETTINGS
-# The top is two slices and the 138.24 um spine wide, and two slices and the 8.64 um channel
-# high, so the slice outline fixes both.
+# The top is two slices, the spine and two port-buffer strips wide, and two slices and the
+# 8.64 um channel high, so the slice outline fixes both with the spine and strip widths.
 proc outline_of {file} {
   set area [config_value $file DIE_AREA]
   if {[llength $area] != 4 || [lrange $area 0 1] ne {0 0}} {
@@ -79,10 +79,10 @@ if {[catch {outline_of $slice_config} slice_outline] || [catch {outline_of $conf
 }
 lassign $slice_outline slice_width slice_height
 if {$level eq "rbd_slice"} {
-  set target_width 107.136
-  set target_height 181.44
+  set target_width 114.048
+  set target_height 190.08
 } else {
-  set target_width [expr {2 * $slice_width + 138.24}]
+  set target_width [expr {2 * $slice_width + [config_value $config RBD_SPINE_WIDTH] + 2 * [config_value $config RBD_PORT_STRIP]}]
   set target_height [expr {2 * $slice_height + 8.64}]
 }
 lassign $outline width height
@@ -422,12 +422,13 @@ if {$level eq "rbd_slice"} {
   }
 } else {
   # SLICE PLACES
-  set spine_left $slice_width
-  set spine_right [expr {$die_width - $slice_width}]
+  set strip [config_value $config RBD_PORT_STRIP]
+  set spine_left [expr {$strip + $slice_width}]
+  set spine_right [expr {$die_width - $strip - $slice_width}]
   set north_bottom [expr {$die_height - $slice_height}]
   set places [dict create \
-    u_slice0 [list 0 0 R0] \
-    u_slice1 [list 0 $north_bottom R0] \
+    u_slice0 [list $strip 0 R0] \
+    u_slice1 [list $strip $north_bottom R0] \
     u_slice2 [list $spine_right 0 MY] \
     u_slice3 [list $spine_right $north_bottom MY]]
   dict for {name place} $places {
@@ -513,6 +514,53 @@ if {$level eq "rbd_slice"} {
   check_pins {clu1_*} west $slice_height $die_height {M4 M6}
   check_pins {clu2_*} east 0 $north_bottom {M4 M6}
   check_pins {clu3_*} east $slice_height $die_height {M4 M6}
+
+  # PORT BUFFERS
+  # Every cluster port that meets a slice pin has one buffer in its edge's strip, within a
+  # few rows of the port's level.
+  set strip_dbu [ord::microns_to_dbu $strip]
+  set die_right [[$block getDieArea] xMax]
+  set buffered 0
+  set astray 0
+  foreach port [$block getBTerms] {
+    if {![regexp {^clu(\d)_} [$port getName]] || [$port getNet] eq "NULL"} continue
+    set buffer ""
+    foreach iterm [[$port getNet] getITerms] {
+      if {[string match u_slice* [[$iterm getInst] getName]]} {
+        set buffer slice
+      } elseif {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer tie
+        break
+      } else {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer in {"" tie slice}} {
+      if {$buffer eq "slice"} {
+        incr astray
+        if {$astray <= 3} {
+          fail "[$port getName] meets its slice pin with no buffer"
+        }
+      }
+      continue
+    }
+    set box [$buffer getBBox]
+    set port_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2}]
+    set inside [expr {[$box xMax] <= $strip_dbu || [$box xMin] >= $die_right - $strip_dbu}]
+    if {!$inside || abs([$box yMin] - $port_y) > [ord::microns_to_dbu 2.0]} {
+      incr astray
+      if {$astray <= 3} {
+        fail "buffer [$buffer getName] of [$port getName] lies outside its strip or off the port's level"
+      }
+      continue
+    }
+    incr buffered
+  }
+  if {!$astray && $buffered} {
+    pass "$buffered cluster ports buffered in the port strips"
+  } elseif {!$buffered} {
+    fail "no cluster port buffer found"
+  }
 }
 
 set lengths [check_chains $block $scan_first $scan_count $other_chains]

@@ -16,29 +16,34 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_6
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(RBD_SLICE_VIEWS)/rbd_slice_fast.lib
 
 # OUTLINE
-# Two slices and the 138.24 um spine across, two slices and the 8.64 um channel up. At
-# 69.12 um the spine's global route overflowed about 45 um into the slices on both sides.
-export DIE_AREA = 0 0 352.512 371.52
-export CORE_AREA = 0 0 352.512 371.52
+# Two slices, the 134.784 um spine and a 6.912 um port-buffer strip on the west and east edges
+# across, two slices and the 8.64 um channel up (the specification's Die section derives them).
+export RBD_SPINE_WIDTH = 134.784
+export RBD_PORT_STRIP = 6.912
+export DIE_AREA = 0 0 376.704 388.8
+export CORE_AREA = 0 0 376.704 388.8
 # The spine's cells take about 28% of its area, so they are spread over all of it.
 export PLACE_DENSITY = 0.35
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Timing repair runs once, after the tree, on the worst tenth of the failing endpoints and with
-# -max_passes 300. Over all 1,918 of them it managed about one endpoint every six seconds, and
-# over the worst tenth alone it ran past 30 minutes, stalled at -109 ps. The global route stage
-# routes without a second round.
-export SKIP_INCREMENTAL_REPAIR = 1
-# The top keeps the slice's 10 ps of hold margin. After the tree about 3,900 endpoints miss hold,
-# most of them 256-bit crossbar and re-entry paths, and each margin picosecond is paid on all.
+# Buffering aims 10% under the slew limits, as in the slice.
+export SLEW_MARGIN = 10
+# The top keeps the slice's 10 ps of hold margin.
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 10
+export RBD_REPAIR_ITERATIONS = 1000
 export RBD_REPAIR_PASSES = 300
-# Setup is repaired at placement. After the tree only hold is repaired: over the whole
-# design, setup repair after the tree stalled for hours (run rbd_top_second_route).
-export RBD_CTS_REPAIR ?= hold
+
+# CLOCK TREE
+# Trunk, slice branches and spine root by script, the tree builder below the spine root, then
+# repair in the flow's mode and hold in shift (see cts_post.tcl).
+export PRE_CTS_TCL = $(RBD_FLOW)/rbd_top/cts_pre.tcl
+export POST_CTS_TCL = $(RBD_FLOW)/rbd_top/cts_post.tcl
+# Mean register latency behind the slice's clock pin at SS, from the slice view.
+export RBD_SLICE_INSERTION_PS = 327
+export RBD_BALANCE_TOLERANCE_PS = 10
 
 # PORTS
 export PRE_GLOBAL_PLACE_TCL = $(RBD_FLOW)/rbd_top/port_buffers.tcl
@@ -47,6 +52,12 @@ export POST_DETAIL_PLACE_TCL = $(RBD_FLOW)/rbd_top/place_repair.tcl
 # SCAN
 export RBD_SCAN_CHAINS = 23
 export RBD_SCAN_FIRST = 36
+
+# GLOBAL ROUTE
+# Repair after global routing runs in the hook, with setup capped as after the tree, and adds
+# hold in shift, a func check and the clock structure report.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(RBD_FLOW)/rbd_top/grt_post.tcl
 
 # ROUTE
 # The first routed top ended detailed routing with no violations but with an open net, and the

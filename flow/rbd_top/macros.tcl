@@ -1,7 +1,7 @@
 # SLICE PLACES
-# Slices sit at the die corners, the east pair mirrored so that every spine edge faces the
-# spine. The die is 2 x 107.136 + 138.24 um wide and 2 x 181.44 + 8.64 um high, so every
-# origin is on the 1.728 x 8.64 um grid and the slices' pins stay on the top's tracks.
+# Slices sit in the die corners inside the port-buffer strips, the east pair mirrored so that
+# every spine edge faces the spine. Strips, slices and spine are whole multiples of the
+# 1.728 x 8.64 um grid, so every origin is on it and the slices' pins stay on the top's tracks.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
@@ -9,11 +9,12 @@ set die_height [ord::dbu_to_microns [$die dy]]
 set master [[ord::get_db] findMaster rbd_slice]
 set slice_width [ord::dbu_to_microns [$master getWidth]]
 set slice_height [ord::dbu_to_microns [$master getHeight]]
-set east [expr {$die_width - $slice_width}]
+set strip $::env(RBD_PORT_STRIP)
+set east [expr {$die_width - $strip - $slice_width}]
 set north [expr {$die_height - $slice_height}]
 
-place_macro -macro_name u_slice0 -location [list 0 0] -orientation R0 -exact
-place_macro -macro_name u_slice1 -location [list 0 $north] -orientation R0 -exact
+place_macro -macro_name u_slice0 -location [list $strip 0] -orientation R0 -exact
+place_macro -macro_name u_slice1 -location [list $strip $north] -orientation R0 -exact
 place_macro -macro_name u_slice2 -location [list $east 0] -orientation MY -exact
 place_macro -macro_name u_slice3 -location [list $east $north] -orientation MY -exact
 foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {

@@ -1,10 +1,12 @@
 # CLUSTER PINS
-# Each cluster port is placed on its slice's pin at the die edge, so the two abut and no wire
-# or buffer is needed. Ports that no slice pin takes (the constant slice number in
-# clu<n>_pkt_bin) are driven by tie cells in the spine, and no wire can cross a slice to
-# reach its outer edge, so they go into the channel between the south and north slices.
+# Each cluster port lies on the die edge level with its slice's pin, so that the port, its
+# buffer in the strip and the slice pin sit on one straight track. Ports that no slice pin
+# takes (the constant slice number in clu<n>_pkt_bin) are driven by tie cells in the spine, and
+# no wire can cross a slice to reach them, so they go into the channel between the south and
+# north slices.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set spare {}
 foreach port [$block getBTerms] {
   set name [$port getName]
@@ -20,20 +22,20 @@ foreach port [$block getBTerms] {
       }
     }
   }
+  set x [expr {$slice < 2 ? 0 : $die_right}]
   if {$slice_pin eq ""} {
     dict lappend spare $slice $name
+    dict set spare_x $slice $x
     continue
   }
   set slice_mpin [lindex [[$slice_pin getMTerm] getMPins] 0]
   set shape [lindex [$slice_mpin getGeometry] 0]
   set box [$slice_pin getBBox]
   set layer [[$shape getTechLayer] getName]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set height [ord::dbu_to_microns [$box dy]]
   set width [ord::dbu_to_microns [$box dx]]
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
-  dict set spare_x $slice $x
 }
 set slice_height [ord::dbu_to_microns [[[ord::get_db] findMaster rbd_slice] getHeight]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
@@ -59,8 +61,8 @@ dict for {slice names} $spare {
 # of them, so they alternate between M5 and M7 and each layer's half is spread over the width.
 set die [$block getDieArea]
 set master [[ord::get_db] findMaster rbd_slice]
-set spine_left [expr {[ord::dbu_to_microns [$master getWidth]] + 1.0}]
-set spine_right [expr {[ord::dbu_to_microns [$die xMax]] - [ord::dbu_to_microns [$master getWidth]] - 1.0}]
+set spine_left [expr {$::env(RBD_PORT_STRIP) + [ord::dbu_to_microns [$master getWidth]] + 1.0}]
+set spine_right [expr {[ord::dbu_to_microns [$die xMax]] - $::env(RBD_PORT_STRIP) - [ord::dbu_to_microns [$master getWidth]] - 1.0}]
 set south {}
 foreach port [$block getBTerms] {
   set name [$port getName]
@@ -70,6 +72,17 @@ foreach port [$block getBTerms] {
 }
 set south [lsort -dictionary $south]
 set layers {M5 {0.048 0.012} M7 {0.064 0.016}}
+
+# The clock pins sit on the spine axis, where the clock trunk starts, on M5 tracks of their own.
+set axis [expr {[ord::dbu_to_microns [$die xMax]] / 2}]
+set axis_track [expr {round(($axis - 0.012) / 0.048)}]
+set clock_tracks {}
+foreach name {core_clk ring_clk} track [list $axis_track [expr {$axis_track + 4}]] {
+  place_pin -pin_name $name -layer M5 -location [list [expr {0.012 + 0.048 * $track}] 0] -pin_size {0.024 0.192} -force_to_die_boundary
+  lappend clock_tracks $track
+  set south [lsearch -all -inline -not -exact $south $name]
+}
+
 set halves [dict create M5 {} M7 {}]
 set index 0
 foreach name $south {
@@ -87,6 +100,15 @@ dict for {layer names} $halves {
   }
   set track $first
   foreach name $names {
+    if {$layer eq "M5"} {
+      while {[lsearch -exact -integer $clock_tracks $track] >= 0 || [lsearch -exact -integer $clock_tracks [expr {$track - 1}]] >= 0 ||
+             [lsearch -exact -integer $clock_tracks [expr {$track + 1}]] >= 0} {
+        incr track
+      }
+    }
+    if {$track > $last} {
+      utl::error FLW 942 "pin $name falls off the spine on $layer"
+    }
     place_pin -pin_name $name -layer $layer -location [list [expr {$offset + $pitch * $track}] 0] -pin_size [list $width 0.192] -force_to_die_boundary
     incr track $step
   }

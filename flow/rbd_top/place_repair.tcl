@@ -1,3 +1,12 @@
+# TEST CONTROL NETS
+# The flow holds test_mode and scan_en at 0, and repair skips a net under case analysis, so
+# both nets (south edge to the four slices, the ring clock mux and every scan flop) are
+# buffered here with the analysis lifted.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 # SETUP REPAIR
 # The grant and map paths of the crossbar cross the spine, and the placer's buffering leaves
 # them on small drivers. Sizing and buffering them here, on the placed database, is what the

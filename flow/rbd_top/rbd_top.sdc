@@ -1,10 +1,12 @@
 source /opt/signoff/sdc.tcl
 
-# Signoff names the mode. The flow has its own, which is func with scan_en left free.
+# Signoff names the mode. The flow times func, and repairs shift hold in a pass of its own
+# (flow/rbd_top/shift_hold.tcl). Held at 0, test_mode keeps the tree builder off the ring
+# clock mux's second clock, and scan_en keeps setup repair off the scan enable nets.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
-  set mode flow
+  set mode func
 }
 
 # CLOCKS
@@ -26,12 +28,6 @@ if {$mode eq "shift"} {
   # Shift holds the scan enable high, and test_mode selects core_clk onto the ring domain.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
-} elseif {$mode eq "flow"} {
-  # The flow leaves scan_en free so that shift paths get hold repair, and holds the ring clock
-  # mux on ring_clk because the tree builder stops on two clocks through one mux.
-  set_case_analysis 0 [get_ports test_mode]
-  # Scan enable reaches ring_clk registers only while shifting, when core_clk clocks them.
-  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 } else {
   # Functional and BIST modes hold the scan enable low and the ring clock mux on ring_clk.
   set_case_analysis 0 [get_ports scan_en]
@@ -87,11 +83,6 @@ if {$mode in {func bist}} {
   # every SE pin is on scan_en (make scan-isolation checks both final netlists).
   set_false_path -from [get_ports {scan_in[*]}]
 }
-if {$mode eq "flow"} {
-  # Scan enable is held in func and bist and has 4 ns in shift, so the flow gives it the whole
-  # period and spends no repair on its tree.
-  set_input_delay {*}$core -max 0 [get_ports scan_en]
-}
 
 # RESETS
 # core_rst_n and ring_rst_n are asynchronous and reach only the first stage of rbd_reset_sync
@@ -113,23 +104,8 @@ if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 909
   # Same bound for the ring_clk to core_clk crossings.
   set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 909
-  if {$mode eq "flow"} {
-    # In shift both domains run on core_clk, so each crossing is a same-clock hold path
-    # there. The flow gives it that hold check, with the two trees' latencies counted.
-    # In shift the ring registers launch about 100 ps earlier than here, since here ring_clk
-    # reaches the mux through its own root buffers, so that direction's bound carries 110 ps.
-    set_min_delay 20 -from [get_clocks core_clk] -to [get_clocks ring_clk]
-    set_min_delay 130 -from [get_clocks ring_clk] -to [get_clocks core_clk]
-    # A scan chain that passes between the domains is a shift path, timed in shift alone.
-    set scan_inputs [get_pins -quiet -hierarchical */SI]
-    if {[llength $scan_inputs]} {
-      set_false_path -setup -from [get_clocks core_clk] -to [get_clocks ring_clk] -through $scan_inputs
-      set_false_path -setup -from [get_clocks ring_clk] -to [get_clocks core_clk] -through $scan_inputs
-    }
-  } else {
-    # The clocks are asynchronous, so no hold relation exists between them.
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-    # Same for the other direction.
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-  }
+  # The clocks are asynchronous, so no hold relation exists between them.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  # Same for the other direction.
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 }

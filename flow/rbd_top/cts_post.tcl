@@ -1,0 +1,253 @@
+# RING CLOCK MUX
+# In shift the ring domain takes core_clk through the mux. Its input joins the spine root, so
+# that in shift the ring registers sit at about the core registers' latency. The tree builder
+# may copy the mux while its input is off, and every copy takes the same net.
+set block [ord::get_db_block]
+set spine_root [$block findNet $::rbd_spine_root_net]
+foreach inst [$block getInsts] {
+  if {![string match *u_clock_mux.u_mux [$inst getName]]} continue
+  set pin [$inst findITerm A1]
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+  $pin connect $spine_root
+  utl::info FLW 962 "ring clock mux [$inst getName] takes [$spine_root getName] on A1"
+}
+
+# TIMING SETUP
+# Port delays count from the mean register arrival, which exists only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(RBD_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK GATES
+# Each spine clock gate hangs on the register tree at the buffer output whose arrival lets its
+# registers, through the gate and its own tree, arrive with the free registers. The gate's own
+# delay and tree are first read with the gate on the spine root.
+foreach pin $::rbd_gate_clock_pins {
+  $pin connect $spine_root
+}
+estimate_parasitics -placement
+
+proc register_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max([llength $pins], 1)}]
+}
+
+set gate_depth {}
+foreach pin $::rbd_gate_clock_pins {
+  set gate [[$pin getInst] getName]
+  set loads {}
+  set frontier [list [[[$pin getInst] findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          if {[[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend next [[$inst findITerm Y] getNet]
+          }
+        } else {
+          lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set frontier $next
+  }
+  dict set gate_depth $gate [expr {[register_arrival $loads] - [get_property [get_pins $gate/CLK] arrival_max_rise]}]
+}
+
+# Among the taps that arrive before a target, the one that leaves the least time short of it,
+# counting 0.5 ps for each micron of wire to the pin and 15 ps for each gate that the tap
+# already carries, since a gate's load slows the registers on the same tap.
+proc best_tap {taps target pin {reach 120}} {
+  set box [[$pin getInst] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set micron [ord::microns_to_dbu 1.0]
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$arrival > $target || $distance > $reach * $micron} continue
+    set gates 0
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $pin && [string match ICG* [[[$iterm getInst] getMaster] getName]] && ![$iterm isOutputSignal]} {
+        incr gates
+      }
+    }
+    set cost [expr {$target - $arrival + 0.5 * $distance / $micron + 15.0 * $gates}]
+    if {$best eq "" || $cost < [lindex $best end]} {
+      set best [list $net $arrival $cost]
+    }
+  }
+  return $best
+}
+
+# Two passes, since the gates' loads move the taps' arrivals a little.
+for {set pass 0} {$pass < 2} {incr pass} {
+  # Buffer outputs of the register tree, with their arrival and place.
+  set free_registers {}
+  set taps {}
+  set frontier [list $spine_root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          if {[regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]} {
+            lappend free_registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+          }
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set box [$inst getBBox]
+        lappend taps [list $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
+          [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend next $output
+      }
+    }
+    set frontier $next
+  }
+  set free_mean [register_arrival $free_registers]
+  utl::info FLW 966 [format "%d free registers at %.1f ps mean, %d register tree taps" [llength $free_registers] $free_mean [llength $taps]]
+
+  foreach pin $::rbd_gate_clock_pins {
+    set gate [[$pin getInst] getName]
+    set target [expr {$free_mean - [dict get $gate_depth $gate]}]
+    set best [best_tap $taps $target $pin]
+    if {$best eq ""} {
+      utl::info FLW 967 [format "%s stays on the spine root (target %.1f ps)" $gate $target]
+      continue
+    }
+    $pin disconnect
+    $pin connect [lindex $best 0]
+    utl::info FLW 968 [format "%s on %s at %.1f ps, target %.1f ps, gate depth %.1f ps" $gate \
+      [[lindex $best 0] getName] [lindex $best 1] $target [dict get $gate_depth $gate]]
+  }
+  estimate_parasitics -placement
+}
+
+# RING CLOCK MUX TAP
+# In shift the ring registers sit the ring tree's depth behind the mux, so the mux input takes
+# the tap that puts them level with the free core registers. The depth is read through the
+# ring_clk input, whose arc matches the core_clk one. The mux stands by the south edge pins,
+# so its reach is longer than a gate's.
+set ring_registers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match u_slice* [get_full_name $cell]]} continue
+  if {![regexp {^(SDF|DFF|DLL)} [get_property $cell ref_name]]} continue
+  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_full_name $clock}] ring_clk] < 0} continue
+  lappend ring_registers $pin
+}
+foreach inst [$block getInsts] {
+  if {![string match *u_clock_mux.u_mux [$inst getName]]} continue
+  set depth [expr {[register_arrival $ring_registers] - [get_property [get_pins [$inst getName]/B1] arrival_max_rise]}]
+  set pin [$inst findITerm A1]
+  set best [best_tap $taps [expr {$free_mean - $depth}] $pin 250]
+  if {$best eq ""} {
+    utl::info FLW 970 [format "ring clock mux %s stays on the spine root, ring tree depth %.1f ps" [$inst getName] $depth]
+    continue
+  }
+  $pin disconnect
+  $pin connect [lindex $best 0]
+  utl::info FLW 969 [format "ring clock mux %s on %s at %.1f ps, ring tree depth %.1f ps" [$inst getName] \
+    [[lindex $best 0] getName] [lindex $best 1] $depth]
+}
+estimate_parasitics -placement
+
+# LATENCY BALANCE
+# The slices' registers sit the slice view's insertion delay behind their clock pins. The
+# spine root takes delay buffers until the spine's mean register arrival matches the slices'
+# mean register arrival within the step of one buffer, or the slice branches take them where
+# the spine is the later one.
+proc spine_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match u_slice* [get_full_name $cell]]} continue
+    if {![regexp {^(SDF|DFF|DLL)} [get_property $cell ref_name]]} continue
+    set clocks [get_property $pin clocks]
+    if {[lsearch -exact [lmap clock $clocks {get_full_name $clock}] core_clk] < 0} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc balance_gap {spine_pins} {
+  set slice_pins [get_pins {u_slice0/core_clk u_slice1/core_clk u_slice2/core_clk u_slice3/core_clk}]
+  set slice_mean [expr {[register_arrival $slice_pins] + $::env(RBD_SLICE_INSERTION_PS)}]
+  return [expr {$slice_mean - [register_arrival $spine_pins]}]
+}
+
+set spine_pins [spine_clock_pins]
+set gap [balance_gap $spine_pins]
+utl::info FLW 963 [format "spine %d register clock pins, slices later by %.1f ps before balancing" [llength $spine_pins] $gap]
+# Each step is one small buffer ahead of the later side's first buffer, so that the long
+# branch wires keep their strong drivers. The steps stop once the gap is below the
+# tolerance or below half a step.
+set side [expr {$gap > 0 ? "spine" : "branch"}]
+set step 0.0
+set delay_buffers 0
+while {$delay_buffers < 40} {
+  if {abs($gap) <= $::env(RBD_BALANCE_TOLERANCE_PS) || ($step > 0 && abs($gap) < $step / 2)} break
+  if {($side eq "spine" && $gap < 0) || ($side eq "branch" && $gap > 0)} break
+  if {$side eq "spine"} {
+    set targets clock_spine_root
+  } else {
+    set targets {clock_branch_west clock_branch_east}
+  }
+  foreach target $targets {
+    set box [[$block findInst $target] getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $target/A] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name clock_delay_$target -net_name clock_delay_net_$target
+  }
+  incr delay_buffers
+  estimate_parasitics -placement
+  set last $gap
+  set gap [balance_gap $spine_pins]
+  set step [expr {abs($last - $gap)}]
+}
+utl::info FLW 965 [format "%d delay steps on the %s side, slices later by %.1f ps after balancing" $delay_buffers $side $gap]
+
+# CLOCK STRUCTURE REPORT
+set ::rbd_clock_report $::env(REPORTS_DIR)/clock_structure_cts.rpt
+source $::env(RBD_FLOW)/rbd_top/clock_report.tcl
+
+# The balanced tree, before any repair, for study and for restarts of the repair.
+write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
+
+# TEST CONTROL NETS
+# The flow holds test_mode and scan_en at 0, and repair skips a net under case analysis, so
+# both nets are repaired here with the analysis lifted.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design_helper
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# REPAIR
+# Setup and hold in the flow's mode, then hold in shift, then a setup check in func. Setup
+# repair on the tree's skew stalled near -103 ps after 1,700 iterations in about 20 minutes
+# (run rbd_top_clock_trunk), so it is capped, and the global route stage repairs again.
+repair_timing_helper -setup -max_iterations $::env(RBD_REPAIR_ITERATIONS)
+repair_timing_helper -hold
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+source $::env(RBD_FLOW)/rbd_top/shift_hold.tcl
+shift_hold_repair placement
+detailed_placement
+func_check placement
