@@ -107,3 +107,21 @@ reset-x:
 	scripts/reset_x.sh rbd_top $(RBD_FINAL_TOP)/6_final.v $(RBD_FINAL_SLICE)/6_final.v
 
 include flow/handoff.mk
+
+# RING BIST AND BANK CAPTURE
+# Netlists can be named on the command line, for a slice layout newer than the delivered one.
+RBD_BIST_SLICE_NETLIST ?= $(RBD_FINAL_SLICE)/6_final.v
+RBD_BIST_TOP_NETLIST ?= $(RBD_FINAL_TOP)/6_final.v
+
+.PHONY: bist-ring-rtl bist-ring-gates bank-capture
+
+bist-ring-rtl:
+	scripts/bist_ring.sh rbd_slice
+	scripts/bist_ring.sh rbd_top
+
+bist-ring-gates:
+	scripts/bist_ring.sh rbd_slice $(RBD_BIST_SLICE_NETLIST)
+	scripts/bist_ring.sh rbd_top $(RBD_BIST_TOP_NETLIST) $(RBD_BIST_SLICE_NETLIST)
+
+bank-capture:
+	scripts/bank_capture.sh $(RBD_BIST_SLICE_NETLIST)
