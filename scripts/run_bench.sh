@@ -49,8 +49,14 @@ fi
 build="$root/build/bench/${BENCH_BUILD_PREFIX:-}$tag"
 mkdir -p "$build"
 
+# The bench's initial blocks become one coroutine of about 190,000 lines of C++, which gcc takes
+# ten minutes or more to optimize, so the model is compiled without optimization. The runs are
+# short and take longer, and BENCH_OPT gives another level when many runs follow one build.
+jobs=${BENCH_JOBS:-4}
+opt=${BENCH_OPT:--O0}
 start=$(date +%s.%N)
-if ! verilator --binary --timing -j 4 --assert --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "$jobs" --assert --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+      -MAKEFLAGS "OPT_FAST=$opt OPT_SLOW=$opt OPT_GLOBAL=$opt" \
       --top-module rbd_tb "${define_flags[@]}" --Mdir "$build/obj" -o rbd_tb \
       "${sources[@]}" >"$build/build.log" 2>&1; then
   tail -30 "$build/build.log" >&2
