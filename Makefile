@@ -9,15 +9,19 @@ include flow/flow.mk
 .PHONY: signoff-ci-top signoff-ci-slice
 
 # CI SUITE
-# Four sequences run side by side on a share of the cores each. The top's early check reads
-# the views of the slice that the last sequence places, so it runs after it.
-CI_FUNCTION = model-test cases-check signoff-ci-slice
-CI_PARAMS = params
+# Sequences run side by side, each on its own share of the cores, 15 in all at any time. The
+# slice placement has two followers: the top's early check, which reads the placed slice's
+# views, and the slice's own checks, which also wait for the function sequence to take its cores.
+CI_FUNCTION = model-test cases-check signoff-ci-slice params
 CI_TOP = signoff-ci-top
-CI_LAYOUT = ci-slice-place early-slice early-top check-floorplan check-floorplan-selftest
+CI_SLICE = ci-slice-place
+CI_EARLY_TOP = early-top
+CI_SLICE_CHECKS = early-slice check-floorplan check-floorplan-selftest
 
 test:
-	NUM_CORES=4 SIGNOFF_JOBS=4 scripts/run_groups.sh "$(CI_FUNCTION)" "$(CI_PARAMS)" "$(CI_TOP)" "$(CI_LAYOUT)"
+	scripts/run_groups.sh "NUM_CORES=4 SIGNOFF_JOBS=4 $(CI_FUNCTION)" "SIGNOFF_JOBS=7 $(CI_TOP)" \
+	  "NUM_CORES=4 $(CI_SLICE)" "AFTER=3 NUM_CORES=4 $(CI_EARLY_TOP)" \
+	  "AFTER=1,3 NUM_CORES=4 SIGNOFF_JOBS=4 $(CI_SLICE_CHECKS)"
 
 # PROTOCOL MODELS (outside CI)
 model:
