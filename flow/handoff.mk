@@ -96,8 +96,10 @@ $(RBD_HANDOFF)/manifest.txt: $(HANDOFF_FILES)
 # CHECKS
 # Each check reads a view back with another tool than the one that wrote it where it can,
 # and compares it with the database or the layout that it stands for.
-HANDOFF_LIBERTY_PORTS = clu0_ray_ready clu0_ray_valid clu3_pkt_data[7] spill_awvalid spill_awready \
-	spill_rdata[0] ring_out_valid ring_in_valid scan_out[40] scan_in[40]
+HANDOFF_SLICE_PORTS = clu_ray_ready clu_ray_valid clu_pkt_data[7] xbar_tx_valid xbar_tx_ready \
+	xbar_rx_data[3] ring_out_valid ring_in_valid scan_out[0] scan_in[0]
+HANDOFF_TOP_PORTS = clu0_ray_ready clu0_ray_valid clu3_pkt_data[7] clu2_pkt_credit spill_awvalid \
+	spill_awready spill_rdata[0] ring_out_valid ring_in_valid scan_out[40]
 HANDOFF_TOLERANCE_PS = 5
 
 # Every check runs even when one before it fails. The GDS check runs the LEF check first.
@@ -130,26 +132,33 @@ handoff-check-gds: handoff-check-lef $(HANDOFF_SLICE)/rbd_slice.gds $(HANDOFF_TO
 	  -rd merged=rbd_slice=$(HANDOFF_SLICE)/rbd_slice.gds | tee $(HANDOFF_CHECKS)/rbd_top_gds.log; \
 	  exit $${PIPESTATUS[0]}
 
-# The top's Liberty against the top's own timing (routed netlist, SPEF, the slice's Liberty)
-# on a few port paths, at every corner.
-HANDOFF_LIBERTY_ENV = RBD_DESIGN=rbd_top RBD_NETLIST=$(HANDOFF_TOP)/rbd_top.v RBD_SDC=$(HANDOFF_TOP_SDC) \
-	RBD_PORTS="$(HANDOFF_LIBERTY_PORTS)" RBD_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS)
+# Each level's Liberty against its own timing (routed netlist, SPEF, and at the top the
+# slice's Liberty) on a few port paths, at every corner. The top's views are written in func,
+# where the scan inputs have no path, so its ports leave them out.
+# Arguments: level, SDC, ports, further settings of the flat role.
+define HANDOFF_LIBERTY_CHECK
+for corner in $(HANDOFF_CORNERS); do \
+	  common="RBD_DESIGN=$(1) RBD_NETLIST=$(RBD_HANDOFF)/$(1)/$(1).v RBD_SDC=$(2) RBD_CORNER=$$corner \
+	    RBD_FIGURES=$(HANDOFF_CHECKS)/$(1)_$${corner}_flat.txt RBD_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS)"; \
+	  env $$common RBD_PORTS="$(3)" RBD_ROLE=flat RBD_SPEF=$(RBD_HANDOFF)/$(1)/$(1).spef $(4) \
+	    $(HANDOFF_STA) $(RBD_ROOT)/scripts/handoff_liberty_check.tcl > $(HANDOFF_CHECKS)/$(1)_$${corner}_flat.log 2>&1 \
+	    || { tail -5 $(HANDOFF_CHECKS)/$(1)_$${corner}_flat.log; failed=1; continue; }; \
+	  env $$common RBD_PORTS="$(3)" RBD_ROLE=model RBD_LIB=$(RBD_HANDOFF)/$(1)/$(1)_$$corner.lib \
+	    $(HANDOFF_STA) $(RBD_ROOT)/scripts/handoff_liberty_check.tcl > $(HANDOFF_CHECKS)/$(1)_$${corner}_liberty.log 2>&1 \
+	    || failed=1; \
+	  sed -n '/^setting/,$$p' $(HANDOFF_CHECKS)/$(1)_$${corner}_liberty.log; \
+	done;
+endef
 
-handoff-check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/rbd_top_$(corner).lib) $(HANDOFF_TOP)/rbd_top.v \
-	  $(HANDOFF_TOP)/rbd_top.spef
+HANDOFF_LIBERTY_ENV = RBD_DESIGN=rbd_top RBD_NETLIST=$(HANDOFF_TOP)/rbd_top.v RBD_SDC=$(HANDOFF_TOP_SDC) \
+	RBD_PORTS="$(HANDOFF_TOP_PORTS)" RBD_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS)
+
+handoff-check-liberty: $(foreach level,rbd_slice rbd_top,$(foreach corner,$(HANDOFF_CORNERS),$(RBD_HANDOFF)/$(level)/$(level)_$(corner).lib) \
+	  $(RBD_HANDOFF)/$(level)/$(level).v $(RBD_HANDOFF)/$(level)/$(level).spef)
 	mkdir -p $(HANDOFF_CHECKS)
 	failed=0; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_LIBERTY_ENV) RBD_ROLE=flat RBD_CORNER=$$corner RBD_SPEF=$(HANDOFF_TOP)/rbd_top.spef \
-	    RBD_SLICE_LIB=$(HANDOFF_SLICE)/rbd_slice_$$corner.lib RBD_FIGURES=$(HANDOFF_CHECKS)/rbd_top_$${corner}_flat.txt \
-	    $(HANDOFF_STA) $(RBD_ROOT)/scripts/handoff_liberty_check.tcl > $(HANDOFF_CHECKS)/rbd_top_$${corner}_flat.log 2>&1 \
-	    || { tail -5 $(HANDOFF_CHECKS)/rbd_top_$${corner}_flat.log; failed=1; continue; }; \
-	  $(HANDOFF_LIBERTY_ENV) RBD_ROLE=model RBD_CORNER=$$corner RBD_LIB=$(HANDOFF_TOP)/rbd_top_$$corner.lib \
-	    RBD_FIGURES=$(HANDOFF_CHECKS)/rbd_top_$${corner}_flat.txt \
-	    $(HANDOFF_STA) $(RBD_ROOT)/scripts/handoff_liberty_check.tcl > $(HANDOFF_CHECKS)/rbd_top_$${corner}_liberty.log 2>&1 \
-	    || failed=1; \
-	  sed -n '/^setting/,$$p' $(HANDOFF_CHECKS)/rbd_top_$${corner}_liberty.log; \
-	done; \
+	$(call HANDOFF_LIBERTY_CHECK,rbd_slice,$(HANDOFF_SLICE_SDC),$(HANDOFF_SLICE_PORTS),) \
+	$(call HANDOFF_LIBERTY_CHECK,rbd_top,$(HANDOFF_TOP_SDC),$(HANDOFF_TOP_PORTS),RBD_SLICE_LIB=$(HANDOFF_SLICE)/rbd_slice_$$corner.lib) \
 	exit $$failed
 
 # Every written SDC read back by OpenSTA on its level's netlist, without a message.
