@@ -2097,6 +2097,47 @@ module rbd_tb;
     apply_shadows();
   endtask
 
+  // A ring reset in each half ring cycle after a SWAP_REQ frame lets that swap finish or loses it. The reset
+  // clears the swap toggle, and a core receiver that took the change as a command would add a swap of the
+  // shadows' reset values.
+  task automatic swap_sweep();
+    realtime requested;
+    realtime completed;
+    logic [31:0] status;
+    int count;
+    int finished = 0;
+    snapshot(SPINE_NODE, requested, completed);
+    ring_read(SPINE_NODE, REG_SWAP_STATUS, status);
+    count = int'(status[15:0]);
+    for (int step = 0; step < 16; step++) begin
+      int hash_a = hash_in_bin(make_bin(step % SLICES, (2 * step) % BINS_PER_SLICE));
+      int hash_b = hash_in_bin(make_bin((step + 1) % SLICES, (2 * step + 1) % BINS_PER_SLICE));
+      fork
+        u_ring.send_frame(RING_WRITE, 8'(SPINE_NODE), REG_SWAP_REQ, 32'(hash_a) | (32'(hash_b) << 8));
+        begin
+          repeat (RING_FRAME_BYTES) @(negedge ring_clk);
+          #((step * RING_PERIOD_PS / 2.0) * 1ps);
+          ring_reset_pulse(RESET_PS);
+        end
+      join
+      u_ring.resync();
+      snapshot(SPINE_NODE, requested, completed);
+      ring_read(SPINE_NODE, REG_SWAP_STATUS, status);
+      if (status[16] || int'(status[15:0]) < count || int'(status[15:0]) > count + 1)
+        fail($sformatf("swap status %h after a ring reset at step %0d of a swap request, expected %0d or %0d completed",
+                       status, step, count, count + 1));
+      if (int'(status[15:0]) == count + 1) begin
+        u_scoreboard.swap_requested(hash_a, hash_b);
+        swaps_expected++;
+        finished++;
+      end
+      count = int'(status[15:0]);
+    end
+    shadow_config = u_scoreboard.reset_config();
+    check_live_map(10);
+    $display("[%0t] swap sweep: %0d of 16 swap requests finished across a ring reset", $realtime, finished);
+  endtask
+
   task automatic test_resets();
     config_t custom_a = rotated_config(7);
     config_t custom_b = rotated_config(4);
@@ -2149,6 +2190,7 @@ module rbd_tb;
     snapshot_sweep(1'b0);
     snapshot_sweep(1'b1);
     apply_sweep();
+    swap_sweep();
   endtask
 
   // MAIN
