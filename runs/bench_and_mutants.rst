@@ -344,3 +344,188 @@ re-entered rays arrive beside slice traffic, and then not every arrival is
 counted. Each burst passes only two of its 24 rays through the second skid
 entry, so a change of the crossbar's timing could take the fill away without
 any check failing.
+
+Survivors of the frozen RTL
+---------------------------
+
+The RTL has not changed since the freeze at commit 984803a, and the bench
+had not changed since commit f3f3680. ``signoff run --only
+lock,design,bench,mutants -j 2`` on commit 97dbf86 drew the same survivors
+as at 3036cbf: five at the top and one at the slice level. The survivors
+that the design review lists under C10 came from the draw of commit ac83f0a.
+Repeating that draw with signoff 1.6d on an export of ac83f0a
+(``signoff run signoff/rbd_slice.toml --only design,bench,mutants``) names
+the slice's four:
+
+- ``rbd_bin_store.sv:222``, bit 1 of the incremented age stuck at 1
+- ``rbd_bin_store.sv:216``, ``age[252]`` (bin 31, bit 4) stuck at 1
+- ``rbd_slice_regs.sv:214``, the apply condition of ``box_base_z`` stuck at 1
+- ``rbd_quantize.sv:86``, the reset of the quantizer's first valid dropped
+
+The first three and the top's swap close (``rbd_bin_table.sv:144`` at
+ac83f0a, now line 162) were applied by hand to a copy of the frozen RTL,
+switched by plusargs in one build, and the bench of f3f3680 fails on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the copy
+     - Run
+     - First error
+   * - Close stuck off for bin 0, 77 or 127 alone
+     - ``test=swap``
+     - ``ray 00002f7f, offered while its swap had closed both bins, was
+       written in slice 2 without spilling`` (bin 77), and the same in
+       slices 0 and 3
+   * - Bit 1 of the incremented age stuck at 1, in every bin, bin 0 or bin
+       31
+     - ``test=ring``
+     - ``lone ray 000028e4 of bin 0.0 was sent 31 cycles after its write,
+       AGE_LIMIT 4 allows 48 to 96`` (bin 0)
+   * - Bit 4 of bin 31's age stuck at 1
+     - ``test=ring``
+     - ``lone ray 00002960 of bin 0.31 was sent 8 cycles after its write``
+   * - ``box_base_z`` loaded in every cycle
+     - ``test=random``
+     - ``ray 00002c33 (hash 28) delivered in bin 0.6, expected 0.28``
+
+The quantizer's reset is the slice survivor below.
+
+Current survivors
+-----------------
+
+Each survivor was read against the RTL. To see what each one changes at the
+ports, we built one scratch copy of the RTL in which every survivor is switched on
+by a plusarg in every instance of its module, with a bound monitor that
+prints all outputs of ``rbd_top`` at each core edge where one of them
+changes. All eight runs of each survivor were compared with the unmutated
+run of the same build (sign-off flags, seed 1). Every run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Outputs in the eight runs
+   * - ``rbd_spine_regs.sv:173``, bit 4 of the reset value of swap hash A
+     - identical
+   * - ``rbd_slice_regs.sv:272``, bit 29 of the ring copy of ``PACKETS``
+       stuck at 0
+     - identical
+   * - ``rbd_sync.sv:13``, first synchronizer stage inverted
+     - identical
+   * - ``rbd_bin_table.sv:321``, same-slice compare of the second marker
+       stuck at 1
+     - ``test=ring`` differs from edge 53,555, where ``clu3_ray_ready``
+       falls one cycle early during a swap under traffic, and ends 11
+       cycles sooner. The other seven are identical.
+   * - ``rbd_mbist.sv:82``, row bit 5 cleared after the last operation
+     - identical
+   * - ``rbd_quantize.sv:86`` (slice), reset of the first valid dropped
+     - identical
+
+The reasons, each against every legal port sequence:
+
+- Swap hash A's reset value reaches a port only if the core takes a swap
+  event while the shadow still holds it. Only a ``SWAP_REQ`` write toggles
+  the swap flop, and it loads the shadow at the same edge. A ring reset
+  clears the toggle, but the core receiver is realigned from within three
+  core edges of the pin until two or three edges after its release, and
+  the cleared toggle reaches the core within 23 ns of the pin, against the
+  40 ns minimum. ``test=resets`` now checks this step (below).
+- ``PACKETS`` bit 29 is set only after 2^29 packets of one slice. A packet
+  has at least one beat and the link carries one beat a cycle, so this
+  needs at least 2^29 core cycles, 0.49 s
+  at 1.1 GHz and about 14 hours of the bench at its 10 us of simulated
+  time a second. The low bits are checked exactly. It stays a survivor.
+- An inverted first stage inverts both samples that the receiver compares,
+  so the events fall on the same edges. The two differ only in the first
+  two edges after power-up, which the reset covers, since it holds the
+  receiver realigned for at least 44 core cycles.
+- With bins A and B on two slices, both markers leave in the cycle after
+  the close, because a receive lane stalls only in BIST, and the mutant
+  sends B's marker once more in the next cycle. That costs slice B's lane
+  one cycle and delays the exchange by one cycle. The second marker
+  reaches bin B before any ray of the new map can, and its flush request
+  is cleared when B's last packet ends, so no bin is flushed early. The
+  interface specification fixes neither the lane cycles that a swap costs
+  nor the cycle of its exchange, and rays that meet a running swap may
+  spill or wait, so the mutant is a legal implementation and no check
+  derived from the specification can fail on it. It stays a survivor.
+- After the last March operation the row reaches the macros' address pins
+  for the four drain cycles with chip enable low, which the macro ignores,
+  and, in ``test_mode``, the read register's fold of the collar outputs.
+  That register leaves the slice only through a packet beat or a scan
+  chain. No packet is sent while BIST runs, and the RTL's scan outputs are
+  tied low. Every recorded row comes from an earlier read, and the next
+  start loads row 0.
+- Without its reset the quantizer's first valid still loads the intake's
+  valid in every cycle of a reset, because the second stage is held empty.
+  The intake's valid is 0 from the first reset edge, so the first valid is
+  0 from the second. Only a reset shorter than two edges could show it.
+
+The swap hash survivor rests on the receiver's realignment, which no run
+exercised for swaps: ``test=resets`` swept resets across the snapshot and
+apply crossings only, and a copy of the RTL with the swap receiver's
+realign tied off passed all eight runs. ``test=resets`` now ends with a
+sweep that writes ``SWAP_REQ`` for two hashes on different slices and
+pulses ``ring_rst_n`` for 40 ns at each half ring cycle from 0 to 37.5 ns
+after the frame (commit 68e6b77). Every step must end with the swap
+finished or lost, never with two swaps counted. On the real RTL 12 of the
+16 requests finish and 4 are lost. The copy with the realign tied off now
+fails::
+
+    ERROR swap status 00000002 after a ring reset at step 0 of a swap request, expected 0 or 1 completed
+
+The sweep adds 10,879 cycles to ``test=resets`` (70,496 to 81,375, and
+236,232 to 247,111 over the eight runs), about one second in the
+sign-off's bench build. ``scripts/run_bench.sh`` at its default arguments
+passes all eight runs on an export of commit 9b8deb3, which has the same
+RTL and bench, in 129.2 s of runs on two cores with its unoptimized
+build, 42.4 s of them in ``test=resets``.
+
+The draw and every verdict were the same before and after the sweep at
+both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - All mutants
+     - Control
+     - Survivors
+     - Time at 2 jobs
+   * - ``rbd_top``
+     - 97dbf86
+     - 27 of 30
+     - 18 of 20
+     - 5
+     - 1,426 s
+   * - ``rbd_top``
+     - 68e6b77
+     - 27 of 30
+     - 18 of 20
+     - 5
+     - 1,348 s
+   * - ``rbd_slice``
+     - 97dbf86
+     - 30 of 30, one more proved equivalent
+     - 19 of 20
+     - 1
+     - 344 s
+   * - ``rbd_slice``
+     - 68e6b77
+     - 30 of 30, one more proved equivalent
+     - 19 of 20
+     - 1
+     - 291 s
+
+The runs wrote to ``/var/cache/rbd/mutants/top_before``, ``slice_before``,
+``top_after`` and ``slice_after``. The port comparison used one seed, and
+the sweep covers the ring reset only; a core reset during a ``SWAP_REQ``
+crossing and resets across ``BIST_START`` are not swept. With the sweep,
+``signoff run signoff/rbd_slice.toml --only design,gatesim`` passes all
+eight runs on the slice's synthesized netlist from three random starts and
+from all ones. Its final netlist was not run, because the ECO layout's
+database was absent from the build folder at the time. Coverage was not
+repeated.
