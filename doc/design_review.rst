@@ -146,6 +146,26 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
      - No design change. The workload picks only bins with fewer than 8 rays
        outstanding, and the uniform random case is measured on its own.
      - ``test=workload``, ``test=random``
+   * - C10
+     - Mutants survived every bench run without an analysis: the swap close
+       in ``rbd_bin_table`` stuck off for one bin, two age bits of the bin
+       store stuck at 1, the slice's box base z loaded without an apply, and
+       the quantizer's first valid without its reset.
+     - medium
+     - ``test=swap`` holds a swap open on every bin, ``test=ring`` times a
+       lone ray in every bin, and ``test=random`` applies a matrix that reads
+       every cell bit. These checks fail on copies of the frozen RTL with
+       the close stuck off for bin 0, 77 or 127, either age bit stuck at 1,
+       or the base loaded without an apply. The quantizer's valid differs only under a
+       reset shorter than two edges. The six survivors of the frozen RTL are
+       analysed in the run record on the bench and mutants (section Current
+       survivors), and ``test=resets`` now sweeps a ring reset across a
+       ``SWAP_REQ`` crossing, on which the swap shadow survivor's analysis
+       rests. Two survivors can still change a port: bit 29 of ``PACKETS``
+       after 2^29 packets, and a second flush marker that moves a swap's
+       exchange by one cycle, which the interface specification leaves free.
+     - ``test=swap``, ``test=ring``, ``test=random``, ``test=resets``,
+       ``signoff`` mutants at both levels (commit 68e6b77)
 
 Status of the covering runs
 ===========================
