@@ -76,9 +76,9 @@ report_spread $handle "spine registers (core skew)" $register_pins
 # that launch and capture share to each register. Path pins come end first.
 # Path objects do not survive a later timing query, so their pins and slack are copied first.
 set worst ""
-foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
+set crossbar_ends [get_pins -quiet u_spine.u_xbar*/D]
+foreach path_end [find_timing_paths -path_delay max -to $crossbar_ends -group_path_count 2000 -endpoint_path_count 1] {
   set end_pin [get_full_name [$path_end pin]]
-  if {![string match u_spine.u_xbar* $end_pin]} continue
   set pins [lreverse [[$path_end path] pins]]
   set start [lsearch -glob [lmap pin $pins {get_full_name $pin}] u_spine.u_xbar*/CLK]
   if {$start < 0} continue
@@ -88,7 +88,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endp
   break
 }
 if {$worst eq ""} {
-  puts $handle "no setup path between two crossbar registers among the 2,000 worst"
+  puts $handle "no setup path between two crossbar registers among the 2,000 worst into the crossbar"
 } else {
   lassign $worst end_pin slack
   set common ""

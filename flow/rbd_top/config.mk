@@ -34,6 +34,7 @@ export SLEW_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 10
 export RBD_REPAIR_ITERATIONS = 1000
+export RBD_HOLD_ITERATIONS = 600
 export RBD_REPAIR_PASSES = 300
 
 # CLOCK TREE
@@ -41,8 +42,8 @@ export RBD_REPAIR_PASSES = 300
 # repair in the flow's mode and hold in shift (see cts_post.tcl).
 export PRE_CTS_TCL = $(RBD_FLOW)/rbd_top/cts_pre.tcl
 export POST_CTS_TCL = $(RBD_FLOW)/rbd_top/cts_post.tcl
-# Mean register latency behind the slice's clock pin at SS, from the slice view.
-export RBD_SLICE_INSERTION_PS = 327
+# Mean register latency behind the slice's clock pin at SS (run rbd_slice_outline, after its tree).
+export RBD_SLICE_INSERTION_PS = 308
 export RBD_BALANCE_TOLERANCE_PS = 10
 
 # PORTS

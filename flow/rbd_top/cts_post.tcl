@@ -38,9 +38,7 @@ proc register_arrival {pins} {
   return [expr {$sum / max([llength $pins], 1)}]
 }
 
-set gate_depth {}
-foreach pin $::rbd_gate_clock_pins {
-  set gate [[$pin getInst] getName]
+proc gated_loads {pin} {
   set loads {}
   set frontier [list [[[$pin getInst] findITerm GCLK] getNet]]
   while {[llength $frontier]} {
@@ -60,6 +58,13 @@ foreach pin $::rbd_gate_clock_pins {
     }
     set frontier $next
   }
+  return $loads
+}
+
+set gate_depth {}
+foreach pin $::rbd_gate_clock_pins {
+  set gate [[$pin getInst] getName]
+  set loads [gated_loads $pin]
   dict set gate_depth $gate [expr {[register_arrival $loads] - [get_property [get_pins $gate/CLK] arrival_max_rise]}]
 }
 
@@ -136,6 +141,32 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   estimate_parasitics -placement
 }
+
+# GATE TRIM
+# A gate that no tap reaches in time stays early, so delay steps go in front of its clock pin
+# until its registers' mean is within half a step of the free registers' mean.
+set trim_steps 0
+for {set round 0} {$round < 8} {incr round} {
+  set free_mean [register_arrival $free_registers]
+  set early {}
+  foreach pin $::rbd_gate_clock_pins {
+    set shortfall [expr {$free_mean - [register_arrival [gated_loads $pin]]}]
+    if {$shortfall > 12.0} {
+      lappend early $pin
+    }
+  }
+  if {![llength $early]} break
+  foreach pin $early {
+    set inst [$pin getInst]
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name clock_gate_delay -net_name clock_gate_delay_net
+    incr trim_steps
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 972 "$trim_steps delay steps in front of early clock gates"
 
 # RING CLOCK MUX TAP
 # In shift the ring registers sit the ring tree's depth behind the mux, so the mux input takes

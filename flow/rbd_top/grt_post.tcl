@@ -1,11 +1,12 @@
 # REPAIR ON GLOBAL ROUTE PARASITICS
-# Setup and hold in the flow's mode, with setup capped as after the tree, then hold in shift,
-# then func is read again. Each round reroutes only the nets that it changed.
+# Setup and hold in the flow's mode, both capped, then hold in shift, then func is read again.
+# Each round reroutes only the nets that it changed. Uncapped, hold repair here sat at -20.7 ps
+# on one scan input for 1,500 iterations (run rbd_top_fourth_route).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup -max_iterations $::env(RBD_REPAIR_ITERATIONS)
-repair_timing_helper -hold
+repair_timing_helper -hold -max_iterations $::env(RBD_HOLD_ITERATIONS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 

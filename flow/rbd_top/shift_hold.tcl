@@ -35,7 +35,7 @@ proc shift_hold_repair {parasitics} {
   utl::info FLW 971 "shift: $count scan enables held high"
   estimate_parasitics -$parasitics
   report_worst_slack -min
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(RBD_HOLD_ITERATIONS) -verbose
   shift_constants off
 }
 
