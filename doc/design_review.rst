@@ -146,6 +146,79 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
      - No design change. The workload picks only bins with fewer than 8 rays
        outstanding, and the uniform random case is measured on its own.
      - ``test=workload``, ``test=random``
+   * - C1
+     - The cluster ports lay on the slices' pins at the die edge, so 2,092
+       nets had no top-level wire or buffer, and parasitics and electrical
+       failed.
+     - high
+     - The slices sit 6.912 um inside a port strip on the west and east
+       edges. Every cluster port lies on the die edge level with its slice
+       pin and has one buffer in the strip, placed by query and fixed. The
+       specification derives the strip's part of the cluster budget.
+     - ``scripts/check_floorplan.tcl`` (2,092 port buffers in their strips),
+       run ``rbd_top_fourth_route``
+   * - C2
+     - The top's tree split near its root: about 600 ps of each crossbar
+       path's clock was unshared, gated and free branches were balanced as
+       macros, and the slices' pins hung at the end of one root wire.
+     - high
+     - A scripted trunk, hub and equal slice branches; the tree builder runs
+       only below the spine root; clock gates hang on the register tree at
+       the tap that levels their registers, with delay steps where no tap is
+       early enough; the spine is levelled with the slices' view insertion.
+     - ``flow/rbd_top/clock_report.tcl`` in runs ``rbd_top_clock_trunk``
+       (trials) and ``rbd_top_fourth_route``
+   * - C3
+     - Repair ran at placement and then only in an ECO after routing, so
+       detailed routing started about 140 ps short.
+     - high
+     - Setup and hold repair after the tree and again after global route,
+       then hold in shift and a func check, and a route gate that reads every
+       mode's sign-off SDC on the global route, one corner a session.
+     - ``make -f flow/flow.mk top-route-gate``, run ``rbd_top_fourth_route``
+   * - C4
+     - test_mode and scan_en had no buffer tree, since case analysis kept them
+       from repair (1,053 ps of slew at the ring clock mux copy).
+     - high
+     - Both nets are repaired with the analysis lifted after placement and
+       after the tree.
+     - run ``rbd_top_fourth_route`` (914 buffers on six nets at placement)
+   * - C5
+     - The ring clock mux copy lost its core_clk input, so one chain did not
+       shift.
+     - high
+     - ``flow/rbd_top/cts_post.tcl`` joins every copy of the mux to the tap it
+       chooses, and names each copy in its log.
+     - run ``rbd_top_fourth_route`` (both copies joined); the scan shift
+       through all 59 chains needs the routed netlist
+   * - C6
+     - A fresh read of the ECO database disagreed with the repair stage, and
+       shift hold buffers broke a scan output in func.
+     - medium
+     - Each repair stage ends with a read of the other mode (func after
+       shift), and shift hold keeps the gated registers' checks. Figures in
+       run records come from fresh reads.
+     - ``flow/rbd_top/shift_hold.tcl``; the ECO stage on the new top is open
+   * - C7
+     - The ECO's detailed route stopped on DRT-1231 beside new cells.
+     - medium
+     - Open. The slice's ECO round met it three times on untouched scan
+       pins beside new cells (run ``rbd_slice_outline``).
+     - open
+   * - C8
+     - The slice's SDC bounded its resets from the mean register arrival,
+       the top's from the clock edge.
+     - low
+     - Both count from the clock edge, with the reason in the SDC.
+     - run ``rbd_slice_outline``
+   * - C9
+     - The spine's 138.24 um rested on one overflowed global route at
+       69.12 um.
+     - low
+     - At the 54% slice outline the spine is 134.784 um wide and 388.80 um
+       high, more area than it routed in, and its first global route ended
+       without overflow (M3 at 43% usage).
+     - run ``rbd_top_fourth_route``
    * - C10
      - Mutants survived every bench run without an analysis: the swap close
        in ``rbd_bin_table`` stuck off for one bin, two age bits of the bin

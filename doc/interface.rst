@@ -153,13 +153,13 @@ the clock period.
        the macros
    * - ``scan_in``
      - in
-     - 44
+     - 59
      - ``core_clk``
      - 4.0 ns
-     - Chain inputs (32 to 43 are the spine's)
+     - Chain inputs (36 to 58 are the spine's)
    * - ``scan_out``
      - out
-     - 44
+     - 59
      - ``core_clk``
      - 4.0 ns
      - Chain outputs
@@ -436,7 +436,7 @@ input and output delays, derived in the specification.
      - As at the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8, 8
+     - 9, 9
      - ``core_clk``
      - 6.0 ns
      - Chains of this slice
@@ -1052,7 +1052,9 @@ Testbench runs
    * - ``test=resets``
      - Each reset alone and both together at the minimum length, in mid-traffic
        and during spill traffic, after odd and even numbers of applies, and an
-       access in the first cycle after each release.
+       access in the first cycle after each release. Resets are also swept
+       across the snapshot, apply and swap request crossings, at each half
+       ring cycle.
 
 Every run checks with a scoreboard that each ray is delivered exactly once,
 unchanged, in a packet of its bin, and ends with ``BENCH PASS``.

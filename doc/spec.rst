@@ -528,6 +528,35 @@ on ``scan_en``. A gate whose registers have reset values is enabled while its
 domain is in reset, so that those registers reach their reset values from any
 start state.
 
+Clock distribution
+------------------
+
+``core_clk`` enters on the south edge at the spine axis. A trunk of two
+``BUFx12`` carries it up the axis, east of the sensor keep-out, to a hub level
+with the midpoint of the south and north slices' clock pins. From the hub one
+branch per side splits north and south to a buffer beside each slice pin, so
+the four pins see equal wire and the same two buffers. The spine's registers
+hang on a root buffer of their own behind the hub, and the tree builder runs
+below it only, on the free registers, on each clock gate's net and on the ring
+clock. The slices' registers sit the slice's insertion delay behind their pins
+(the mean register latency at SS, from the slice's own run), and the spine
+root takes delay buffers until the spine's mean register arrival is within
+half a step of the slices'.
+
+The 33 spine clock gates stand at the centre of their registers. They are off
+the clock while the tree is built, since the builder would put them on a macro
+tree of their own, and each then hangs on the register tree at the buffer
+output whose arrival, plus the gate and its own tree, levels its registers
+with the free ones. A gate that no buffer output reaches in time gets delay
+buffers in front of its clock pin. The ring clock mux's ``core_clk`` input
+takes a buffer output of the register tree in the same way, so that in
+``shift`` the ring registers sit level with the core registers.
+
+The crossbar's paths then share the register tree down to its second or third
+level, and the 5% derates act on the remaining 170 to 250 ps of clock rather
+than on about 600 ps (runs ``rbd_top_clock_trunk`` and
+``rbd_top_fourth_route``, whose records give each group's latency).
+
 Crossings
 ---------
 
@@ -681,8 +710,8 @@ own delays follow:
      - 909 - 364 = 545 ps
    * - ``clu_*``
      - 909 ps
-     - the top's 559 ps less 20 ps of top wire
-     - 320 + 20 = 340 ps
+     - the top's 559 ps less 30 ps of port strip
+     - 320 + 30 = 350 ps
    * - ``ring_in_*``, ``ring_out_*``
      - 5.0 ns
      - 0.4 x 5.0 = 2.0 ns
@@ -693,9 +722,19 @@ own delays follow:
      - 6.0 ns
 
 The 30 ps setup uncertainty comes out of each side's share. The cluster edge
-of each slice lies on the die edge, so only a short top wire
-separates a ``clu<n>_*`` pin from its slice pin. The flat timing run across
-both levels confirms every budget in all three modes.
+of each slice lies 6.912 um inside the die edge, behind the port strip. A
+``clu<n>_*`` input crosses about 5 um of wire to a ``BUFx8`` and 1 um to the
+slice pin, and an output the same way through a ``BUFx4``, so the top's part
+of the cluster budget is that cell and its two short wires, and the slice
+keeps the 320 ps outside the top plus 30 ps for it. The slice's view lumps
+about 15 fF of its own wire into each cluster input pin and 12 fF into each
+output pin, which sets the strip's delay more than the wire does: at SS it
+reads up to 40.4 ps on an input and 34.5 ps on an output after the tree
+(run ``rbd_top_fourth_route``, placement parasitics), about 10 ps over the
+30 ps share. The slice's cluster paths must carry that much slack at their
+350 ps budget, and the top's sign-off, which reads the slice view behind the
+strip, shows whether they do. The flat timing run across both levels checks
+every budget in all three modes.
 
 BIST
 ====
@@ -754,6 +793,21 @@ In test mode each bank's read register captures a fixed function of the
 collar outputs (write data XOR address and controls) instead of the macro. The
 logic on both sides of every macro is thereby controllable and observable
 without the macro's behaviour in the scan model.
+
+``make bank-capture`` checks the bypass on the slice netlist, one run per
+bank. Seven patterns are shifted in, captured once with ``test_mode`` at 1 and
+``scan_en`` at 0, and shifted out. The runs cover the bank input register
+(enable, write, row and data), the BIST input register (select, enable,
+write, row, checkerboard and invert, of which synthesis keeps one copy for the
+four banks), the collar multiplexers on all four macro inputs in both
+positions, the background generator, the fold, the read register with its
+clock gate, and the comparator's registers. Every read register bit captures
+both 0 and 1 (run record ``runs/bist_ring.rst``). They do not cover the macro
+itself, the buffers between the fold's tap on the collar outputs and the
+macro pins, the macro's read data into the read register (the multiplexer
+input that ``func`` and ``bist`` select, which BIST exercises), the input
+registers' capture from the logic before them, or the enable of the input
+data clock gate.
 
 Floorplan
 =========
@@ -907,8 +961,9 @@ The top adds M5 and M6 straps in the spine, via stacks through M7, and an M8
 and M9 mesh over the die.
 
 The chip feeds the block from flip-chip bumps in a VDD and VSS checkerboard on
-a 40 um pitch, each with a 16 um pad. On the 352.512 x 371.52 um die the array
-is 8 x 9 bumps, 36 a rail, centred on the die with VDD at the south-west bump.
+a 40 um pitch, each with a 16 um pad. On the 376.704 x 388.80 um die the array
+is 9 x 9 bumps, 41 VDD and 40 VSS, centred on the die with VDD at the
+south-west bump.
 The M9 straps come in VSS and VDD pairs on a 20 um pitch, and each bump column
 has a pair 3.8 um west and 2.2 um east of its centre, so every pad covers one
 strap of its rail. The sign-off's power sources are five points along that
