@@ -25,6 +25,25 @@ in [doc/interface.rst](doc/interface.rst), the design review table is
 
 ## Status
 
+**Current work (closure at the 54% outline).** The slice is rebuilt at
+114.048 x 190.08 um (run `rbd_slice_outline`, [runs/rbd_slice_outline.rst](runs/rbd_slice_outline.rst)):
+routed, ECO round routed, whole sign-off run with `--record` ends **SIGNOFF
+FAIL** on slack (-42.3 ps setup, -15.0 ps shift output hold), clocks (bank 2
+read register port skew) and electrical (402 ps clock slew at a read clock
+gate), each in [signoff/pending](signoff/pending); the die-area goal, drc,
+lvs, ir, gatesim and mutants pass. The top on the new floorplan (port strips,
+scripted clock trunk, repair after the tree and global route) reached global
+route without overflow, but its route gate failed (func SS setup -56.3 ps,
+hold -67.3 ps; run `rbd_top_fourth_route`), so it has no detailed route. The
+delivered, routed top is still run `rbd_top_third_route` on the first slice
+outline, as described below. CI on a clean clone of commit 843013b passed in
+five sequences (about 19 minutes; [runs/ci_time.rst](runs/ci_time.rst)). New
+benches: `make bist-ring-rtl`, `make bist-ring-gates`, `make bank-capture`
+([runs/bist_ring.rst](runs/bist_ring.rst)); hand-off views: `make handoff`
+([doc/integration.rst](doc/integration.rst)), built so far only from the
+first-outline layouts.
+
+
 The slice is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run
 `rbd_slice_eco`, commit 0bed9b2), and did so again on the slice rebuilt from
 a clean build folder with the same figures. The top is **routed and has its
