@@ -91,7 +91,16 @@ slice-eco: $(RBD_ECO_RESULTS)/6_final.gds
 $(RBD_ECO_RESULTS)/6_final.odb: $(RBD_ECO_RESULTS)/6_final.gds
 
 $(RBD_ECO_RESULTS)/6_final.gds: $(call RBD_RESULTS,rbd_slice)/6_final.odb $(RBD_ROOT)/flow/scripts/eco.tcl
+	mkdir -p $(RBD_ECO_RESULTS)
+	for corner in SS FF; do \
+	  RBD_FLOW=$(RBD_ROOT)/flow RBD_ODB=$< RBD_SPEF=$(call RBD_RESULTS,rbd_slice)/6_final.spef \
+	  RBD_SDC=$(RBD_ROOT)/flow/rbd_slice/rbd_slice.sdc RBD_CORNER=$$corner \
+	  RBD_SHIFT_LIST=$(RBD_ECO_RESULTS)/shift_hold_$$corner.txt \
+	  openroad -exit -no_init -threads $(NUM_CORES) $(RBD_ROOT)/flow/scripts/eco_shift_list.tcl \
+	    > $(RBD_ECO_RESULTS)/shift_hold_$$corner.log 2>&1 || exit 1; \
+	done
 	$(call ORFS,rbd_slice) FLOW_VARIANT=$(RBD_ECO_VARIANT) \
+	  RBD_SHIFT_LISTS="$(RBD_ECO_RESULTS)/shift_hold_SS.txt $(RBD_ECO_RESULTS)/shift_hold_FF.txt" \
 	  RBD_ECO_SOURCE=$(call RBD_RESULTS,rbd_slice) \
 	  RUN_SCRIPT=$(RBD_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(call ORFS,rbd_slice) FLOW_VARIANT=$(RBD_ECO_VARIANT) do-6_report do-gds
@@ -117,14 +126,33 @@ RBD_GATE_SETUP_PS ?= -15
 RBD_GATE_HOLD_PS ?= -5
 RBD_GATE = $(RBD_BUILD)/rbd_top/gate
 
+# The global route's own hook repairs nothing here (RBD_GRT_REPAIR = none): the repairs run
+# in top-grt-again, on a fresh read of the sign-off SDC (see grt_again.tcl).
 top-grt: slice-views
-	$(call ORFS,rbd_top) grt
+	RBD_GRT_REPAIR=none $(call ORFS,rbd_top) grt
 
-top-route-gate: top-grt
+# A fresh global route and the flow's post-route hook (grt_again.tcl) on the saved global
+# route: repair on a fresh read of the sign-off SDC. It runs again when the slice views or
+# the hook change after the global route. The stamp holds the hash of the run's inputs and
+# of the database that it wrote, so a new global route also starts it again.
+RBD_GRT_AGAIN_STAMP = $(call RBD_RESULTS,rbd_top)/5_1_grt_again.stamp
+.PHONY: top-grt-again
+top-grt-again: top-grt
+	grt=$(call RBD_RESULTS,rbd_top)/5_1_grt.odb; \
+	cur=$$(cat $(RBD_VIEWS)/rbd_slice_slow.lib $(RBD_VIEWS)/rbd_slice_fast.lib \
+	  $(RBD_ROOT)/flow/rbd_top/*.tcl $(RBD_ROOT)/flow/rbd_top/rbd_top.sdc | sha1sum); \
+	if [ -f $(RBD_GRT_AGAIN_STAMP) ] && [ "$$(head -1 $(RBD_GRT_AGAIN_STAMP))" = "$$cur" ] && \
+	  [ "$$(tail -1 $(RBD_GRT_AGAIN_STAMP))" = "$$(sha1sum < $$grt)" ]; then exit 0; fi; \
+	cp $$grt $(call RBD_RESULTS,rbd_top)/5_1_grt_in.odb && \
+	$(call ORFS,rbd_top) RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/grt_again.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt_again run && \
+	printf '%s\n%s\n' "$$cur" "$$(sha1sum < $$grt)" > $(RBD_GRT_AGAIN_STAMP)
+
+top-route-gate: top-grt-again
 	mkdir -p $(RBD_GATE)
 	status=0; for mode in func bist shift; do for corner in SS FF; do \
 	  RBD_FLOW=$(RBD_ROOT)/flow RBD_ODB=$(call RBD_RESULTS,rbd_top)/5_1_grt.odb \
-	  RBD_GUIDES=$(call RBD_RESULTS,rbd_top)/route.guide RBD_SDC=$(RBD_ROOT)/flow/rbd_top/rbd_top.sdc \
+	  RBD_SPEF=$(call RBD_RESULTS,rbd_top)/5_1_grt.spef RBD_SDC=$(RBD_ROOT)/flow/rbd_top/rbd_top.sdc \
 	  RBD_SLICE_VIEWS=$(RBD_VIEWS) SIGNOFF_MODE=$$mode RBD_CORNER=$$corner \
 	  RBD_GATE_SETUP_PS=$(RBD_GATE_SETUP_PS) RBD_GATE_HOLD_PS=$(RBD_GATE_HOLD_PS) \
 	  openroad -exit -no_init -threads 2 $(RBD_ROOT)/flow/rbd_top/route_gate.tcl \

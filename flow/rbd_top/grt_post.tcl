@@ -2,10 +2,20 @@
 # Setup and hold in the flow's mode, both capped, then hold in shift, then func is read again.
 # Each round reroutes only the nets that it changed. Uncapped, hold repair here sat at -20.7 ps
 # on one scan input for 1,500 iterations (run rbd_top_fourth_route).
+# The global-route stage reads the SDC that the tree stage wrote, whose port delays count
+# from the register that had the mean clock arrival then. With RBD_GRT_REPAIR = none this
+# hook only writes the guides and the SPEF, and grt_again.tcl repairs on a fresh read.
+if {[info exists ::env(RBD_GRT_REPAIR)] && $::env(RBD_GRT_REPAIR) eq "none"} {
+  write_guides $::env(RESULTS_DIR)/route.guide
+  estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef
+  return
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup -max_iterations $::env(RBD_REPAIR_ITERATIONS)
+# Every violating endpoint is repaired here, since the route gate holds them all: at the
+# flow's 10%, 158 of 175 endpoints were left alone in run rbd_top_fourth_route.
+repair_timing_helper -setup -repair_tns 100 -max_iterations $::env(RBD_REPAIR_ITERATIONS)
 repair_timing_helper -hold -max_iterations $::env(RBD_HOLD_ITERATIONS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
@@ -21,5 +31,8 @@ func_check global_routing
 set ::rbd_clock_report $::env(REPORTS_DIR)/clock_structure_grt.rpt
 source $::env(RBD_FLOW)/rbd_top/clock_report.tcl
 
-# The guides were written before this hook, so they are written again with the new nets.
+# The guides were written before this hook, so they are written again with the new nets,
+# and the last estimate is written as SPEF for the route gate, which cannot estimate from
+# guides.
 write_guides $::env(RESULTS_DIR)/route.guide
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef

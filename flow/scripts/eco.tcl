@@ -78,6 +78,54 @@ report_check_types -max_slew -violators
 # SLEW
 repair_design -slew_margin 3 -verbose
 
+# SHIFT HOLD
+# Shift hold is read in sessions of their own, one a corner, on the routed slice
+# (eco_shift_list.tcl), since the SDC's reference-pin port delays cannot be read twice in one
+# session. Each endpoint under the margin gets delay buffers in front of it, about 10 ps each
+# at FF, here ahead of the func repairs, which then see them. Run rbd_slice_outline ended
+# with scan_out[8] at -15.0 ps in shift at FF, which no func repair sees.
+set shift_margin_ps 10
+set shift_step_ps 10
+set shift_endpoints [dict create]
+foreach list_file [split $::env(RBD_SHIFT_LISTS)] {
+  set stream [open $list_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[llength $line] != 2} continue
+    lassign $line name slack
+    if {![dict exists $shift_endpoints $name] || $slack < [dict get $shift_endpoints $name]} {
+      dict set shift_endpoints $name $slack
+    }
+  }
+  close $stream
+}
+set shift_buffers 0
+dict for {name slack} $shift_endpoints {
+  if {$slack >= 0} continue
+  set steps [expr {int(ceil(($shift_margin_ps - $slack) / $shift_step_ps))}]
+  set port [get_ports -quiet $name]
+  for {set step 0} {$step < $steps} {incr step} {
+    set tag eco_shift_hold_[string map {[ _ ] _ / _ . _ \$ _} $name]_$step
+    if {[llength $port]} {
+      set term [$block findBTerm $name]
+      set box [$term getBBox]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$term getNet] getName]] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name $tag -net_name ${tag}_net
+    } else {
+      set pin [get_pins $name]
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set box [$inst getBBox]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name $tag -net_name ${tag}_net
+    }
+    incr shift_buffers
+  }
+  puts "ECO: shift hold $name at $slack ps gets $steps delay buffers"
+}
+estimate_parasitics -placement
+puts "ECO: $shift_buffers shift hold buffers"
+
 # SETUP AND HOLD
 # Setup is mended by sizing alone. Rebuffering on the routed database stopped on nets whose
 # incremental routes it could not rebuild (RSZ-0074).
@@ -226,6 +274,10 @@ global_connect
 puts "ECO END"
 report_worst_slack -max
 report_worst_slack -min
+# The shift endpoints are read again in func, which the delay buffers must not break.
+foreach name [dict keys $shift_endpoints] {
+  report_checks -path_delay max -to [expr {[llength [get_ports -quiet $name]] ? [get_ports $name] : [get_pins $name]}] -format end
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
