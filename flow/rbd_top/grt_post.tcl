@@ -18,13 +18,27 @@ repair_design_helper
 repair_timing_helper -setup -repair_tns 100 -max_iterations $::env(RBD_REPAIR_ITERATIONS)
 repair_timing_helper -hold -max_iterations $::env(RBD_HOLD_ITERATIONS)
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+# The repaired database is kept, so that a failure further on does not cost the repair (73
+# minutes of hold repair in the first run of grt_again.tcl).
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_func_repaired.odb
+# The incremental route may end congested where the hold buffers crowd (GRT-0116 in that
+# run, after a fresh route with no overflow at 28.6% usage): it carries on, and a full
+# route at the end decides.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 source $::env(RBD_FLOW)/rbd_top/shift_hold.tcl
 global_route -start_incremental
 shift_hold_repair global_routing
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
+
+# FULL ROUTE
+# One global route of every net with the stage's own congestion iterations, which must end
+# without overflow; the func check and the guides read it.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 func_check global_routing
 
 # CLOCK STRUCTURE REPORT

@@ -34,20 +34,60 @@ foreach net [$block getNets] {
 }
 
 # PORT REGISTER CLOCKS
-# The chain head and tail of bank 3's write data sit behind the bank's write-data clock gate,
-# one leaf level below the register tree's mean arrival, which breaks the port skew bound.
-# Each is hung one level up, on its leaf buffer's input net, which removes one buffer delay.
-foreach name {{g_bank[3].u_bank.input_data[24]$_DFF_P_} {g_bank[3].u_bank.input_data[25]$_DFF_P_}} {
-  set cell [get_cells -quiet $name]
-  if {[llength $cell] != 1} {
-    error "no register $name"
+# Scan chain ends are port registers, whose clock arrival must lie within the port skew bound
+# of the mean. Those behind a bank's write-data clock gate sit one leaf level below the
+# register tree's mean arrival, and more so since each bank's clock loads got a buffer of
+# their own in the tree stage (run rbd_slice_bank_clocks: bank 2's input_data[12], at
+# scan_in[7], 63.7 ps over the mean at SS against 45.5 ps). Each such register is hung one
+# level up, on its leaf buffer's input net, which removes one buffer delay. The chain ends are
+# found from the scan ports through their port buffers.
+proc eco_is_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+proc eco_chain_sinks {net depth} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[eco_is_buffer $inst] && $depth < 6} {
+      lappend sinks {*}[eco_chain_sinks [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    } else {
+      lappend sinks $inst
+    }
   }
-  set inst [sta::sta_to_db_inst $cell]
+  return $sinks
+}
+proc eco_chain_source {net depth} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[eco_is_buffer $inst] && $depth < 6} {
+    return [eco_chain_source [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+  }
+  return [list $inst]
+}
+set chain_ends {}
+foreach term [$block getBTerms] {
+  if {[string match {scan_in*} [$term getName]]} {
+    lappend chain_ends {*}[eco_chain_sinks [$term getNet] 0]
+  } elseif {[string match {scan_out*} [$term getName]]} {
+    lappend chain_ends {*}[eco_chain_source [$term getNet] 0]
+  }
+}
+if {[llength $chain_ends] != 2 * $::env(RBD_SCAN_CHAINS)} {
+  error "found [llength $chain_ends] scan chain ends, expected [expr {2 * $::env(RBD_SCAN_CHAINS)}]"
+}
+foreach inst $chain_ends {
   set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
   set leaf_net [$clock_pin getNet]
+  if {![string match {*input_data_clk} [$leaf_net getName]]} continue
   set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+  if {![eco_is_buffer $leaf_buffer]} continue
   set parent_net [[$leaf_buffer findITerm A] getNet]
-  puts "ECO: $name moves from [$leaf_net getName] to [$parent_net getName]"
+  puts "ECO: [$inst getName] moves from [$leaf_net getName] to [$parent_net getName]"
   $clock_pin disconnect
   $clock_pin connect $parent_net
 }
@@ -57,7 +97,7 @@ foreach name {{g_bank[3].u_bank.input_data[24]$_DFF_P_} {g_bank[3].u_bank.input_
 # its extracted parasitics. The extraction rules have one corner, so both corners read it.
 # Placement estimates read about 30 ps of setup better than extraction here, hence the
 # setup margin below. The estimate must come after the clock edits above, or the resizer
-# stops on the nets that they left unestimated (EST-0104), so the two clock nets keep their
+# stops on the nets that they left unestimated (EST-0104), so the moved clock nets keep their
 # old extraction until the final report.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
