@@ -174,8 +174,15 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
      - high
      - Setup and hold repair after the tree and again after global route,
        then hold in shift and a func check, and a route gate that reads every
-       mode's sign-off SDC on the global route, one corner a session.
-     - ``make -f flow/flow.mk top-route-gate``, run ``rbd_top_fourth_route``
+       mode's sign-off SDC on the global route, one corner a session. The
+       global-route repair runs on a fresh route with a fresh read of the
+       sign-off SDC (``flow/rbd_top/grt_again.tcl``), since the tree stage's
+       written SDC counted port delays from a mean arrival 39 ps off; every
+       violating setup endpoint is repaired there; the shift pass lifts the
+       func cut on ``scan_in``; and the gate reads the SPEF of the last
+       estimate, since guides read back give none (GRT-0008).
+     - ``make -f flow/flow.mk top-route-gate``, runs ``rbd_top_fourth_route``
+       and ``rbd_top_grt_again``; the gate has not yet passed
    * - C4
      - test_mode and scan_en had no buffer tree, since case analysis kept them
        from repair (1,053 ps of slew at the ring clock mux copy).
@@ -197,14 +204,22 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
      - medium
      - Each repair stage ends with a read of the other mode (func after
        shift), and shift hold keeps the gated registers' checks. Figures in
-       run records come from fresh reads.
-     - ``flow/rbd_top/shift_hold.tcl``; the ECO stage on the new top is open
+       run records come from fresh reads. The slice's ECO round reads shift
+       hold in sessions of its own before it (``eco_shift_list.tcl``, which
+       gives signoff's figure on the same database), mends those endpoints,
+       and reads them again in func at its end.
+     - ``flow/rbd_top/shift_hold.tcl``, run ``rbd_slice_bank_clocks`` (slice
+       ECO); the ECO stage on the new top is open
    * - C7
      - The ECO's detailed route stopped on DRT-1231 beside new cells.
      - medium
-     - Open. The slice's ECO round met it three times on untouched scan
-       pins beside new cells (run ``rbd_slice_outline``).
-     - open
+     - Open at the top. The slice's ECO round met it three times on
+       untouched scan pins beside new cells (run ``rbd_slice_outline``); it
+       now reroutes the signal nets of every cell within 3 um of a changed
+       one and retries with the named pins' nets cleared, and both ECO
+       rounds of run ``rbd_slice_bank_clocks`` routed clean at the first
+       attempt.
+     - run ``rbd_slice_bank_clocks``; the top's ECO stage is not run
    * - C8
      - The slice's SDC bounded its resets from the mean register arrival,
        the top's from the clock edge.

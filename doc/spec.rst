@@ -552,6 +552,15 @@ buffers in front of its clock pin. The ring clock mux's ``core_clk`` input
 takes a buffer output of the register tree in the same way, so that in
 ``shift`` the ring registers sit level with the core registers.
 
+Inside the slice, the tree builder runs with the bank macros' clock pins off.
+Each macro then takes the net of its write-data gate's clock pin, so that it is
+clocked ahead of the write-data registers behind the gate (its write pins need
+50 ps of hold), and the macro with its write-data and read gates hangs on a
+buffer of its own at the middle of their three pins. The tree's leaf then
+drives two short stubs per bank pair instead of one net across the slice's
+width, which gave 402 ps of clock slew at a read gate (runs
+``rbd_slice_outline`` and ``rbd_slice_bank_clocks``).
+
 The crossbar's paths then share the register tree down to its second or third
 level, and the 5% derates act on the remaining 170 to 250 ps of clock rather
 than on about 600 ps (runs ``rbd_top_clock_trunk`` and

@@ -1,0 +1,71 @@
+Slice with bank clock buffers and a fanout bound
+================================================
+
+The slice of run ``rbd_slice_outline`` was taken again from its placed
+database (``3_place.odb``, same outline, floorplan and placement) through the
+tree, global and detailed route, its ECO round and its views, with the fixes
+that the outline run's three misses called for (build folder
+``build/rbd_slice``, 8 threads to the route, 6 in the ECO round; the outline
+run's folder was kept as ``build/rbd_slice_outline``). Commands:
+``make -f flow/flow.mk slice-final slice-eco slice-views RBD_VIEW_SOURCE=eco``
+(the tree-to-final steps through ORFS's own ``do-*`` targets, the ECO round
+twice, as below).
+
+Causes and fixes
+----------------
+
+- Clock slew (402 ps at bank 2's read clock gate) and port skew (114.6 ps on
+  bank 2's read registers): after the tree, each bank's macro clock pin was
+  hung on its write-data gate's clock net, so a bank pair's two macros and
+  four gates shared one leaf net across the slice's width. ``cts_post.tcl``
+  now gives each bank's macro and two gates a BUFx12 of their own at the
+  middle of the three pins (4 buffers).
+- Setup -42.3 ps from ``xbar_tx_ready`` into the transmit skid: the skid's
+  256-bit load enable left the flow on three BUFx24 nets of about 90 loads
+  each, and detailed routing took the rest. ``cts_post.tcl`` bounds fanout at
+  32 before the tree stage's repair, which split 321 nets with 541 buffers
+  (+0.3% area); the bound is written into the stage's SDC, so global route
+  keeps it.
+- Shift output hold -15.0 ps at FF on ``scan_out[8]``: no func repair sees
+  it. ``flow/scripts/eco_shift_list.tcl`` reads shift hold one corner a
+  session on the routed slice and lists the endpoints under 10 ps; the ECO
+  puts BUFx2 delay steps in front of the failing ones before its func repairs.
+  With the scan enable's constant on the scan flops' SE pins and test_mode
+  free (``flow/scripts/shift_case.tcl``), so that the clock gates pass the
+  clock while the SDC picks its reference pins, this read gives the -15.0 ps
+  that signoff gave on the outline run's ECO database; with the constants on
+  the ports it gave +6.0 ps.
+
+Flow figures
+------------
+
+The tree stage's repair read setup +11.0 ps (margin 30 ps) and put in 1,766
+hold buffers; global route read +19.2 ps. Detailed route took 29 min 43 s
+(16.7 GB) and ended with no violations. The bank buffers' names kept the
+escaped brackets of the bank instances, which the final report's SPEF reader
+rejected (STA-1670); they were renamed in ``5_route.odb`` (backslashes
+dropped, nothing else changed) and ``cts_post.tcl`` now builds the names
+without them.
+
+The ECO round's first read of the routed slice (extracted parasitics, fresh
+SDC) gave setup +7.6 ps and hold -11.4 ps in func, against -29.8 ps setup at
+the outline run. The shift read listed one endpoint below 0, ``scan_out[8]``
+at -8.7 ps at FF (worst at SS +3.2 ps).
+
+The first ECO round's signoff kept port skew open: 63.7 ps at SS (bound
+45.5 ps) on bank 2's ``input_data[12]``, the head of chain 7, which sits
+behind the write-data gate one leaf level below the register tree and now
+also behind the bank buffer. The ECO's port register section named two bank 3
+registers of an earlier stitch; it now finds every chain end from the scan
+ports and hangs those behind a write-data gate one level up (bank 0's
+``input_data[36]``, bank 2's ``input_data[12]`` and ``input_data[21]``). The
+second round read +9.1 ps setup and +4.6 ps hold first, repaired 380 setup
+endpoints by sizing and 10 hold endpoints, put two delay steps on
+``scan_out[8]``, and ended at +6.6 ps setup and +10.0 ps hold in its own
+read. Its incremental route ended with no violations at the first attempt
+(no DRT-1231).
+
+Signoff
+-------
+
+SIGNOFF_PLACEHOLDER
