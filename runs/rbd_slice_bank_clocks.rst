@@ -52,7 +52,10 @@ SDC) gave setup +7.6 ps and hold -11.4 ps in func, against -29.8 ps setup at
 the outline run. The shift read listed one endpoint below 0, ``scan_out[8]``
 at -8.7 ps at FF (worst at SS +3.2 ps).
 
-The first ECO round's signoff kept port skew open: 63.7 ps at SS (bound
+The whole ``signoff run signoff/rbd_slice.toml --record`` was run after each
+ECO round (clean clone of the commit, 4 or 5 jobs, about 21 minutes each).
+
+The first ECO round's signoff passed slack and electrical and kept port skew open: 63.7 ps at SS (bound
 45.5 ps) on bank 2's ``input_data[12]``, the head of chain 7, which sits
 behind the write-data gate one leaf level below the register tree and now
 also behind the bank buffer. The ECO's port register section named two bank 3
@@ -63,7 +66,20 @@ second round read +9.1 ps setup and +4.6 ps hold first, repaired 380 setup
 endpoints by sizing and 10 hold endpoints, put two delay steps on
 ``scan_out[8]``, and ended at +6.6 ps setup and +10.0 ps hold in its own
 read. Its incremental route ended with no violations at the first attempt
-(no DRT-1231).
+(no DRT-1231). Its signoff passed port skew (worst 36.9 ps at SS, on bank 1's
+``read_data[252]``) but failed the clock slew bound at TT: 65.1 ps against
+60 ps on ``input_data[12]``, which lies 62 um south of its new clock net's
+driver, so that the net's long wire now ends on its clock pin.
+
+The third round gave that register a BUFx4 of its own beside it on the same
+net. Slew fell to 45.7 ps at TT (worst pin), but the buffer, fed through the
+long wire, put the register 65.1 ps after the mean at SS, later than on its
+leaf. A trial on that database (placement estimates on the changed nets)
+compared the choices: the register straight on the net read 25 ps earlier
+than with the buffer at 68 ps of slew at SS, a buffer beside the net's driver
+9 to 21 ps later than the buffer beside the register, and the net's driver
+made a BUFx24 with the register on the net 5 ps earlier at 57 ps of slew. The
+fourth round does the last.
 
 Signoff
 -------

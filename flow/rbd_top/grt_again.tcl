@@ -14,7 +14,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(RESULTS_DIR)/5_1_grt_in.odb
+if {[info exists ::env(RBD_GRT_RESUME)] && $::env(RBD_GRT_RESUME) eq "shift"} {
+  log_cmd read_db $::env(RESULTS_DIR)/5_1_grt_func_repaired.odb
+} else {
+  log_cmd read_db $::env(RESULTS_DIR)/5_1_grt_in.odb
+}
 source $::env(LAYER_PARASITICS_FILE)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)

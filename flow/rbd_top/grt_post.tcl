@@ -10,6 +10,10 @@ if {[info exists ::env(RBD_GRT_REPAIR)] && $::env(RBD_GRT_REPAIR) eq "none"} {
   estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef
   return
 }
+# RBD_GRT_RESUME = shift starts from the database that the func repair below wrote
+# (grt_again.tcl reads it and routes it afresh), for a run that stopped after it.
+set grt_resume [expr {[info exists ::env(RBD_GRT_RESUME)] && $::env(RBD_GRT_RESUME) eq "shift"}]
+if {!$grt_resume} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
@@ -26,6 +30,11 @@ orfs_write_db $::env(RESULTS_DIR)/5_1_grt_func_repaired.odb
 # route at the end decides.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+# A congested incremental route leaves no estimate (EST-0005 in the second run of
+# grt_again.tcl), so the shift pass starts from a full route.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_full.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 
 source $::env(RBD_FLOW)/rbd_top/shift_hold.tcl
 global_route -start_incremental

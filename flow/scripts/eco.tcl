@@ -79,7 +79,6 @@ foreach term [$block getBTerms] {
 if {[llength $chain_ends] != 2 * $::env(RBD_SCAN_CHAINS)} {
   error "found [llength $chain_ends] scan chain ends, expected [expr {2 * $::env(RBD_SCAN_CHAINS)}]"
 }
-set clock_stubs 0
 foreach inst $chain_ends {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL"} continue
@@ -90,28 +89,22 @@ foreach inst $chain_ends {
   set parent_net [[$leaf_buffer findITerm A] getNet]
   puts "ECO: [$inst getName] moves from [$leaf_net getName] to [$parent_net getName]"
   $clock_pin disconnect
-  # A register far from the parent net's driver would take that net's long wire on its
-  # clock pin: bank 2's input_data[12], 62 um from it, saw 65.1 ps of clock slew at TT
-  # against 60 ps. Such a register gets a BUFx4 of its own beside it on the parent net,
-  # which costs about 10 ps of the buffer delay that the move saves.
-  set driver_location [[[$parent_net getFirstOutput] getInst] getLocation]
+  $clock_pin connect $parent_net
+  # A register far from the parent net's driver takes that net's long wire on its clock
+  # pin: bank 2's input_data[12], 62 um from it, saw 65.1 ps of clock slew at TT against
+  # 60 ps (run rbd_slice_bank_clocks, second round). A BUFx4 of its own beside it, tried in
+  # the third round, cured the slew but came 28 ps later than the wire (65.1 ps of port skew
+  # at SS), so the parent net's driver is made a BUFx24 instead, which a trial on that
+  # database estimated at 57 ps of slew at SS, against 68, and 5 ps earlier.
+  set driver [[$parent_net getFirstOutput] getInst]
+  set driver_location [$driver getLocation]
   set location [$inst getLocation]
   set distance [expr {abs([lindex $location 0] - [lindex $driver_location 0]) +
     abs([lindex $location 1] - [lindex $driver_location 1])}]
-  if {$distance > 30 * [$block getDbUnitsPerMicron]} {
-    incr clock_stubs
-    set stub [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
-      eco_clock_stub_$clock_stubs]
-    $stub setLocation {*}$location
-    $stub setPlacementStatus PLACED
-    set stub_net [odb::dbNet_create $block eco_clock_stub_net_$clock_stubs]
-    $stub_net setSigType CLOCK
-    [$stub findITerm A] connect $parent_net
-    [$stub findITerm Y] connect $stub_net
-    $clock_pin connect $stub_net
-    puts "ECO: [$inst getName] takes a clock stub buffer, [ord::dbu_to_microns $distance] um from [$parent_net getName]'s driver"
-  } else {
-    $clock_pin connect $parent_net
+  if {$distance > 30 * [$block getDbUnitsPerMicron] &&
+      [[$driver getMaster] getName] ne "BUFx24_ASAP7_75t_L"} {
+    puts "ECO: [$inst getName] is [ord::dbu_to_microns $distance] um from [$driver getName], which becomes a BUFx24"
+    $driver swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   }
 }
 
