@@ -65,4 +65,44 @@ must end without overflow.
 Second attempt
 --------------
 
-SECOND_PLACEHOLDER
+The second attempt ran the same hook (build folder ``build/rbd_top``, 6
+threads) and wrote the func-repaired database (``5_1_grt_func_repaired.odb``:
+setup +0.05 ps, hold -3.4 ps in its incremental read, 4,443 s of hold
+repair). Its incremental route ended congested again (GRT-0115, allowed now),
+and the shift pass then stopped, since a congested incremental route leaves no
+estimate (EST-0005). The hook now routes afresh before the shift pass, and
+``RBD_GRT_RESUME=shift`` starts ``grt_again.tcl`` from the func-repaired
+database; the run resumed so (8 threads).
+
+On a fresh global route of the func-repaired database the func read was setup
+-25.7 ps and hold -34.5 ps (two corners), against +0.05 and -3.4 ps in the
+incremental read that the repair ended on: the incremental and the full
+global route differ by 25 to 30 ps on some paths. The shift pass found 1,054
+endpoints, put in 622 hold buffers and stopped at -65.1 ps on
+``ring_snapshot[38]``'s scan input from ``scan_in[58]``. The last full route
+ended without overflow (28.82% usage, M2 to M7), and the flow's func check
+read setup -10.2 ps (TNS -144 ps) and hold -15.3 ps.
+
+Route gate on that database (sign-off SDC, the SPEF of its last estimate, one
+corner a session, views of the slice's third ECO round of run
+``rbd_slice_bank_clocks``; ``flow/rbd_top/route_gate.tcl`` with the settings
+of ``make -f flow/flow.mk top-route-gate``, run outside make)::
+
+    GATE PASS func SS setup -13.8 ps hold +9.2 ps     (TNS -71.8 ps)
+    GATE PASS bist SS setup -13.8 ps hold +9.2 ps
+    GATE FAIL func FF setup +148.1 ps hold -15.5 ps
+    GATE FAIL bist FF setup +148.1 ps hold -15.5 ps
+    GATE FAIL shift SS setup +567.4 ps hold -65.9 ps
+    GATE FAIL shift FF setup +706.0 ps hold -49.7 ps
+
+Func at SS is within the gate (setup -13.8 ps on ``spill_rdata`` into
+``reentry_data``, from -56.4 ps). Func hold at FF misses on the re-entry key
+store (-15.5 ps into ``head_ray``, -13.1 ps on a scan input). Shift hold
+misses on scan inputs fed from ``scan_in`` (-65.9 ps at SS into
+``ring_snapshot[38]``, -32.1 ps into ``reentry_data[156]``) and by -8.0 ps on
+``scan_out[17]``. The shift pass runs with the func clocks, so the 909 ps
+period and the scan ports' 364 ps input budget bound the hold buffers that it
+may put on those paths, where shift has 10 ns: the likely reason why it
+stopped at -65 ps. Not done in this session: the shift pass with the shift
+period on the scan ports, a last hold round at FF, the detailed route, the
+final report, the scripted ECO stage and the top's signoff.
