@@ -239,3 +239,19 @@ What failed and what was not run
 - Only single stuck-at cells were injected. Two faults in one macro are
   covered at RTL by ``test=bist`` of the main bench, not here.
 - The bank capture ran on the slice netlist alone, not inside the top.
+
+Slice at the 54% outline
+------------------------
+
+On the slice of run ``rbd_slice_bank_clocks``, ``scripts/bist_ring.sh
+rbd_slice build/rbd_slice/results/asap7/rbd_slice/eco/6_final.v`` passed on
+the netlists of the second and of the fourth (delivered) ECO round: 4 macros
+clean and with one stuck-at fault each, ``BIST_CYCLES`` 1,284, and the
+self-test fails on macro 0.1 as it must. ``make bank-capture`` ran on the
+second round's netlist (commit 1da31e1) and passed: 1,820, 1,820, 1,820 and
+1,848 captured bits for banks 0 to 3, none wrong or unknown, 312 to 394 s a
+bank, and its self-test fails without the bypass. The rounds after the second
+change only clock pin connections, one clock buffer's size and the ECO's
+sizing, which signoff's equivalence check covers on the delivered netlist;
+the capture was not run again on it. The top's gate run needs a routed top on
+this slice and was not run.

@@ -9,7 +9,7 @@ that the outline run's three misses called for (build folder
 run's folder was kept as ``build/rbd_slice_outline``). Commands:
 ``make -f flow/flow.mk slice-final slice-eco slice-views RBD_VIEW_SOURCE=eco``
 (the tree-to-final steps through ORFS's own ``do-*`` targets, the ECO round
-twice, as below).
+four times, as below).
 
 Causes and fixes
 ----------------
@@ -84,4 +84,22 @@ fourth round does the last.
 Signoff
 -------
 
-SIGNOFF_PLACEHOLDER
+The fourth round's whole ``signoff run signoff/rbd_slice.toml --record``
+(clean clone of the commit that carries this round's ECO script, with the slice's pending rows removed, 6 jobs,
+build folder ``build/signoff/rbd_slice``) ends **SIGNOFF PASS**: 28 checks
+pass, the die-area goal among them (21,678 um2 against 21,700 um2)::
+
+    SIGNOFF PASS rbd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures from that run: setup slack +15.4 ps at SS (func and bist; +71.6 ps on
+output paths), hold slack +1.2 ps at FF (``xbar_rx`` skid into bank 2's
+``input_data[204]``), shift output hold +11.8 ps at FF; port skew 37.1 ps at
+SS against 45.5 ps; clock slew 54.6 ps at TT against 60 ps, on
+``input_data[12]``; IR drop 0.40% on VDD and 0.45% on VSS against 0.8%;
+power 43.7 mW; cell area 5,309.6 um2 and 29,535 cells (buffers and ties
+aside) against 72,000; mutants 30 of 30 and 19 of 20 in control logic;
+line coverage 100%; drc (258 rules) and lvs clean. With the four banks
+(6,224.4 um2) the cells take about 11,534 um2 of the outline, 53.2%; the own
+layout check, which reads both levels, was not run, since the top on this
+slice is not routed. The first three rounds' signoff runs, on the same
+outline, ended SIGNOFF FAIL as described above.

@@ -28,3 +28,5 @@ rbd_top_third_route,rbd_top,4_cts,-0.4666,-26.74,-0.0489,,,
 rbd_top_third_route,rbd_top,6_final,-0.3737,-62.77,-0.0574,0.000,0,92628
 rbd_top_eco,rbd_top,5_4_eco_func,-0.0302,-0.05,0.0012,,,
 rbd_top_eco,rbd_top,5_4_eco_shift,-0.0655,-0.07,0.0025,,,
+rbd_slice_bank_clocks,rbd_slice,signoff,0.0154,0.0,0.0012,0,0,5310
+rbd_top_grt_again,rbd_top,5_1_grt_gate,-0.0138,-0.0718,-0.0659,0,,

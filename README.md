@@ -30,7 +30,12 @@ in [doc/interface.rst](doc/interface.rst), the design review table is
 before the tree stage's repair, and an ECO round that reads shift hold in
 sessions of its own and hangs the scan chain ends behind write-data gates one
 level up (run `rbd_slice_bank_clocks`,
-[runs/rbd_slice_bank_clocks.rst](runs/rbd_slice_bank_clocks.rst)). SLICE_STATUS
+[runs/rbd_slice_bank_clocks.rst](runs/rbd_slice_bank_clocks.rst)). Its whole
+`signoff run --record` ends **SIGNOFF PASS** (28 checks, the die-area goal
+among them: 21,678 um2 against 21,700 um2), with setup +15.4 ps at SS, hold
++1.2 ps at FF, port skew 37.1 ps against 45.5 ps and IR drop 0.45% against
+0.8%; the cells and banks take about 53.2% of the outline. CI on a clean
+clone of commit 97b1661 passed all five sequences.
 The top on the new floorplan is not routed: the route gate of run
 `rbd_top_fourth_route` failed, and run `rbd_top_grt_again`
 ([runs/rbd_top_grt_again.rst](runs/rbd_top_grt_again.rst)) traced its misses
@@ -39,16 +44,21 @@ which give none; the flow repaired from the tree stage's written SDC, whose
 port delays counted from a mean clock arrival 39 ps off; the shift repair
 never saw `scan_in` paths, which func cuts; and the top was built on slice
 views written after the slice's tree, whose outputs launch 40 ps later at SS
-than the routed slice's. TOP_STATUS The delivered, routed top is still run
+than the routed slice's. Repaired again from a fresh global route and a fresh
+read of the sign-off SDC, the top's route gate passes func and bist at SS
+(setup -13.8 ps, hold +9.2 ps) and fails hold at FF (-15.5 ps in func) and in
+shift (-65.9 ps at SS on paths from `scan_in`), so detailed routing has not
+started. The delivered, routed top is still run
 `rbd_top_third_route` on the first slice outline, as described below. New
 benches: `make bist-ring-rtl`, `make bist-ring-gates`, `make bank-capture`
 ([runs/bist_ring.rst](runs/bist_ring.rst)); hand-off views: `make handoff`
 ([doc/integration.rst](doc/integration.rst)), built so far only from the
 first-outline layouts.
 
-The slice is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run
-`rbd_slice_eco`, commit 0bed9b2), and did so again on the slice rebuilt from
-a clean build folder with the same figures. The top is **routed and has its
+The slice at the 54% outline is **signed off** (run `rbd_slice_bank_clocks`,
+above); the first outline's slice was signed off before it (run
+`rbd_slice_eco`, commit 0bed9b2), and the delivered top below still merges
+that first-outline slice. The top is **routed and has its
 GDS, and is not signed off** (run `rbd_top_third_route`, RTL freeze at commit
 984803a). At the planned 69.12 um spine the top's global route overflowed,
 so the spine is 138.24 um wide and the die 352.512 x 371.52 um. The top
@@ -102,9 +112,8 @@ when the crossbar was changed for the top's placed timing (map read at the
 push, registered requests, each input's ray selected ahead of the grant) and
 the spine's chains went from 21 to 23. The slice's modules did not change. The
 top placed from the new freeze misses setup by 12.7 ps at SS, within the 45
-ps that placement allows. The slice still stands at its first outline
-(59.6%); the outline that gives 54% at the frozen netlist is stated in the
-specification and has not been built.
+ps that placement allows. The slice at the outline that gives 54% at the frozen netlist is built and
+signed off (run `rbd_slice_bank_clocks`); the table's slice rows give that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -116,13 +125,13 @@ specification and has not been built.
 | Mutants | 26 of 30, and 14 of 20 in control logic | slice 30 of 30 and 19 of 20; top 27 of 30 and 18 of 20 (the same five survivors as before the freeze moved) | [runs/bench_and_mutants.rst](runs/bench_and_mutants.rst), commit f3f3680; CI clone of the frozen RTL |
 | Coverage | 90% of lines and branches | slice 100% and 99.6%; top 100% and 99.3% (578 of 582 branches) | `signoff run`, run `rbd_slice_eco`; CI clone of the frozen RTL |
 | 16 and 48 bins per slice | elaborate and pass short runs | pass (`test=random`, `test=swap`) | `make params`, CI clone of commit e74ca20 |
-| Slice setup WNS at SS, func and bist | at least 0 | +13.5 ps | `signoff run`, run `rbd_slice_eco` |
-| Slice hold WNS, every mode and corner | at least 0 | +8.1 ps (shift, FF) | same run |
-| Slice port register skew | at most 45.5 ps | 38.3 ps | same run |
+| Slice setup WNS at SS, func and bist | at least 0 | +15.4 ps | `signoff run`, run `rbd_slice_bank_clocks` |
+| Slice hold WNS, every mode and corner | at least 0 | +1.2 ps (FF) | same run |
+| Slice port register skew | at most 45.5 ps | 37.1 ps | same run |
 | Slice DRC, LVS, equivalence, crossings, gate runs | pass | pass | same run |
-| Slice IR drop | at most 0.8% | 0.51% | same run |
-| Slice power, workload at TT | no bound | 44.0 mW | same run |
-| Slice utilization | 54% at RTL freeze | **59.6%** (112.32 x 190.08 um gives 54%, not built) | same run |
+| Slice IR drop | at most 0.8% | 0.45% (VSS), 0.40% (VDD) | same run |
+| Slice power, workload at TT | no bound | 43.7 mW | same run |
+| Slice utilization | 54% at RTL freeze | about 53.2% at 114.048 x 190.08 um (die area 21,678 um2, goal at most 21,700) | same run |
 | Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | -12.7 ps placed, ideal clocks, 15 endpoints, TNS -0.08 ns (was -370.5 ps at commit 3036cbf, run `rbd_top_first_route`); **-373.7 ps** routed on a scan input path, 1,344 endpoints, and about -140 ps on functional paths (spill queue, crossbar lanes; flat timing); ECO round before its route, scan input paths false: -30.2 ps, TNS -0.05 ns by its repair stage, -71.5 ps (and -159.0 ps on `scan_out[17]`) on a fresh read (run `rbd_top_eco`) | run `rbd_top_third_route` (placement read in func and bist; `signoff run`), [runs/rbd_top_map_at_push.rst](runs/rbd_top_map_at_push.rst) |
 | Top hold WNS, every mode and corner | at least 0 | **-57.4 ps** at SS, **-54.0 ps** at FF in func and bist, worst on scan inputs; **-138.7 ps** at SS and **-103.6 ps** at FF in shift; after hold repair at the tree (11,825 buffers); ECO round before its route: +1.2 ps in func, +2.5 ps in shift by its repair stages (2,449 hold buffers), -59.2 ps in shift on a fresh read (run `rbd_top_eco`) | run `rbd_top_third_route` |
 | Top port register skew | at most 45.45 ps | pass (`signoff run`); the own check across levels reads 57 to 132 ps at SS between the slices and the spine | run `rbd_top_third_route` |
