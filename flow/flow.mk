@@ -23,7 +23,7 @@ RBD_ECO_VARIANT = eco
 RBD_ECO_RESULTS = $(RBD_BUILD)/rbd_slice/results/asap7/rbd_slice/$(RBD_ECO_VARIANT)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route-gate top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-grt-hold top-route-gate top-route top-final
 .PHONY: ci-slice-place signoff-early check-floorplan check-floorplan-selftest
 
 # SLICE
@@ -136,19 +136,58 @@ top-grt: slice-views
 # the hook change after the global route. The stamp holds the hash of the run's inputs and
 # of the database that it wrote, so a new global route also starts it again.
 RBD_GRT_AGAIN_STAMP = $(call RBD_RESULTS,rbd_top)/5_1_grt_again.stamp
+RBD_GRT_HOLD_STAMP = $(call RBD_RESULTS,rbd_top)/5_1_grt_hold.stamp
+# The stamp's last line is the hash of the database that it wrote; the hold stage below
+# replaces that database, and its own stamp names what it read and what it wrote.
+# The scripts that the run sources.
+RBD_GRT_AGAIN_TCL = grt_again.tcl grt_post.tcl shift_hold.tcl clock_report.tcl
 .PHONY: top-grt-again
 top-grt-again: top-grt
 	grt=$(call RBD_RESULTS,rbd_top)/5_1_grt.odb; \
 	cur=$$(cat $(RBD_VIEWS)/rbd_slice_slow.lib $(RBD_VIEWS)/rbd_slice_fast.lib \
-	  $(RBD_ROOT)/flow/rbd_top/*.tcl $(RBD_ROOT)/flow/rbd_top/rbd_top.sdc | sha1sum); \
-	if [ -f $(RBD_GRT_AGAIN_STAMP) ] && [ "$$(head -1 $(RBD_GRT_AGAIN_STAMP))" = "$$cur" ] && \
-	  [ "$$(tail -1 $(RBD_GRT_AGAIN_STAMP))" = "$$(sha1sum < $$grt)" ]; then exit 0; fi; \
+	  $(addprefix $(RBD_ROOT)/flow/rbd_top/,$(RBD_GRT_AGAIN_TCL)) $(RBD_ROOT)/flow/rbd_top/rbd_top.sdc | sha1sum); \
+	now=$$(sha1sum < $$grt); \
+	if [ -f $(RBD_GRT_AGAIN_STAMP) ] && [ "$$(head -1 $(RBD_GRT_AGAIN_STAMP))" = "$$cur" ]; then \
+	  wrote=$$(tail -1 $(RBD_GRT_AGAIN_STAMP)); \
+	  [ "$$now" = "$$wrote" ] && exit 0; \
+	  [ -f $(RBD_GRT_HOLD_STAMP) ] && [ "$$(head -1 $(RBD_GRT_HOLD_STAMP))" = "$$wrote" ] && \
+	    [ "$$(tail -1 $(RBD_GRT_HOLD_STAMP))" = "$$now" ] && exit 0; \
+	fi; \
 	cp $$grt $(call RBD_RESULTS,rbd_top)/5_1_grt_in.odb && \
 	$(call ORFS,rbd_top) RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/grt_again.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt_again run && \
 	printf '%s\n%s\n' "$$cur" "$$(sha1sum < $$grt)" > $(RBD_GRT_AGAIN_STAMP)
 
-top-route-gate: top-grt-again
+# HOLD DELAY
+# The route gate's sessions list every endpoint under 8 ps of hold on the global route (one
+# mode and corner a session, sign-off SDC, the route's SPEF), and grt_hold.tcl puts delay
+# buffers in front of them, within their setup slack, then routes every net again.
+RBD_HOLD_LISTS = $(RBD_BUILD)/rbd_top/hold_lists
+.PHONY: top-grt-hold
+top-grt-hold: top-grt-again
+	res=$(call RBD_RESULTS,rbd_top); grt=$$res/5_1_grt.odb; now=$$(sha1sum < $$grt); \
+	[ -f $(RBD_GRT_HOLD_STAMP) ] && [ "$$(tail -1 $(RBD_GRT_HOLD_STAMP))" = "$$now" ] && exit 0; \
+	cp $$grt $$res/5_1_grt_hold_in.odb && \
+	for corner in slow fast; do cp $$res/5_1_grt_$$corner.spef $$res/5_1_grt_hold_in_$$corner.spef || exit 1; done; \
+	mkdir -p $(RBD_HOLD_LISTS) && rm -f $(RBD_HOLD_LISTS)/*; \
+	for mode in func bist shift; do for corner in SS FF; do \
+	  RBD_FLOW=$(RBD_ROOT)/flow RBD_ODB=$$res/5_1_grt_hold_in.odb \
+	  RBD_SPEF=$$res/5_1_grt_hold_in.spef RBD_SDC=$(RBD_ROOT)/flow/rbd_top/rbd_top.sdc \
+	  RBD_SLICE_VIEWS=$(RBD_VIEWS) SIGNOFF_MODE=$$mode RBD_CORNER=$$corner \
+	  RBD_GATE_SETUP_PS=$(RBD_GATE_SETUP_PS) RBD_GATE_HOLD_PS=$(RBD_GATE_HOLD_PS) \
+	  RBD_HOLD_LIST=$(RBD_HOLD_LISTS)/$${mode}_$$corner.txt RBD_HOLD_LIST_MARGIN_PS=8 \
+	  openroad -exit -no_init -threads 2 $(RBD_ROOT)/flow/rbd_top/route_gate.tcl \
+	    > $(RBD_HOLD_LISTS)/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait; \
+	for mode in func bist shift; do for corner in SS FF; do \
+	  grep -q "^HOLD LIST $$mode $$corner" $(RBD_HOLD_LISTS)/$${mode}_$$corner.log || \
+	    { echo "FAIL no hold list for $$mode $$corner"; exit 1; }; \
+	done; done; \
+	$(call ORFS,rbd_top) RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold \
+	  RBD_HOLD_LISTS="$$(ls $(RBD_HOLD_LISTS)/*.txt | tr '\n' ' ')" RBD_HOLD_TARGET_PS=6 run && \
+	printf '%s\n%s\n' "$$now" "$$(sha1sum < $$grt)" > $(RBD_GRT_HOLD_STAMP)
+
+top-route-gate: top-grt-hold
 	mkdir -p $(RBD_GATE)
 	status=0; for mode in func bist shift; do for corner in SS FF; do \
 	  RBD_FLOW=$(RBD_ROOT)/flow RBD_ODB=$(call RBD_RESULTS,rbd_top)/5_1_grt.odb \
@@ -168,28 +207,54 @@ top-final: top-route
 	$(call ORFS,rbd_top) finish
 
 # TOP ECO
-# A round on the routed top, as a flow variant beside the base run, in three stages, each with
-# its database: repair under the func constraints (slew, setup, hold), hold repair under the
-# shift constraints, and the incremental route of what the two changed.
+# A round on the routed top, as a flow variant beside the base run. The route gate's sessions
+# read the routed top one mode and corner a session with the final report's extraction and
+# list the hold misses; eco_delay.tcl puts delay buffers in front of them (and sizes for setup
+# when func at SS misses); eco_route.tcl reroutes the changed nets and their neighbours within
+# 3 um; the final report and the GDS follow. top-eco-check reads the result again in every
+# mode and corner on its own extraction.
 RBD_TOP_ECO_RESULTS = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/$(RBD_ECO_VARIANT)
 RBD_TOP_ECO = $(call ORFS,rbd_top) FLOW_VARIANT=$(RBD_ECO_VARIANT) \
-	RBD_ECO_SOURCE=$(call RBD_RESULTS,rbd_top) RBD_ECO_TNS_PERCENT=50 RBD_ECO_HOLD_MARGIN=5 \
-	RBD_ECO_CLOCK_SLEW=75 RBD_ECO_HALO=0
-.PHONY: top-eco
+	RBD_ECO_SOURCE=$(call RBD_RESULTS,rbd_top) RBD_ECO_HALO=3
+RBD_ECO_LISTS = $(RBD_BUILD)/rbd_top/eco_lists
+RBD_ECO_CHECK = $(RBD_BUILD)/rbd_top/eco_check
+.PHONY: top-eco top-eco-check
 top-eco: $(RBD_TOP_ECO_RESULTS)/6_final.gds
 
-$(RBD_TOP_ECO_RESULTS)/5_4_eco_func.odb: $(call RBD_RESULTS,rbd_top)/6_final.odb $(RBD_ROOT)/flow/rbd_top/eco_repair.tcl
-	$(RBD_TOP_ECO) RBD_ECO_MODE=func RBD_ECO_INPUT=$< RBD_ECO_OUTPUT=$@ \
-	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_func run
+# One mode and corner a session on a routed top; $(1) database, $(2) its SPEF, $(3) folder,
+# $(4) extra settings. The extraction has one corner, which both views read.
+define RBD_TOP_SESSIONS
+	mkdir -p $(3) && rm -f $(3)/*; \
+	ln -s $(2) $(3)/final_slow.spef && ln -s $(2) $(3)/final_fast.spef && \
+	for mode in func bist shift; do for corner in SS FF; do \
+	  RBD_FLOW=$(RBD_ROOT)/flow RBD_ODB=$(1) RBD_SPEF=$(3)/final.spef \
+	  RBD_SDC=$(RBD_ROOT)/flow/rbd_top/rbd_top.sdc RBD_SLICE_VIEWS=$(RBD_VIEWS) \
+	  SIGNOFF_MODE=$$mode RBD_CORNER=$$corner RBD_GATE_SETUP_PS=0 RBD_GATE_HOLD_PS=0 $(4) \
+	  openroad -exit -no_init -threads 2 $(RBD_ROOT)/flow/rbd_top/route_gate.tcl \
+	    > $(3)/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait; \
+	grep -h '^GATE\|^FAIL\|^HOLD LIST' $(3)/*.log; \
+	[ $$(grep -l '^GATE' $(3)/*.log | wc -l) -eq 6 ]
+endef
 
-$(RBD_TOP_ECO_RESULTS)/5_4_eco_shift.odb: $(RBD_TOP_ECO_RESULTS)/5_4_eco_func.odb
-	$(RBD_TOP_ECO) RBD_ECO_MODE=shift RBD_ECO_INPUT=$< RBD_ECO_OUTPUT=$@ \
-	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_shift run
+$(RBD_TOP_ECO_RESULTS)/5_4_eco_delay.odb: $(call RBD_RESULTS,rbd_top)/6_final.odb \
+    $(RBD_ROOT)/flow/rbd_top/eco_delay.tcl $(RBD_ROOT)/flow/rbd_top/hold_delay.tcl
+	$(call RBD_TOP_SESSIONS,$<,$(call RBD_RESULTS,rbd_top)/6_final.spef,$(RBD_ECO_LISTS),\
+	  RBD_HOLD_LIST=$(RBD_ECO_LISTS)/$${mode}_$$corner.txt RBD_HOLD_LIST_MARGIN_PS=8)
+	[ $$(grep -l '^HOLD LIST' $(RBD_ECO_LISTS)/*.log | wc -l) -eq 6 ]
+	setup=$$(sed -n 's/^GATE [A-Z]* func SS setup \([-0-9.]*\) ps.*/\1/p' $(RBD_ECO_LISTS)/func_SS.log); \
+	$(RBD_TOP_ECO) RBD_ECO_INPUT=$< RBD_ECO_OUTPUT=$@ \
+	  RBD_ECO_SETUP=$$(awk -v s="$$setup" 'BEGIN { print (s < 0) ? 1 : 0 }') \
+	  RBD_HOLD_LISTS="$$(ls $(RBD_ECO_LISTS)/*.txt | tr '\n' ' ')" RBD_HOLD_TARGET_PS=6 \
+	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_delay.tcl RUN_LOG_NAME_STEM=5_4_eco_delay run
 
-$(RBD_TOP_ECO_RESULTS)/6_final.gds: $(RBD_TOP_ECO_RESULTS)/5_4_eco_shift.odb $(RBD_ROOT)/flow/rbd_top/eco_route.tcl
+$(RBD_TOP_ECO_RESULTS)/6_final.gds: $(RBD_TOP_ECO_RESULTS)/5_4_eco_delay.odb $(RBD_ROOT)/flow/rbd_top/eco_route.tcl
 	$(RBD_TOP_ECO) RBD_ECO_INPUT=$< \
 	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 	$(RBD_TOP_ECO) do-6_report do-gds
+
+top-eco-check: top-eco
+	$(call RBD_TOP_SESSIONS,$(RBD_TOP_ECO_RESULTS)/6_final.odb,$(RBD_TOP_ECO_RESULTS)/6_final.spef,$(RBD_ECO_CHECK),)
 
 # CI
 # The slice is built from scratch through placement and held to its constraints in every

@@ -59,4 +59,28 @@ report_tns
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 puts [format "GATE %s %s %s setup %.1f ps hold %.1f ps" $verdict $mode $corner $setup $hold]
+
+# HOLD LIST
+# With RBD_HOLD_LIST set, every endpoint under RBD_HOLD_LIST_MARGIN_PS of hold is written
+# with its hold slack and its worst setup slack in this mode and corner, in ps, for the
+# delay stage that follows the global route (grt_hold.tcl).
+if {[info exists ::env(RBD_HOLD_LIST)] && $::env(RBD_HOLD_LIST) ne ""} {
+  # The path ends are read first: a later search frees them.
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::env(RBD_HOLD_LIST_MARGIN_PS)] {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  set stream [open $::env(RBD_HOLD_LIST) w]
+  foreach end $ends {
+    lassign $end pin hold_slack
+    set setup_slack [get_property $pin slack_max]
+    if {![string is double -strict $setup_slack]} {
+      set setup_slack 1e6
+    }
+    puts $stream [list [get_full_name $pin] [format %.1f $hold_slack] [format %.1f $setup_slack]]
+  }
+  close $stream
+  puts "HOLD LIST $mode $corner: [llength $ends] endpoints"
+}
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -1,0 +1,60 @@
+# TOP ECO: HOLD DELAY AND SETUP SIZING ON THE ROUTED TOP
+# The route gate's sessions read the routed top one mode and corner a session, with the
+# sign-off SDC and the final report's extraction (route_gate.tcl, RBD_HOLD_LIST), and list
+# every endpoint under the margin. This stage puts delay buffers in front of them, within
+# their setup slack (hold_delay.tcl), and with RBD_ECO_SETUP = 1 first mends setup by sizing
+# alone. The earlier ECO (eco_repair.tcl, run rbd_top_eco) repaired hold with repair_timing
+# under one mode's constraints at a time: its 2,449 buffers broke the other mode (scan_out[17]
+# at -159.0 ps in func) and took 66,586 nets into the reroute. Only new cells move here, and
+# eco_route.tcl reroutes the nets that changed.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RBD_ECO_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+source $::env(RBD_FLOW)/rbd_top/hold_delay.tcl
+set block [ord::get_db_block]
+
+# Fillers leave no room for new cells; eco_route.tcl places them again.
+remove_fillers
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
+
+# PARASITICS AND CONSTRAINTS
+# New nets are estimated from placement; every other net keeps the final report's
+# extraction, which both corners read (the extraction rules have one corner). The func
+# constraints are read once the tree has its parasitics.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RBD_ECO_SOURCE)/6_final.spef
+}
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(RBD_SDC)
+set_propagated_clock [all_clocks]
+puts "ECO DELAY START"
+report_worst_slack -max
+report_worst_slack -min
+
+# SETUP
+# Sizing and threshold swaps only: rebuffering on a routed database stopped on nets whose
+# incremental routes it could not rebuild (RSZ-0074, slice ECO).
+if {[env_var_equals RBD_ECO_SETUP 1]} {
+  repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+}
+
+# HOLD
+set lists [rbd_hold_lists_read [split $::env(RBD_HOLD_LISTS)]]
+rbd_hold_delay_insert $lists $::env(RBD_HOLD_TARGET_PS) eco_hold
+rbd_legalize_new $names_before
+
+puts "ECO DELAY END (func, flow corners, old extraction on untouched nets)"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+orfs_write_db $::env(RBD_ECO_OUTPUT)

@@ -1,0 +1,133 @@
+# HOLD DELAY BUFFERS
+# Shared by the global-route hold stage (grt_hold.tcl) and the ECO on the routed top
+# (eco_delay.tcl). The lists come from the route gate's sessions, one mode and corner a
+# session with the sign-off SDC (route_gate.tcl, RBD_HOLD_LIST): each line holds an endpoint,
+# its hold slack and its setup slack in ps; the file name ends in _SS.txt or _FF.txt.
+
+proc rbd_hold_lists_read {files} {
+  set hold_ss [dict create]
+  set hold_ff [dict create]
+  set setup_ss [dict create]
+  foreach list_file $files {
+    if {$list_file eq ""} continue
+    if {![regexp {_(SS|FF)\.txt$} $list_file -> corner]} {
+      error "hold list $list_file names no corner"
+    }
+    set stream [open $list_file]
+    foreach line [split [read $stream] "\n"] {
+      if {$line eq ""} continue
+      if {[llength $line] != 3} {
+        error "hold list $list_file: cannot read '$line'"
+      }
+      lassign $line name hold setup
+      if {$corner eq "SS"} {
+        if {![dict exists $hold_ss $name] || $hold < [dict get $hold_ss $name]} {
+          dict set hold_ss $name $hold
+        }
+        if {![dict exists $setup_ss $name] || $setup < [dict get $setup_ss $name]} {
+          dict set setup_ss $name $setup
+        }
+      } elseif {![dict exists $hold_ff $name] || $hold < [dict get $hold_ff $name]} {
+        dict set hold_ff $name $hold
+      }
+    }
+    close $stream
+  }
+  return [list $hold_ss $hold_ff $setup_ss]
+}
+
+# A BUFx2 (regular Vt) in such a chain adds about 25 ps at SS and 9 ps at FF (the two that the
+# flow put on scan_in[58] in run rbd_top_grt_again: 26.8 and 33.1 ps at SS), so the counts
+# are taken from those, and the setup cap from 35 ps a step at SS with 25 ps kept. The chain
+# goes in front of the endpoint, or after the driver of an output port. The setup slack is
+# the lower of the list's and this session's (func constraints, as loaded by the caller).
+# Returns the number of buffers.
+proc rbd_hold_delay_insert {lists target prefix} {
+  lassign $lists hold_ss hold_ff setup_ss
+  set block [ord::get_db_block]
+  set step_ss 25.0
+  set step_ff 9.0
+  set step_setup 35.0
+  set setup_keep 25.0
+  set buffers 0
+  set endpoints 0
+  set capped 0
+  foreach name [lsort -unique [concat [dict keys $hold_ss] [dict keys $hold_ff]]] {
+    set need_ss [expr {[dict exists $hold_ss $name] ? $target - [dict get $hold_ss $name] : 0}]
+    set need_ff [expr {[dict exists $hold_ff $name] ? $target - [dict get $hold_ff $name] : 0}]
+    set steps [expr {max(int(ceil($need_ss / $step_ss)), int(ceil($need_ff / $step_ff)), 0)}]
+    if {$steps == 0} continue
+    set port [get_ports -quiet $name]
+    set object [expr {[llength $port] ? $port : [get_pins $name]}]
+    set setup 1e6
+    set setup_paths [find_timing_paths -path_delay max -to $object -group_path_count 1]
+    if {[llength $setup_paths]} {
+      set setup [get_property [lindex $setup_paths 0] slack]
+    }
+    if {[dict exists $setup_ss $name]} {
+      set setup [expr {min($setup, [dict get $setup_ss $name])}]
+    }
+    set allowed [expr {max(0, int(floor(($setup - $setup_keep) / $step_setup)))}]
+    if {$steps > $allowed} {
+      puts [format "HOLD DELAY capped %s: %d buffers wanted, %d allowed by %.1f ps of setup" \
+        $name $steps $allowed $setup]
+      incr capped
+      set steps $allowed
+    }
+    if {$steps == 0} continue
+    if {[llength $port]} {
+      set term [$block findBTerm $name]
+      set box [$term getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+      set net [get_nets [[$term getNet] getName]]
+    } else {
+      # Database names keep the escaped brackets that the timer's names drop, so the pin is
+      # found through the timer.
+      set iterm [sta::sta_to_db_pin [lindex $object 0]]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "no database pin for $name"
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        lassign [list [$box xMin] [$box yMin]] x y
+      }
+    }
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set step 0} {$step < $steps} {incr step} {
+      set tag ${prefix}_[string map {[ _ ] _ / _ . _ \$ _} $name]_$step
+      if {[llength $port]} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -location $location \
+          -buffer_name $tag -net_name ${tag}_net
+      } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $object -location $location \
+          -buffer_name $tag -net_name ${tag}_net
+      }
+      incr buffers
+    }
+    incr endpoints
+    puts [format "HOLD DELAY %s: hold %s ps at SS, %s ps at FF, setup %.1f ps: %d buffers" $name \
+      [expr {[dict exists $hold_ss $name] ? [dict get $hold_ss $name] : "-"}] \
+      [expr {[dict exists $hold_ff $name] ? [dict get $hold_ff $name] : "-"}] $setup $steps]
+  }
+  puts "HOLD DELAY: $buffers buffers on $endpoints endpoints, $capped capped by setup"
+  return $buffers
+}
+
+# Legalizes with every cell that existed before locked, so that only the new buffers move.
+proc rbd_legalize_new {names_before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
