@@ -211,11 +211,11 @@ top-final: top-route
 # read the routed top one mode and corner a session with the final report's extraction and
 # list the hold misses; eco_delay.tcl puts delay buffers in front of them (and sizes for setup
 # when func at SS misses); eco_route.tcl reroutes the changed nets and their neighbours within
-# 3 um; the final report and the GDS follow. top-eco-check reads the result again in every
+# 1 um; the final report and the GDS follow. top-eco-check reads the result again in every
 # mode and corner on its own extraction.
 RBD_TOP_ECO_RESULTS = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/$(RBD_ECO_VARIANT)
 RBD_TOP_ECO = $(call ORFS,rbd_top) FLOW_VARIANT=$(RBD_ECO_VARIANT) \
-	RBD_ECO_SOURCE=$(call RBD_RESULTS,rbd_top) RBD_ECO_HALO=3
+	RBD_ECO_SOURCE=$(call RBD_RESULTS,rbd_top) RBD_ECO_HALO=1
 RBD_ECO_LISTS = $(RBD_BUILD)/rbd_top/eco_lists
 RBD_ECO_CHECK = $(RBD_BUILD)/rbd_top/eco_check
 .PHONY: top-eco top-eco-check

@@ -8,8 +8,8 @@ patience = 4
 build = "build"
 # The slice layout that the views come from: the ECO round of the routed slice.
 slice_layout = "eco"
-# The top layout: the routed base run. The ECO round (variant eco) has not finished its route.
-top_layout = "base"
+# The top layout: the ECO round on the routed base run.
+top_layout = "eco"
 
 [files]
 synth = "$build/rbd_top/results/asap7/rbd_top/base/1_2_yosys.v"
@@ -142,6 +142,13 @@ from = ["u_slice*.scan_out", "u_spine.u_regs.credit_words*", "u_spine.u_regs.rin
 to = ["scan_out"]
 modes = ["func", "bist"]
 reason = "a scan chain that ends in the ring domain, in the spine or in a slice, reaches scan_out, which is only read while shifting, when core_clk clocks both domains"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan_in is read only while shifting: func and bist hold scan_en at 0, so every scan flop behind a slice's scan input takes its functional input, and the port paths are false there (make scan-isolation checks both final netlists)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

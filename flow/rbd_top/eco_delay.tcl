@@ -1,12 +1,13 @@
-# TOP ECO: HOLD DELAY AND SETUP SIZING ON THE ROUTED TOP
+# TOP ECO: SLEW, SETUP SIZING AND HOLD DELAY ON THE ROUTED TOP
 # The route gate's sessions read the routed top one mode and corner a session, with the
 # sign-off SDC and the final report's extraction (route_gate.tcl, RBD_HOLD_LIST), and list
-# every endpoint under the margin. This stage puts delay buffers in front of them, within
-# their setup slack (hold_delay.tcl), and with RBD_ECO_SETUP = 1 first mends setup by sizing
-# alone. The earlier ECO (eco_repair.tcl, run rbd_top_eco) repaired hold with repair_timing
-# under one mode's constraints at a time: its 2,449 buffers broke the other mode (scan_out[17]
-# at -159.0 ps in func) and took 66,586 nets into the reroute. Only new cells move here, and
-# eco_route.tcl reroutes the nets that changed.
+# every endpoint under the margin. This stage repairs slew, with RBD_ECO_SETUP = 1 mends
+# setup by sizing alone, and puts delay buffers in front of the listed endpoints, within
+# their setup slack (hold_delay.tcl). The earlier ECO (eco_repair.tcl, run rbd_top_eco)
+# repaired hold with repair_timing under one mode's constraints at a time: its 2,449 buffers
+# broke the other mode (scan_out[17] at -159.0 ps in func) and took 66,586 nets into the
+# reroute. Only new and resized cells move here, and eco_route.tcl reroutes the nets that
+# changed.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RBD_ECO_INPUT)
@@ -17,11 +18,15 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 source $::env(RBD_FLOW)/rbd_top/hold_delay.tcl
 set block [ord::get_db_block]
 
+# The global router's callbacks follow every swapped master and new pin (a first run stopped
+# in GlobalRouter::addDirtyNet with none started), so its incremental mode is started here;
+# eco_route.tcl reroutes in a session of its own.
+global_route -start_incremental
 # Fillers leave no room for new cells; eco_route.tcl places them again.
 remove_fillers
 set names_before [dict create]
 foreach inst [$block getInsts] {
-  dict set names_before [$inst getName] 1
+  dict set names_before [$inst getName] [[$inst getMaster] getName]
 }
 
 # PARASITICS AND CONSTRAINTS
@@ -40,12 +45,18 @@ puts "ECO DELAY START"
 report_worst_slack -max
 report_worst_slack -min
 
-# SETUP
-# Sizing and threshold swaps only: rebuffering on a routed database stopped on nets whose
-# incremental routes it could not rebuild (RSZ-0074, slice ECO).
+# SLEW AND SETUP
+# The routed wires' extraction left 67 pins over Liberty's 320 ps at SS in run
+# rbd_top_fifth_route's base layout (438 ps at worst), which the global route's estimate had
+# kept under. The slew repair runs first: after resizing, it stopped on a resized cell's net
+# whose global route no longer reached its pin (RSZ-0074), also once those nets had been
+# routed again. Setup is then mended by sizing and threshold swaps only: rebuffering on a
+# routed database stopped on nets whose incremental routes it could not rebuild (RSZ-0074,
+# slice ECO), and pin swaps are left out.
+repair_design -slew_margin 10 -verbose
 if {[env_var_equals RBD_ECO_SETUP 1]} {
   repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -verbose
+    -skip_buffer_removal -skip_pin_swap -verbose
 }
 
 # HOLD

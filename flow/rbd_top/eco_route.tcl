@@ -185,7 +185,25 @@ if {![design_is_routed]} {
 # FILL
 filler_placement $::env(FILL_CELLS)
 check_placement
+# global_connect skips cells marked dont_touch (ODB-0383), which left the 2,092 cluster port
+# buffers' supply pins on no net in run rbd_top_fifth_route's base layout, so such cells are
+# released for the call and marked again.
+set released {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      $inst setDoNotTouch 0
+      lappend released $inst
+      break
+    }
+  }
+}
 global_connect
+foreach inst $released {
+  $inst setDoNotTouch 1
+}
+puts "ECO: [llength $released] dont_touch cells joined to the supplies"
 
 # The flow's constraints go with the database into the final report.
 set ::clock_tree_built 1

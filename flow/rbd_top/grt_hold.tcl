@@ -43,7 +43,7 @@ report_worst_slack -min
 # corner, within its setup slack (hold_delay.tcl); only they move at legalization.
 set names_before [dict create]
 foreach inst [$block getInsts] {
-  dict set names_before [$inst getName] 1
+  dict set names_before [$inst getName] [[$inst getMaster] getName]
 }
 set lists [rbd_hold_lists_read [split $::env(RBD_HOLD_LISTS)]]
 rbd_hold_delay_insert $lists $::env(RBD_HOLD_TARGET_PS) grt_hold

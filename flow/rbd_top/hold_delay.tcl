@@ -115,12 +115,15 @@ proc rbd_hold_delay_insert {lists target prefix} {
   return $buffers
 }
 
-# Legalizes with every cell that existed before locked, so that only the new buffers move.
-proc rbd_legalize_new {names_before} {
+# Legalizes with every cell that existed before and keeps its master locked, so that only new
+# and resized cells move. $masters_before maps cell names to master names.
+proc rbd_legalize_new {masters_before} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
-    if {![dict exists $names_before [$inst getName]]} continue
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} continue
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst

@@ -66,6 +66,7 @@ proc free_slot {row_left row_right used width side site} {
 
 # INSERTION
 set count 0
+set port_buffers {}
 foreach port [$block getBTerms] {
   set name [$port getName]
   if {![regexp {^clu(\d)_} $name -> slice] || [$port getNet] eq "NULL"} {
@@ -126,15 +127,23 @@ foreach port [$block getBTerms] {
   $inst setOrient [$row getOrient]
   $inst setLocation $x $row_y
   $inst setPlacementStatus FIRM
+  lappend port_buffers $inst
+  incr count
+}
+utl::info FLW 952 "$count cluster port buffers placed in the port strips"
+
+# The buffers join the supplies before they are made untouchable: no later global_connect
+# ties a dont_touch cell, and run rbd_top_fifth_route's sign-off grid check found the 2,092
+# buffers' 4,184 supply pins on no net.
+global_connect
+foreach inst $port_buffers {
   set_dont_touch [get_cells [$inst getName]]
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
       set_dont_touch [get_nets [[$iterm getNet] getName]]
     }
   }
-  incr count
 }
-utl::info FLW 952 "$count cluster port buffers placed in the port strips"
 
 # Ports that no slice pin takes are driven by ties in the spine and stay unbuffered.
 foreach port [$block getBTerms] {

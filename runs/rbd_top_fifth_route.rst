@@ -1,0 +1,115 @@
+Top fifth route: hold delay on the global route, detailed route, final
+=====================================================================
+
+Run ``rbd_top_fifth_route`` continues from the global-route database of run
+``rbd_top_grt_again`` (placement and tree of run ``rbd_top_fourth_route``;
+slice views written one corner a session from the slice of run
+``rbd_slice_bank_clocks``, build folder ``build/rbd_top``). Thread counts: 2 a
+gate session, 8 for the hold stage, 14 for the detailed route.
+
+Why the shift pass stopped at -65.9 ps
+--------------------------------------
+
+On that database the route gate read shift hold -65.9 ps at SS on
+``scan_in[58]`` into ``ring_snapshot[38]``'s scan input. The full path
+(``report_checks -format full_clock_expanded``, sign-off SDC in shift at SS on
+the global route's SPEF) shows the cause: the scan ports' input delay counts
+from the register with the mean clock arrival (549.2 ps), while
+``ring_snapshot`` takes core_clk through the ring clock mux (93.4 ps in the
+AO22 alone) and its own gated tree, and its clock pin sees the edge at
+686.3 ps. With a minimum input delay of 0, the path needs 137 ps of data
+delay before the pin, and it had two buffers (two the flow's hold repair put
+there, 26.8 and 33.1 ps at SS). The flow's repair put 622 buffers elsewhere and
+held this endpoint at -65.1 ps for 1,050 iterations (RSZ-0064); the period was
+not the limit, since the path's setup slack in the flow's mode was about
+570 ps.
+
+Func hold at FF (-15.5 ps into ``head_ray`` of the re-entry key store) and the
+other misses come from the difference between the incremental route that the
+flow's repairs read and the full route that the gate reads (25 to 30 ps on
+some paths, run ``rbd_top_grt_again``).
+
+Hold delay stage
+----------------
+
+The gate's sessions now write every endpoint under 8 ps of hold with its
+hold and setup slack (``flow/rbd_top/route_gate.tcl``, ``RBD_HOLD_LIST``),
+and a new stage after the global route (``make -f flow/flow.mk top-grt-hold``,
+``flow/rbd_top/grt_hold.tcl`` with ``flow/rbd_top/hold_delay.tcl``) puts a
+chain of BUFx2 cells in front of each listed endpoint, counted at 25 ps a
+buffer at SS and 9 ps at FF to a target of +6 ps, never more than the setup
+slack at SS allows at 35 ps a buffer with 25 ps kept. Only the new buffers
+move at legalization, and one full global route ends the stage.
+
+The lists on the ``rbd_top_grt_again`` database::
+
+    func SS 0, bist SS 0, func FF 104, bist FF 104, shift SS 5, shift FF 114
+
+The stage put 111 buffers on 73 endpoints, none capped by setup (6 on
+``ring_snapshot[38]``'s scan input, 7 on ``reentry_data[156]``'s). Its first
+attempt inserted the buffers after pin access and a global route, and the
+first insertion stopped in the detailed placer's legality check (signal 8 in
+``Opendp::pointOffMacro``); the buffers now go in before the stage's one pin
+access and global route. The route ended without overflow (28.86% of M2 to
+M7, 1,629,734 um).
+
+Route gate after the stage (sign-off SDC, one mode and corner a session, the
+stage's SPEF)::
+
+    GATE PASS func  SS setup  -7.5 ps hold +10.8 ps
+    GATE PASS bist  SS setup  -7.5 ps hold +10.8 ps
+    GATE PASS func  FF setup +150.1 ps hold  -3.1 ps
+    GATE PASS bist  FF setup +150.1 ps hold  -3.1 ps
+    GATE PASS shift SS setup +541.0 ps hold  +7.0 ps
+    GATE PASS shift FF setup +675.2 ps hold  -3.1 ps
+
+.. list-table:: Route gate before and after the hold delay stage
+   :header-rows: 1
+
+   * - Mode, corner
+     - Before (run ``rbd_top_grt_again``)
+     - After
+   * - func SS setup / hold
+     - -13.8 / +8.1 ps
+     - -7.5 / +10.8 ps
+   * - func FF hold
+     - -15.5 ps
+     - -3.1 ps
+   * - shift SS hold
+     - -65.9 ps
+     - +7.0 ps
+   * - shift FF hold
+     - -49.7 ps
+     - -3.1 ps
+
+The worst hold at FF left (-3.1 ps, a crossbar skid entry's scan input) is
+within the gate's -5 ps, and the ECO stage on the routed top takes the rest.
+Detailed routing started on this database.
+
+Detailed route and final report
+-------------------------------
+
+``detailed_route`` (ORFS ``do-5_2_route``, 14 threads) ended with no
+violation after 27 iterations (44,746 in the first optimization
+iteration), 1,419,223 um of wire and 1,347,936 vias, in 4,282 s at a peak of
+38.8 GB. Fill, extraction, the final report and the GDS merge followed
+(``do-finish``, ``do-gds``). Routed picture: ``runs/rbd_top_routed.png``.
+
+Fresh read of the final database (route gate script, sign-off SDC, one mode
+and corner a session, the final report's SPEF for both views)::
+
+    func  SS setup -70.7 ps (TNS -2.41 ns, 191 endpoints) hold  +5.7 ps
+    func  FF setup +126.4 ps                            hold -19.3 ps (668 endpoints under 8 ps)
+    shift SS hold +5.7 ps; shift FF hold -19.3 ps
+
+Against the global route's read (setup -7.5 ps, FF hold -3.1 ps) the routed
+top lost about 60 ps of setup and 16 ps of hold at FF. The worst setup path
+(``out_valid`` to ``out_ray[215]`` in the re-entry key's quantizer) launches
+132 ps later than it captures: the launch register's branch passes
+``clkbuf_1_0_1`` (90.1 ps, fanout 11, 84 ps of slew) and ``clkbuf_2_1_0``
+(76.2 ps) of the spine's register tree, and the data path crosses two BUFx3
+of 93 ps each on a long wire. The misses fall on the crossbar's output lanes
+(64 endpoints), the balancer's counts (54), the quantizer's outputs (22) and
+the crossbar's requests (25). The hold misses at FF sit on scan inputs and
+data inputs of the re-entry key store, the crossbar skids and the spill
+queue.
