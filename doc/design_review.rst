@@ -181,8 +181,16 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        violating setup endpoint is repaired there; the shift pass lifts the
        func cut on ``scan_in``; and the gate reads the SPEF of the last
        estimate, since guides read back give none (GRT-0008).
-     - ``make -f flow/flow.mk top-route-gate``, runs ``rbd_top_fourth_route``
-       and ``rbd_top_grt_again``; the gate has not yet passed
+       The gate's sessions also list every endpoint under 8 ps of hold, and
+       a stage after the global route puts delay buffers in front of them
+       within their setup slack (``flow/rbd_top/grt_hold.tcl``), since the
+       flow's own repair, on the incremental route's estimate, left up to
+       -65.9 ps that the full route showed.
+     - ``make -f flow/flow.mk top-route-gate``, runs ``rbd_top_fourth_route``,
+       ``rbd_top_grt_again`` and ``rbd_top_fifth_route`` (gate passed in all
+       six modes and corners: func SS setup -7.5 ps, worst hold -3.1 ps at
+       FF). The routed top then read -70.7 ps of setup and -19.3 ps of hold
+       at FF, so the detailed route still moved timing by 60 ps
    * - C4
      - test_mode and scan_en had no buffer tree, since case analysis kept them
        from repair (1,053 ps of slew at the ring clock mux copy).
@@ -208,8 +216,14 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        hold in sessions of its own before it (``eco_shift_list.tcl``, which
        gives signoff's figure on the same database), mends those endpoints,
        and reads them again in func at its end.
+       At the top the ECO stage (``flow/rbd_top/eco_delay.tcl``) takes its
+       hold endpoints from sessions that read every mode and corner on the
+       routed top's extraction, caps each endpoint's delay by its setup
+       slack, and ``make -f flow/flow.mk top-eco-check`` reads the result
+       again in every mode and corner on its own extraction.
      - ``flow/rbd_top/shift_hold.tcl``, run ``rbd_slice_bank_clocks`` (slice
-       ECO); the ECO stage on the new top is open
+       ECO), run ``rbd_top_fifth_route`` (top ECO and its fresh read); no
+       signoff run has ended on the top's ECO layout
    * - C7
      - The ECO's detailed route stopped on DRT-1231 beside new cells.
      - medium
@@ -219,7 +233,10 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        one and retries with the named pins' nets cleared, and both ECO
        rounds of run ``rbd_slice_bank_clocks`` routed clean at the first
        attempt.
-     - run ``rbd_slice_bank_clocks``; the top's ECO stage is not run
+       The top's ECO reroutes the changed nets and the signal nets within
+       1 um of a changed cell (15,692 nets), with the same retry.
+     - run ``rbd_slice_bank_clocks``; run ``rbd_top_fifth_route`` (top ECO,
+       see its record for the route's outcome)
    * - C8
      - The slice's SDC bounded its resets from the mean register arrival,
        the top's from the clock edge.

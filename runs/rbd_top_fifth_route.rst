@@ -113,3 +113,43 @@ of 93 ps each on a long wire. The misses fall on the crossbar's output lanes
 the crossbar's requests (25). The hold misses at FF sit on scan inputs and
 data inputs of the re-entry key store, the crossbar skids and the spill
 queue.
+
+Sign-off of the base layout (stopped)
+-------------------------------------
+
+A whole ``signoff run signoff/rbd_top.toml --record`` on the base layout
+(clean clone of commit f4b6201, 6 jobs) ran while the ECO stage started. It
+was stopped during drc after 77 minutes, when it and the ECO's detailed route
+together ran out of memory (the kernel ended the route at 35.7 GB); nothing
+was recorded. The checks that had ended:
+
+- pass: lock, size, placement, design, bench, coverage, equiv, power,
+  gatesim, corners, rtl, lvs, routing, sdc
+- fail, pending rows with nothing under them: structure and parasitics
+  (both rows removed)
+- fail grid: 4,184 supply pins on no net, those of the 2,092 cluster port
+  buffers. The buffers are dont_touch, and global_connect skips such cells
+  (ODB-0383, confirmed on the final database). ``port_buffers.tcl`` now
+  joins them before it marks them, and ``eco_route.tcl`` releases any
+  dont_touch cell with an open supply pin around its global_connect.
+- fail crossings: 36 paths from ``scan_in`` to the slices' scan inputs with
+  no entry; listed in ``signoff/rbd_top.toml`` (scan inputs are read only
+  while shifting; ``make scan-isolation``).
+- fail macros: the slice abstract in the top's database differs from the
+  delivered slice's LEF in pin VSS: ten 0.12 x 0.024 um M5 stubs on the
+  slice's south edge sit 0.9 um apart from where the delivered slice has
+  them. The top was floorplanned with the abstract of run
+  ``rbd_slice_outline``'s ECO slice, and run ``rbd_slice_bank_clocks``
+  moved those stubs.
+- open electrical: slew over 320 ps on 67 pins at SS (438 ps worst), 13 at
+  TT and 14 at FF.
+- open slack: as the fresh read above, and ``scan_out[17]`` at -14.3 ps
+  (output setup, func and bist at SS), hold -2.2 ps at TT on one endpoint.
+- open clocks: port register skew 59.9 ps at SS against 45.45 ps (112 of
+  612 port registers over; 54.2 ps at TT, 52.3 ps at FF), and clock slew
+  118.1 ps at TT on 5 clock pins of a crossbar skid entry against 60 ps.
+- open constrained: ``scan_in`` paths into two ring-domain scan inputs
+  (``ring_snapshot[38]``, ``credit_words[403]``) had no bound, since func
+  and bist cut every path from ``scan_in`` and some chains start in the ring
+  domain. The SDC now bounds setup from ``scan_in`` to one period and cuts
+  hold only.

@@ -14,9 +14,9 @@ reads its counters and runs the memory BIST.
 The block is built in ASAP7 at 1.1 GHz as two levels: the hardened slice
 `rbd_slice`, placed four times (west copies R0, east copies MY), and the top
 `rbd_top`, which holds the spine logic and the four slices on a
-352.512 x 371.52 um die.
+376.704 x 388.80 um die.
 
-![Top routed, run rbd_top_third_route](runs/rbd_top_routed.png)
+![Top routed, run rbd_top_fifth_route (base layout before its ECO)](runs/rbd_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the design review table is
@@ -25,86 +25,42 @@ in [doc/interface.rst](doc/interface.rst), the design review table is
 
 ## Status
 
-**Current work (closure at the 54% outline).** The slice is rebuilt at
-114.048 x 190.08 um with a buffer for each bank's clock loads, a fanout bound
-before the tree stage's repair, and an ECO round that reads shift hold in
-sessions of its own and hangs the scan chain ends behind write-data gates one
-level up (run `rbd_slice_bank_clocks`,
-[runs/rbd_slice_bank_clocks.rst](runs/rbd_slice_bank_clocks.rst)). Its whole
-`signoff run --record` ends **SIGNOFF PASS** (28 checks, the die-area goal
-among them: 21,678 um2 against 21,700 um2), with setup +15.4 ps at SS, hold
-+1.2 ps at FF, port skew 37.1 ps against 45.5 ps and IR drop 0.45% against
-0.8%; the cells and banks take about 53.2% of the outline. CI on a clean
-clone of commit 97b1661 passed all five sequences.
-The top on the new floorplan is not routed: the route gate of run
-`rbd_top_fourth_route` failed, and run `rbd_top_grt_again`
-([runs/rbd_top_grt_again.rst](runs/rbd_top_grt_again.rst)) traced its misses
-to four causes, each fixed in the flow: the gate read parasitics from guides,
-which give none; the flow repaired from the tree stage's written SDC, whose
-port delays counted from a mean clock arrival 39 ps off; the shift repair
-never saw `scan_in` paths, which func cuts; and the top was built on slice
-views written after the slice's tree, whose outputs launch 40 ps later at SS
-than the routed slice's. Repaired again from a fresh global route and a fresh
-read of the sign-off SDC, the top's route gate passes func and bist at SS
-(setup -13.8 ps, hold +9.2 ps) and fails hold at FF (-15.5 ps in func) and in
-shift (-65.9 ps at SS on paths from `scan_in`), so detailed routing has not
-started. The delivered, routed top is still run
-`rbd_top_third_route` on the first slice outline, as described below. New
-benches: `make bist-ring-rtl`, `make bist-ring-gates`, `make bank-capture`
-([runs/bist_ring.rst](runs/bist_ring.rst)); hand-off views: `make handoff`
-([doc/integration.rst](doc/integration.rst)), built so far only from the
-first-outline layouts.
+**Slice: signed off** at the 54% outline (run `rbd_slice_bank_clocks`,
+[runs/rbd_slice_bank_clocks.rst](runs/rbd_slice_bank_clocks.rst)): whole
+`signoff run --record` SIGNOFF PASS, 28 checks, die area 21,678 um2 against
+the 21,700 um2 goal, setup +15.4 ps at SS, hold +1.2 ps at FF, port skew
+37.1 ps against 45.5 ps, IR drop 0.45% against 0.8%; the cells and banks
+take about 53.2% of the outline.
 
-The slice at the 54% outline is **signed off** (run `rbd_slice_bank_clocks`,
-above); the first outline's slice was signed off before it (run
-`rbd_slice_eco`, commit 0bed9b2), and the delivered top below still merges
-that first-outline slice. The top is **routed and has its
-GDS, and is not signed off** (run `rbd_top_third_route`, RTL freeze at commit
-984803a). At the planned 69.12 um spine the top's global route overflowed,
-so the spine is 138.24 um wide and the die 352.512 x 371.52 um. The top
-routes with no violations and no overflow. Its whole sign-off run in every
-mode, with `--record`, ended SIGNOFF OPEN: 22 checks pass, drc, lvs,
-equivalence, gate runs, crossings, bench, coverage and mutants among them,
-and each of the seven that fail stands in [signoff/pending](signoff/pending)
-with its figures:
-
-- slack: setup -373.7 ps at SS on a scan input path, and on functional paths
-  about -140 ps in the spill queue and crossbar lanes, which the tree clocks
-  early once the 5% derates act on its long unshared branches; hold -57.4 ps
-  at SS and -54.0 ps at FF in func and bist, worst on scan inputs, and
-  -138.7 ps at SS in shift
-- clocks: clock slew 71.9 ps against 60 ps on one pin
-- electrical: slew on 245 pins, most on the test_mode and scan_en nets, which
-  case analysis kept from repair,
-  and no top-level buffer on the 2,092 cluster ports, which abut the slices'
-  pins
-- parasitics: those abutting nets have no top-level wire
-- size: 72,052 spine cells against 48,000 at the time; the locked limit is
-  now 164,000, under which nothing fails
-- structure and constrained: the tree builder copied the ring clock mux while
-  its core_clk input was off, so slice 1's ring clock has no clock in shift
-  and the scan shift check loses one of 59 chains
-
-An ECO round on the routed top (`make -f flow/flow.mk top-eco`, run
-`rbd_top_eco`, [runs/rbd_top_eco.rst](runs/rbd_top_eco.rst)) joins the mux
-copy's input, buffers the test_mode and scan_en nets and the one slow clock
-pin, and repairs setup and hold under the sign-off constraints of func and
-then of shift. Its repair stages report setup -30.2 ps at SS in func (TNS
--0.05 ns, from -138.0 ps and -61.8 ns) and hold +1.2 ps, and in shift hold
-+2.5 ps (from -138.7 ps). A fresh read of the last repair database does not
-confirm them: -71.5 ps on functional paths and -159.0 ps on a scan output in
-func, and -59.2 ps of hold in shift. The first gap comes with the old
-extraction that the fresh read keeps on split nets, the scan output miss
-with the shift stage's hold buffers. Its incremental route stopped twice on
-a pin without access point beside the new cells and was stopped for time, so the
-ECO layout has no GDS and no sign-off run, and the delivered top is still run
-`rbd_top_third_route`. The scan inputs' paths are false in func
-and bist, proved on both final netlists by `make scan-isolation`, and the
-resets' bound now counts from the clock edge. Both constraint changes came
-after the sign-off run above, and no layout has been signed off with them.
-
-Flat timing across both levels has run in every mode at SS and FF and fails
-with the same misses. The record of the run is
+**Top: routed on the new floorplan, not signed off** (run
+`rbd_top_fifth_route`, [runs/rbd_top_fifth_route.rst](runs/rbd_top_fifth_route.rst)).
+The die is 376.704 x 388.80 um (146,462 um2 against the 147,000 um2 goal),
+with the four slices of the 54% outline set in behind port-buffer strips
+(C1), the scripted clock trunk and branches (C2), repairs after the tree and
+after global route, a hold delay stage on the global route from the route
+gate's per-mode lists, and a route gate that passed in all six modes and
+corners before detailed routing (func SS setup -7.5 ps, hold no worse than
+-3.1 ps; C3). The detailed route ended with no violation (1,419,223 um). The
+routed top read -70.7 ps of setup at SS and -19.3 ps of hold at FF (a fresh
+read of the final database, one mode and corner a session). The routed base
+layout is the delivered top. A scripted ECO stage on it
+(`make -f flow/flow.mk top-eco`: slew repair, setup sizing and per-mode hold
+delay, then an incremental route of the changed nets and their 1 um
+neighbours) wrote its repaired database (setup -13.4 ps and hold -1.1 ps in
+its own estimate, 36 slew buffers, 349 cells resized, 521 hold delay
+buffers), and its route was stopped for time: once when the kernel ended it
+for memory beside a sign-off run, once after a pin without access point
+(DRT-1231) restarted it. No whole `signoff run` has ended on the new top: the
+one on the base layout was stopped in drc when it and the ECO's route ran out
+of memory. Its finished checks found the misses that
+[signoff/pending](signoff/pending) lists: port register skew at the top
+(59.9 ps against 45.45 ps at SS, 112 of 612 port registers), clock slew at
+TT on five pins of one crossbar skid entry (118.1 ps against 60 ps), the
+slice abstract in the top's database older than the delivered slice (pin
+VSS), and before the ECO slew and slack. Grid, crossings and constrained
+failures of that run are fixed in the flow, the ECO and the SDC, not yet
+confirmed by signoff. The routed top of run `rbd_top_third_route` (first
+slice outline) is no longer the delivered top; its record stays in
 [runs/rbd_top_third_route.rst](runs/rbd_top_third_route.rst).
 
 RTL freeze is declared at commit 984803a. It moved there from commit 3036cbf
@@ -149,13 +105,6 @@ The run records are in [runs/](runs/), one `.rst` each, with the table
 [runs/runs.csv](runs/runs.csv) and signoff's recorded figures in
 [runs/signoff.csv](runs/signoff.csv). Timing figures on paths through the
 banks rest on the typical-only SRAM model and are estimates.
-
-Not done at the top in this pass: a signed-off ECO layout, port buffers
-between the cluster ports and the slices, and a tree whose gated branches
-share its delay chain. The own
-layout check (`scripts/check_layout.tcl`) fails on the slice's 59.6%
-utilization and the port register skew between the slices and the spine
-(57 to 132 ps at SS); the spine's chains now pass.
 
 ## Tools
 
