@@ -204,8 +204,9 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
      - high
      - ``flow/rbd_top/cts_post.tcl`` joins every copy of the mux to the tap it
        chooses, and names each copy in its log.
-     - run ``rbd_top_fourth_route`` (both copies joined); the scan shift
-       through all 59 chains needs the routed netlist
+     - run ``rbd_top_fourth_route`` (both copies joined); run
+       ``rbd_top_fifth_route``: ``scripts/scan_shift.sh`` shifts all 59
+       chains of the routed top (43,151 flops), chain 17 among them
    * - C6
      - A fresh read of the ECO database disagreed with the repair stage, and
        shift hold buffers broke a scan output in func.

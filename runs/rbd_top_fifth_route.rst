@@ -151,5 +151,88 @@ was recorded. The checks that had ended:
 - open constrained: ``scan_in`` paths into two ring-domain scan inputs
   (``ring_snapshot[38]``, ``credit_words[403]``) had no bound, since func
   and bist cut every path from ``scan_in`` and some chains start in the ring
-  domain. The SDC now bounds setup from ``scan_in`` to one period and cuts
-  hold only.
+  domain. A bound of one core period from ``scan_in`` in place of the cut
+  (``set_max_delay -ignore_clock_latency``) was tried in the SDC and taken
+  back: the ports' input delay counts from the mean register's clock pin,
+  whose latency the bound does not remove, and flat timing then read
+  -566.9 ps at SS on ``scan_in`` paths into the slices' scan inputs. The
+  miss stays open (pending row ``rbd_top:constrained``).
+
+ECO stage on the routed top (route not finished)
+------------------------------------------------
+
+The ECO stage (``flow/rbd_top/eco_delay.tcl`` with the hold lists of the
+fresh read above, then ``flow/rbd_top/eco_route.tcl``; variant ``eco``, 8
+threads for the first step, 12 and 14 for the route) took five attempts to
+write its database, each failure traced and fixed in the script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What stopped it
+     - Fix
+   * - 1
+     - a pin swap in setup repair: signal 11 in
+       ``GlobalRouter::addDirtyNet``, no global route started
+     - ``-skip_pin_swap``
+   * - 2
+     - a resize: the same crash through ``dbInst::swapMaster``
+     - ``global_route -start_incremental`` before any edit
+   * - 3
+     - legalization (DPL-0033, 58 overlaps): the resized cells were locked
+       with the rest
+     - only cells that keep their master are locked
+   * - 4
+     - the script file was edited while the run started, and it read a
+       broken line; the slew repair was also missing (the base layout had
+       67 slew misses)
+     - slew repair added; no edit during a run
+   * - 5
+     - slew repair after the setup sizing stopped on a resized cell's net
+       whose global route no longer reached its pin (RSZ-0074), also with
+       the dirty nets routed again first
+     - slew repair first, then setup sizing
+
+The database that it wrote (``5_4_eco_delay.odb``) has 36 slew buffers and 9
+resized cells from the slew repair (70 violations at the flow's corners),
+349 cells resized by the setup repair (95 up, 254 threshold swaps) and 521
+hold delay buffers on 439 endpoints (5 capped by setup). Its own estimate,
+the routed extraction on untouched nets and placement estimates on the new
+ones, read setup -13.4 ps on ``scan_out[35]``, which one late resize took
+from +7.8 ps (the attempt without slew repair ended at +1.6 ps with 691
+resizes), and hold -1.1 ps.
+
+The incremental route took the wires of 1,276 changed nets and of 15,692
+signal nets within 1 um of a changed cell. Its first try was ended by the
+kernel for memory at 35.7 GB, beside the base layout's sign-off run. The
+second reached 33,893 violations after the first pass and 4,350 after the
+second, then stopped on a pin without access point
+(``u_spine.u_xbar.g_input[2].u_skid.count[0]``'s scan enable, DRT-1231); the
+script removed that net's wires and started the router again from its first
+pass, and the route was stopped there for the session's time. So the ECO
+layout has no route, no GDS and no fresh read, and the delivered top is the
+base layout. The router's passes took 13 and 14 minutes at 14 threads,
+about as long as a full route's, since the 1 um halo took in 17,000 nets.
+
+Open after this run: the ECO route (a halo that reaches the scan enable
+pins beside new cells, or those nets cleared before the route), the top's
+port register skew and clock slew (the ECO leaves the tree as it is), a top
+floorplan on the delivered slice's LEF, and a whole sign-off run.
+
+Own checks on the base layout
+-----------------------------
+
+Run on the routed base layout's netlist with the delivered slice netlist
+(run ``rbd_slice_bank_clocks``):
+
+- ``scripts/scan_shift.sh``: SCAN SHIFT PASS, all 59 chains (lengths 722 to
+  737, 43,151 flops; the 23 spine chains match the stitch report), chain 17
+  through slice 1's ring domain among them; build 583 s.
+- ``scripts/reset_x.sh``: RESET X PASS at the top (0 of 14 control outputs
+  unknown after a 40 ns reset) and on the slice netlist.
+- ``make scan-isolation``: PASS at both levels (59 scan input loads and
+  16,627 scan enable pins checked at the top).
+
+Not run on this layout: flat timing across both levels, the layout check and
+the IR sum (no top IR figure, since the sign-off run stopped before ir).

@@ -30,3 +30,6 @@ rbd_top_eco,rbd_top,5_4_eco_func,-0.0302,-0.05,0.0012,,,
 rbd_top_eco,rbd_top,5_4_eco_shift,-0.0655,-0.07,0.0025,,,
 rbd_slice_bank_clocks,rbd_slice,signoff,0.0154,0.0,0.0012,0,0,5310
 rbd_top_grt_again,rbd_top,5_1_grt_gate,-0.0138,-0.0718,-0.0659,0,,
+rbd_top_fifth_route,rbd_top,5_1_grt_gate,-0.0075,,-0.0031,0,,
+rbd_top_fifth_route,rbd_top,6_final_fresh_read,-0.0707,-2.41,-0.0193,,0,
+rbd_top_fifth_route,rbd_top,5_4_eco_delay,-0.0134,-0.0134,-0.0011,,,

@@ -4,19 +4,16 @@
 # mux's selects rather than on the ports: the gates then pass the clock, and the registers
 # behind them keep their hold checks. Hold does not depend on the 10 ns shift period, so the
 # flow's clocks stay as they are.
-# The func constraints also cut hold from scan_in and bound its setup to one period, since
-# only shift uses it, so both are lifted for the shift pass: in run rbd_top_fourth_route no
-# repair saw those paths, and the shift read at global route had scan_in hold misses of up to
-# -121 ps at SS.
+# The func constraints also cut every path from scan_in, which only shift uses, so the cut
+# is lifted for the shift pass: in run rbd_top_fourth_route no repair saw those paths, and the
+# shift read at global route had scan_in hold misses of up to -121 ps at SS.
 proc shift_constants {value} {
   if {$value eq "on"} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     unset_path_exceptions -from [get_ports {scan_in[*]}]
   } else {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    # As the func constraints have them (rbd_top.sdc, SCAN).
-    set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 909
-    set_false_path -hold -from [get_ports {scan_in[*]}]
+    set_false_path -from [get_ports {scan_in[*]}]
   }
   set scan_enables {}
   foreach pin [get_pins -hierarchical */SE] {

@@ -57,9 +57,10 @@ of memory. Its finished checks found the misses that
 (59.9 ps against 45.45 ps at SS, 112 of 612 port registers), clock slew at
 TT on five pins of one crossbar skid entry (118.1 ps against 60 ps), the
 slice abstract in the top's database older than the delivered slice (pin
-VSS), and before the ECO slew and slack. Grid, crossings and constrained
-failures of that run are fixed in the flow, the ECO and the SDC, not yet
-confirmed by signoff. The routed top of run `rbd_top_third_route` (first
+VSS), two ring-domain scan inputs whose `scan_in` paths have no bound in
+func and bist (constrained), and before the ECO slew and slack. Its grid and
+crossings failures are fixed in the flow, the ECO and the sign-off
+configuration, not yet confirmed by signoff. The routed top of run `rbd_top_third_route` (first
 slice outline) is no longer the delivered top; its record stays in
 [runs/rbd_top_third_route.rst](runs/rbd_top_third_route.rst).
 
@@ -88,16 +89,16 @@ signed off (run `rbd_slice_bank_clocks`); the table's slice rows give that run.
 | Slice IR drop | at most 0.8% | 0.45% (VSS), 0.40% (VDD) | same run |
 | Slice power, workload at TT | no bound | 43.7 mW | same run |
 | Slice utilization | 54% at RTL freeze | about 53.2% at 114.048 x 190.08 um (die area 21,678 um2, goal at most 21,700) | same run |
-| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | -12.7 ps placed, ideal clocks, 15 endpoints, TNS -0.08 ns (was -370.5 ps at commit 3036cbf, run `rbd_top_first_route`); **-373.7 ps** routed on a scan input path, 1,344 endpoints, and about -140 ps on functional paths (spill queue, crossbar lanes; flat timing); ECO round before its route, scan input paths false: -30.2 ps, TNS -0.05 ns by its repair stage, -71.5 ps (and -159.0 ps on `scan_out[17]`) on a fresh read (run `rbd_top_eco`) | run `rbd_top_third_route` (placement read in func and bist; `signoff run`), [runs/rbd_top_map_at_push.rst](runs/rbd_top_map_at_push.rst) |
-| Top hold WNS, every mode and corner | at least 0 | **-57.4 ps** at SS, **-54.0 ps** at FF in func and bist, worst on scan inputs; **-138.7 ps** at SS and **-103.6 ps** at FF in shift; after hold repair at the tree (11,825 buffers); ECO round before its route: +1.2 ps in func, +2.5 ps in shift by its repair stages (2,449 hold buffers), -59.2 ps in shift on a fresh read (run `rbd_top_eco`) | run `rbd_top_third_route` |
-| Top port register skew | at most 45.45 ps | pass (`signoff run`); the own check across levels reads 57 to 132 ps at SS between the slices and the spine | run `rbd_top_third_route` |
-| Top global and detailed route | no overflow; no violations, every net routed | 0 overflow (30.65% of M2 to M7); 0 violations, 1,344,453 um of wire; 2,092 cluster port nets joined by abutment of the port and slice pins | run `rbd_top_third_route` |
-| Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | drc (274 of 1,368 windows), LVS, equivalence, RTL match, crossings, 16 gate runs and grid pass; **structure fails** (undriven input of the ring clock mux copy) | run `rbd_top_third_route`, whole `signoff run --record` |
-| Top IR drop; both levels added | at most 2.2%; at most 3% | 2.093%; 2.599% (`scripts/ir_sum.py`) | run `rbd_top_third_route`, run `rbd_slice_eco` |
-| Top power, workload at TT | no bound | 218.3 mW, of which 176.2 mW in the four slices | run `rbd_top_third_route` |
-| Flat timing across both levels, every mode, SS and FF | no violation | **fails**: func SS setup -323.8 ps, hold -90.9 ps; func FF hold -60.2 ps; shift SS setup -205.7 ps, hold -138.7 ps; shift FF hold -103.6 ps | `make flat-timing`, run `rbd_top_third_route` |
-| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723; `scripts/scan_shift.sh` shifts 58 of the 59 chains of the routed top and **fails** on chain 17 (slice 1's ring clock on the mux copy) | runs `rbd_slice_eco`, `rbd_top_third_route` |
-| Four-state reset run | no control output unknown | slice pass; top pass | `scripts/reset_x.sh`, runs `rbd_slice_eco`, `rbd_top_third_route` |
+| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | route gate -7.5 ps (global route, all six sessions pass); routed base layout **-70.7 ps**, 187 endpoints, TNS -2.41 ns, and `scan_out[17]` -14.3 ps (fresh read and the stopped `signoff run`); ECO database -13.4 ps in its own estimate, not routed | run `rbd_top_fifth_route` |
+| Top hold WNS, every mode and corner | at least 0 | route gate -3.1 ps at FF, +5.7 to +10.8 ps at SS; routed base layout **-19.3 ps** at FF (131 endpoints under 0) and **-2.2 ps** at TT in every mode, +5.7 ps at SS; ECO database -1.1 ps in its own estimate, not routed | run `rbd_top_fifth_route` |
+| Top port register skew | at most 45.45 ps | **59.9 ps** at SS, 54.2 ps at TT, 52.3 ps at FF (112 of 612 port registers over at SS) | run `rbd_top_fifth_route`, base layout (stopped `signoff run`) |
+| Top global and detailed route | no overflow; no violations, every net routed | 0 overflow (28.86% of M2 to M7); 0 violations, 1,419,223 um of wire, 1,347,936 vias | run `rbd_top_fifth_route` |
+| Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | LVS, equivalence, RTL match, 16 gate runs, routing, SDC and power pass; drc not reached (run stopped); **grid** (2,092 dont_touch port buffers on no supply net), **crossings** (`scan_in` to the slices' scan inputs unlisted), **constrained** (two ring-domain scan inputs unbounded) and **macros** (older slice abstract in the top's database) fail; grid and crossings are fixed in the flow, the ECO and the sign-off configuration and not yet confirmed, constrained and macros are open | run `rbd_top_fifth_route`, base layout (stopped `signoff run`) |
+| Top IR drop; both levels added | at most 2.2%; at most 3% | not measured on the new floorplan; 2.093% and 2.599% on the first floorplan (run `rbd_top_third_route`) | run `rbd_top_third_route`, run `rbd_slice_eco` |
+| Top power, workload at TT | no bound | not measured on the new floorplan; 218.3 mW on the first (176.2 mW in the four slices) | run `rbd_top_third_route` |
+| Flat timing across both levels, every mode, SS and FF | no violation | not run on the new floorplan; **failed** on the first (func SS setup -323.8 ps) | `make flat-timing`, run `rbd_top_third_route` |
+| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723; `scripts/scan_shift.sh` shifts all 59 chains of the routed top (43,151 flops) | runs `rbd_slice_eco`, `rbd_top_fifth_route` (base layout) |
+| Four-state reset run | no control output unknown | slice pass; top pass (0 of 14 control outputs unknown after a 40 ns reset) | `scripts/reset_x.sh` on the delivered netlists: runs `rbd_slice_bank_clocks` (slice) and `rbd_top_fifth_route` (top, base layout) |
 | Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,471 | run `rbd_slice_bank_clocks` (`signoff` size) |
 | Top (spine) cells | at most 164,000 (twice the 82,000 that the first synthesis of the frozen RTL gave; the plan's 32,000 became about 82,000 with the 256-bit pipeline and crossbar queues, bin-table lookups and snapshot copies) | 82,043 at synthesis, 72,052 in the routed netlist of run `rbd_top_third_route`, buffers and ties aside | runs `rbd_top_map_at_push`, `rbd_top_third_route` |
 
