@@ -167,7 +167,9 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        the tap that levels their registers, with delay steps where no tap is
        early enough; the spine is levelled with the slices' view insertion.
      - ``flow/rbd_top/clock_report.tcl`` in runs ``rbd_top_clock_trunk``
-       (trials) and ``rbd_top_fourth_route``
+       (trials) and ``rbd_top_fourth_route``; on the routed top of run
+       ``rbd_top_fifth_route`` signoff read port register skew of 59.9 ps at
+       SS against 45.45 ps (112 of 612 port registers), which stays open
    * - C3
      - Repair ran at placement and then only in an ECO after routing, so
        detailed routing started about 140 ps short.

@@ -255,3 +255,18 @@ change only clock pin connections, one clock buffer's size and the ECO's
 sizing, which signoff's equivalence check covers on the delivered netlist;
 the capture was not run again on it. The top's gate run needs a routed top on
 this slice and was not run.
+
+The new top (run ``rbd_top_fifth_route``)
+-----------------------------------------
+
+The top's gate run on the routed base layout of run ``rbd_top_fifth_route``
+(top netlist MD5 17c4068071004b69cc63ca2df0ad88b4) with four copies of the
+delivered slice netlist (run ``rbd_slice_bank_clocks``, MD5
+d00d58bc606d56513509e07db85bedc8), ``scripts/bist_ring.sh rbd_top``::
+
+    build: 747.45 s, 3166 MB
+    clean     BIST RING PASS: 16 macros, results as expected (0.57 s, 16 MB)
+        FIGURE bist_cycles 1284
+    faults    BIST RING PASS: 16 macros, results as expected (1.08 s, 16 MB)
+    selftest  BIST RING FAIL: 3 errors (1.27 s, 16 MB)
+    BIST RING PASS: rbd_top gates, 16 macros clean and with one stuck-at fault each, BIST_CYCLES 1284, self-test fails on macros 0.1 2.3

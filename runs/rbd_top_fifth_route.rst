@@ -234,5 +234,14 @@ Run on the routed base layout's netlist with the delivered slice netlist
 - ``make scan-isolation``: PASS at both levels (59 scan input loads and
   16,627 scan enable pins checked at the top).
 
-Not run on this layout: flat timing across both levels, the layout check and
-the IR sum (no top IR figure, since the sign-off run stopped before ir).
+- ``scripts/bist_ring.sh rbd_top`` (ring-driven BIST at gates, top netlist
+  MD5 17c4068071004b69cc63ca2df0ad88b4 with four copies of the slice netlist
+  MD5 d00d58bc606d56513509e07db85bedc8): BIST RING PASS, 16 macros clean and
+  with one stuck-at fault each, BIST_CYCLES 1284, self-test fails on macros
+  0.1 and 2.3 as it must; build 747 s.
+- ``make flat-timing`` (both netlists, SPEF for each slice copy): see the
+  section below.
+
+Not run on this layout: the layout check and the IR sum (no top IR figure,
+since the sign-off run stopped before ir).
+

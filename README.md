@@ -131,11 +131,11 @@ Debian's `rumur`.
 one, as the run records say. Without the pending rows it ends SIGNOFF FAIL
 at the top.
 
-A clean clone of commit 5dfb85c passed `bash .ci/run` with HOME unset (all
-four sequences) in 28 minutes on a machine shared with two timing sessions;
-the 16 and 48 bin check took 1,513 s of that and the top's sign-off run with
-its mutants 898 s. Later commits change only the README and run records. So
-the suite is over its 20-minute aim, well within the 180-minute limit.
+A clean clone of commit d7a6a06 passed `bash .ci/run` with HOME unset (all
+five sequences) in about 18 minutes, beside a scan shift and a flat timing
+run; the top's sign-off run with its mutants took 651 s of that and the
+slice flow through placement 640 s. The commits after it take back one SDC
+change (to the form that earlier clean clones passed) and change records.
 
 ## Layout
 
