@@ -245,3 +245,33 @@ Run on the routed base layout's netlist with the delivered slice netlist
 Not run on this layout: the layout check and the IR sum (no top IR figure,
 since the sign-off run stopped before ir).
 
+
+Flat timing
+-----------
+
+``make flat-timing NUM_CORES=4`` (``scripts/flat_timing.tcl``: the top's
+final netlist and four copies of the delivered slice netlist, each with its
+SPEF, the sign-off SDC, one session a mode and corner, about 4 to 5 minutes
+each)::
+
+    func  SS setup -116.0 ps (206 endpoints, TNS -2.79 ns)  hold  +5.7 ps
+    func  FF setup  +44.8 ps                                  hold -19.3 ps (147)
+    bist  SS and FF as func
+    shift SS setup +420.9 ps                                  hold -74.2 ps (342)
+    shift FF setup +583.1 ps                                  hold -15.6 ps (228)
+
+Against the per-level read the flat func setup adds one path,
+``scan_out[16]`` at -116.0 ps from a register inside a slice (the view gave
+the slice's output paths less delay); the rest are the spine paths above.
+The shift misses at SS lie inside the slices, at the first stages of the
+event synchronizers (``u_event_bist_done``, ``u_event_snapshot_done``), which
+shift clocks from core_clk on both sides; the slice's own sign-off run read
+them with the slice's port budgets and passed. Every slice boundary path has
+positive slack in every session (``boundary_*.txt``).
+
+Before it, a trial SDC with a one-period bound from ``scan_in`` read
+-566.9 ps at func SS on ``scan_in`` paths into the slices' scan inputs, and
+was taken back (see the sign-off section above).
+
+CI on clean clones of commits d7a6a06 and 18e2768 (HOME unset): all five
+sequences pass, about 18 minutes each.

@@ -96,7 +96,7 @@ signed off (run `rbd_slice_bank_clocks`); the table's slice rows give that run.
 | Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | LVS, equivalence, RTL match, 16 gate runs, routing, SDC and power pass; drc not reached (run stopped); **grid** (2,092 dont_touch port buffers on no supply net), **crossings** (`scan_in` to the slices' scan inputs unlisted), **constrained** (two ring-domain scan inputs unbounded) and **macros** (older slice abstract in the top's database) fail; grid and crossings are fixed in the flow, the ECO and the sign-off configuration and not yet confirmed, constrained and macros are open | run `rbd_top_fifth_route`, base layout (stopped `signoff run`) |
 | Top IR drop; both levels added | at most 2.2%; at most 3% | not measured on the new floorplan; 2.093% and 2.599% on the first floorplan (run `rbd_top_third_route`) | run `rbd_top_third_route`, run `rbd_slice_eco` |
 | Top power, workload at TT | no bound | not measured on the new floorplan; 218.3 mW on the first (176.2 mW in the four slices) | run `rbd_top_third_route` |
-| Flat timing across both levels, every mode, SS and FF | no violation | not run on the new floorplan; **failed** on the first (func SS setup -323.8 ps) | `make flat-timing`, run `rbd_top_third_route` |
+| Flat timing across both levels, every mode, SS and FF | no violation | **fails** in all six sessions: func and bist SS setup -116.0 ps (206 endpoints), FF hold -19.3 ps (147); shift SS hold -74.2 ps (342, at the slices' event synchronizer first stages), shift FF hold -15.6 ps (228) | `make flat-timing`, run `rbd_top_fifth_route` (base layout) |
 | Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723; `scripts/scan_shift.sh` shifts all 59 chains of the routed top (43,151 flops) | runs `rbd_slice_eco`, `rbd_top_fifth_route` (base layout) |
 | Four-state reset run | no control output unknown | slice pass; top pass (0 of 14 control outputs unknown after a 40 ns reset) | `scripts/reset_x.sh` on the delivered netlists: runs `rbd_slice_bank_clocks` (slice) and `rbd_top_fifth_route` (top, base layout) |
 | Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,471 | run `rbd_slice_bank_clocks` (`signoff` size) |
