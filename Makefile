@@ -51,10 +51,10 @@ signoff-ci-slice:
 # FULL BUILD AND SIGN-OFF
 # Both levels from RTL to GDS, signoff at both levels, then the project's own checks of what
 # signoff does not measure. signoff's verdicts are in build/signoff/<level>/report.json.
-# The delivered slice is the ECO round on its routed base run; the top is its base run until
-# its ECO stage (make -f flow/flow.mk top-eco) has routed and signed off.
+# The delivered slice is the ECO round on its routed base run, and the delivered top the ECO
+# stage on its routed base run (make -f flow/flow.mk top-eco).
 RBD_FINAL_SLICE = $(RBD_BUILD)/rbd_slice/results/asap7/rbd_slice/eco
-RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/base
+RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/eco
 RBD_OWN = $(RBD_BUILD)/checks-own
 
 .PHONY: signoff layouts signoff-runs own-checks flat-timing layout-check ir-sum scan-shift reset-x
@@ -69,6 +69,7 @@ layouts:
 	$(MAKE) -f flow/flow.mk slice-eco
 	$(MAKE) -f flow/flow.mk slice-views RBD_VIEW_SOURCE=eco
 	$(MAKE) -f flow/flow.mk top-final RBD_VIEW_SOURCE=eco
+	$(MAKE) -f flow/flow.mk top-eco RBD_VIEW_SOURCE=eco
 
 signoff-runs:
 	signoff run signoff/rbd_slice.toml -D build=$(RBD_BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/rbd_slice

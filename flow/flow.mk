@@ -210,12 +210,13 @@ top-final: top-route
 # A round on the routed top, as a flow variant beside the base run. The route gate's sessions
 # read the routed top one mode and corner a session with the final report's extraction and
 # list the hold misses; eco_delay.tcl puts delay buffers in front of them (and sizes for setup
-# when func at SS misses); eco_route.tcl reroutes the changed nets and their neighbours within
-# 1 um; the final report and the GDS follow. top-eco-check reads the result again in every
+# when func at SS misses); eco_route.tcl updates the global route of the changed nets and then
+# routes every signal net afresh (RBD_ECO_ROUTE=all, the reason is in the script); the final
+# report and the GDS follow. top-eco-check reads the result again in every
 # mode and corner on its own extraction.
 RBD_TOP_ECO_RESULTS = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/$(RBD_ECO_VARIANT)
 RBD_TOP_ECO = $(call ORFS,rbd_top) FLOW_VARIANT=$(RBD_ECO_VARIANT) \
-	RBD_ECO_SOURCE=$(call RBD_RESULTS,rbd_top) RBD_ECO_HALO=1
+	RBD_ECO_SOURCE=$(call RBD_RESULTS,rbd_top) RBD_ECO_HALO=0 RBD_ECO_ROUTE=all
 RBD_ECO_LISTS = $(RBD_BUILD)/rbd_top/eco_lists
 RBD_ECO_CHECK = $(RBD_BUILD)/rbd_top/eco_check
 .PHONY: top-eco top-eco-check

@@ -252,8 +252,12 @@ second round's netlist (commit 1da31e1) and passed: 1,820, 1,820, 1,820 and
 1,848 captured bits for banks 0 to 3, none wrong or unknown, 312 to 394 s a
 bank, and its self-test fails without the bypass. The rounds after the second
 change only clock pin connections, one clock buffer's size and the ECO's
-sizing, which signoff's equivalence check covers on the delivered netlist;
-the capture was not run again on it. The top's gate run needs a routed top on
+sizing, which signoff's equivalence check covers on the delivered netlist.
+The capture was then run on the delivered netlist itself (MD5
+d00d58bc606d56513509e07db85bedc8), ``make bank-capture`` at commit d17ad02,
+and passed: 1,820, 1,820, 1,820 and 1,848 captured bits for banks 0 to 3,
+none wrong or unknown, 338 to 355 s a bank; its self-test without the bypass
+read 1,036 of 1,820 bits wrong or unknown and failed, as it must. The top's gate run needs a routed top on
 this slice and was not run.
 
 The new top (run ``rbd_top_fifth_route``)

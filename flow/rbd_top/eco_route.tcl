@@ -6,6 +6,59 @@ read_db $::env(RBD_ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
+# SLICE ABSTRACT
+# The top's floorplan read the abstract of an earlier slice run, whose pin VSS has its M5
+# strap ends on the south edge 0.9 um west of where the delivered slice has them (signoff
+# macros, run rbd_top_fifth_route's base layout; the signal pins and obstructions agree).
+# Before a whole route the four slices take the abstract of the slice views that this run
+# reads, so that the router works against the delivered slice's shapes.
+proc master_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend shapes [list OBS [[$box getTechLayer] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lsort $shapes
+}
+if {[env_var_equals RBD_ECO_ROUTE all]} {
+  set old_slice [[ord::get_db] findMaster rbd_slice]
+  set slice_lib [odb::read_lef [ord::get_db] $::env(RBD_SLICE_VIEWS)/rbd_slice.lef]
+  set new_slice [$slice_lib findMaster rbd_slice]
+  if {$new_slice eq "NULL"} {
+    error "no rbd_slice in $::env(RBD_SLICE_VIEWS)/rbd_slice.lef"
+  }
+  set old_shapes [master_shapes $old_slice]
+  set new_shapes [master_shapes $new_slice]
+  set differ 0
+  foreach shape $old_shapes {
+    if {[lsearch -exact -sorted $new_shapes $shape] < 0} {
+      incr differ
+    }
+  }
+  foreach shape $new_shapes {
+    if {[lsearch -exact -sorted $old_shapes $shape] < 0} {
+      incr differ
+    }
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $old_slice} continue
+    if {![$inst swapMaster $new_slice]} {
+      error "[$inst getName] could not take the slice abstract of $::env(RBD_SLICE_VIEWS)"
+    }
+    incr swapped
+  }
+  puts "ECO: $swapped slices take the abstract of $::env(RBD_SLICE_VIEWS) ($differ shapes differ)"
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -31,7 +84,10 @@ foreach net [$source_block getNets] {
 }
 odb::dbDatabase_destroy $source_db
 
-global_route -start_incremental
+set whole [env_var_equals RBD_ECO_ROUTE all]
+if {!$whole} {
+  global_route -start_incremental
+}
 
 # CHANGED NETS
 # A threshold swap keeps the cell's footprint and pins, so it needs no new wires. The first
@@ -79,11 +135,12 @@ foreach net [$block getNets] {
     }
   }
   if {!$changed} continue
+  incr rerouted
+  if {$whole} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   mark_net $net
-  incr rerouted
 }
 puts "ECO: [dict size $touched_cells] cells new, resized or moved; $rerouted nets rerouted"
 
@@ -134,7 +191,51 @@ foreach inst [expr {[llength $areas] ? [$block getInsts] : {}}] {
 }
 puts "ECO: wires of $neighbour_nets neighbouring nets removed"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# WHOLE ROUTE
+# With the untouched nets' wires kept, the detailed router still worked over the whole die in
+# its first two passes (33,893 violations after pass 0 against 44,746 in the base layout's
+# full route, 15 and 19 minutes) and then, in pass 2, ripped up untouched nets around the ECO's
+# cells and stopped on a pin of an untouched register (DRT-1231, the scan enable pin of a
+# crossbar skid counter, run rbd_top_fifth_route). With RBD_ECO_ROUTE=all every signal net
+# loses its wires and the design is routed afresh, global route first, which takes about as
+# long and leaves no wire that the router did not lay itself. The global route is whole too:
+# the incremental one, in a session of its own after the ECO's, gave no guides to the 557 nets
+# that the ECO had created, since its net list comes from the guides read back, and the
+# detailed router left 202 of them unrouted after 67 minutes (run rbd_top_eco_route, first
+# attempt). The routing layers and their adjustments are kept in the database.
+if {$whole} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "ECO: wires of all $cleared signal nets removed for a whole route"
+  set access_args {}
+  if {[env_var_exists_and_non_empty dbProcessNode]} {
+    lappend access_args -db_process_node $::env(dbProcessNode)
+  }
+  pin_access {*}$access_args
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
+
+# Every signal net with two pins or more must have guides, or the detailed router leaves it
+# unrouted only at its end.
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "[llength $unguided] nets have no route guides after the global route, among them [lrange $unguided 0 4]"
+}
+puts "ECO: every signal net has route guides"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 
 # DETAILED ROUTE

@@ -80,8 +80,16 @@ set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 if {$mode in {func bist}} {
   # No register loads scan_in while scan_en is held at 0: its loads are scan inputs alone and
-  # every SE pin is on scan_en (make scan-isolation checks both final netlists).
-  set_false_path -from [get_ports {scan_in[*]}]
+  # every SE pin is on scan_en (make scan-isolation checks both final netlists). Into core_clk
+  # registers the paths are false.
+  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks core_clk]
+  # Some chains start at a ring_clk register, and a false path left those core_clk to ring_clk
+  # crossings with no bound (signoff constrained, run rbd_top_fifth_route's base layout). They
+  # get the ring period from the port, latency aside: a bound of one core period counted the
+  # port's input delay from the mean core_clk register arrival and read -566.9 ps in flat
+  # timing on paths that are dead while scan_en is 0 (same run).
+  set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk] 5000
+  set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
 }
 
 # RESETS
