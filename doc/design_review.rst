@@ -230,16 +230,26 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
    * - C7
      - The ECO's detailed route stopped on DRT-1231 beside new cells.
      - medium
-     - Open at the top. The slice's ECO round met it three times on
-       untouched scan pins beside new cells (run ``rbd_slice_outline``); it
-       now reroutes the signal nets of every cell within 3 um of a changed
-       one and retries with the named pins' nets cleared, and both ECO
-       rounds of run ``rbd_slice_bank_clocks`` routed clean at the first
-       attempt.
-       The top's ECO reroutes the changed nets and the signal nets within
-       1 um of a changed cell (15,692 nets), with the same retry.
-     - run ``rbd_slice_bank_clocks``; run ``rbd_top_fifth_route`` (top ECO,
-       see its record for the route's outcome)
+     - The slice's ECO round met it three times on untouched scan pins
+       beside new cells (run ``rbd_slice_outline``); it now reroutes the
+       signal nets of every cell within 3 um of a changed one and retries
+       with the named pins' nets cleared, and both ECO rounds of run
+       ``rbd_slice_bank_clocks`` routed clean at the first attempt. At the
+       top, keeping the untouched wires saved no router time (the router
+       worked over the whole die in every pass) and ended on DRT-1231 in
+       pass 2 on an untouched skid counter's scan enable pin; the
+       incremental global route in a session of its own then left the
+       ECO's 557 new nets without guides. The top's ECO stage
+       (``flow/rbd_top/eco_route.tcl``, ``RBD_ECO_ROUTE=all``) now removes
+       every signal wire, runs pin access and a whole global route, stops
+       if any net lacks guides, and routes in detail on the ECO's placement
+       with the slices on the delivered slice abstract. It completed with 0
+       violations, and its layout is the delivered top. The whole route
+       moves timing away from the ECO's own estimate (setup -44.8 ps and
+       hold -29.9 ps in the fresh read against -13.4 ps and -1.1 ps), so
+       the stage does not close timing by itself.
+     - run ``rbd_slice_bank_clocks``; run ``rbd_top_eco_route`` (three
+       route attempts, fresh read of the result)
    * - C8
      - The slice's SDC bounded its resets from the mean register arrival,
        the top's from the clock edge.

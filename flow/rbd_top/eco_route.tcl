@@ -7,64 +7,11 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
 # SLICE ABSTRACT
-# The top's floorplan read the abstract of an earlier slice run, whose pin VSS has its M5
-# strap ends on the south edge 0.9 um west of where the delivered slice has them (signoff
-# macros, run rbd_top_fifth_route's base layout; the signal pins and obstructions agree).
 # Before a whole route the four slices take the abstract of the slice views that this run
-# reads, so that the router works against the delivered slice's shapes.
-proc master_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    lappend shapes [list OBS [[$box getTechLayer] getName] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  lsort $shapes
-}
+# reads, so that the router works against the delivered slice's shapes (slice_abstract.tcl).
 if {[env_var_equals RBD_ECO_ROUTE all]} {
-  set old_slice [[ord::get_db] findMaster rbd_slice]
-  set slice_lib [odb::read_lef [ord::get_db] $::env(RBD_SLICE_VIEWS)/rbd_slice.lef]
-  set new_slice [$slice_lib findMaster rbd_slice]
-  if {$new_slice eq "NULL"} {
-    error "no rbd_slice in $::env(RBD_SLICE_VIEWS)/rbd_slice.lef"
-  }
-  set old_shapes [master_shapes $old_slice]
-  set new_shapes [master_shapes $new_slice]
-  set differ 0
-  foreach shape $old_shapes {
-    if {[lsearch -exact -sorted $new_shapes $shape] < 0} {
-      incr differ
-    }
-  }
-  foreach shape $new_shapes {
-    if {[lsearch -exact -sorted $old_shapes $shape] < 0} {
-      incr differ
-    }
-  }
-  set swapped 0
-  foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $old_slice} continue
-    if {![$inst swapMaster $new_slice]} {
-      error "[$inst getName] could not take the slice abstract of $::env(RBD_SLICE_VIEWS)"
-    }
-    incr swapped
-  }
-  puts "ECO: $swapped slices take the abstract of $::env(RBD_SLICE_VIEWS) ($differ shapes differ)"
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  lsort $pins
+  source $::env(RBD_FLOW)/rbd_top/slice_abstract.tcl
+  rbd_slice_abstract_take $::env(RBD_SLICE_VIEWS)/rbd_slice.lef
 }
 
 # SOURCE
