@@ -14,10 +14,10 @@ Floorplan figures
 =================
 
 The outline figures below are the only place where this document gives
-them. They come from the delivered layouts of runs ``rbd_slice_eco`` and
-``rbd_top_third_route``, as the checks of ``make handoff`` read them (see
-Views). The bump array is what ``flow/rbd_top/pdn.tcl`` derives from the
-die.
+them. They come from the delivered layouts of runs ``rbd_slice_bank_clocks``
+(slice) and ``rbd_top_eco_route`` (top), as the checks of ``make handoff``
+read them and as the top's abstract gives its pins (see Views). The bump
+array is what ``flow/rbd_top/pdn.tcl`` derives from the die.
 
 .. list-table::
    :header-rows: 1
@@ -27,35 +27,33 @@ die.
      - Figure
      - Run
    * - Slice outline
-     - 107.136 x 181.44 um
-     - ``rbd_slice_eco``
+     - 114.048 x 190.08 um
+     - ``rbd_slice_bank_clocks``
    * - Die
-     - 352.512 x 371.52 um
-     - ``rbd_top_third_route``
+     - 376.704 x 388.80 um
+     - ``rbd_top_eco_route``
    * - Slice origins
-     - ``u_slice0`` (0, 0) R0, ``u_slice1`` (0, 190.08) R0, ``u_slice2``
-       (245.376, 0) MY, ``u_slice3`` (245.376, 190.08) MY, each the lower
-       left corner of the copy's box
-     - ``rbd_top_third_route``
+     - ``u_slice0`` (6.912, 0) R0, ``u_slice1`` (6.912, 198.72) R0,
+       ``u_slice2`` (255.744, 0) MY, ``u_slice3`` (255.744, 198.72) MY, each
+       the lower left corner of the copy's box; the port-buffer strips are
+       the 6.912 um between the slices and the west and east die edges
+     - ``rbd_top_eco_route``
    * - Sensor keep-out
-     - x 171.256 to 181.256 um, y 96.456 to 126.456 um
-     - ``rbd_top_third_route``
+     - x 183.352 to 193.352 um, y 101.64 to 131.64 um
+     - ``rbd_top_eco_route``
    * - Cluster pins
-     - y 53.1 to 128.3 um above the origin of the cluster's slice, on the
-       west edge for clusters 0 and 1 and the east edge for clusters 2 and 3
-     - both
+     - 525 pins a cluster on the die edge, pin centres at y 57.42 to
+       191.292 um for clusters 0 (west) and 2 (east) and y 197.532 to
+       331.308 um for clusters 1 (west) and 3 (east)
+     - ``rbd_top_eco_route``
    * - South pins
-     - x 108.156 to 239.696 um
-     - ``rbd_top_third_route``
+     - 824 pins, every pin but the cluster pins, pin centres at x 121.98
+       to 253.2 um
+     - ``rbd_top_eco_route``
    * - Bump array
-     - 8 x 9 bumps on a 40 um pitch, the south-west bump centred at
-       (36.256, 25.76) um
-     - ``rbd_top_third_route``
-
-The floorplan is being changed. The slice outline moves to 114.048 x 190.08
-um, and the top gets strips of port buffers along its west and east edges.
-The table will be updated from the runs that deliver those layouts, and
-every other section is written without outline figures.
+     - 9 x 9 bumps on a 40 um pitch, the south-west bump centred at
+       (28.352, 34.4) um
+     - ``rbd_top_eco_route``
 
 Views
 =====
@@ -111,22 +109,21 @@ rules. Every view comes from a committed script, and no view is committed.
 checksum of every file. ``make handoff-selftest`` shows every check failing
 on a bad input and on a missing file.
 
-The build folder ``build/handoff`` has not been written yet, since the final
-layouts are being built. The views and figures in this document come from
-a run on the slice of run ``rbd_slice_eco`` and the top of run
-``rbd_top_third_route`` (build folders ``build/rbd_slice_first`` and
-``build/rbd_top_third``), with the sign-off SDCs as committed at faf588d::
+``make handoff RBD_HANDOFF_THREADS=1`` was run at commit ec74e4e on the
+delivered layouts (slice: run ``rbd_slice_bank_clocks``, ECO round; top: run
+``rbd_top_eco_route``): the slice's views first, then the top's views and
+every check in about 20 minutes at one thread beside a sign-off run. The LEF and
+GDS checks pass at both levels (the top's GDS holds the merged slice layout,
+identical to the slice's, and nothing in the keep-out), the slice's Liberty
+passes at SS, TT and FF and the top's at SS (15 judged figures each within
+5 ps), and the SDC checks pass in every mode at both levels. The top's
+Liberty misses at TT and FF on ``scan_out[40]``, the model's late output
+5.7 and 6.0 ps under flat timing (693.2 against 698.9 ps, 568.2 against
+574.2 ps), as on the earlier layouts. ``make handoff-selftest`` passed on
+these views: every check failed on its bad input and on a missing file.
 
-    make handoff RBD_FINAL_SLICE=build/rbd_slice_first/results/asap7/rbd_slice/eco \
-      RBD_FINAL_TOP=build/rbd_top_third/results/asap7/rbd_top/base \
-      RBD_HANDOFF=/var/cache/rbd/handoff HANDOFF_SLICE_SDC=... HANDOFF_TOP_SDC=...
-
-The views were written at commit faf588d, in 16 minutes at two threads with
-the checks, while the top's build folder was still ``build/rbd_top``. The
-checks and ``make handoff-selftest`` were run again at commit 91617ab, after
-the self-test had shown that the first GDS check passed a slice with a shape
-taken out, and after the slice's Liberty joined the check. Every check passes there except the
-top's Liberty at TT and FF (see Liberty), and the self-test passes.
+The earlier views came from the slice of run ``rbd_slice_eco`` and the top of
+run ``rbd_top_third_route``, at commits faf588d and 91617ab.
 
 GDS
 ---
@@ -697,9 +694,11 @@ Other budgets
 Not done
 ========
 
-- ``build/handoff`` has not been written from the final layouts.
-- The top's Liberty misses its check at TT and FF on ``scan_out[40]`` (5.2
-  and 6.1 ps), and its FF clock tree figures are not understood.
+- The top's Liberty misses its check at TT and FF on ``scan_out[40]`` (5.7
+  and 6.0 ps on the views of commit ec74e4e), and its FF clock tree figures
+  are not understood.
+- The delivered top is not signed off (see the README), so its views stand
+  for a layout with open timing rows.
 - The Liberty views hold no derate and no earliest clock-to-output (see
   Liberty).
 - The Liberty checks cover ten ports a level.

@@ -364,7 +364,7 @@ RBD_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.le
 # Arguments: level, extra LEFs, aspect, stage database, picture name.
 define RBD_PICTURE
 	mkdir -p $(RBD_CHECKS)
-	echo 'read_db $(call RBD_RESULTS,$(1))/$(4).odb; write_def $(RBD_CHECKS)/$(1)_$(5).def' > $(RBD_CHECKS)/$(1)_$(5)_def.tcl
+	echo 'read_db $(if $(6),$(6),$(call RBD_RESULTS,$(1)))/$(4).odb; write_def $(RBD_CHECKS)/$(1)_$(5).def' > $(RBD_CHECKS)/$(1)_$(5)_def.tcl
 	openroad -exit -no_init $(RBD_CHECKS)/$(1)_$(5)_def.tcl > $(RBD_CHECKS)/$(1)_$(5)_def.log 2>&1
 	klayout -zz -r $(RBD_ROOT)/flow/scripts/layout_image.py -rd def=$(RBD_CHECKS)/$(1)_$(5).def \
 	  -rd lefs="$(RBD_LEFS) $(2)" -rd png=$(RBD_ROOT)/runs/$(1)_$(5).png -rd aspect=$(3)
@@ -381,8 +381,9 @@ picture-top:
 picture-slice-routed:
 	$(call RBD_PICTURE,rbd_slice,,1.69,6_final,routed)
 
+# The delivered top: the ECO stage's layout.
 picture-top-routed:
-	$(call RBD_PICTURE,rbd_top,$(RBD_VIEWS)/rbd_slice.lef,1.05,6_final,routed)
+	$(call RBD_PICTURE,rbd_top,$(RBD_VIEWS)/rbd_slice.lef,1.05,6_final,routed,$(RBD_TOP_ECO_RESULTS))
 
 # BUMP SOURCES
 # Prints the [power] sources of signoff/rbd_top.toml from the top's floorplan.

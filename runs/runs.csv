@@ -33,3 +33,5 @@ rbd_top_grt_again,rbd_top,5_1_grt_gate,-0.0138,-0.0718,-0.0659,0,,
 rbd_top_fifth_route,rbd_top,5_1_grt_gate,-0.0075,,-0.0031,0,,
 rbd_top_fifth_route,rbd_top,6_final_fresh_read,-0.0707,-2.41,-0.0193,,0,
 rbd_top_fifth_route,rbd_top,5_4_eco_delay,-0.0134,-0.0134,-0.0011,,,
+rbd_top_eco_route,rbd_top,5_1_grt_whole,,,,0,,
+rbd_top_eco_route,rbd_top,6_final_fresh_read,-0.0448,-1.29,-0.0299,,0,

@@ -16,7 +16,7 @@ The block is built in ASAP7 at 1.1 GHz as two levels: the hardened slice
 `rbd_top`, which holds the spine logic and the four slices on a
 376.704 x 388.80 um die.
 
-![Top routed, run rbd_top_fifth_route (base layout before its ECO)](runs/rbd_top_routed.png)
+![Top routed, run rbd_top_eco_route (the delivered ECO layout): the four slices west and east with their banks, the spine between them, the keep-out on the spine axis](runs/rbd_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the design review table is
@@ -32,37 +32,28 @@ the 21,700 um2 goal, setup +15.4 ps at SS, hold +1.2 ps at FF, port skew
 37.1 ps against 45.5 ps, IR drop 0.45% against 0.8%; the cells and banks
 take about 53.2% of the outline.
 
-**Top: routed on the new floorplan, not signed off** (run
-`rbd_top_fifth_route`, [runs/rbd_top_fifth_route.rst](runs/rbd_top_fifth_route.rst)).
-The die is 376.704 x 388.80 um (146,462 um2 against the 147,000 um2 goal),
-with the four slices of the 54% outline set in behind port-buffer strips
-(C1), the scripted clock trunk and branches (C2), repairs after the tree and
-after global route, a hold delay stage on the global route from the route
-gate's per-mode lists, and a route gate that passed in all six modes and
-corners before detailed routing (func SS setup -7.5 ps, hold no worse than
--3.1 ps; C3). The detailed route ended with no violation (1,419,223 um). The
-routed top read -70.7 ps of setup at SS and -19.3 ps of hold at FF (a fresh
-read of the final database, one mode and corner a session). The routed base
-layout is the delivered top. A scripted ECO stage on it
-(`make -f flow/flow.mk top-eco`: slew repair, setup sizing and per-mode hold
-delay, then an incremental route of the changed nets and their 1 um
-neighbours) wrote its repaired database (setup -13.4 ps and hold -1.1 ps in
-its own estimate, 36 slew buffers, 349 cells resized, 521 hold delay
-buffers), and its route was stopped for time: once when the kernel ended it
-for memory beside a sign-off run, once after a pin without access point
-(DRT-1231) restarted it. No whole `signoff run` has ended on the new top: the
-one on the base layout was stopped in drc when it and the ECO's route ran out
-of memory. Its finished checks found the misses that
-[signoff/pending](signoff/pending) lists: port register skew at the top
-(59.9 ps against 45.45 ps at SS, 112 of 612 port registers), clock slew at
-TT on five pins of one crossbar skid entry (118.1 ps against 60 ps), the
-slice abstract in the top's database older than the delivered slice (pin
-VSS), two ring-domain scan inputs whose `scan_in` paths have no bound in
-func and bist (constrained), and before the ECO slew and slack. Its grid and
-crossings failures are fixed in the flow, the ECO and the sign-off
-configuration, not yet confirmed by signoff. The routed top of run `rbd_top_third_route` (first
-slice outline) is no longer the delivered top; its record stays in
-[runs/rbd_top_third_route.rst](runs/rbd_top_third_route.rst).
+**Top: routed, not signed off** (runs `rbd_top_fifth_route` and
+`rbd_top_eco_route`, [runs/rbd_top_fifth_route.rst](runs/rbd_top_fifth_route.rst),
+[runs/rbd_top_eco_route.rst](runs/rbd_top_eco_route.rst)). The die is
+376.704 x 388.80 um (146,462 um2 against the 147,000 um2 goal), with the four
+slices of the 54% outline set in behind port-buffer strips (C1), the
+scripted clock trunk and branches (C2), repairs after the tree and after
+global route, a hold delay stage on the global route and a route gate that
+passed in all six modes and corners before detailed routing (C3). The base
+layout routed clean and read -70.7 ps of setup at SS and -19.3 ps of hold
+at FF. The scripted ECO stage on it (`make -f flow/flow.mk top-eco`: slew
+repair, setup sizing and per-mode hold delay, then a whole route of the ECO
+placement with the slices on the delivered slice abstract) completed with
+no routing violation (C7), and its layout is the delivered top. Its fresh
+read gives setup **-44.8 ps** at SS (129 endpoints) and hold **-29.9 ps** at
+FF in func and bist and -31.6 ps at FF in shift: the whole route laid every
+wire again, so repairs sized on the base layout's wires did not hold (the
+ECO's own estimate was -13.4 ps and -1.1 ps). Open at the top, as
+[signoff/pending](signoff/pending) lists: slack, slew on 47 pins at SS,
+port register skew and clock slew (no clock ECO has been made), and, among
+the own checks, flat timing and the layout check. The routed tops of runs
+`rbd_top_third_route` (first slice outline) and `rbd_top_fifth_route` (base
+layout) are no longer delivered; their records stay.
 
 RTL freeze is declared at commit 984803a. It moved there from commit 3036cbf
 when the crossbar was changed for the top's placed timing (map read at the
