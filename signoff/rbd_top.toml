@@ -37,8 +37,10 @@ name = "rbd_slice"
 lef = "$build/rbd_slice/views/rbd_slice.lef"
 gds = "$build/rbd_slice/results/asap7/rbd_slice/$slice_layout/6_final.gds"
 lib = { slow = "$build/rbd_slice/views/rbd_slice_slow.lib", fast = "$build/rbd_slice/views/rbd_slice_fast.lib", typical = "$build/rbd_slice/views/rbd_slice_typical.lib" }
-# The slice's own whole run, which signoff's levels check reads. Runs from a clean clone name
-# the build folder with -D build=..., where the clone itself has no build folder.
+# The slice's own whole run, which signoff's levels check reads. It counts only when that run
+# has the slice GDS among its inputs, which a run records when the GDS lies under its project
+# root: a clean clone needs the build folder linked in, not named by -D build (run
+# rbd_top_eco_route).
 report = "$build/signoff/rbd_slice/report.json"
 
 # Shift keeps the functional port figures, and the tester takes 40% of the period on the scan pins.
