@@ -169,7 +169,10 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
      - ``flow/rbd_top/clock_report.tcl`` in runs ``rbd_top_clock_trunk``
        (trials) and ``rbd_top_fourth_route``; on the routed top of run
        ``rbd_top_fifth_route`` signoff read port register skew of 59.9 ps at
-       SS against 45.45 ps (112 of 612 port registers), which stays open
+       SS against 45.45 ps (112 of 612 port registers), and 81.65 ps (144)
+       on the delivered ECO layout, whose whole route laid the clock nets
+       again (run ``rbd_top_eco_route``); it stays open, with no clock ECO
+       made
    * - C3
      - Repair ran at placement and then only in an ECO after routing, so
        detailed routing started about 140 ps short.
@@ -225,8 +228,10 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        slack, and ``make -f flow/flow.mk top-eco-check`` reads the result
        again in every mode and corner on its own extraction.
      - ``flow/rbd_top/shift_hold.tcl``, run ``rbd_slice_bank_clocks`` (slice
-       ECO), run ``rbd_top_fifth_route`` (top ECO and its fresh read); no
-       signoff run has ended on the top's ECO layout
+       ECO), run ``rbd_top_fifth_route`` (top ECO), run
+       ``rbd_top_eco_route`` (its routed result: the fresh read and the
+       whole signoff run agree, setup -44.8 ps and hold -29.9 ps, both
+       open)
    * - C7
      - The ECO's detailed route stopped on DRT-1231 beside new cells.
      - medium

@@ -103,3 +103,22 @@ line coverage 100%; drc (258 rules) and lvs clean. With the four banks
 layout check, which reads both levels, was not run, since the top on this
 slice is not routed. The first three rounds' signoff runs, on the same
 outline, ended SIGNOFF FAIL as described above.
+
+Release run
+-----------
+
+``signoff run signoff/rbd_slice.toml --release`` on the delivered slice,
+from a clean clone of commit 2e45d8a with the build folder linked in under
+the clone's root (8 jobs, ``build/signoff/rbd_slice``), ends **SIGNOFF
+PASS**: 29 checks pass, record among them (the run's figures lie within 2%
+of ``runs/signoff.csv``)::
+
+    SIGNOFF PASS rbd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the recorded ones: setup +15.4 ps, hold +1.2 ps, power
+43.7 mW, die area 21,678 um2. An earlier release run from a clone that named
+the build folder with ``-D build=`` (commit ec74e4e, folder
+``build/signoff/rbd_slice_release``) also passed, but like the recorded run
+it held no digest of the slice GDS among its inputs, since the GDS lay
+outside the clone; the top's levels check reads that digest (run
+``rbd_top_eco_route``). This run's report holds it.

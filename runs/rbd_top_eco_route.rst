@@ -142,3 +142,80 @@ delivered slice netlist (MD5 d00d58bc606d56513509e07db85bedc8):
 - ``make bist-ring-gates``: BIST RING PASS on the slice netlist and on the
   top (16 macros clean and with one stuck-at fault each, ``BIST_CYCLES``
   1,284, self-test fails on macros 0.1 and 2.3 as it must).
+
+Sign-off of the ECO layout
+--------------------------
+
+Whole ``signoff run signoff/rbd_top.toml --record`` from a clean clone of
+commit ec74e4e (``-D build=`` the build folder, 10 jobs, 3,523 s; the
+drc, routing and exceptions checks took longest). Verdict **SIGNOFF FAIL**:
+25 checks pass, slack, clocks and electrical are open on their pending
+rows, and levels failed::
+
+    PASS  size placement design structure bench grid coverage crossings
+          equiv gatesim macros power parasitics corners mutants rtl lvs ir
+          exceptions constrained sdc drc routing goals lock
+    OPEN  electrical  47 pins over 320 ps at SS (372.8 ps, _130396_/B2),
+                      12 at TT, 25 at FF
+    OPEN  slack       setup -44.8 ps at SS (129 of 35,392 endpoints);
+                      hold -29.9 ps at FF (283), -19.2 ps at TT, -0.8 ps at
+                      SS in func and bist; -31.6 ps at FF in shift (322);
+                      ring_out_data[4] output hold -1.7 ps at FF in shift
+    OPEN  clocks      port register skew 81.65 ps at SS against 45.45 ps
+                      (144 of 612; u_spine.u_xbar.g_output[0].lane_data[143]
+                      at 661.9 ps against a mean of 580.3 ps), 73.8 ps at TT,
+                      68.5 ps at FF; clock slew 110.6 ps at TT on
+                      u_spine.u_reentry_key.head_ray[12] (6 of 16,624 pins)
+    FAIL  levels      rbd_slice: no run of its own has judged this GDS
+
+Against the base layout's stopped run, grid (the port buffers' supplies),
+crossings (the ``scan_in`` entry), constrained (the ring-period bound from
+``scan_in``) and macros (the delivered slice abstract) now pass, and drc,
+which that run never reached, passes (0 violations on 297 of 1,482
+windows; 231,014 markers in 17 rules that stock blocks break too, which
+signoff does not judge). Port register skew is worse than the base layout's
+59.9 ps: the whole route laid the clock nets again too.
+
+levels failed because the run came from a clean clone with ``-D build=``
+naming the build folder outside the clone. signoff counts a slice run only
+if that run holds the slice GDS's digest among its inputs, and a run records
+a file there only when it lies under its project root; the slice's recorded
+run had been made the same way. With the slice's report missing, the top's
+power (43.1 mW) and IR drop (0.758% VDD, 0.735% VSS) count the spine alone.
+The fix is procedural: the release runs below come from clones with the
+build folder linked in, and ``signoff/rbd_top.toml`` names the slice's
+report.
+
+The recorded figures are in ``runs/signoff.csv``, committed with be58ac1.
+
+Layout check and flat timing
+----------------------------
+
+``make layout-check`` (``scripts/check_layout.tcl`` on both delivered
+layouts and the flat timing's port clock tables): LAYOUT CHECK FAIL, 25
+faults. Passing: the slice outline 114.048 x 190.08 um (aspect 1.667 against
+5:3), utilization 53.51% against 54%, both bank channels 47.548 um, SLVT at
+6.08% of the slice's cell area and 6.12% of the top's against 28%, every
+chain, and the 8.64 um channels between the slices. Failing::
+
+    macro_func into g_bank[1] slack 38.9 ps, g_bank[3] 32.1 ps, at least 45 ps
+      (the same in bist; from the bank's bist_select register to wd_in)
+    skew SS crossbar links 111.0 to 171.4 ps, limit 91 ps (all four slices)
+    skew SS cluster links 48.3 to 60.8 ps against the spine mean, limit 45 ps
+    skew FF crossbar output links 92.6 to 97.5 ps (slices 0 to 3), limit 91 ps
+
+The macro paths are inside the signed-off slice, whose own sign-off reads
+them with positive slack; the bound of 45 ps is the specification's own.
+The skew faults are the cross-level form of signoff's port register skew.
+
+``make flat-timing NUM_CORES=4``: func SS setup -44.8 ps (147 endpoints),
+hold -0.9 ps; func FF hold -29.9 ps (340); bist as func. The shift SS
+session wrote its worst paths (hold -81.1 ps at
+``u_slice1/u_regs.u_event_bist_done.u_sync.stage1`` from
+``u_mbist.done_toggle``: the capture clock comes through the ring clock mux
+at 636.7 ps against 465.6 ps at the launch, as in the base layout's -74.2 ps)
+and then spent 47 minutes in its boundary search beside two sign-off runs;
+it was stopped there, and shift FF did not run. In the base layout's run
+each shift session took about 5 minutes. The per-level setup figure now
+matches flat: the ``scan_out[16]`` path from inside a slice that flat timing
+read at -116.0 ps on the base layout is no longer the worst.

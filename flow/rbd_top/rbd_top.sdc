@@ -87,9 +87,13 @@ if {$mode in {func bist}} {
   # crossings with no bound (signoff constrained, run rbd_top_fifth_route's base layout). They
   # get the ring period from the port, latency aside: a bound of one core period counted the
   # port's input delay from the mean core_clk register arrival and read -566.9 ps in flat
-  # timing on paths that are dead while scan_en is 0 (same run).
-  set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk] 5000
-  set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
+  # timing on paths that are dead while scan_en is 0 (same run). The chains exist once the
+  # flow has stitched them; the synthesized netlist has no scan input pin, and there these two
+  # exceptions would match no path (signoff exceptions in the early run).
+  if {[llength [get_pins -quiet -hierarchical */SI]] > 0} {
+    set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk] 5000
+    set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
+  }
 }
 
 # RESETS

@@ -80,16 +80,18 @@ signed off (run `rbd_slice_bank_clocks`); the table's slice rows give that run.
 | Slice IR drop | at most 0.8% | 0.45% (VSS), 0.40% (VDD) | same run |
 | Slice power, workload at TT | no bound | 43.7 mW | same run |
 | Slice utilization | 54% at RTL freeze | about 53.2% at 114.048 x 190.08 um (die area 21,678 um2, goal at most 21,700) | same run |
-| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | route gate -7.5 ps (global route, all six sessions pass); routed base layout **-70.7 ps**, 187 endpoints, TNS -2.41 ns, and `scan_out[17]` -14.3 ps (fresh read and the stopped `signoff run`); ECO database -13.4 ps in its own estimate, not routed | run `rbd_top_fifth_route` |
-| Top hold WNS, every mode and corner | at least 0 | route gate -3.1 ps at FF, +5.7 to +10.8 ps at SS; routed base layout **-19.3 ps** at FF (131 endpoints under 0) and **-2.2 ps** at TT in every mode, +5.7 ps at SS; ECO database -1.1 ps in its own estimate, not routed | run `rbd_top_fifth_route` |
-| Top port register skew | at most 45.45 ps | **59.9 ps** at SS, 54.2 ps at TT, 52.3 ps at FF (112 of 612 port registers over at SS) | run `rbd_top_fifth_route`, base layout (stopped `signoff run`) |
-| Top global and detailed route | no overflow; no violations, every net routed | 0 overflow (28.86% of M2 to M7); 0 violations, 1,419,223 um of wire, 1,347,936 vias | run `rbd_top_fifth_route` |
-| Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | LVS, equivalence, RTL match, 16 gate runs, routing, SDC and power pass; drc not reached (run stopped); **grid** (2,092 dont_touch port buffers on no supply net), **crossings** (`scan_in` to the slices' scan inputs unlisted), **constrained** (two ring-domain scan inputs unbounded) and **macros** (older slice abstract in the top's database) fail; grid and crossings are fixed in the flow, the ECO and the sign-off configuration and not yet confirmed, constrained and macros are open | run `rbd_top_fifth_route`, base layout (stopped `signoff run`) |
-| Top IR drop; both levels added | at most 2.2%; at most 3% | not measured on the new floorplan; 2.093% and 2.599% on the first floorplan (run `rbd_top_third_route`) | run `rbd_top_third_route`, run `rbd_slice_eco` |
-| Top power, workload at TT | no bound | not measured on the new floorplan; 218.3 mW on the first (176.2 mW in the four slices) | run `rbd_top_third_route` |
-| Flat timing across both levels, every mode, SS and FF | no violation | **fails** in all six sessions: func and bist SS setup -116.0 ps (206 endpoints), FF hold -19.3 ps (147); shift SS hold -74.2 ps (342, at the slices' event synchronizer first stages), shift FF hold -15.6 ps (228) | `make flat-timing`, run `rbd_top_fifth_route` (base layout) |
-| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723; `scripts/scan_shift.sh` shifts all 59 chains of the routed top (43,151 flops) | runs `rbd_slice_eco`, `rbd_top_fifth_route` (base layout) |
-| Four-state reset run | no control output unknown | slice pass; top pass (0 of 14 control outputs unknown after a 40 ns reset) | `scripts/reset_x.sh` on the delivered netlists: runs `rbd_slice_bank_clocks` (slice) and `rbd_top_fifth_route` (top, base layout) |
+| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | route gate -7.5 ps (global route of the base run); base layout -70.7 ps; delivered ECO layout **-44.8 ps**, 129 endpoints, TNS -1.29 ns (`signoff run`; the ECO's own estimate before its whole route was -13.4 ps) | runs `rbd_top_fifth_route`, `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e) |
+| Top hold WNS, every mode and corner | at least 0 | delivered ECO layout **-29.9 ps** at FF (283 endpoints), **-19.2 ps** at TT and **-0.8 ps** at SS in func and bist; **-31.6 ps** at FF in shift (322); `ring_out_data[4]` output hold -1.7 ps at FF in shift | run `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e) |
+| Top port register skew; clock pin slew | at most 45.45 ps; at most 60 ps at TT | **81.65 ps** at SS (144 of 612 port registers over), 73.8 ps at TT, 68.5 ps at FF; clock slew **110.6 ps** at TT on 6 of 16,624 clock pins | run `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e) |
+| Top global and detailed route | no overflow; no violations, every net routed | whole route of the ECO placement: 0 overflow (28.85% of M2 to M7); 0 violations, 1,419,811 um of wire, 1,348,979 vias, every net routed | run `rbd_top_eco_route` |
+| Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | drc (0 violations), lvs, equivalence, RTL match, 16 gate runs, crossings, grid, macros, routing, constrained, exceptions and SDC pass; **electrical** open (slew on 47 pins at SS, 372.8 ps worst, against 320 ps); levels failed on the run's procedure (see the run record) | run `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e) |
+| Top IR drop; both levels added | at most 2.2%; at most 3% | 0.758% (VDD) and 0.735% (VSS) with the spine's current alone, since the run did not find the slice's own run; not yet measured with the slices' power; 2.093% and 2.599% on the first floorplan | runs `rbd_top_eco_route`, `rbd_top_third_route` |
+| Top power, workload at TT | no bound | spine alone 43.1 mW on the delivered ECO layout (the slices' power was left out, see the IR row); 218.3 mW with the slices on the first floorplan | runs `rbd_top_eco_route`, `rbd_top_third_route` |
+| Flat timing across both levels, every mode, SS and FF | no violation | **fails**: func and bist SS setup -44.8 ps (147 endpoints) and hold -0.9 ps, FF hold -29.9 ps (340); shift SS hold -81.1 ps in the worst-path report (the slices' event synchronizer first stages), and that session was stopped after 47 minutes in its boundary search; shift FF not run | `make flat-timing`, run `rbd_top_eco_route` |
+| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723; `scripts/scan_shift.sh` shifts all 59 chains of the delivered top (43,151 flops) | runs `rbd_slice_eco`, `rbd_top_eco_route` |
+| Four-state reset run | no control output unknown | slice pass; top pass (0 of 14 control outputs unknown after a 40 ns reset) | `scripts/reset_x.sh` on the delivered netlists: runs `rbd_slice_bank_clocks` (slice) and `rbd_top_eco_route` (top) |
+| Ring-driven BIST of all 16 macros, 200 MHz ring | all pass within 2,000 core cycles; a stuck-at fault a macro found at its address | pass on the RTL and on the final netlists of both levels, clean and with one fault in each macro (`BIST_CYCLES` 1,284), self-test fails | `make bist-ring-rtl`, `make bist-ring-gates` on the delivered netlists, runs `rbd_slice_bank_clocks` and `rbd_top_eco_route` ([runs/bist_ring.rst](runs/bist_ring.rst)); at-speed timing is the bist mode of the sign-off run |
+| Test-mode capture around each bank | every bank's input registers, collar muxes and read registers controllable and observable | pass: 1,820, 1,820, 1,820 and 1,848 captured bits, none wrong; self-test fails without the bypass | `make bank-capture` on the delivered slice netlist, run `rbd_slice_bank_clocks` |
 | Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,471 | run `rbd_slice_bank_clocks` (`signoff` size) |
 | Top (spine) cells | at most 164,000 (twice the 82,000 that the first synthesis of the frozen RTL gave; the plan's 32,000 became about 82,000 with the 256-bit pipeline and crossbar queues, bin-table lookups and snapshot copies) | 82,043 at synthesis, 72,052 in the routed netlist of run `rbd_top_third_route`, buffers and ties aside | runs `rbd_top_map_at_push`, `rbd_top_third_route` |
 
@@ -115,6 +117,8 @@ Debian's `rumur`.
 | `make model` | Both Murphi models (outside CI, about five minutes) |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
 | `make -f flow/flow.mk slice-final`, `slice-eco`, `top-final`, `top-eco` | The slice to GDS, its ECO round, the top to GDS and its ECO round (`RBD_VIEW_SOURCE=eco` gives the top the ECO slice's views and layout) |
+| `make handoff` | The hand-off views of both delivered layouts into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode) and their checks; `make handoff-selftest` shows each check failing on a bad input ([doc/integration.rst](doc/integration.rst), Views) |
+| `make bist-ring-rtl`, `make bist-ring-gates`, `make bank-capture` | The ring-driven BIST of all 16 macros on the RTL and on the delivered netlists, clean and with a stuck-at fault in each macro, and the test-mode capture around each bank on the slice netlist |
 | `make top-sources` | Prints the bump-pad power sources of `signoff/rbd_top.toml` from the top's floorplan |
 | `make signoff` | Both levels to GDS, `signoff run` at both levels, then the own checks: flat timing across both levels (`scripts/flat_timing.tcl`), slice outline, utilization, channels, SLVT share, macro path slack, chains and port skew (`scripts/check_layout.tcl`), the two levels' IR sum (`scripts/ir_sum.py`), a scan shift through every chain (`scripts/scan_shift.sh`), a four-state reset run (`scripts/reset_x.sh`) and the scan input isolation behind the func and bist false path (`scripts/check_scan_isolation.py`, `make scan-isolation`; `make scan-isolation-selftest` shows it failing on two corrupted netlists) |
 
@@ -122,11 +126,29 @@ Debian's `rumur`.
 one, as the run records say. Without the pending rows it ends SIGNOFF FAIL
 at the top.
 
-A clean clone of commit d7a6a06 passed `bash .ci/run` with HOME unset (all
-five sequences) in about 18 minutes, beside a scan shift and a flat timing
-run; the top's sign-off run with its mutants took 651 s of that and the
-slice flow through placement 640 s. The commits after it take back one SDC
-change (to the form that earlier clean clones passed) and change records.
+CI_PARAGRAPH
+
+## Hand-off and release
+
+**Release 1.0 is not marked.** The design is not signed off: the top's rows
+in [signoff/pending](signoff/pending) are open (slack, electrical, clocks),
+and so are the own checks of flat timing and the layout check. `make
+signoff` has not run on a clean build folder. What stands for a hand-off
+today, all from the delivered layouts (slice: run `rbd_slice_bank_clocks`;
+top: run `rbd_top_eco_route`):
+
+- `signoff run signoff/rbd_slice.toml --release`: **SIGNOFF PASS**, 29 checks
+  (clean clone of commit 2e45d8a with the build folder linked in).
+- `signoff run signoff/rbd_top.toml --release`: TOP_RELEASE.
+- `make handoff` at commit ec74e4e: every view of both levels written to
+  `build/handoff/`; the LEF, GDS and SDC checks pass at both levels and the
+  Liberty checks pass except the top's at TT and FF (`scan_out[40]`, 5.7 and
+  6.0 ps over the 5 ps tolerance); `make handoff-selftest` passes
+  ([doc/integration.rst](doc/integration.rst), Views).
+- Own checks on the delivered netlists: scan shift through all 59 chains,
+  four-state reset and scan isolation at both levels, the ring-driven BIST of
+  all 16 macros (clean and with a fault in each) and the bank capture pass;
+  flat timing and the layout check fail (see the table).
 
 ## Layout
 
