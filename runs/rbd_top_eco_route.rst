@@ -219,3 +219,25 @@ it was stopped there, and shift FF did not run. In the base layout's run
 each shift session took about 5 minutes. The per-level setup figure now
 matches flat: the ``scan_out[16]`` path from inside a slice that flat timing
 read at -116.0 ps on the base layout is no longer the worst.
+
+Power, IR drop and levels with the slice's own run
+--------------------------------------------------
+
+The slice's release run (see run ``rbd_slice_bank_clocks``) holds the slice
+GDS's digest. ``signoff run signoff/rbd_top.toml --only power,ir,levels``
+from a clean clone of commit 2e45d8a with the build folder linked in
+(4 jobs, ``build/signoff/rbd_top_power``)::
+
+    PASS  power   217.8 mW at TT on test=workload; each rbd_slice counts with
+                  the 43.66 mW of its own run (174.6 mW in the four)
+    PASS  ir      VDD 1.4953% (10.5 mV, at a cluster 3 port buffer on the
+                  east strip), VSS 1.4437%, at most 2.2%
+    PASS  levels  build/signoff/rbd_slice/report.json says PASS
+
+``scripts/ir_sum.py`` on that report and the slice's: 1.495% + 0.448% =
+1.943% against 3.0%, PASS.
+
+The SDC after commit ec74e4e applies the ``scan_in`` bound into ring_clk
+registers only when scan input pins exist (16,623 in the final netlist, 0
+in the synthesized one, read by OpenSTA), so the final netlist's
+constraints are those of the recorded run.

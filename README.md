@@ -84,9 +84,9 @@ signed off (run `rbd_slice_bank_clocks`); the table's slice rows give that run.
 | Top hold WNS, every mode and corner | at least 0 | delivered ECO layout **-29.9 ps** at FF (283 endpoints), **-19.2 ps** at TT and **-0.8 ps** at SS in func and bist; **-31.6 ps** at FF in shift (322); `ring_out_data[4]` output hold -1.7 ps at FF in shift | run `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e) |
 | Top port register skew; clock pin slew | at most 45.45 ps; at most 60 ps at TT | **81.65 ps** at SS (144 of 612 port registers over), 73.8 ps at TT, 68.5 ps at FF; clock slew **110.6 ps** at TT on 6 of 16,624 clock pins | run `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e) |
 | Top global and detailed route | no overflow; no violations, every net routed | whole route of the ECO placement: 0 overflow (28.85% of M2 to M7); 0 violations, 1,419,811 um of wire, 1,348,979 vias, every net routed | run `rbd_top_eco_route` |
-| Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | drc (0 violations), lvs, equivalence, RTL match, 16 gate runs, crossings, grid, macros, routing, constrained, exceptions and SDC pass; **electrical** open (slew on 47 pins at SS, 372.8 ps worst, against 320 ps); levels failed on the run's procedure (see the run record) | run `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e) |
-| Top IR drop; both levels added | at most 2.2%; at most 3% | 0.758% (VDD) and 0.735% (VSS) with the spine's current alone, since the run did not find the slice's own run; not yet measured with the slices' power; 2.093% and 2.599% on the first floorplan | runs `rbd_top_eco_route`, `rbd_top_third_route` |
-| Top power, workload at TT | no bound | spine alone 43.1 mW on the delivered ECO layout (the slices' power was left out, see the IR row); 218.3 mW with the slices on the first floorplan | runs `rbd_top_eco_route`, `rbd_top_third_route` |
+| Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | drc (0 violations), lvs, equivalence, RTL match, 16 gate runs, crossings, grid, macros, routing, constrained, exceptions and SDC pass; **electrical** open (slew on 47 pins at SS, 372.8 ps worst, against 320 ps); levels failed on the run's procedure and passes in a later run (see the run record) | run `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e) |
+| Top IR drop; both levels added | at most 2.2%; at most 3% | 1.495% (VDD) and 1.444% (VSS) with the four slices at the power of their own run; both levels 1.943% (`scripts/ir_sum.py`: 1.495% + 0.448%) | run `rbd_top_eco_route` (`signoff run --only power,ir,levels`, clean clone of commit 2e45d8a), run `rbd_slice_bank_clocks` (release run) |
+| Top power, workload at TT | no bound | 217.8 mW, 174.6 mW of it in the four slices | run `rbd_top_eco_route` (same run) |
 | Flat timing across both levels, every mode, SS and FF | no violation | **fails**: func and bist SS setup -44.8 ps (147 endpoints) and hold -0.9 ps, FF hold -29.9 ps (340); shift SS hold -81.1 ps in the worst-path report (the slices' event synchronizer first stages), and that session was stopped after 47 minutes in its boundary search; shift FF not run | `make flat-timing`, run `rbd_top_eco_route` |
 | Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723; `scripts/scan_shift.sh` shifts all 59 chains of the delivered top (43,151 flops) | runs `rbd_slice_eco`, `rbd_top_eco_route` |
 | Four-state reset run | no control output unknown | slice pass; top pass (0 of 14 control outputs unknown after a 40 ns reset) | `scripts/reset_x.sh` on the delivered netlists: runs `rbd_slice_bank_clocks` (slice) and `rbd_top_eco_route` (top) |
@@ -126,7 +126,12 @@ Debian's `rumur`.
 one, as the run records say. Without the pending rows it ends SIGNOFF FAIL
 at the top.
 
-CI_PARAGRAPH
+A clean clone of commit 1aa3b4a passed `bash .ci/run` with HOME unset (all
+five sequences) in about 16 minutes, beside two sign-off runs; the top's
+sign-off run with its mutants took 675 s of that and the slice flow through
+placement 626 s. The clone of the commit before it failed `early-top`: the
+SDC's new `scan_in` bound matched no path in the synthesized netlist, and it
+now applies only once scan chains exist.
 
 ## Hand-off and release
 
