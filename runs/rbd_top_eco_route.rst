@@ -241,3 +241,18 @@ The SDC after commit ec74e4e applies the ``scan_in`` bound into ring_clk
 registers only when scan input pins exist (16,623 in the final netlist, 0
 in the synthesized one, read by OpenSTA), so the final netlist's
 constraints are those of the recorded run.
+
+Release run (stopped)
+---------------------
+
+``signoff run signoff/rbd_top.toml --release`` from a clean clone of commit
+2e45d8a with the build folder linked in (6 jobs, beside CI and the power
+run) was stopped in drc after 77 minutes for the session's time; it has no
+verdict. Finished: slack, electrical and clocks FAIL (under ``--release`` a
+pending row does not make a check open), power and ir ERROR (``there is no
+file build/signoff/rbd_slice/report.json``: the slice's release run had
+emptied its folder and was still running), and lock, size, design,
+placement, structure, grid, crossings, bench, macros, equiv, coverage,
+gatesim, parasitics, corners, lvs, rtl, routing, exceptions, constrained,
+sdc and mutants PASS. Running the two levels' release runs at the same time
+was the mistake; the slice's run must end first.

@@ -144,7 +144,12 @@ top: run `rbd_top_eco_route`):
 
 - `signoff run signoff/rbd_slice.toml --release`: **SIGNOFF PASS**, 29 checks
   (clean clone of commit 2e45d8a with the build folder linked in).
-- `signoff run signoff/rbd_top.toml --release`: TOP_RELEASE.
+- `signoff run signoff/rbd_top.toml --release` (clean clone of commit 2e45d8a,
+  6 jobs): stopped in drc after 77 minutes for the session's time, not
+  decided. Of its finished checks, slack, electrical and clocks fail (a
+  release admits no open row), power and ir could not run (the slice's
+  release run was rewriting its report at that moment; a later
+  `--only power,ir,levels` run passes), and the 24 others pass.
 - `make handoff` at commit ec74e4e: every view of both levels written to
   `build/handoff/`; the LEF, GDS and SDC checks pass at both levels and the
   Liberty checks pass except the top's at TT and FF (`scan_out[40]`, 5.7 and
