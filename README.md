@@ -149,7 +149,7 @@ top: run `rbd_top_eco_route`):
   decided. Of its finished checks, slack, electrical and clocks fail (a
   release admits no open row), power and ir could not run (the slice's
   release run was rewriting its report at that moment; a later
-  `--only power,ir,levels` run passes), and the 24 others pass.
+  `--only power,ir,levels` run passes), and the 21 others that finished pass.
 - `make handoff` at commit ec74e4e: every view of both levels written to
   `build/handoff/`; the LEF, GDS and SDC checks pass at both levels and the
   Liberty checks pass except the top's at TT and FF (`scan_out[40]`, 5.7 and
