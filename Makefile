@@ -51,10 +51,10 @@ signoff-ci-slice:
 # FULL BUILD AND SIGN-OFF
 # Both levels from RTL to GDS, signoff at both levels, then the project's own checks of what
 # signoff does not measure. signoff's verdicts are in build/signoff/<level>/report.json.
-# The delivered slice is the ECO round on its routed base run, and the delivered top the ECO
-# stage on its routed base run (make -f flow/flow.mk top-eco).
+# The delivered slice is the ECO round on its routed base run, and the delivered top the
+# second of the two ECO rounds on its routed base run (make -f flow/flow.mk top-eco).
 RBD_FINAL_SLICE = $(RBD_BUILD)/rbd_slice/results/asap7/rbd_slice/eco
-RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/eco
+RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/eco2
 RBD_OWN = $(RBD_BUILD)/checks-own
 
 .PHONY: signoff layouts signoff-runs own-checks flat-timing layout-check ir-sum scan-shift reset-x

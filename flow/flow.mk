@@ -207,20 +207,23 @@ top-final: top-route
 	$(call ORFS,rbd_top) finish
 
 # TOP ECO
-# A round on the routed top, as a flow variant beside the base run. The route gate's sessions
-# read the routed top one mode and corner a session with the final report's extraction and
-# list the hold misses; eco_delay.tcl puts delay buffers in front of them (and sizes for setup
-# when func at SS misses); eco_route.tcl updates the global route of the changed nets and then
-# routes every signal net afresh (RBD_ECO_ROUTE=all, the reason is in the script); the final
-# report and the GDS follow. top-eco-check reads the result again in every
-# mode and corner on its own extraction.
-RBD_TOP_ECO_RESULTS = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/$(RBD_ECO_VARIANT)
-RBD_TOP_ECO = $(call ORFS,rbd_top) FLOW_VARIANT=$(RBD_ECO_VARIANT) \
-	RBD_ECO_SOURCE=$(call RBD_RESULTS,rbd_top) RBD_ECO_HALO=0 RBD_ECO_ROUTE=all
-RBD_ECO_LISTS = $(RBD_BUILD)/rbd_top/eco_lists
+# Two rounds on the routed top, each a flow variant beside the base run. The route gate's
+# sessions read the routed layout one mode and corner a session with the final report's
+# extraction and list the hold misses; eco_delay.tcl puts delay buffers in front of them (and
+# sizes for setup when func at SS misses); eco_route.tcl routes every signal net afresh
+# (RBD_ECO_ROUTE=all, the reason is in the script); the final report and the GDS follow.
+# Round 1 (variant eco) works on the base layout. Round 2 (variant eco2) works on round 1's
+# layout, first makes the late core_clk branches faster and splits the clock pins over the
+# slew bound (RBD_ECO_CLOCK, clock_eco.tcl), and keeps the wires of every clock net that it
+# leaves alone (RBD_ECO_KEEP_CLOCK); its margins are wider, since round 1's whole route moved
+# its results by 30 ps and more. top-eco-check reads round 2's layout again in every mode and
+# corner on its own extraction; top-eco-check-1 reads round 1's.
+RBD_TOP_RESULTS_DIR = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top
+RBD_TOP_ECO_RESULTS = $(RBD_TOP_RESULTS_DIR)/eco2
 RBD_ECO_CHECK = $(RBD_BUILD)/rbd_top/eco_check
-.PHONY: top-eco top-eco-check
+.PHONY: top-eco top-eco-1 top-eco-check top-eco-check-1
 top-eco: $(RBD_TOP_ECO_RESULTS)/6_final.gds
+top-eco-1: $(RBD_TOP_RESULTS_DIR)/eco/6_final.gds
 
 # One mode and corner a session on a routed top; $(1) database, $(2) its SPEF, $(3) folder,
 # $(4) extra settings. The extraction has one corner, which both views read.
@@ -238,24 +241,39 @@ define RBD_TOP_SESSIONS
 	[ $$(grep -l '^GATE' $(3)/*.log | wc -l) -eq 6 ]
 endef
 
-$(RBD_TOP_ECO_RESULTS)/5_4_eco_delay.odb: $(call RBD_RESULTS,rbd_top)/6_final.odb \
-    $(RBD_ROOT)/flow/rbd_top/eco_delay.tcl $(RBD_ROOT)/flow/rbd_top/hold_delay.tcl
-	$(call RBD_TOP_SESSIONS,$<,$(call RBD_RESULTS,rbd_top)/6_final.spef,$(RBD_ECO_LISTS),\
-	  RBD_HOLD_LIST=$(RBD_ECO_LISTS)/$${mode}_$$corner.txt RBD_HOLD_LIST_MARGIN_PS=8)
-	[ $$(grep -l '^HOLD LIST' $(RBD_ECO_LISTS)/*.log | wc -l) -eq 6 ]
-	setup=$$(sed -n 's/^GATE [A-Z]* func SS setup \([-0-9.]*\) ps.*/\1/p' $(RBD_ECO_LISTS)/func_SS.log); \
-	$(RBD_TOP_ECO) RBD_ECO_INPUT=$< RBD_ECO_OUTPUT=$@ \
-	  RBD_ECO_SETUP=$$(awk -v s="$$setup" 'BEGIN { print (s < 0) ? 1 : 0 }') \
-	  RBD_HOLD_LISTS="$$(ls $(RBD_ECO_LISTS)/*.txt | tr '\n' ' ')" RBD_HOLD_TARGET_PS=6 \
+# One ECO round: $(1) variant, $(2) results folder of the layout it works on, $(3) hold list
+# margin, $(4) hold target, $(5) setup margin, all in ps, $(6) settings of the round.
+define RBD_TOP_ECO_ROUND
+$(RBD_TOP_RESULTS_DIR)/$(1)/5_4_eco_delay.odb: $(2)/6_final.odb \
+    $(RBD_ROOT)/flow/rbd_top/eco_delay.tcl $(RBD_ROOT)/flow/rbd_top/hold_delay.tcl \
+    $(RBD_ROOT)/flow/rbd_top/clock_eco.tcl
+	$$(call RBD_TOP_SESSIONS,$(2)/6_final.odb,$(2)/6_final.spef,$(RBD_BUILD)/rbd_top/eco_lists_$(1),\
+	  RBD_HOLD_LIST=$(RBD_BUILD)/rbd_top/eco_lists_$(1)/$$$${mode}_$$$$corner.txt RBD_HOLD_LIST_MARGIN_PS=$(3))
+	[ $$$$(grep -l '^HOLD LIST' $(RBD_BUILD)/rbd_top/eco_lists_$(1)/*.log | wc -l) -eq 6 ]
+	setup=$$$$(sed -n 's/^GATE [A-Z]* func SS setup \([-0-9.]*\) ps.*/\1/p' $(RBD_BUILD)/rbd_top/eco_lists_$(1)/func_SS.log); \
+	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) RBD_ECO_SOURCE=$(2) RBD_ECO_HALO=0 RBD_ECO_ROUTE=all $(6) \
+	  RBD_ECO_INPUT=$$< RBD_ECO_OUTPUT=$$@ \
+	  RBD_ECO_SETUP=$$$$(awk -v s="$$$$setup" 'BEGIN { print (s < $(5)) ? 1 : 0 }') \
+	  RBD_ECO_SETUP_MARGIN=$(5) RBD_HOLD_TARGET_PS=$(4) \
+	  RBD_HOLD_LISTS="$$$$(ls $(RBD_BUILD)/rbd_top/eco_lists_$(1)/*.txt | tr '\n' ' ')" \
 	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_delay.tcl RUN_LOG_NAME_STEM=5_4_eco_delay run
 
-$(RBD_TOP_ECO_RESULTS)/6_final.gds: $(RBD_TOP_ECO_RESULTS)/5_4_eco_delay.odb $(RBD_ROOT)/flow/rbd_top/eco_route.tcl
-	$(RBD_TOP_ECO) RBD_ECO_INPUT=$< \
-	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
-	$(RBD_TOP_ECO) do-6_report do-gds
+$(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds: $(RBD_TOP_RESULTS_DIR)/$(1)/5_4_eco_delay.odb \
+    $(RBD_ROOT)/flow/rbd_top/eco_route.tcl $(RBD_ROOT)/flow/rbd_top/wire_type.tcl
+	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) RBD_ECO_SOURCE=$(2) RBD_ECO_HALO=0 RBD_ECO_ROUTE=all $(6) \
+	  RBD_ECO_INPUT=$$< RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
+	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+
+$(eval $(call RBD_TOP_ECO_ROUND,eco,$(call RBD_RESULTS,rbd_top),8,6,10,))
+$(eval $(call RBD_TOP_ECO_ROUND,eco2,$(RBD_TOP_RESULTS_DIR)/eco,15,8,15,\
+  RBD_ECO_CLOCK=1 RBD_ECO_CLOCK_LATE_PS=20 RBD_ECO_CLOCK_SLEW_PS=55 RBD_ECO_KEEP_CLOCK=1))
 
 top-eco-check: top-eco
 	$(call RBD_TOP_SESSIONS,$(RBD_TOP_ECO_RESULTS)/6_final.odb,$(RBD_TOP_ECO_RESULTS)/6_final.spef,$(RBD_ECO_CHECK),)
+
+top-eco-check-1: top-eco-1
+	$(call RBD_TOP_SESSIONS,$(RBD_TOP_RESULTS_DIR)/eco/6_final.odb,$(RBD_TOP_RESULTS_DIR)/eco/6_final.spef,$(RBD_ECO_CHECK)_1,)
 
 # CI
 # The slice is built from scratch through placement and held to its constraints in every

@@ -8,8 +8,8 @@ patience = 4
 build = "build"
 # The slice layout that the views come from: the ECO round of the routed slice.
 slice_layout = "eco"
-# The top layout: the ECO stage (variant eco) on the routed base run.
-top_layout = "eco"
+# The top layout: the second ECO round (variant eco2), on the first round's layout.
+top_layout = "eco2"
 
 [files]
 synth = "$build/rbd_top/results/asap7/rbd_top/base/1_2_yosys.v"

@@ -53,14 +53,44 @@ report_worst_slack -min
 # routed again. Setup is then mended by sizing and threshold swaps only: rebuffering on a
 # routed database stopped on nets whose incremental routes it could not rebuild (RSZ-0074,
 # slice ECO), and pin swaps are left out.
+set lists [rbd_hold_lists_read [split $::env(RBD_HOLD_LISTS)]]
+
+# CLOCK
+# In the second round (RBD_ECO_CLOCK = 1) the late branches of core_clk are made faster and
+# register clock pins over the slew bound get a buffer each (clock_eco.tcl). The hold lists
+# were read before this change, so their slacks move by what this session reads them to
+# move, and endpoints that the change brings under the hold target join them.
+if {[env_var_equals RBD_ECO_CLOCK 1]} {
+  source $::env(RBD_FLOW)/rbd_top/clock_eco.tcl
+  set hold_before [rbd_hold_session $lists]
+  rbd_clock_speed_late $::env(RBD_ECO_CLOCK_LATE_PS)
+  # The swaps leave the parasitics of the swapped cells' nets marked stale, and repair_design
+  # then stopped on EST-0104 (inconsistent parasitics state); the clock nets keep their wires,
+  # so the extraction is read again over a new estimate.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RBD_ECO_SOURCE)/6_final.spef
+  }
+  puts "ECO CLOCK END"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 repair_design -slew_margin 10 -verbose
+# Inserting a buffer before repair_design stopped on EST-0104 (inconsistent parasitics state)
+# with the extraction read over the placement estimate; repair_design leaves the state whole.
+if {[env_var_equals RBD_ECO_CLOCK 1]} {
+  rbd_clock_slew_split $::env(RBD_ECO_CLOCK_SLEW_PS) BUFx4f_ASAP7_75t_SL eco_clock
+}
 if {[env_var_equals RBD_ECO_SETUP 1]} {
-  repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_pin_swap -verbose
+  repair_timing -setup -setup_margin $::env(RBD_ECO_SETUP_MARGIN) -skip_last_gasp \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 }
 
 # HOLD
-set lists [rbd_hold_lists_read [split $::env(RBD_HOLD_LISTS)]]
+if {[env_var_equals RBD_ECO_CLOCK 1]} {
+  set lists [rbd_hold_lists_shift $lists $hold_before $::env(RBD_HOLD_TARGET_PS)]
+}
 rbd_hold_delay_insert $lists $::env(RBD_HOLD_TARGET_PS) eco_hold
 rbd_legalize_new $names_before
 

@@ -69,6 +69,7 @@ proc mark_net {net} {
 }
 
 set rerouted 0
+set changed_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
@@ -83,6 +84,7 @@ foreach net [$block getNets] {
   }
   if {!$changed} continue
   incr rerouted
+  dict set changed_nets $name 1
   if {$whole} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -150,14 +152,33 @@ puts "ECO: wires of $neighbour_nets neighbouring nets removed"
 # that the ECO had created, since its net list comes from the guides read back, and the
 # detailed router left 202 of them unrouted after 67 minutes (run rbd_top_eco_route, first
 # attempt). The routing layers and their adjustments are kept in the database.
+#
+# KEPT CLOCK WIRES
+# The whole route of run rbd_top_eco_route laid the clock nets again as well: the register
+# clock arrivals at SS moved by +22.3 ps on average (from -8.7 to +71.4 ps) against the base
+# layout, one branch net of the spine's tree grew from 147 to 201 um, and the repairs sized on
+# the base layout's clock missed by 30 ps and more. With RBD_ECO_KEEP_CLOCK = 1 every clock net
+# whose pins and cells the ECO left alone keeps its wires, typed FIXED for the detailed router,
+# which then neither rips them up nor routes them (wire_type.tcl); they are typed ROUTED again
+# after the route.
+set kept_clock {}
 if {$whole} {
+  if {[env_var_equals RBD_ECO_KEEP_CLOCK 1]} {
+    source $::env(RBD_FLOW)/rbd_top/wire_type.tcl
+  }
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {[env_var_equals RBD_ECO_KEEP_CLOCK 1] && [$net getSigType] eq "CLOCK"
+        && ![dict exists $changed_nets [$net getName]]} {
+      rbd_wire_retype $net FIXED
+      lappend kept_clock $net
+      continue
+    }
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  puts "ECO: wires of all $cleared signal nets removed for a whole route"
+  puts "ECO: wires of $cleared signal nets removed for a whole route, [llength $kept_clock] clock nets kept"
   set access_args {}
   if {[env_var_exists_and_non_empty dbProcessNode]} {
     lappend access_args -db_process_node $::env(dbProcessNode)
@@ -175,14 +196,14 @@ set unguided {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[llength [$net getGuides]] == 0} {
+  if {[llength [$net getGuides]] == 0 && [$net getWire] eq "NULL"} {
     lappend unguided [$net getName]
   }
 }
 if {[llength $unguided]} {
   error "[llength $unguided] nets have no route guides after the global route, among them [lrange $unguided 0 4]"
 }
-puts "ECO: every signal net has route guides"
+puts "ECO: every signal net without wires has route guides"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 
 # DETAILED ROUTE
@@ -220,6 +241,13 @@ for {set attempt 1} {1} {incr attempt} {
     error "detailed route stopped on DRT-1231, and no named pin's net could be cleared"
   }
   puts "ECO: wires of $cleared nets with pins without access point removed, route again"
+}
+
+foreach net $kept_clock {
+  rbd_wire_retype $net ROUTED
+}
+if {[llength $kept_clock]} {
+  puts "ECO: [llength $kept_clock] kept clock nets typed ROUTED again"
 }
 
 # ABUTTING PORTS

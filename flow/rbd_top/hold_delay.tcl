@@ -115,15 +115,17 @@ proc rbd_hold_delay_insert {lists target prefix} {
   return $buffers
 }
 
-# Legalizes with every cell that existed before and keeps its master locked, so that only new
-# and resized cells move. $masters_before maps cell names to master names.
+# Legalizes with every cell that existed before and keeps its footprint locked, so that only
+# new and resized cells move. $masters_before maps cell names to master names.
 proc rbd_legalize_new {masters_before} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters_before $name]} continue
-    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    # A threshold voltage swap keeps the footprint, and the cell its place.
+    if {[regsub {_ASAP7_75t_[A-Z]+$} [dict get $masters_before $name] ""] ne
+        [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -133,4 +135,64 @@ proc rbd_legalize_new {masters_before} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
+
+# Hold slack of each listed endpoint in this session (func constraints, as loaded by the
+# caller) at the slow and the fast corner, in ps: a dict from name to {slow fast}.
+proc rbd_hold_session {lists} {
+  lassign $lists hold_ss hold_ff setup_ss
+  set result [dict create]
+  foreach name [lsort -unique [concat [dict keys $hold_ss] [dict keys $hold_ff]]] {
+    set port [get_ports -quiet $name]
+    set object [expr {[llength $port] ? $port : [get_pins $name]}]
+    set slacks {}
+    foreach corner {slow fast} {
+      set paths [find_timing_paths -path_delay min -to $object -corner $corner -group_path_count 1]
+      lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+    }
+    dict set result $name $slacks
+  }
+  return $result
+}
+
+# After a change in this session that moves hold at many endpoints (the clock ECO), each
+# listed slack moves by what this session's own reading of it moved since $before
+# (rbd_hold_session), corner by corner, and every endpoint that this session now reads under
+# $margin ps at either corner and the lists lack joins them with this session's slack.
+# Returns the lists in the form of rbd_hold_lists_read.
+proc rbd_hold_lists_shift {lists before margin} {
+  lassign $lists hold_ss hold_ff setup_ss
+  set after [rbd_hold_session $lists]
+  set moved 0
+  dict for {name slacks} $before {
+    lassign $slacks slow0 fast0
+    lassign [dict get $after $name] slow1 fast1
+    if {$slow0 < 1e5 && $slow1 < 1e5 && [dict exists $hold_ss $name]} {
+      dict set hold_ss $name [expr {[dict get $hold_ss $name] + $slow1 - $slow0}]
+    }
+    if {$fast0 < 1e5 && $fast1 < 1e5 && [dict exists $hold_ff $name]} {
+      dict set hold_ff $name [expr {[dict get $hold_ff $name] + $fast1 - $fast0}]
+    }
+    if {abs($slow1 - $slow0) > 1.0 || abs($fast1 - $fast0) > 1.0} {
+      incr moved
+    }
+  }
+  set added 0
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      set name [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {$corner eq "slow"} {
+        if {[dict exists $hold_ss $name]} continue
+        dict set hold_ss $name $slack
+      } else {
+        if {[dict exists $hold_ff $name]} continue
+        dict set hold_ff $name $slack
+      }
+      incr added
+    }
+  }
+  puts "HOLD LISTS: $moved listed endpoints moved by more than 1 ps in this session, $added added"
+  return [list $hold_ss $hold_ff $setup_ss]
 }

@@ -1,0 +1,96 @@
+# WIRE TYPE
+# The detailed router leaves a net alone when its wire is of type FIXED, and reroutes a ROUTED
+# one. rbd_wire_retype writes a net's wire again with every path of the given type and the same
+# geometry, rules and connections, and stops unless the new wire's raw data equal the old's
+# in everything but the type.
+proc rbd_wire_raw {wire} {
+  set raw {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend raw [list [$wire getOpcode $i] [$wire getData $i]]
+  }
+  return $raw
+}
+
+proc rbd_wire_retype {net type} {
+  set old [$net getWire]
+  set raw [rbd_wire_raw $old]
+  # Rectangles are read from the raw data: the decoder's call for them returns its four
+  # offsets through references that the Tcl interface cannot pass. A rectangle is its opcode
+  # with the first offset, then three operands.
+  set rects {}
+  for {set i 0} {$i < [llength $raw]} {incr i} {
+    if {([lindex $raw $i 0] & 0x1F) != 14} continue
+    set rect [list [lindex $raw $i 1]]
+    foreach k {1 2 3} {
+      lassign [lindex $raw [expr {$i + $k}]] opcode value
+      if {($opcode & 0x1F) != 11} {
+        error "wire of [$net getName]: rectangle at $i lacks its operands"
+      }
+      lappend rect $value
+    }
+    lappend rects $rect
+  }
+  set dec [odb::dbWireDecoder]
+  $dec begin $old
+  set ops {}
+  set rect_index 0
+  while {1} {
+    set op [$dec next]
+    if {$op == 12} break
+    # A path's rule follows it in the data.
+    set rule {}
+    if {$op in {0 1 2 3}} {
+      set layer [$dec getLayer]
+      set value [expr {$op == 0 ? {} : [$dec getJunctionValue]}]
+      if {[$dec peek] == 11} {
+        $dec next
+        set rule [$dec getRule]
+      }
+    }
+    switch -- $op {
+      0 { lappend ops [list path $layer $rule] }
+      1 { lappend ops [list junction $value $rule] }
+      2 { lappend ops [list short $value $layer $rule] }
+      3 { lappend ops [list vwire $value $layer $rule] }
+      4 { lappend ops [list point [$dec getPoint] [$dec getJunctionId]] }
+      5 { lappend ops [list point_ext [$dec getPoint_ext] [$dec getJunctionId]] }
+      6 { lappend ops [list via [$dec getVia] [$dec getJunctionId]] }
+      7 { lappend ops [list tech_via [$dec getTechVia] [$dec getJunctionId]] }
+      8 { lappend ops [list rect [lindex $rects $rect_index]]; incr rect_index }
+      9 { lappend ops [list iterm [$dec getITerm]] }
+      10 { lappend ops [list bterm [$dec getBTerm]] }
+      default { error "wire of [$net getName]: decoder op $op is not handled" }
+    }
+  }
+  odb::dbWire_destroy $old
+  set wire [odb::dbWire_create $net]
+  set enc [odb::dbWireEncoder]
+  $enc begin $wire
+  set ids [dict create]
+  foreach op $ops {
+    lassign $op kind a b c
+    switch -- $kind {
+      path { if {$b eq ""} { $enc newPath $a $type } else { $enc newPath $a $type $b } }
+      junction { if {$b eq ""} { $enc newPath [dict get $ids $a] $type } else { $enc newPath [dict get $ids $a] $type $b } }
+      short { if {$c eq ""} { $enc newPathShort [dict get $ids $a] $b $type } else { $enc newPathShort [dict get $ids $a] $b $type $c } }
+      vwire { if {$c eq ""} { $enc newPathVirtualWire [dict get $ids $a] $b $type } else { $enc newPathVirtualWire [dict get $ids $a] $b $type $c } }
+      point { dict set ids $b [$enc addPoint {*}$a] }
+      point_ext { dict set ids $b [$enc addPoint {*}$a] }
+      via { dict set ids $b [$enc addVia $a] }
+      tech_via { dict set ids $b [$enc addTechVia $a] }
+      rect { $enc addRect {*}$a }
+      iterm { $enc addITerm $a }
+      bterm { $enc addBTerm $a }
+    }
+  }
+  $enc end
+  set new_raw [rbd_wire_raw $wire]
+  if {[llength $new_raw] != [llength $raw]} {
+    error "wire of [$net getName]: [llength $new_raw] entries after the type change against [llength $raw]"
+  }
+  foreach a $raw b $new_raw {
+    if {[lindex $a 1] != [lindex $b 1] || ([lindex $a 0] & 0x1F) != ([lindex $b 0] & 0x1F)} {
+      error "wire of [$net getName] changed when its type became $type ($a against $b)"
+    }
+  }
+}
