@@ -409,3 +409,14 @@ picture-top-routed:
 top-sources:
 	RBD_ODB=$(call RBD_RESULTS,rbd_top)/2_floorplan.odb \
 	  openroad -exit -no_init $(RBD_ROOT)/scripts/bump_sources.tcl | sed -n '/^# Generated/,$$p'
+
+# WIRE TYPE SELF-TEST
+# flow/rbd_top/wire_type.tcl on the delivered slice: every clock net typed FIXED and back with
+# its raw wire data unchanged, and a wire written with a rectangle left out caught.
+.PHONY: wire-type-selftest
+wire-type-selftest:
+	mkdir -p $(RBD_CHECKS)
+	RBD_ODB=$(RBD_ECO_RESULTS)/6_final.odb openroad -no_init -exit $(RBD_ROOT)/scripts/wire_type_selftest.tcl \
+	  > $(RBD_CHECKS)/wire_type_selftest.log 2>&1; \
+	grep '^FAULT\|^bad input\|^WIRE TYPE' $(RBD_CHECKS)/wire_type_selftest.log; \
+	grep -q '^WIRE TYPE SELFTEST PASS' $(RBD_CHECKS)/wire_type_selftest.log

@@ -51,6 +51,27 @@ proc rbd_drop_unused_masters {name} {
 proc rbd_slice_abstract_take {lef} {
   set block [ord::get_db_block]
   set old_slice [[ord::get_db] findMaster rbd_slice]
+  # A database that an earlier ECO round moved to this abstract holds its library already, and
+  # reading the LEF again fails (ODB-0229, run rbd_top_eco2's first route attempt). The master
+  # in use is then compared with the LEF read into a database of its own, with the kit's
+  # technology LEF, and must agree with it shape for shape.
+  set taken [[ord::get_db] findLib [file tail $lef]]
+  if {$taken ne "NULL"} {
+    set in_use [$taken findMaster rbd_slice]
+    if {$in_use eq "NULL" || $in_use ne $old_slice} {
+      error "library [file tail $lef] is in the database, but the slices do not use its rbd_slice"
+    }
+    set scratch [odb::dbDatabase_create]
+    odb::read_lef $scratch $::env(TECH_LEF)
+    set fresh [[odb::read_lef $scratch $lef] findMaster rbd_slice]
+    set agree [expr {$fresh ne "NULL" && [rbd_master_shapes $fresh] eq [rbd_master_shapes $in_use]}]
+    odb::dbDatabase_destroy $scratch
+    if {!$agree} {
+      error "the slices use an abstract named [file tail $lef] that differs from $lef"
+    }
+    puts "ECO: the slices already take the abstract of $lef"
+    return
+  }
   set slice_lib [odb::read_lef [ord::get_db] $lef]
   set new_slice [$slice_lib findMaster rbd_slice]
   if {$new_slice eq "NULL"} {

@@ -62,6 +62,14 @@ proc rbd_wire_retype {net type} {
       default { error "wire of [$net getName]: decoder op $op is not handled" }
     }
   }
+  # The self-test (scripts/wire_type_selftest.tcl) drops the first rectangle here to see the
+  # check below fail.
+  if {[info exists ::rbd_wire_retype_fault]} {
+    set index [lsearch -index 0 $ops rect]
+    if {$index >= 0} {
+      set ops [lreplace $ops $index $index]
+    }
+  }
   odb::dbWire_destroy $old
   set wire [odb::dbWire_create $net]
   set enc [odb::dbWireEncoder]
