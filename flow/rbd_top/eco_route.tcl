@@ -14,6 +14,17 @@ if {[env_var_equals RBD_ECO_ROUTE all]} {
   rbd_slice_abstract_take $::env(RBD_SLICE_VIEWS)/rbd_slice.lef
 }
 
+# The pins of a net, by cell and pin name. (Moving the slice abstract into
+# slice_abstract.tcl at commit ec74e4e removed this procedure with it, so that commit's
+# stage could not have run; run rbd_top_eco_route had used the one before.)
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  lsort $pins
+}
+
 # SOURCE
 # The routed source is read into a database of its own, and a net is rerouted when its pins
 # changed or when one of its cells is new, resized or moved.
