@@ -172,16 +172,25 @@ puts "ECO: wires of $neighbour_nets neighbouring nets removed"
 # whose pins and cells the ECO left alone keeps its wires, typed FIXED for the detailed router,
 # which then neither rips them up nor routes them (wire_type.tcl); they are typed ROUTED again
 # after the route.
+#
+# With RBD_ECO_KEEP_CLOCK = all every net that the ECO left alone keeps its wires the same way,
+# and the router lays only the changed nets' wires: for a round with few changes.
 set kept_clock {}
 if {$whole} {
-  if {[env_var_equals RBD_ECO_KEEP_CLOCK 1]} {
+  if {[env_var_exists_and_non_empty RBD_ECO_KEEP_CLOCK] && $::env(RBD_ECO_KEEP_CLOCK) ne "0"} {
     source $::env(RBD_FLOW)/rbd_top/wire_type.tcl
   }
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    if {[env_var_equals RBD_ECO_KEEP_CLOCK 1] && [$net getSigType] eq "CLOCK"
-        && ![dict exists $changed_nets [$net getName]]} {
+    if {[dict exists $changed_nets [$net getName]]} {
+      set keep 0
+    } elseif {[env_var_equals RBD_ECO_KEEP_CLOCK all]} {
+      set keep 1
+    } else {
+      set keep [expr {[env_var_equals RBD_ECO_KEEP_CLOCK 1] && [$net getSigType] eq "CLOCK"}]
+    }
+    if {$keep} {
       rbd_wire_retype $net FIXED
       lappend kept_clock $net
       continue
@@ -189,7 +198,7 @@ if {$whole} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  puts "ECO: wires of $cleared signal nets removed for a whole route, [llength $kept_clock] clock nets kept"
+  puts "ECO: wires of $cleared signal nets removed for a whole route, [llength $kept_clock] nets kept"
   set access_args {}
   if {[env_var_exists_and_non_empty dbProcessNode]} {
     lappend access_args -db_process_node $::env(dbProcessNode)
@@ -258,7 +267,7 @@ foreach net $kept_clock {
   rbd_wire_retype $net ROUTED
 }
 if {[llength $kept_clock]} {
-  puts "ECO: [llength $kept_clock] kept clock nets typed ROUTED again"
+  puts "ECO: [llength $kept_clock] kept nets typed ROUTED again"
 }
 
 # ABUTTING PORTS
