@@ -263,11 +263,22 @@ $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds: $(RBD_TOP_RESULTS_DIR)/$(1)/5_4_eco_del
 	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) RBD_ECO_SOURCE=$(2) RBD_ECO_HALO=0 RBD_ECO_ROUTE=all $(6) \
 	  RBD_ECO_INPUT=$$< RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) do-6_report do-gds
+
+# The final report writes the database with the GDS, and the next round reads it.
+$(RBD_TOP_RESULTS_DIR)/$(1)/6_final.odb: $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds ;
 endef
 
 $(eval $(call RBD_TOP_ECO_ROUND,eco,$(call RBD_RESULTS,rbd_top),8,6,10,))
 $(eval $(call RBD_TOP_ECO_ROUND,eco2,$(RBD_TOP_RESULTS_DIR)/eco,15,8,15,\
   RBD_ECO_CLOCK=1 RBD_ECO_CLOCK_LATE_PS=20 RBD_ECO_CLOCK_SLEW_PS=55 RBD_ECO_KEEP_CLOCK=1))
+
+# Round 3 (variant eco3, not part of the delivered chain): the same repairs on round 2's
+# layout, with the wires of every net that the round leaves alone kept (RBD_ECO_KEEP_CLOCK=all)
+# and the nets within 1 um of a changed cell routed again, for a round with few changes.
+$(eval $(call RBD_TOP_ECO_ROUND,eco3,$(RBD_TOP_RESULTS_DIR)/eco2,15,8,15,\
+  RBD_ECO_KEEP_CLOCK=all RBD_ECO_HALO=1))
+.PHONY: top-eco-3
+top-eco-3: $(RBD_TOP_RESULTS_DIR)/eco3/6_final.gds
 
 top-eco-check: top-eco
 	$(call RBD_TOP_SESSIONS,$(RBD_TOP_ECO_RESULTS)/6_final.odb,$(RBD_TOP_ECO_RESULTS)/6_final.spef,$(RBD_ECO_CHECK),)
