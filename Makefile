@@ -52,9 +52,10 @@ signoff-ci-slice:
 # Both levels from RTL to GDS, signoff at both levels, then the project's own checks of what
 # signoff does not measure. signoff's verdicts are in build/signoff/<level>/report.json.
 # The delivered slice is the ECO round on its routed base run, and the delivered top the
-# second of the two ECO rounds on its routed base run (make -f flow/flow.mk top-eco).
+# first ECO round on its routed base run (make -f flow/flow.mk top-eco; the second round,
+# run rbd_top_eco2, is outside the delivered chain, see flow/flow.mk).
 RBD_FINAL_SLICE = $(RBD_BUILD)/rbd_slice/results/asap7/rbd_slice/eco
-RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/eco2
+RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/eco
 RBD_OWN = $(RBD_BUILD)/checks-own
 
 .PHONY: signoff layouts signoff-runs own-checks flat-timing layout-check ir-sum scan-shift reset-x

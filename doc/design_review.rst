@@ -170,9 +170,13 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        (trials) and ``rbd_top_fourth_route``; on the routed top of run
        ``rbd_top_fifth_route`` signoff read port register skew of 59.9 ps at
        SS against 45.45 ps (112 of 612 port registers), and 81.65 ps (144)
-       on the delivered ECO layout, whose whole route laid the clock nets
-       again (run ``rbd_top_eco_route``); it stays open, with no clock ECO
-       made
+       on ECO round 1's layout, whose whole route laid the clock nets again
+       (run ``rbd_top_eco_route``). ECO round 2 (run ``rbd_top_eco2``) swaps
+       to super-low threshold the buffers of branches that arrive more than
+       20 ps after their parent's mean (36 buffers, the late main branch
+       among them), splits the 7 clock pins over 55 ps of slew at SS, and
+       keeps every untouched clock net's wires through its route; its
+       figures are in that run's record
    * - C3
      - Repair ran at placement and then only in an ECO after routing, so
        detailed routing started about 140 ps short.
@@ -231,7 +235,11 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        ECO), run ``rbd_top_fifth_route`` (top ECO), run
        ``rbd_top_eco_route`` (its routed result: the fresh read and the
        whole signoff run agree, setup -44.8 ps and hold -29.9 ps, both
-       open)
+       open); run ``rbd_top_eco2`` (the second round reads round 1's
+       extraction, moves its hold lists by what its own session reads after
+       the clock change, and keeps the clock wires, so the whole signal
+       route moves only signal wires; fresh read and signoff figures in
+       that run's record)
    * - C7
      - The ECO's detailed route stopped on DRT-1231 beside new cells.
      - medium
@@ -252,9 +260,16 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        violations, and its layout is the delivered top. The whole route
        moves timing away from the ECO's own estimate (setup -44.8 ps and
        hold -29.9 ps in the fresh read against -13.4 ps and -1.1 ps), so
-       the stage does not close timing by itself.
+       the stage does not close timing by itself. A dump of every register
+       clock arrival showed why: the whole route had laid the clock nets
+       again, +22.3 ps on average and up to +71.4 ps. The second round
+       (``RBD_ECO_KEEP_CLOCK=1``) types the wires of every untouched clock
+       net FIXED (``flow/rbd_top/wire_type.tcl``, checked on its raw data
+       and by ``make -f flow/flow.mk wire-type-selftest``), so the router
+       neither rips them up nor routes them, and types them ROUTED again
+       after the route.
      - run ``rbd_slice_bank_clocks``; run ``rbd_top_eco_route`` (three
-       route attempts, fresh read of the result)
+       route attempts, fresh read of the result); run ``rbd_top_eco2``
    * - C8
      - The slice's SDC bounded its resets from the mean register arrival,
        the top's from the clock edge.

@@ -207,23 +207,27 @@ top-final: top-route
 	$(call ORFS,rbd_top) finish
 
 # TOP ECO
-# Two rounds on the routed top, each a flow variant beside the base run. The route gate's
+# Rounds on the routed top, each a flow variant beside the base run. The route gate's
 # sessions read the routed layout one mode and corner a session with the final report's
 # extraction and list the hold misses; eco_delay.tcl puts delay buffers in front of them (and
 # sizes for setup when func at SS misses); eco_route.tcl routes every signal net afresh
 # (RBD_ECO_ROUTE=all, the reason is in the script); the final report and the GDS follow.
-# Round 1 (variant eco) works on the base layout. Round 2 (variant eco2) works on round 1's
-# layout, first makes the late core_clk branches faster and splits the clock pins over the
-# slew bound (RBD_ECO_CLOCK, clock_eco.tcl), and keeps the wires of every clock net that it
-# leaves alone (RBD_ECO_KEEP_CLOCK); its margins are wider, since round 1's whole route moved
-# its results by 30 ps and more. top-eco-check reads round 2's layout again in every mode and
-# corner on its own extraction; top-eco-check-1 reads round 1's.
+# Round 1 (variant eco) works on the base layout, and its layout is the delivered top.
+# Round 2 (variant eco2, run rbd_top_eco2) works on round 1's layout, first makes the late
+# core_clk branches faster and splits the clock pins over the slew bound (RBD_ECO_CLOCK,
+# clock_eco.tcl), and keeps the wires of every clock net that it leaves alone
+# (RBD_ECO_KEEP_CLOCK); its route left two shorts between kept clock wires and new hold
+# buffers, so it is outside the delivered chain (eco_route.tcl now reroutes kept wires that
+# run over ECO cells). Round 3 (variant eco3) is defined for a round with few changes.
+# top-eco-check reads the layout of RBD_ECO_CHECK_VARIANT (the delivered round unless set)
+# again in every mode and corner on its own extraction.
 RBD_TOP_RESULTS_DIR = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top
-RBD_TOP_ECO_RESULTS = $(RBD_TOP_RESULTS_DIR)/eco2
-RBD_ECO_CHECK = $(RBD_BUILD)/rbd_top/eco_check
-.PHONY: top-eco top-eco-1 top-eco-check top-eco-check-1
-top-eco: $(RBD_TOP_ECO_RESULTS)/6_final.gds
-top-eco-1: $(RBD_TOP_RESULTS_DIR)/eco/6_final.gds
+RBD_TOP_ECO_RESULTS = $(RBD_TOP_RESULTS_DIR)/eco
+RBD_ECO_CHECK_VARIANT ?= eco
+RBD_ECO_CHECK = $(RBD_BUILD)/rbd_top/eco_check_$(RBD_ECO_CHECK_VARIANT)
+.PHONY: top-eco top-eco-2 top-eco-3 top-eco-check
+top-eco: $(RBD_TOP_RESULTS_DIR)/eco/6_final.gds
+top-eco-2: $(RBD_TOP_RESULTS_DIR)/eco2/6_final.gds
 
 # One mode and corner a session on a routed top; $(1) database, $(2) its SPEF, $(3) folder,
 # $(4) extra settings. The extraction has one corner, which both views read.
@@ -280,11 +284,8 @@ $(eval $(call RBD_TOP_ECO_ROUND,eco3,$(RBD_TOP_RESULTS_DIR)/eco2,15,8,15,\
 .PHONY: top-eco-3
 top-eco-3: $(RBD_TOP_RESULTS_DIR)/eco3/6_final.gds
 
-top-eco-check: top-eco
-	$(call RBD_TOP_SESSIONS,$(RBD_TOP_ECO_RESULTS)/6_final.odb,$(RBD_TOP_ECO_RESULTS)/6_final.spef,$(RBD_ECO_CHECK),)
-
-top-eco-check-1: top-eco-1
-	$(call RBD_TOP_SESSIONS,$(RBD_TOP_RESULTS_DIR)/eco/6_final.odb,$(RBD_TOP_RESULTS_DIR)/eco/6_final.spef,$(RBD_ECO_CHECK)_1,)
+top-eco-check: $(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.gds
+	$(call RBD_TOP_SESSIONS,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.odb,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.spef,$(RBD_ECO_CHECK),)
 
 # CI
 # The slice is built from scratch through placement and held to its constraints in every

@@ -8,8 +8,9 @@ patience = 4
 build = "build"
 # The slice layout that the views come from: the ECO round of the routed slice.
 slice_layout = "eco"
-# The top layout: the second ECO round (variant eco2), on the first round's layout.
-top_layout = "eco2"
+# The top layout: the first ECO round (variant eco) on the routed base run. The second round
+# (variant eco2, run rbd_top_eco2) was judged at commit 4b0d317, where this named eco2.
+top_layout = "eco"
 
 [files]
 synth = "$build/rbd_top/results/asap7/rbd_top/base/1_2_yosys.v"

@@ -177,10 +177,20 @@ puts "ECO: wires of $neighbour_nets neighbouring nets removed"
 # and the router lays only the changed nets' wires: for a round with few changes.
 set kept_clock {}
 if {$whole} {
-  if {[env_var_exists_and_non_empty RBD_ECO_KEEP_CLOCK] && $::env(RBD_ECO_KEEP_CLOCK) ne "0"} {
-    source $::env(RBD_FLOW)/rbd_top/wire_type.tcl
+  source $::env(RBD_FLOW)/rbd_top/wire_type.tcl
+  # A kept wire must not run over a cell that this round placed or moved, or that an earlier
+  # round placed (names from eco_), since the two shorts of run rbd_top_eco2 sit under kept
+  # wires and a later round keeps them too (rbd_wire_over_cells in wire_type.tcl): such nets
+  # are routed again.
+  set touched_boxes {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $touched_cells [$inst getName]] && ![string match eco_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend touched_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  set touched_bins [rbd_cell_bins $touched_boxes 5000 100]
   set cleared 0
+  set over_cells 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     if {[dict exists $changed_nets [$net getName]]} {
@@ -190,6 +200,10 @@ if {$whole} {
     } else {
       set keep [expr {[env_var_equals RBD_ECO_KEEP_CLOCK 1] && [$net getSigType] eq "CLOCK"}]
     }
+    if {$keep && [rbd_wire_over_cells $net $touched_bins 5000]} {
+      set keep 0
+      incr over_cells
+    }
     if {$keep} {
       rbd_wire_retype $net FIXED
       lappend kept_clock $net
@@ -198,7 +212,7 @@ if {$whole} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  puts "ECO: wires of $cleared signal nets removed for a whole route, [llength $kept_clock] nets kept"
+  puts "ECO: wires of $cleared signal nets removed for a whole route, [llength $kept_clock] nets kept, $over_cells not kept as their wires ran over a new or moved cell"
   set access_args {}
   if {[env_var_exists_and_non_empty dbProcessNode]} {
     lappend access_args -db_process_node $::env(dbProcessNode)

@@ -102,3 +102,94 @@ proc rbd_wire_retype {net type} {
     }
   }
 }
+
+# KEPT WIRES OVER NEW CELLS
+# Round 2 of the top's ECO (run rbd_top_eco2) kept the clock nets' wires FIXED and put new
+# cells into the rows under them: signoff's lvs found two of its hold buffers shorted to
+# kept clock leaf nets, whose M2 wires crossed the buffers' pins, and the detailed router had
+# reported no violation. rbd_cell_bins files cell boxes (database units, grown by $margin)
+# into square bins of $bin; rbd_wire_over_cells is 1 when a net's M1 or M2 wire, a via
+# from M1 or M2, or a patch on those layers comes within one of the boxes. The points of a
+# path are joined in order, and a via moves the path to its other layer.
+proc rbd_cell_bins {boxes bin margin} {
+  set bins [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set grown [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    for {set bx [expr {($x0 - $margin) / $bin}]} {$bx <= ($x1 + $margin) / $bin} {incr bx} {
+      for {set by [expr {($y0 - $margin) / $bin}]} {$by <= ($y1 + $margin) / $bin} {incr by} {
+        dict lappend bins $bx,$by $grown
+      }
+    }
+  }
+  return $bins
+}
+
+proc rbd_box_hits {bins bin x0 y0 x1 y1} {
+  if {$x0 > $x1} { lassign [list $x1 $x0] x0 x1 }
+  if {$y0 > $y1} { lassign [list $y1 $y0] y0 y1 }
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach box [dict get $bins $bx,$by] {
+        lassign $box a0 b0 a1 b1
+        if {$x1 >= $a0 && $x0 <= $a1 && $y1 >= $b0 && $y0 <= $b1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc rbd_wire_over_cells {net bins bin} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set low {M1 M2}
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  set layer ""
+  set last ""
+  while {1} {
+    set op [$dec next]
+    if {$op == 12} break
+    switch -- $op {
+      0 - 1 - 2 - 3 {
+        set layer [[$dec getLayer] getName]
+        set last ""
+      }
+      4 - 5 {
+        lassign [$dec getPoint] x y
+        if {$layer in $low} {
+          if {$last ne ""} {
+            lassign $last px py
+            if {[rbd_box_hits $bins $bin $px $py $x $y]} {
+              return 1
+            }
+          } elseif {[rbd_box_hits $bins $bin $x $y $x $y]} {
+            return 1
+          }
+        }
+        set last [list $x $y]
+      }
+      6 - 7 {
+        set via [expr {$op == 7 ? [$dec getTechVia] : [$dec getVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
+        if {$last ne "" && ($bottom in $low || $top in $low)} {
+          lassign $last x y
+          if {[rbd_box_hits $bins $bin $x $y $x $y]} {
+            return 1
+          }
+        }
+        set layer [expr {$layer eq $top ? $bottom : $top}]
+      }
+      8 {
+        # A patch lies near the last point; the point's test covers it within the margin.
+      }
+    }
+  }
+  return 0
+}
