@@ -48,7 +48,15 @@ no routing violation (C7), and its layout is the delivered top. Its fresh
 read gives setup **-44.8 ps** at SS (129 endpoints) and hold **-29.9 ps** at
 FF in func and bist and -31.6 ps at FF in shift: the whole route laid every
 wire again, so repairs sized on the base layout's wires did not hold (the
-ECO's own estimate was -13.4 ps and -1.1 ps). Open at the top, as
+ECO's own estimate was -13.4 ps and -1.1 ps). A second ECO round (run
+`rbd_top_eco2`, [runs/rbd_top_eco2.rst](runs/rbd_top_eco2.rst)) found that
+round 1's whole route had also laid the clock nets again (register clock
+arrivals +22.3 ps on average, up to +71.4 ps), swapped the late clock
+branches' buffers to SLVT, kept every untouched clock net's wires through
+its route and repaired on round 1's own extraction: its fresh read gives
+hold -14.5 ps at FF (18 endpoints, against 283) but setup -46.1 ps at SS,
+and signoff's lvs found two shorts between kept clock wires and its new hold
+buffers, so round 1's layout stays the delivered top. Open at the top, as
 [signoff/pending](signoff/pending) lists: slack, slew on 47 pins at SS,
 port register skew and clock slew (no clock ECO has been made), and, among
 the own checks, flat timing and the layout check. The routed tops of runs
@@ -116,7 +124,7 @@ Debian's `rumur`.
 | `make bench` | Every bench run with Verilator (`scripts/run_bench.sh`) |
 | `make model` | Both Murphi models (outside CI, about five minutes) |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
-| `make -f flow/flow.mk slice-final`, `slice-eco`, `top-final`, `top-eco` | The slice to GDS, its ECO round, the top to GDS and its ECO round (`RBD_VIEW_SOURCE=eco` gives the top the ECO slice's views and layout) |
+| `make -f flow/flow.mk slice-final`, `slice-eco`, `top-final`, `top-eco` | The slice to GDS, its ECO round, the top to GDS and its delivered ECO round (`RBD_VIEW_SOURCE=eco` gives the top the ECO slice's views and layout); `top-eco-2` and `top-eco-3` build the second and third ECO rounds, outside the delivered chain; `top-eco-check` reads a round's layout again in every mode and corner; `wire-type-selftest` checks the FIXED wire retype that the later rounds use |
 | `make handoff` | The hand-off views of both delivered layouts into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode) and their checks; `make handoff-selftest` shows each check failing on a bad input ([doc/integration.rst](doc/integration.rst), Views) |
 | `make bist-ring-rtl`, `make bist-ring-gates`, `make bank-capture` | The ring-driven BIST of all 16 macros on the RTL and on the delivered netlists, clean and with a stuck-at fault in each macro, and the test-mode capture around each bank on the slice netlist |
 | `make top-sources` | Prints the bump-pad power sources of `signoff/rbd_top.toml` from the top's floorplan |
