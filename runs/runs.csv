@@ -36,3 +36,7 @@ rbd_top_fifth_route,rbd_top,5_4_eco_delay,-0.0134,-0.0134,-0.0011,,,
 rbd_top_eco_route,rbd_top,5_1_grt_whole,,,,0,,
 rbd_top_eco_route,rbd_top,6_final_fresh_read,-0.0448,-1.29,-0.0299,,0,
 rbd_top_eco_route,rbd_top,signoff_record,-0.0448,-1.29,-0.0316,0,0,146463
+rbd_top_eco2,rbd_top,5_4_eco_delay_estimate,-0.0075,,-0.0113,,,
+rbd_top_eco2,rbd_top,5_1_grt_whole,,,,0,,
+rbd_top_eco2,rbd_top,6_final_fresh_read,-0.0461,-1.568,-0.0145,,0,
+rbd_top_eco2,rbd_top,signoff_record,-0.0461,-1.568,-0.0145,0,0,146463

@@ -88,9 +88,9 @@ signed off (run `rbd_slice_bank_clocks`); the table's slice rows give that run.
 | Slice IR drop | at most 0.8% | 0.45% (VSS), 0.40% (VDD) | same run |
 | Slice power, workload at TT | no bound | 43.7 mW | same run |
 | Slice utilization | 54% at RTL freeze | about 53.2% at 114.048 x 190.08 um (die area 21,678 um2, goal at most 21,700) | same run |
-| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | route gate -7.5 ps (global route of the base run); base layout -70.7 ps; delivered ECO layout **-44.8 ps**, 129 endpoints, TNS -1.29 ns (`signoff run`; the ECO's own estimate before its whole route was -13.4 ps) | runs `rbd_top_fifth_route`, `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e) |
-| Top hold WNS, every mode and corner | at least 0 | delivered ECO layout **-29.9 ps** at FF (283 endpoints), **-19.2 ps** at TT and **-0.8 ps** at SS in func and bist; **-31.6 ps** at FF in shift (322); `ring_out_data[4]` output hold -1.7 ps at FF in shift | run `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e) |
-| Top port register skew; clock pin slew | at most 45.45 ps; at most 60 ps at TT | **81.65 ps** at SS (144 of 612 port registers over), 73.8 ps at TT, 68.5 ps at FF; clock slew **110.6 ps** at TT on 6 of 16,624 clock pins | run `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e) |
+| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | route gate -7.5 ps (global route of the base run); base layout -70.7 ps; delivered ECO layout **-44.8 ps**, 129 endpoints, TNS -1.29 ns (`signoff run`; the ECO's own estimate before its whole route was -13.4 ps); second ECO round -46.1 ps, 93 endpoints (not delivered, see the status) | runs `rbd_top_fifth_route`, `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e); run `rbd_top_eco2` (`signoff run --record`, commit 4b0d317) |
+| Top hold WNS, every mode and corner | at least 0 | delivered ECO layout **-29.9 ps** at FF (283 endpoints), **-19.2 ps** at TT and **-0.8 ps** at SS in func and bist; **-31.6 ps** at FF in shift (322); `ring_out_data[4]` output hold -1.7 ps at FF in shift; second ECO round -14.5 ps at FF (18 endpoints), TT and SS pass (not delivered) | run `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e); run `rbd_top_eco2` (`signoff run --record`, commit 4b0d317) |
+| Top port register skew; clock pin slew | at most 45.45 ps; at most 60 ps at TT | **81.65 ps** at SS (144 of 612 port registers over), 73.8 ps at TT, 68.5 ps at FF; clock slew **110.6 ps** at TT on 6 of 16,624 clock pins; second ECO round 67.7 ps at SS (131), clock slew within bound (not delivered) | run `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e); run `rbd_top_eco2` (`signoff run --record`, commit 4b0d317) |
 | Top global and detailed route | no overflow; no violations, every net routed | whole route of the ECO placement: 0 overflow (28.85% of M2 to M7); 0 violations, 1,419,811 um of wire, 1,348,979 vias, every net routed | run `rbd_top_eco_route` |
 | Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | drc (0 violations), lvs, equivalence, RTL match, 16 gate runs, crossings, grid, macros, routing, constrained, exceptions and SDC pass; **electrical** open (slew on 47 pins at SS, 372.8 ps worst, against 320 ps); levels failed on the run's procedure and passes in a later run (see the run record) | run `rbd_top_eco_route` (`signoff run --record`, commit ec74e4e) |
 | Top IR drop; both levels added | at most 2.2%; at most 3% | 1.495% (VDD) and 1.444% (VSS) with the four slices at the power of their own run; both levels 1.943% (`scripts/ir_sum.py`: 1.495% + 0.448%) | run `rbd_top_eco_route` (`signoff run --only power,ir,levels`, clean clone of commit 2e45d8a), run `rbd_slice_bank_clocks` (release run) |
