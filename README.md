@@ -134,12 +134,9 @@ Debian's `rumur`.
 one, as the run records say. Without the pending rows it ends SIGNOFF FAIL
 at the top.
 
-A clean clone of commit 1aa3b4a passed `bash .ci/run` with HOME unset (all
-five sequences) in about 16 minutes, beside two sign-off runs; the top's
-sign-off run with its mutants took 675 s of that and the slice flow through
-placement 626 s. The clone of the commit before it failed `early-top`: the
-SDC's new `scan_in` bound matched no path in the synthesized netlist, and it
-now applies only once scan chains exist.
+A clean clone of commit f34c04e passed `bash .ci/run` with HOME unset (all
+five sequences) in about 19 minutes, beside a detailed route of the top on
+the same machine. Commits after it change records and documents only.
 
 ## Hand-off and release
 
