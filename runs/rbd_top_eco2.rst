@@ -56,8 +56,9 @@ the timer between depths: it swapped 961 buffers, the spine's root buffers
 among them (about 1,900 spine registers hang on the slices' branches and
 arrive early), and was dropped. The kept rule swapped 36 buffers, among
 them ``clkbuf_1_0_0_clock_spine_root_out`` (7,264 registers at 650.3 ps,
-31.5 ps after its parent), eleven of the gated branches' delay steps and
-leaf buffers of the crossbar skids and lane gates.
+31.5 ps after its parent), 13 of the gated branches' delay steps, 16 leaf
+buffers (crossbar skids, lane gates, re-entry key entries) and 6 buffers
+inside gated subtrees.
 
 ``rbd_clock_slew_split`` gave each of the 7 spine register clock pins over
 55 ps of slew at SS (66.8 to 117.2 ps, ``u_reentry_key.head_ray[12]`` the
@@ -163,8 +164,8 @@ What next
 - A third round that keeps every untouched net's wires (variant ``eco3``,
   ``make -f flow/flow.mk top-eco-3``, ``RBD_ECO_KEEP_CLOCK=all`` with a 1 um
   halo), so that the repairs land on the wires they were sized on. Its hold
-  lists are the fresh read above; its ECO stage was started at the end of
-  this session, and its keep-all route has not run.
+  lists are the fresh read above; its trial is run ``rbd_top_eco3``
+  (``runs/rbd_top_eco3.rst``), which did not finish in the session.
 - The late main branch (``clkbuf_1_0_0`` into ``clkbuf_1_0_1``, 44 fF on a
   201 um net) is the cause of both the worst setup and the worst hold paths
   of both rounds; a threshold swap of its first buffer gained about 10 ps.
