@@ -270,6 +270,9 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        after the route.
      - run ``rbd_slice_bank_clocks``; run ``rbd_top_eco_route`` (three
        route attempts, fresh read of the result); run ``rbd_top_eco2``
+       (kept clock wires; two shorts found by signoff lvs); run
+       ``rbd_top_eco3`` (every untouched net kept: the route ended clean in
+       8 passes, 51.7 minutes; not signed off)
    * - C8
      - The slice's SDC bounded its resets from the mean register arrival,
        the top's from the clock edge.

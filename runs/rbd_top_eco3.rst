@@ -74,11 +74,12 @@ Setup moved most of the way toward the ECO's estimate (TNS down by 83%; the
 worst endpoint is now a crossbar ``owner_request`` register at -31.8 ps
 against the estimate's +15.1 ps). Hold at FF got worse on the endpoint that
 round 2 left worst (the spill queue's ``stored[230]``, -14.5 -> -33.9 ps):
-its capture clock arrives 20.7 ps later, because the rule added after round
-2's shorts routed again every kept clock net that runs over an ECO cell, its
-leaf net among them. Keeping the untouched wires is what brought the setup
-figures near their estimate; the clock leaf nets that the rule reroutes are
-what still moves hold.
+its required time moved 20.7 ps later, that is, its capture clock arrives
+later. The rule added after round 2's shorts routed again every kept net
+that runs over an ECO cell, clock leaf nets among them; that is the likely
+cause, but the register's clock net was not traced in this run. Keeping the
+untouched wires brought the setup figures toward their estimate; hold still
+moved.
 
 What next
 ---------

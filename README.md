@@ -56,7 +56,12 @@ branches' buffers to SLVT, kept every untouched clock net's wires through
 its route and repaired on round 1's own extraction: its fresh read gives
 hold -14.5 ps at FF (18 endpoints, against 283) but setup -46.1 ps at SS,
 and signoff's lvs found two shorts between kept clock wires and its new hold
-buffers, so round 1's layout stays the delivered top. Open at the top, as
+buffers, so round 1's layout stays the delivered top. A third round,
+tried at the session's end (run `rbd_top_eco3`,
+[runs/rbd_top_eco3.rst](runs/rbd_top_eco3.rst)), kept the wires of every
+net that it left alone: its route ended clean in 8 passes and its fresh read
+gives setup -31.8 ps (TNS -0.272 ns) but hold -33.9 ps at FF; it has no
+signoff run and is not delivered. Open at the top, as
 [signoff/pending](signoff/pending) lists: slack, slew on 47 pins at SS,
 port register skew and clock slew (no clock ECO has been made), and, among
 the own checks, flat timing and the layout check. The routed tops of runs
