@@ -139,9 +139,9 @@ Debian's `rumur`.
 one, as the run records say. Without the pending rows it ends SIGNOFF FAIL
 at the top.
 
-A clean clone of commit f34c04e passed `bash .ci/run` with HOME unset (all
-five sequences) in about 19 minutes, beside a detailed route of the top on
-the same machine. Commits after it change records and documents only.
+A clean clone of commit c1e24a2 passed `bash .ci/run` with HOME unset (all
+five sequences) in about 17 minutes; a clean clone of f34c04e had passed in
+about 19 minutes beside a detailed route of the top.
 
 ## Hand-off and release
 
