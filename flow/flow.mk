@@ -314,6 +314,30 @@ $(eval $(call RBD_TOP_ECO_ROUND,eco5,$(RBD_TOP_RESULTS_DIR)/eco4,15,8,15,\
 .PHONY: top-eco-5
 top-eco-5: $(RBD_TOP_RESULTS_DIR)/eco5/6_final.gds
 
+# One ECO round without a route: $(1) variant, $(2) results folder of the layout it works
+# on, $(3) hold target and $(4) setup margin in ps, $(5) settings of the round. Threshold
+# swaps alone keep every pin and wire (eco_swap.tcl), so the stage writes the fill database
+# and the final report extracts and writes the layout.
+define RBD_TOP_SWAP_ROUND
+$(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds: $(2)/6_final.odb $(RBD_ROOT)/flow/rbd_top/eco_swap.tcl
+	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) RBD_ECO_SOURCE=$(2) RBD_ECO_INPUT=$(2)/6_final.odb \
+	  RBD_ECO_SETUP=1 RBD_ECO_SETUP_MARGIN=$(4) RBD_HOLD_TARGET_PS=$(3) $(5) \
+	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run
+	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) do-6_report do-gds
+
+$(RBD_TOP_RESULTS_DIR)/$(1)/6_final.odb: $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds ;
+endef
+
+# Round 6 (variant eco6): threshold swaps alone on the layout of round RBD_ECO6_SOURCE, for
+# setup, for the drivers of pins over their slew limit and, one step slower, for a cell on
+# each fast hold path whose setup slack allows it; no cell is added or moved and no wire
+# changes.
+RBD_ECO6_SOURCE ?= eco5
+$(eval $(call RBD_TOP_SWAP_ROUND,eco6,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO6_SOURCE),8,15,\
+  RBD_SWAP_SLEW=1 RBD_SWAP_HOLD=1 RBD_SWAP_HOLD_PASSES=3 RBD_SWAP_SETUP_KEEP_PS=30))
+.PHONY: top-eco-6
+top-eco-6: $(RBD_TOP_RESULTS_DIR)/eco6/6_final.gds
+
 top-eco-check: $(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.gds
 	$(call RBD_TOP_SESSIONS,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.odb,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.spef,$(RBD_ECO_CHECK),)
 

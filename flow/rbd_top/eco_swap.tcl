@@ -1,0 +1,268 @@
+# TOP ECO WITHOUT A ROUTE: THRESHOLD-VOLTAGE SWAPS ON THE ROUTED TOP
+# Every change of this stage swaps a cell for the same cell at another threshold voltage. The
+# kit's R, L and SL cells share one footprint and one set of pin shapes (their LEF differs in
+# nothing but the name), so no pin moves, every wire stays as routed, and the stage writes
+# the fill database that the final report extracts and reads. Rounds 1 to 5 lost part of
+# what they had sized to the route that followed them (run records rbd_top_eco_route to
+# rbd_top_eco5); here the extraction after the stage is the one before it, net by net, and
+# only the cells' own delays and pin loads change.
+#
+# In the func mode at the flow's two corners, on the source layout's extraction:
+#  - setup: repair_timing with the threshold-swap move alone (as in round 5);
+#  - slew: the driver of every pin over Liberty's limit goes one step faster (R to L, L to
+#    SL), since the routed wires' load is what made the slew (RBD_SWAP_SLEW = 1);
+#  - hold: on the worst hold path of every endpoint under RBD_HOLD_TARGET_PS at either
+#    corner, the cell nearest the endpoint whose own worst setup slack keeps
+#    RBD_SWAP_SETUP_KEEP_PS after the step goes one step slower (SL to L, L to R), for
+#    RBD_SWAP_HOLD_PASSES passes (RBD_SWAP_HOLD = 1).
+# The final report's sessions and the route gate's read the result in every mode afterwards.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RBD_ECO_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+
+# The global router's callbacks follow every swapped master (eco_delay.tcl).
+global_route -start_incremental
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# PARASITICS AND CONSTRAINTS
+# Every net keeps the source layout's extraction, which both corners read. A swap marks its
+# nets' parasitics stale, so the extraction is read again over a fresh estimate after each
+# step (EST-0104 otherwise, eco_delay.tcl).
+proc rbd_swap_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RBD_ECO_SOURCE)/6_final.spef
+  }
+}
+rbd_swap_parasitics
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(RBD_SDC)
+set_propagated_clock [all_clocks]
+puts "ECO SWAP START"
+report_worst_slack -max
+report_worst_slack -min
+
+# The same cell one threshold step faster (+1) or slower (-1), or "" where there is none or
+# the flow does not use it.
+proc rbd_vt_step {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+    return ""
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set name $base[lindex $order $index]
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        return ""
+      }
+    }
+  }
+  if {[llength [get_lib_cells -quiet */$name]] == 0} {
+    return ""
+  }
+  return $name
+}
+
+# Swaps a cell (timer instance) to $master; the footprint is checked, so that no swap can
+# move a pin.
+proc rbd_vt_swap {cell master} {
+  set inst [sta::sta_to_db_inst $cell]
+  set old [$inst getMaster]
+  set new [[ord::get_db] findMaster $master]
+  if {$new eq "NULL"} {
+    error "no master $master"
+  }
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "$master does not keep the footprint of [$old getName]"
+  }
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+}
+
+# SETUP
+if {[env_var_equals RBD_ECO_SETUP 1]} {
+  repair_timing -setup -setup_margin $::env(RBD_ECO_SETUP_MARGIN) -skip_last_gasp \
+    -sequence vt_swap -verbose
+  rbd_swap_parasitics
+  puts "ECO SWAP SETUP END"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# SLEW
+# Pins over their slew limit, read from the timer's own check report: {pin slew limit}.
+proc rbd_slew_violators {} {
+  set text [sta::with_output_to_variable report {
+    report_check_types -max_slew -violators -digits 4
+  }]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew]} {
+      lappend pins [list $pin $slew $limit]
+    }
+  }
+  return [lsort -unique -index 0 $pins]
+}
+if {[env_var_equals RBD_SWAP_SLEW 1]} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set violators [rbd_slew_violators]
+    puts "ECO SWAP SLEW pass $pass: [llength $violators] pins over their limit"
+    set swapped 0
+    set drivers [dict create]
+    foreach violator $violators {
+      lassign $violator pin_name slew limit
+      set pin [get_pins -quiet $pin_name]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $pin_name]
+      }
+      if {![llength $pin]} {
+        error "slew report names $pin_name, which the timer cannot find"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] [list $cell $pin_name]
+      }
+    }
+    dict for {cell_name entry} $drivers {
+      lassign $entry cell pin_name
+      # Timer names drop the escapes that database names keep, so the cell goes through the
+      # timer.
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      set faster [rbd_vt_step $master 1]
+      if {$faster eq ""} {
+        puts "ECO SWAP SLEW $pin_name: driver $cell_name ($master) has no faster threshold"
+        continue
+      }
+      rbd_vt_swap $cell $faster
+      puts "ECO SWAP SLEW $pin_name: driver $cell_name $master to $faster"
+      incr swapped
+    }
+    if {$swapped == 0} break
+    rbd_swap_parasitics
+  }
+  puts "ECO SWAP SLEW END: [llength [rbd_slew_violators]] pins over their limit"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# HOLD
+# One cell a path and pass: from the endpoint back, the first cell output on the data path
+# (the launch register's included) whose worst setup slack is at least $keep ps.
+proc rbd_hold_swap_pass {target keep} {
+  set block [ord::get_db_block]
+  set ends [dict create]
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $target \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 0]} {
+        dict set ends $name [list $slack $corner]
+      }
+    }
+  }
+  set swapped 0
+  set done [dict create]
+  dict for {name entry} $ends {
+    lassign $entry slack corner
+    set port [get_ports -quiet $name]
+    set object [expr {[llength $port] ? $port : [get_pins $name]}]
+    set paths [find_timing_paths -path_delay min -to $object -corner $corner -group_path_count 1]
+    if {![llength $paths]} continue
+    set pins {}
+    foreach point [get_property [lindex $paths 0] points] {
+      lappend pins [get_property $point pin]
+    }
+    foreach pin [lreverse $pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_full_name $cell]
+      if {[dict exists $done $cell_name]} break
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] getType] eq "BLOCK" || [$inst isDoNotTouch]} continue
+      set slower [rbd_vt_step [[$inst getMaster] getName] -1]
+      if {$slower eq ""} continue
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $keep} continue
+      puts [format "ECO SWAP HOLD %s: hold %.1f ps at %s, %s %s to %s (setup %.1f ps there)" \
+        $name $slack $corner $cell_name [[$inst getMaster] getName] $slower $setup]
+      rbd_vt_swap $cell $slower
+      dict set done $cell_name 1
+      incr swapped
+      break
+    }
+  }
+  puts "ECO SWAP HOLD: [dict size $ends] endpoints under $target ps, $swapped cells one step slower"
+  return $swapped
+}
+if {[env_var_equals RBD_SWAP_HOLD 1]} {
+  for {set pass 1} {$pass <= $::env(RBD_SWAP_HOLD_PASSES)} {incr pass} {
+    puts "ECO SWAP HOLD pass $pass"
+    set swapped [rbd_hold_swap_pass $::env(RBD_HOLD_TARGET_PS) $::env(RBD_SWAP_SETUP_KEEP_PS)]
+    rbd_swap_parasitics
+    report_worst_slack -max
+    report_worst_slack -min
+    if {$swapped == 0} break
+  }
+}
+
+# A swap must have kept every cell's place and footprint.
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    error "ECO SWAP: cell $name is new"
+  }
+  set before [dict get $masters_before $name]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    if {[regsub {_ASAP7_75t_[A-Z]+$} $before ""] ne [regsub {_ASAP7_75t_[A-Z]+$} $after ""]} {
+      error "ECO SWAP: cell $name went from $before to $after"
+    }
+    incr swaps
+  }
+}
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+  error "ECO SWAP: cells were removed"
+}
+puts "ECO SWAP: $swaps cells swapped to another threshold voltage, none added, moved or resized"
+
+puts "ECO SWAP END (func, flow corners, source extraction on every net)"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -violators
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
+
+# FILL DATABASE
+# The source's final database lost its pin-overlap wires ahead of extraction; they are drawn
+# again for the final report's routed-design check, which takes them off once more
+# (eco_route.tcl).
+source $::env(RBD_FLOW)/scripts/route_post.tcl
+if {![design_is_routed]} {
+  error "ECO SWAP: the design is not routed"
+}
+check_placement
+read_sdc $::env(RBD_SDC)
+set_propagated_clock [all_clocks]
+puts "ECO END"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
