@@ -329,12 +329,13 @@ $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.odb: $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds
 endef
 
 # Round 6 (variant eco6): threshold swaps alone on the layout of round RBD_ECO6_SOURCE, for
-# setup, for the drivers of pins over their slew limit and, one step slower, for a cell on
-# each fast hold path whose setup slack allows it; no cell is added or moved and no wire
-# changes.
+# the clock leaf buffers of port registers far from their mean arrival, for setup, for the
+# drivers of pins over their slew limit and, one step slower, for a cell on each fast hold
+# path whose setup slack allows it; no cell is added or moved and no wire changes.
 RBD_ECO6_SOURCE ?= eco5
 $(eval $(call RBD_TOP_SWAP_ROUND,eco6,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO6_SOURCE),8,15,\
-  RBD_SWAP_SLEW=1 RBD_SWAP_HOLD=1 RBD_SWAP_HOLD_PASSES=3 RBD_SWAP_SETUP_KEEP_PS=30))
+  RBD_SWAP_SKEW=1 RBD_SWAP_SKEW_BOUND_PS=45.45 RBD_SWAP_SLEW=1 RBD_SWAP_HOLD=1 \
+  RBD_SWAP_HOLD_PASSES=3 RBD_SWAP_SETUP_KEEP_PS=30))
 .PHONY: top-eco-6
 top-eco-6: $(RBD_TOP_RESULTS_DIR)/eco6/6_final.gds
 

@@ -92,6 +92,133 @@ proc rbd_vt_swap {cell master} {
   replace_cell $cell [lindex [get_lib_cells */$master] 0]
 }
 
+# PORT REGISTER SKEW
+# signoff's clocks check holds every register on a port path within 5% of the period of the
+# mean clock arrival of such registers, at every corner. On round 4's layout 112 of the 131
+# registers beyond it at SS were the spill port's registers, late (+50 to +70 ps), under 20
+# clock leaf buffers of the spine's tree (BUFx12 at L), and the early ones sat under 9
+# others (run rbd_top_eco4, signoff's timing report read against the netlist). With
+# RBD_SWAP_SKEW = 1 the port registers are taken from the timer (the endpoints of paths from
+# input ports and the launch registers of paths to output ports, clocked by core_clk), and
+# each leaf buffer whose port registers lie on average more than half the bound from the
+# mean goes one step faster (late) or slower (early), for at most three passes while the
+# spread shrinks. Non-port registers under those leaves move with them; the setup and hold
+# steps below read the result.
+proc rbd_port_registers {clock_name} {
+  set pins [dict create]
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[llength [get_ports -quiet [get_full_name $end]]]} continue
+    set cell [get_cells -of_objects $end]
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[llength [get_ports -quiet [get_full_name $start]]]} continue
+    set cell [get_cells -of_objects $start]
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  set result {}
+  dict for {name pin} $pins {
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] eq $clock_name} {
+        lappend result $pin
+        break
+      }
+    }
+  }
+  return $result
+}
+# Arrival (ps, the slow corner's latest) of each pin, their mean and the worst distance.
+proc rbd_port_spread {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set worst 0.0
+  foreach arrival $arrivals {
+    set worst [expr {max($worst, abs($arrival - $mean))}]
+  }
+  return [list $arrivals $mean $worst]
+}
+if {[env_var_equals RBD_SWAP_SKEW 1]} {
+  set bound $::env(RBD_SWAP_SKEW_BOUND_PS)
+  set port_pins [rbd_port_registers core_clk]
+  if {[llength $port_pins] == 0} {
+    error "ECO SWAP SKEW: no port registers on core_clk"
+  }
+  lassign [rbd_port_spread $port_pins] arrivals mean worst
+  puts [format "ECO SWAP SKEW start: %d port registers, mean %.1f ps, worst %.1f ps from it" \
+    [llength $port_pins] $mean $worst]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    # Port registers by the cell that drives their clock pin.
+    set leaves [dict create]
+    foreach pin $port_pins arrival $arrivals {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [expr {$arrival - $mean}]
+      }
+    }
+    set swaps {}
+    dict for {leaf offsets} $leaves {
+      set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      if {abs($offset) <= $bound / 2.0} continue
+      set cell [get_cells $leaf]
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      set step [expr {$offset > 0 ? 1 : -1}]
+      set other [rbd_vt_step $master $step]
+      if {$other eq ""} {
+        puts [format "ECO SWAP SKEW %s: %d port registers %+.1f ps from the mean, %s has no step %+d" \
+          $leaf [llength $offsets] $offset $master $step]
+        continue
+      }
+      lappend swaps [list $cell $master $other $offset [llength $offsets]]
+    }
+    if {![llength $swaps]} break
+    foreach swap $swaps {
+      lassign $swap cell master other offset count
+      rbd_vt_swap $cell $other
+    }
+    rbd_swap_parasitics
+    lassign [rbd_port_spread $port_pins] new_arrivals new_mean new_worst
+    if {$new_worst >= $worst} {
+      # The pass made the spread no smaller: it is undone and the passes end.
+      foreach swap $swaps {
+        lassign $swap cell master other offset count
+        rbd_vt_swap $cell $master
+      }
+      rbd_swap_parasitics
+      puts [format "ECO SWAP SKEW pass %d: %d leaf buffers swapped gave %.1f ps against %.1f ps, undone" \
+        $pass [llength $swaps] $new_worst $worst]
+      break
+    }
+    foreach swap $swaps {
+      lassign $swap cell master other offset count
+      puts [format "ECO SWAP SKEW pass %d: %s (%d port registers, %+.1f ps) %s to %s" \
+        $pass [get_full_name $cell] $count $offset $master $other]
+    }
+    set arrivals $new_arrivals
+    set mean $new_mean
+    set worst $new_worst
+    puts [format "ECO SWAP SKEW pass %d: mean %.1f ps, worst %.1f ps from it" $pass $mean $worst]
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # SETUP
 if {[env_var_equals RBD_ECO_SETUP 1]} {
   repair_timing -setup -setup_margin $::env(RBD_ECO_SETUP_MARGIN) -skip_last_gasp \
