@@ -8,7 +8,9 @@
 # only the cells' own delays and pin loads change.
 #
 # In the func mode at the flow's two corners, on the source layout's extraction:
-#  - setup: repair_timing with the threshold-swap move alone (as in round 5);
+#  - setup: the cells on the worst path to each endpoint under the margin whose own setup
+#    slack is under it too go one step faster (L to SL, R to L), as round 5's repair_timing
+#    did with its threshold-swap move;
 #  - slew: the driver of every pin over Liberty's limit goes one step faster (R to L, L to
 #    SL), since the routed wires' load is what made the slew (RBD_SWAP_SLEW = 1);
 #  - hold: on the worst hold path of every endpoint under RBD_HOLD_TARGET_PS at either
@@ -25,7 +27,11 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set block [ord::get_db_block]
 
-# The global router's callbacks follow every swapped master (eco_delay.tcl).
+# The global router's callbacks follow every swapped master (eco_delay.tcl), so its
+# incremental mode is started. repair_timing is not called: in this mode its threshold swaps
+# took the wires off 1,295 nets in round 6's first stage (ODB-0232 from the routed-design
+# check below; the same on the slice's layout), and without it repair_timing stopped on a
+# segmentation fault. replace_cell keeps every wire (the slice trial's 986 hold swaps).
 global_route -start_incremental
 
 set masters_before [dict create]
@@ -64,9 +70,12 @@ proc rbd_vt_step {master step} {
     return ""
   }
   set name $base[lindex $order $index]
+  # A pattern that the cell's own master matches too (SDF*, ICG*) keeps new cells of that
+  # family out of the flow's repairs, not the family's other thresholds: a scan flop stays a
+  # scan flop. A pattern that only the new master matches forbids it.
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     foreach pattern $::env(DONT_USE_CELLS) {
-      if {[string match $pattern $name]} {
+      if {[string match $pattern $name] && ![string match $pattern $master]} {
         return ""
       }
     }
@@ -220,10 +229,52 @@ if {[env_var_equals RBD_SWAP_SKEW 1]} {
 }
 
 # SETUP
+# repair_timing's own threshold swaps (-sequence vt_swap) need the global router's incremental
+# mode, and with it they took the wires off the swapped cells' nets (above). So setup is mended
+# here by the same move, made with replace_cell: on the worst path to every endpoint under
+# RBD_ECO_SETUP_MARGIN ps, every cell whose output's worst setup slack is under the margin
+# goes one step faster, pass by pass while the worst slack improves.
+proc rbd_setup_swap_pass {margin} {
+  # The paths are read whole before the first swap, which frees them.
+  set candidates [dict create]
+  set ends 0
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    incr ends
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+      set cell [get_cells -of_objects $pin]
+      dict set candidates [get_full_name $cell] [list $cell $pin]
+    }
+  }
+  set swapped 0
+  dict for {cell_name entry} $candidates {
+    lassign $entry cell pin
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $margin} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getType] eq "BLOCK" || [$inst isDoNotTouch]} continue
+    set faster [rbd_vt_step [[$inst getMaster] getName] 1]
+    if {$faster eq ""} continue
+    rbd_vt_swap $cell $faster
+    incr swapped
+  }
+  puts "ECO SWAP SETUP: $ends endpoints under $margin ps, $swapped cells one step faster"
+  return $swapped
+}
 if {[env_var_equals RBD_ECO_SETUP 1]} {
-  repair_timing -setup -setup_margin $::env(RBD_ECO_SETUP_MARGIN) -skip_last_gasp \
-    -sequence vt_swap -verbose
-  rbd_swap_parasitics
+  set worst [sta::worst_slack_cmd max]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set swapped [rbd_setup_swap_pass $::env(RBD_ECO_SETUP_MARGIN)]
+    if {$swapped == 0} break
+    rbd_swap_parasitics
+    set now [sta::worst_slack_cmd max]
+    puts [format "ECO SWAP SETUP pass %d: worst setup %.2f ps" $pass [expr {$now * 1e12}]]
+    if {$now <= $worst} break
+    set worst $now
+  }
   puts "ECO SWAP SETUP END"
   report_worst_slack -max
   report_worst_slack -min
