@@ -328,16 +328,29 @@ $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds: $(2)/6_final.odb $(RBD_ROOT)/flow/rbd_t
 $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.odb: $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds ;
 endef
 
-# Round 6 (variant eco6): threshold swaps alone on the layout of round RBD_ECO6_SOURCE, for
+# Round 6 (variant eco6): threshold swaps alone on the layout of round RBD_ECO6_SOURCE (round
+# 4; round 5 has no layout), for
 # the clock leaf buffers of port registers far from their mean arrival, for setup, for the
 # drivers of pins over their slew limit and, one step slower, for a cell on each fast hold
 # path whose setup slack allows it; no cell is added or moved and no wire changes.
-RBD_ECO6_SOURCE ?= eco5
+RBD_ECO6_SOURCE ?= eco4
 $(eval $(call RBD_TOP_SWAP_ROUND,eco6,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO6_SOURCE),8,15,\
   RBD_SWAP_SKEW=1 RBD_SWAP_SKEW_BOUND_PS=45.45 RBD_SWAP_SLEW=1 RBD_SWAP_HOLD=1 \
   RBD_SWAP_HOLD_PASSES=3 RBD_SWAP_SETUP_KEEP_PS=30))
 .PHONY: top-eco-6
 top-eco-6: $(RBD_TOP_RESULTS_DIR)/eco6/6_final.gds
+
+# Round 7 (variant eco7): the same swaps on round 6's layout, with the capturing cell of each
+# failing setup path among the candidates and up to eight setup and eight hold passes: round 6
+# ended its three hold passes at -8.4 ps with each pass still gaining about 2 ps on the spill
+# queue's last endpoints, and its setup passes at -5.2 ps on a clock gate enable (ICGx1 at R)
+# and two crossbar spill requests, whose capturing cells it did not swap (run rbd_top_eco6).
+$(eval $(call RBD_TOP_SWAP_ROUND,eco7,$(RBD_TOP_RESULTS_DIR)/eco6,8,15,\
+  RBD_SWAP_SKEW=1 RBD_SWAP_SKEW_BOUND_PS=45.45 RBD_SWAP_SLEW=1 RBD_SWAP_HOLD=1 \
+  RBD_SWAP_SETUP_ENDPOINT=1 RBD_SWAP_SETUP_PASSES=8 RBD_SWAP_HOLD_PASSES=8 \
+  RBD_SWAP_SETUP_KEEP_PS=30))
+.PHONY: top-eco-7
+top-eco-7: $(RBD_TOP_RESULTS_DIR)/eco7/6_final.gds
 
 top-eco-check: $(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.gds
 	$(call RBD_TOP_SESSIONS,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.odb,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.spef,$(RBD_ECO_CHECK),)

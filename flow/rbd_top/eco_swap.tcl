@@ -233,7 +233,8 @@ if {[env_var_equals RBD_SWAP_SKEW 1]} {
 # mode, and with it they took the wires off the swapped cells' nets (above). So setup is mended
 # here by the same move, made with replace_cell: on the worst path to every endpoint under
 # RBD_ECO_SETUP_MARGIN ps, every cell whose output's worst setup slack is under the margin
-# goes one step faster, pass by pass while the worst slack improves.
+# goes one step faster (with RBD_SWAP_SETUP_ENDPOINT = 1 the capturing cell too), pass by
+# pass (RBD_SWAP_SETUP_PASSES, 4 unless set) while the worst slack improves.
 proc rbd_setup_swap_pass {margin} {
   # The paths are read whole before the first swap, which frees them.
   set candidates [dict create]
@@ -247,6 +248,13 @@ proc rbd_setup_swap_pass {margin} {
       if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
       set cell [get_cells -of_objects $pin]
       dict set candidates [get_full_name $cell] [list $cell $pin]
+    }
+    # With RBD_SWAP_SETUP_ENDPOINT = 1 the capturing register or clock gate too: a faster
+    # one needs less setup time.
+    set end [get_property $path endpoint]
+    if {[env_var_equals RBD_SWAP_SETUP_ENDPOINT 1] && ![llength [get_ports -quiet [get_full_name $end]]]} {
+      set cell [get_cells -of_objects $end]
+      dict set candidates [get_full_name $cell] [list $cell $end]
     }
   }
   set swapped 0
@@ -266,7 +274,8 @@ proc rbd_setup_swap_pass {margin} {
 }
 if {[env_var_equals RBD_ECO_SETUP 1]} {
   set worst [sta::worst_slack_cmd max]
-  for {set pass 1} {$pass <= 4} {incr pass} {
+  set passes [expr {[env_var_exists_and_non_empty RBD_SWAP_SETUP_PASSES] ? $::env(RBD_SWAP_SETUP_PASSES) : 4}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
     set swapped [rbd_setup_swap_pass $::env(RBD_ECO_SETUP_MARGIN)]
     if {$swapped == 0} break
     rbd_swap_parasitics
