@@ -352,6 +352,16 @@ $(eval $(call RBD_TOP_SWAP_ROUND,eco7,$(RBD_TOP_RESULTS_DIR)/eco6,8,15,\
 .PHONY: top-eco-7
 top-eco-7: $(RBD_TOP_RESULTS_DIR)/eco7/6_final.gds
 
+# Round 8 (variant eco8): on round 7's layout, trial swaps around the last failing endpoints
+# (RBD_SWAP_TRIAL, eco_swap.tcl): round 7 left one setup path whose cells were all SL already
+# and one hold path from a slice pin through a single buffer at R (run rbd_top_eco7), which
+# only the capturing cell or a clock driver can move.
+$(eval $(call RBD_TOP_SWAP_ROUND,eco8,$(RBD_TOP_RESULTS_DIR)/eco7,8,15,\
+  RBD_SWAP_SLEW=1 RBD_SWAP_HOLD=1 RBD_SWAP_SETUP_ENDPOINT=1 RBD_SWAP_SETUP_PASSES=8 \
+  RBD_SWAP_HOLD_PASSES=8 RBD_SWAP_SETUP_KEEP_PS=30 RBD_SWAP_TRIAL=1))
+.PHONY: top-eco-8
+top-eco-8: $(RBD_TOP_RESULTS_DIR)/eco8/6_final.gds
+
 top-eco-check: $(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.gds
 	$(call RBD_TOP_SESSIONS,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.odb,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.spef,$(RBD_ECO_CHECK),)
 

@@ -410,6 +410,105 @@ if {[env_var_equals RBD_SWAP_HOLD 1]} {
   }
 }
 
+# TRIAL MOVES
+# With RBD_SWAP_TRIAL = 1, each endpoint still under RBD_SWAP_TRIAL_PS (0 unless set) of
+# setup or hold, at most 100 of each, gets trial swaps
+# of the cells around its path that the steps above leave alone, each kept only when the
+# endpoint gains and neither the worst setup nor the worst hold slack of the session gets
+# worse; otherwise it is swapped back. Round 7 ended with one setup endpoint whose path cells
+# were all SL already (spill_request[1], -1.57 ps) and one hold endpoint fed straight from a
+# slice pin through one buffer at R (return_bin[7], -4.15 ps), run rbd_top_eco7.
+# For setup: the capturing cell faster, the capturing register's clock driver slower, the
+# launching register's clock driver faster. For hold: the capturing cell slower, the
+# capturing register's clock driver faster, the launching register's clock driver slower.
+proc rbd_clock_driver {cell} {
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      return [get_cells -of_objects $driver]
+    }
+  }
+  return ""
+}
+proc rbd_trial_endpoint {kind name limit} {
+  set delay [expr {$kind eq "setup" ? "max" : "min"}]
+  set sign [expr {$kind eq "setup" ? 1 : -1}]
+  set object [get_pins $name]
+  set corner_args [expr {$kind eq "setup" ? {} : {-corner fast}}]
+  set paths [find_timing_paths -path_delay $delay {*}$corner_args -to $object -group_path_count 1]
+  if {![llength $paths]} {
+    return 0
+  }
+  set start [get_property [lindex $paths 0] startpoint]
+  set slack [get_property [lindex $paths 0] slack]
+  set moves {}
+  set capture [get_cells -of_objects $object]
+  lappend moves [list $capture $sign]
+  set capture_clock [rbd_clock_driver $capture]
+  if {$capture_clock ne ""} {
+    lappend moves [list $capture_clock [expr {-$sign}]]
+  }
+  if {![llength [get_ports -quiet [get_full_name $start]]]} {
+    set launch_clock [rbd_clock_driver [get_cells -of_objects $start]]
+    if {$launch_clock ne ""} {
+      lappend moves [list $launch_clock $sign]
+    }
+  }
+  set kept 0
+  foreach move $moves {
+    lassign $move cell step
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getType] eq "BLOCK"} continue
+    set master [[$inst getMaster] getName]
+    set other [rbd_vt_step $master $step]
+    if {$other eq ""} continue
+    set setup_before [sta::worst_slack_cmd max]
+    set hold_before [sta::worst_slack_cmd min]
+    rbd_vt_swap $cell $other
+    rbd_swap_parasitics
+    set now [get_property [lindex [find_timing_paths -path_delay $delay {*}$corner_args -to $object \
+      -group_path_count 1] 0] slack]
+    set setup_after [sta::worst_slack_cmd max]
+    set hold_after [sta::worst_slack_cmd min]
+    if {$now > $slack && $setup_after >= min($setup_before, 0.0) && $hold_after >= min($hold_before, 0.0) &&
+        ($kind ne "setup" || $setup_after >= $setup_before) && ($kind ne "hold" || $hold_after >= $hold_before)} {
+      puts [format "ECO SWAP TRIAL %s %s: %s %s to %s kept, %.2f to %.2f ps" $kind $name \
+        [get_full_name $cell] $master $other $slack $now]
+      set slack $now
+      incr kept
+    } else {
+      rbd_vt_swap $cell $master
+      rbd_swap_parasitics
+      puts [format "ECO SWAP TRIAL %s %s: %s %s to %s undone (%.2f ps there, worst setup %.2f, hold %.2f ps)" \
+        $kind $name [get_full_name $cell] $master $other $now [expr {$setup_after * 1e12}] \
+        [expr {$hold_after * 1e12}]]
+    }
+    if {$slack >= $limit} break
+  }
+  return $kept
+}
+if {[env_var_equals RBD_SWAP_TRIAL 1]} {
+  foreach kind {setup hold} {
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    set ends {}
+    set limit [expr {[env_var_exists_and_non_empty RBD_SWAP_TRIAL_PS] ? $::env(RBD_SWAP_TRIAL_PS) : 0}]
+    foreach path [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 100 \
+        -endpoint_path_count 1] {
+      set end [get_property $path endpoint]
+      if {[llength [get_ports -quiet [get_full_name $end]]]} continue
+      lappend ends [get_full_name $end]
+    }
+    foreach name $ends {
+      rbd_trial_endpoint $kind $name $limit
+    }
+  }
+  puts "ECO SWAP TRIAL END"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # A swap must have kept every cell's place and footprint.
 set swaps 0
 foreach inst [$block getInsts] {
