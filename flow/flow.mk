@@ -362,6 +362,16 @@ $(eval $(call RBD_TOP_SWAP_ROUND,eco8,$(RBD_TOP_RESULTS_DIR)/eco7,8,15,\
 .PHONY: top-eco-8
 top-eco-8: $(RBD_TOP_RESULTS_DIR)/eco8/6_final.gds
 
+# Round 9 (variant eco9): on round 8's layout, hold trials that may cost up to 10 ps of setup,
+# then the setup and hold steps and both trials again: round 8 ended at setup +6.7 ps and
+# hold -1.15 ps at return_bin[7], whose capturing flop at R gained 5.3 ps of hold but took a
+# path from it to -1.18 ps of setup, so that trial was undone (run rbd_top_eco8).
+$(eval $(call RBD_TOP_SWAP_ROUND,eco9,$(RBD_TOP_RESULTS_DIR)/eco8,8,15,\
+  RBD_SWAP_SLEW=1 RBD_SWAP_HOLD=1 RBD_SWAP_SETUP_ENDPOINT=1 RBD_SWAP_SETUP_PASSES=8 \
+  RBD_SWAP_HOLD_PASSES=8 RBD_SWAP_SETUP_KEEP_PS=30 RBD_SWAP_TRIAL=1 RBD_SWAP_TRIAL_SETUP_ROOM_PS=10))
+.PHONY: top-eco-9
+top-eco-9: $(RBD_TOP_RESULTS_DIR)/eco9/6_final.gds
+
 top-eco-check: $(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.gds
 	$(call RBD_TOP_SESSIONS,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.odb,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.spef,$(RBD_ECO_CHECK),)
 

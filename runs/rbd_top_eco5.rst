@@ -1,5 +1,5 @@
-Top ECO round 5: threshold swaps and branch hold delay (trial, route not clean)
-=============================================================================
+Top ECO round 5: threshold swaps and branch hold delay (trial, route not clean twice)
+=====================================================================================
 
 Run ``rbd_top_eco5`` is a trial of a fifth ECO round on the delivered
 layout of round 4 (run ``rbd_top_eco4``), variant ``eco5``, ``make -f
@@ -94,7 +94,35 @@ hold +3.13 ps) is not a routed figure. Changed after the run, not yet run:
   violations, instead of going on to the final report;
 - the retype loop skips nets that the retries left without a wire.
 
-A second route of this round with the changes above (``make -f flow/flow.mk
-top-eco-5``, commit 88948bd's scripts) was started after the top's release
-run and stopped by its process id at the start of its first detailed route,
-since it could not end within the session; it left no result.
+Second route: kept nets released
+--------------------------------
+
+The route of this round was run again with the changes above (``make -f
+flow/flow.mk top-eco-5``, commit d0a15d5's scripts, 14 threads, ECO stage
+database of the first run). It repeated the first run: DRT-1231 on the same
+register pin in the first attempt, the pin's net cleared, and a second
+attempt that ended after 64 passes with the same 734 violations. The stage
+then typed ROUTED the 205 kept nets that the router's report named and
+routed again (``ECO: 205 kept nets named in the route's 734 violations
+typed ROUTED, route again (1 of 2)``)::
+
+    pass 0 .. 64   734 violations, unchanged (23.1 minutes, peak 44.7 GB)
+
+Its second release found no kept net left among those named, and the stage
+stopped as written: ``the ECO route ended with 734 violations
+(5_route_drc.rpt)``. No layout.
+
+A probe of the stage's global-route database (``5_4_eco_grt.odb``) against
+the final report of violations: of the nets that it names, 205 are the
+released ones (route guides and wires), 249 are this round's own new nets
+(guides, no wires before the route), 2 are the supplies (80 of the 734
+violations name VDD or VSS: 52 metal spacing, 25 shorts, 3 end-of-line
+keep-out) and 15 were not found under the report's name. So every signal
+net in a violation had guides and could be moved by the router, and the
+router still moved none of them in 64 passes. Why was not traced further;
+the count did not move in the first pass after the release either, which
+points at the router's handling of wires that it finds in the database at
+its start rather than at the kept-net rule.
+
+Round 5 stays a trial without a layout. Its repairs go on in round 6
+(run ``rbd_top_eco6``), which changes no wire at all.

@@ -47,3 +47,4 @@ rbd_top_eco4,rbd_top,6_final_fresh_read,-0.0461,-1.568,-0.0145,,0,
 rbd_top_eco4,rbd_top,signoff_record,-0.0461,-1.568,-0.0145,0,0,146463
 rbd_top_eco5,rbd_top,5_4_eco_delay_estimate,-0.0230,-0.035,0.0031,,,
 rbd_top_eco5,rbd_top,5_2_route,,,,,734,
+rbd_top_eco5,rbd_top,5_4_eco_route_unkeep,,,,,734,

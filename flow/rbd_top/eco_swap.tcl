@@ -272,7 +272,7 @@ proc rbd_setup_swap_pass {margin} {
   puts "ECO SWAP SETUP: $ends endpoints under $margin ps, $swapped cells one step faster"
   return $swapped
 }
-if {[env_var_equals RBD_ECO_SETUP 1]} {
+proc rbd_setup_passes {} {
   set worst [sta::worst_slack_cmd max]
   set passes [expr {[env_var_exists_and_non_empty RBD_SWAP_SETUP_PASSES] ? $::env(RBD_SWAP_SETUP_PASSES) : 4}]
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -287,6 +287,9 @@ if {[env_var_equals RBD_ECO_SETUP 1]} {
   puts "ECO SWAP SETUP END"
   report_worst_slack -max
   report_worst_slack -min
+}
+if {[env_var_equals RBD_ECO_SETUP 1]} {
+  rbd_setup_passes
 }
 
 # SLEW
@@ -399,7 +402,7 @@ proc rbd_hold_swap_pass {target keep} {
   puts "ECO SWAP HOLD: [dict size $ends] endpoints under $target ps, $swapped cells one step slower"
   return $swapped
 }
-if {[env_var_equals RBD_SWAP_HOLD 1]} {
+proc rbd_hold_passes {} {
   for {set pass 1} {$pass <= $::env(RBD_SWAP_HOLD_PASSES)} {incr pass} {
     puts "ECO SWAP HOLD pass $pass"
     set swapped [rbd_hold_swap_pass $::env(RBD_HOLD_TARGET_PS) $::env(RBD_SWAP_SETUP_KEEP_PS)]
@@ -408,6 +411,9 @@ if {[env_var_equals RBD_SWAP_HOLD 1]} {
     report_worst_slack -min
     if {$swapped == 0} break
   }
+}
+if {[env_var_equals RBD_SWAP_HOLD 1]} {
+  rbd_hold_passes
 }
 
 # TRIAL MOVES
@@ -432,7 +438,7 @@ proc rbd_clock_driver {cell} {
   }
   return ""
 }
-proc rbd_trial_endpoint {kind name limit} {
+proc rbd_trial_endpoint {kind name limit {room 0.0}} {
   set delay [expr {$kind eq "setup" ? "max" : "min"}]
   set sign [expr {$kind eq "setup" ? 1 : -1}]
   set object [get_pins $name]
@@ -472,7 +478,7 @@ proc rbd_trial_endpoint {kind name limit} {
       -group_path_count 1] 0] slack]
     set setup_after [sta::worst_slack_cmd max]
     set hold_after [sta::worst_slack_cmd min]
-    if {$now > $slack && $setup_after >= min($setup_before, 0.0) && $hold_after >= min($hold_before, 0.0) &&
+    if {$now > $slack && $setup_after >= min($setup_before, -$room * 1e-12) && $hold_after >= min($hold_before, 0.0) &&
         ($kind ne "setup" || $setup_after >= $setup_before) && ($kind ne "hold" || $hold_after >= $hold_before)} {
       puts [format "ECO SWAP TRIAL %s %s: %s %s to %s kept, %.2f to %.2f ps" $kind $name \
         [get_full_name $cell] $master $other $slack $now]
@@ -489,11 +495,11 @@ proc rbd_trial_endpoint {kind name limit} {
   }
   return $kept
 }
-if {[env_var_equals RBD_SWAP_TRIAL 1]} {
-  foreach kind {setup hold} {
+proc rbd_trials {kinds room} {
+  set limit [expr {[env_var_exists_and_non_empty RBD_SWAP_TRIAL_PS] ? $::env(RBD_SWAP_TRIAL_PS) : 0}]
+  foreach kind $kinds {
     set delay [expr {$kind eq "setup" ? "max" : "min"}]
     set ends {}
-    set limit [expr {[env_var_exists_and_non_empty RBD_SWAP_TRIAL_PS] ? $::env(RBD_SWAP_TRIAL_PS) : 0}]
     foreach path [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 100 \
         -endpoint_path_count 1] {
       set end [get_property $path endpoint]
@@ -501,12 +507,24 @@ if {[env_var_equals RBD_SWAP_TRIAL 1]} {
       lappend ends [get_full_name $end]
     }
     foreach name $ends {
-      rbd_trial_endpoint $kind $name $limit
+      rbd_trial_endpoint $kind $name $limit [expr {$kind eq "hold" ? $room : 0.0}]
     }
   }
   puts "ECO SWAP TRIAL END"
   report_worst_slack -max
   report_worst_slack -min
+}
+# With RBD_SWAP_TRIAL_SETUP_ROOM_PS set, a hold trial may leave the worst setup slack down to
+# minus that room (round 8's capturing flop at R gained hold but took a path from it to
+# -1.18 ps of setup, run rbd_top_eco8), and the setup and hold steps and both trials then run
+# once more, the trials without room.
+if {[env_var_equals RBD_SWAP_TRIAL 1]} {
+  if {[env_var_exists_and_non_empty RBD_SWAP_TRIAL_SETUP_ROOM_PS]} {
+    rbd_trials hold $::env(RBD_SWAP_TRIAL_SETUP_ROOM_PS)
+    rbd_setup_passes
+    rbd_hold_passes
+  }
+  rbd_trials {setup hold} 0.0
 }
 
 # A swap must have kept every cell's place and footprint.
