@@ -240,7 +240,12 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        the clock change, and keeps the clock wires, so the whole signal
        route moves only signal wires; fresh read and signoff figures in
        that run's record); run ``rbd_top_eco4`` (fresh read and whole
-       signoff run agree: setup -46.1 ps, hold -14.5 ps at FF)
+       signoff run agree: setup -46.1 ps, hold -14.5 ps at FF); runs
+       ``rbd_top_eco6`` to ``rbd_top_eco9`` (threshold swaps only, no
+       wire changed, ``flow/rbd_top/eco_swap.tcl``: each stage's own
+       session and the fresh read of its saved database agree to 0.1 ps;
+       round 9 reads setup +6.7 ps and hold +1.8 ps at FF, +0.5 ps in
+       shift, all six modes and corners passing)
    * - C7
      - The ECO's detailed route stopped on DRT-1231 beside new cells.
      - medium
@@ -276,15 +281,21 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        (``rbd_clock_clear``, ``RBD_ECO_CLOCK_CLEAR``) instead of routing
        the clock nets again. Round 4 moved round 2's two buffers this way,
        kept every other net's wires and routed 9 nets: 0 violations in 28
-       minutes, and signoff's lvs, drc and routing pass; its layout is the
-       delivered top.
+       minutes, and signoff's lvs, drc and routing pass. Round 5 kept
+       117,097 nets for a route of its 1,002 changed nets and ended twice
+       with 734 violations that the router left unchanged for 64 passes,
+       also after the named kept nets were released. Rounds 6 to 9 route
+       nothing: they swap cells between threshold voltages, which share
+       footprint and pins, so no detailed route runs and DRT-1231 cannot
+       arise; round 9's layout is the delivered top.
      - run ``rbd_slice_bank_clocks``; run ``rbd_top_eco_route`` (three
        route attempts, fresh read of the result); run ``rbd_top_eco2``
        (kept clock wires; two shorts found by signoff lvs); run
        ``rbd_top_eco3`` (every untouched net kept: the route ended clean in
        8 passes, 51.7 minutes; not signed off); run ``rbd_top_eco4``
        (``signoff run --record``, commit 109a5d3: lvs, drc and routing
-       pass)
+       pass); run ``rbd_top_eco5`` (two routes, 734 violations each); runs
+       ``rbd_top_eco6`` to ``rbd_top_eco9`` (no route)
    * - C8
      - The slice's SDC bounded its resets from the mean register arrival,
        the top's from the clock edge.

@@ -57,20 +57,28 @@ followed (`flow/flow.mk`, TOP ECO):
 - Round 3 (run `rbd_top_eco3`, [runs/rbd_top_eco3.rst](runs/rbd_top_eco3.rst),
   a trial): every untouched wire kept, clock nets over ECO cells rerouted;
   setup -31.8 ps but hold -33.9 ps at FF; not signed off.
-- Round 4 (run `rbd_top_eco4`): round 2's two shorted buffers moved clear of
-  the clock wires (`rbd_clock_clear`), nothing else changed, 9 nets routed;
-  lvs, drc and routing pass. **This is the delivered top**: setup **-46.1
-  ps** at SS (93 endpoints, TNS -1.568 ns), hold **-14.5 ps** at FF (18
-  endpoints, the spill queue fed from crossbar skids, capped by their own
-  setup slack), TT and SS hold pass, slew over 320 ps on **15 pins** at SS,
-  port register skew **67.7 ps** at SS against 45.45 ps; clock pin slew
-  passes. Its `--release` run ends SIGNOFF FAIL on the same three rows.
+- Round 4 (run `rbd_top_eco4`, [runs/rbd_top_eco4.rst](runs/rbd_top_eco4.rst)):
+  round 2's two shorted buffers moved clear of the clock wires
+  (`rbd_clock_clear`), nothing else changed, 9 nets routed; lvs, drc and
+  routing pass; signoff: setup -46.1 ps at SS, hold -14.5 ps at FF, slew
+  over 320 ps on 15 pins at SS, port register skew 67.7 ps at SS.
 - Round 5 (run `rbd_top_eco5`, [runs/rbd_top_eco5.rst](runs/rbd_top_eco5.rst),
-  a trial on round 4): setup by threshold swaps alone, hold delay moved to
-  a branch pin where an endpoint's own setup slack caps it, new cells kept
-  clear of clock wires; its ECO estimate is setup -23.0 ps and hold +3.1
-  ps, but its route with 117,097 kept nets ended with 734 violations
-  against kept wires, so it has no layout.
+  a trial on round 4): setup by threshold swaps, hold delay buffers, every
+  untouched wire kept; its route ended twice with 734 violations that the
+  router left unchanged, also after the named kept nets were released, so
+  it has no layout.
+- Rounds 6 to 9 (runs `rbd_top_eco6` to `rbd_top_eco9`,
+  [runs/rbd_top_eco6.rst](runs/rbd_top_eco6.rst) and the three after it):
+  threshold swaps alone on round 4's layout (`flow/rbd_top/eco_swap.tcl`).
+  ASAP7's R, L and SL cells share footprint and pins, so no wire changes and
+  no route runs, and each stage's own reading equals the fresh read of its
+  saved database. Round 6 swapped 753 cells (port register clock leaves,
+  setup paths, slew drivers, hold paths), round 7 98 (capturing cells too),
+  round 8 13 (trial swaps of clock drivers and capturing flops around the
+  last endpoints), round 9 8 (a hold trial allowed to cost setup, then the
+  steps again). Fresh reads, SS setup and FF hold: -5.2/-8.4, -1.6/-4.2,
+  +6.7/-1.2 and **+6.7/+1.8 ps**; round 9 passes in all six modes and
+  corners. **Round 9 is the delivered top.**
 
 Open at the top, as [signoff/pending](signoff/pending) lists: slack,
 electrical and clocks (port register skew), and, among the own checks,
