@@ -17,8 +17,8 @@ The outline figures below are the only place where this document gives
 them. They come from the delivered layouts of runs ``rbd_slice_bank_clocks``
 (slice) and ``rbd_top_eco_route`` (top), as the checks of ``make handoff``
 read them and as the top's abstract gives its pins (see Views). The later
-ECO rounds, up to the delivered round 4 (run ``rbd_top_eco4``), move no
-pin, slice or keep-out, and the LEF and GDS checks of round 4's views pass. The bump
+ECO rounds, up to the delivered round 9 (run ``rbd_top_eco9``), move no
+pin, slice or keep-out, and the LEF and GDS checks of round 9's views pass. The bump
 array is what ``flow/rbd_top/pdn.tcl`` derives from the die.
 
 .. list-table::
@@ -124,7 +124,19 @@ Liberty misses at TT and FF on ``scan_out[40]``, the model's late output
 574.2 ps), as on the earlier layouts. ``make handoff-selftest`` passed on
 these views: every check failed on its bad input and on a missing file.
 
-The top's views were written again from the delivered ECO round 4 (run
+The top's views were written again from the delivered ECO round 9 (run
+``rbd_top_eco9``, threshold swaps on round 4's layout, no wire changed) by
+``make handoff-views`` at commit 5909318 (9 minutes at two threads), and the
+checks ran one by one with ``make handoff-check-gds handoff-check-liberty``
+(330 s) and ``make handoff-check-sdc`` (41 s): LEF and GDS pass at both
+levels, the SDC checks pass in every mode at both levels, the slice's
+Liberty passes at SS, TT and FF, and the top's Liberty misses at all three
+corners on ``scan_out[40]`` alone, the model's late output 5.4, 6.1 and 6.3
+ps under flat timing (872.2 against 877.6 ps, 654.6 against 660.7 ps, 533.4
+against 539.7 ps). ``make handoff-selftest`` was not run again on these
+views.
+
+Before that, the top's views were written from ECO round 4 (run
 ``rbd_top_eco4``) by ``make handoff`` at commit d5150fa (top views about 9
 minutes at two threads; the slice's views were up to date), and the checks
 ran with ``make handoff-check-gds handoff-check-liberty handoff-check-sdc``

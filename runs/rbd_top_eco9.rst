@@ -80,4 +80,31 @@ Round    Setup SS        Hold FF         Cells swapped    Run
 Signoff
 -------
 
-SIGNOFF_PLACEHOLDER
+Whole ``signoff run signoff/rbd_top.toml -j 10 --record`` on a clean clone
+of commit 5909318 (the build folder linked in): **SIGNOFF OPEN**, 28 checks
+pass, none fails, open: clocks. A first whole run on commit ffde844 was
+stopped after its timing groups, since nothing failed under the pending
+rows of slack and electrical and they had to go (commit 5909318).
+
+=================================  =========================================
+Check                              Round 9 (round 4 in brackets)
+=================================  =========================================
+slack                              pass: setup +6.7 ps at SS (-46.1), hold
+                                   +0.5 ps at FF in shift, +1.8 ps in func and
+                                   bist (-14.5); TT hold +8.3 ps (shift)
+electrical                         pass: 19 of 19 items (15 pins over 320 ps
+                                   at SS)
+clocks                             open: port register skew 59.9 ps at SS,
+                                   55.0 ps at TT, 55.8 ps at FF against 45.45
+                                   (67.7, 58.5, 55.8); clock pin slew 52.2 ps
+                                   at TT
+lvs, drc, routing, equiv, rtl      pass (drc 0)
+power                              217.9 mW (217.8)
+ir                                 1.495% (1.495%)
+=================================  =========================================
+
+Own checks on round 9 (``make`` targets at commit 5909318): scan isolation, four-state reset (0 of 14 control outputs
+unknown), scan shift (59 chains, 43,151 flops, 549 s), ring-driven BIST at
+gates at both levels (``BIST_CYCLES`` 1,284, each macro's fault found, the
+self-test failing) and the IR sum (1.943% against 3%) pass; flat timing
+(1,136 s) and the layout check (24 faults) fail, as signoff/pending says.

@@ -48,3 +48,8 @@ rbd_top_eco4,rbd_top,signoff_record,-0.0461,-1.568,-0.0145,0,0,146463
 rbd_top_eco5,rbd_top,5_4_eco_delay_estimate,-0.0230,-0.035,0.0031,,,
 rbd_top_eco5,rbd_top,5_2_route,,,,,734,
 rbd_top_eco5,rbd_top,5_4_eco_route_unkeep,,,,,734,
+rbd_top_eco6,rbd_top,fresh_read,-0.0052,,-0.0084,,,
+rbd_top_eco7,rbd_top,fresh_read,-0.0016,,-0.0042,,,
+rbd_top_eco8,rbd_top,fresh_read,0.0067,,-0.0012,,,
+rbd_top_eco9,rbd_top,fresh_read,0.0067,,0.0005,,,
+rbd_top_eco9,rbd_top,signoff_record,0.0067,0.0,0.0005,0,0,146463

@@ -16,7 +16,7 @@ The block is built in ASAP7 at 1.1 GHz as two levels: the hardened slice
 `rbd_top`, which holds the spine logic and the four slices on a
 376.704 x 388.80 um die.
 
-![Top routed, run rbd_top_eco4 (the delivered ECO layout): the four slices west and east with their banks, the spine between them, the keep-out on the spine axis](runs/rbd_top_routed.png)
+![Top routed, run rbd_top_eco9 (the delivered ECO layout; its wires and cell places are round 4's): the four slices west and east with their banks, the spine between them, the keep-out on the spine axis](runs/rbd_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the design review table is
@@ -33,9 +33,9 @@ the 21,700 um2 goal, setup +15.4 ps at SS, hold +1.2 ps at FF, port skew
 take about 53.2% of the outline.
 
 **Top: routed, not signed off** (whole `signoff run --record`: SIGNOFF
-OPEN, 26 checks pass, none fails; open: slack, clocks, electrical; run
-`rbd_top_eco4`, commit 109a5d3,
-[runs/rbd_top_eco4.rst](runs/rbd_top_eco4.rst)). The die is
+OPEN, 28 checks pass, none fails; open: clocks (port register skew) alone;
+setup +6.7 ps at SS, hold +0.5 ps at FF; run `rbd_top_eco9`, commit
+5909318, [runs/rbd_top_eco9.rst](runs/rbd_top_eco9.rst)). The die is
 376.704 x 388.80 um (146,462 um2 against the 147,000 um2 goal), with the four
 slices of the 54% outline set in behind port-buffer strips (C1), the
 scripted clock trunk and branches (C2), repairs after the tree and after
@@ -80,9 +80,10 @@ followed (`flow/flow.mk`, TOP ECO):
   +6.7/-1.2 and **+6.7/+1.8 ps**; round 9 passes in all six modes and
   corners. **Round 9 is the delivered top.**
 
-Open at the top, as [signoff/pending](signoff/pending) lists: slack,
-electrical and clocks (port register skew), and, among the own checks,
-flat timing and the layout check (both rerun on round 4's layout). The routed
+Open at the top, as [signoff/pending](signoff/pending) lists: clocks
+(port register skew 59.9 ps at SS against 45.45 ps), and, among the own
+checks, flat timing and the layout check (both rerun on round 9's layout).
+Slack and electrical closed with round 9. The routed
 tops of runs `rbd_top_third_route` (first slice outline),
 `rbd_top_fifth_route` (base layout) and `rbd_top_eco_route` (round 1) are no
 longer delivered; their records stay.
@@ -112,18 +113,18 @@ signed off (run `rbd_slice_bank_clocks`); the table's slice rows give that run.
 | Slice IR drop | at most 0.8% | 0.45% (VSS), 0.40% (VDD) | same run |
 | Slice power, workload at TT | no bound | 43.7 mW | same run |
 | Slice utilization | 54% at RTL freeze | about 53.2% at 114.048 x 190.08 um (die area 21,678 um2, goal at most 21,700) | same run |
-| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | route gate -7.5 ps (global route of the base run); base layout -70.7 ps; round 1 -44.8 ps (129 endpoints); round 2 -46.1 ps; delivered round 4 **-46.1 ps**, 93 endpoints, TNS -1.568 ns (re-entry key quantizer, crossbar owner and spill requests, re-entry key clock gate enable) | run `rbd_top_eco4` (`signoff run --record`, commit 109a5d3); runs `rbd_top_fifth_route`, `rbd_top_eco_route` (commit ec74e4e), `rbd_top_eco2` (commit 4b0d317) |
-| Top hold WNS, every mode and corner | at least 0 | delivered round 4 **-14.5 ps** at FF in func, bist and shift (18 endpoints, the spill queue fed from crossbar skids; their own setup slack leaves no room for a delay buffer); TT and SS pass; round 1 had -29.9 ps at FF (283 endpoints) and -19.2 ps at TT | run `rbd_top_eco4` (`signoff run --record`, commit 109a5d3); run `rbd_top_eco_route` (commit ec74e4e) |
-| Top port register skew; clock pin slew | at most 45.45 ps; at most 60 ps at TT | delivered round 4 **67.7 ps** at SS (131 of 612 port registers over), 58.5 ps at TT, 55.8 ps at FF; clock pin slew within bound; round 1 had 81.65 ps and 110.6 ps of clock slew | run `rbd_top_eco4` (`signoff run --record`, commit 109a5d3); run `rbd_top_eco_route` (commit ec74e4e) |
-| Top global and detailed route | no overflow; no violations, every net routed | round 2 whole signal route with clock wires kept: 0 overflow, 0 violations in 31 passes; round 4 (9 nets, every other wire kept): 0 overflow, 0 violations in 3 passes, 1,414,455 um of wire, every net routed | runs `rbd_top_eco2`, `rbd_top_eco4` |
-| Top DRC, LVS, equivalence, crossings, gate runs, grid | pass | drc, lvs, routing, equivalence, RTL match, 16 gate runs, crossings, grid, macros, constrained, exceptions, SDC, levels and goals pass (26 checks); **electrical** open (slew over 320 ps on 15 pins at SS, 365.8 ps worst; TT and FF pass) | run `rbd_top_eco4` (`signoff run --record`, commit 109a5d3) |
-| Top IR drop; both levels added | at most 2.2%; at most 3% | 1.495% (VDD) and 1.444% (VSS) with the four slices at the power of their own run; both levels 1.943% (`make ir-sum`: 1.495% + 0.448%) | run `rbd_top_eco4` (`signoff run --record`, commit 109a5d3), run `rbd_slice_bank_clocks` (release run) |
-| Top power, workload at TT | no bound | 217.8 mW, 174.6 mW of it in the four slices | run `rbd_top_eco4` (same run) |
-| Flat timing across both levels, every mode, SS and FF | no violation | **fails**: func and bist SS setup -46.1 ps (98 endpoints) and hold -0.4 ps (1), FF hold -16.7 ps (86); shift SS hold -78.9 ps (347, the slices' event synchronizer first stages), shift FF hold -21.6 ps (197); all six sessions ran | `make flat-timing` at commit 88948bd, run `rbd_top_eco4` (1,073 s; the boundary report now reads each slice pin alone, and shift FF ends in 152 s) |
-| Layout check (own): outline, utilization, channels, SLVT share, macro path slack, chains, port register skew across levels | each within its bound | **25 faults**: paths into bank macros 1 and 3 at 38.9 and 32.1 ps against 45 ps; cross-level port register skew 105.3 to 157.7 ps on crossbar links against 91 ps and 45.5 to 56.5 ps on cluster links against 45 ps at SS, 92.9 to 115.1 ps on crossbar links at FF; outline, utilization 53.51%, channels, SLVT share 6.08% and 6.25%, chains pass | `make layout-check`, run `rbd_top_eco4` |
-| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723; `scripts/scan_shift.sh` shifts all 59 chains of the delivered top (43,151 flops) | runs `rbd_slice_eco`, `rbd_top_eco4` |
-| Four-state reset run | no control output unknown | slice pass; top pass (0 of 14 control outputs unknown after a 40 ns reset) | `scripts/reset_x.sh` on the delivered netlists: runs `rbd_slice_bank_clocks` (slice) and `rbd_top_eco4` (top) |
-| Ring-driven BIST of all 16 macros, 200 MHz ring | all pass within 2,000 core cycles; a stuck-at fault a macro found at its address | pass on the RTL and on the final netlists of both levels, clean and with one fault in each macro (`BIST_CYCLES` 1,284), self-test fails | `make bist-ring-rtl`, `make bist-ring-gates` on the delivered netlists, runs `rbd_slice_bank_clocks` and `rbd_top_eco4` ([runs/bist_ring.rst](runs/bist_ring.rst)); at-speed timing is the bist mode of the sign-off run |
+| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | delivered round 9 **+6.7 ps** (TT +83.6 ps, FF +115.9 ps); route gate -7.5 ps (global route of the base run); base layout -70.7 ps; round 1 -44.8 ps; rounds 2 and 4 -46.1 ps; rounds 6 to 8 (fresh reads) -5.2, -1.6, +6.7 ps | run `rbd_top_eco9` (`signoff run --record`, commit 5909318); runs `rbd_top_fifth_route`, `rbd_top_eco_route`, `rbd_top_eco4` (commit 109a5d3), `rbd_top_eco6` to `rbd_top_eco8` |
+| Top hold WNS, every mode and corner | at least 0 | delivered round 9 **+0.5 ps** (shift at FF; func and bist +1.8 ps at FF, +11.0 ps at TT, +12.3 ps at SS); round 4 had -14.5 ps at FF, round 1 -29.9 ps | run `rbd_top_eco9` (`signoff run --record`, commit 5909318); runs `rbd_top_eco4`, `rbd_top_eco_route` |
+| Top port register skew; clock pin slew | at most 45.45 ps; at most 60 ps at TT | delivered round 9 **59.9 ps** at SS (112 of 612 port registers over), 55.0 ps at TT, 55.8 ps at FF; clock pin slew 52.2 ps at TT; round 4 had 67.7 ps, round 1 81.65 ps | run `rbd_top_eco9` (`signoff run --record`, commit 5909318); runs `rbd_top_eco4`, `rbd_top_eco_route` |
+| Top global and detailed route | no overflow; no violations, every net routed | round 2 whole signal route with clock wires kept: 0 overflow, 0 violations in 31 passes; round 4 (9 nets, every other wire kept): 0 overflow, 0 violations in 3 passes, 1,414,455 um of wire, every net routed; rounds 6 to 9 change no wire (threshold swaps only) | runs `rbd_top_eco2`, `rbd_top_eco4`, `rbd_top_eco9` |
+| Top DRC, LVS, equivalence, crossings, gate runs, grid, electrical | pass | drc (0), lvs, equivalence, RTL match, 16 gate runs, crossings, grid, macros, constrained, exceptions, SDC, levels, goals, slack and electrical pass (28 checks; slew within 320 ps on every pin) | run `rbd_top_eco9` (`signoff run --record`, commit 5909318) |
+| Top IR drop; both levels added | at most 2.2%; at most 3% | 1.495% (VDD) with the four slices at the power of their own run; both levels 1.943% (`make ir-sum`: 1.495% + 0.448%) | run `rbd_top_eco9` (`signoff run --record`, commit 5909318), run `rbd_slice_bank_clocks` (release run) |
+| Top power, workload at TT | no bound | 217.9 mW, 174.6 mW of it in the four slices | run `rbd_top_eco9` (`signoff run --record`, commit 5909318) |
+| Flat timing across both levels, every mode, SS and FF | no violation | **fails**: func and bist SS setup -25.2 ps (12 endpoints, spill port outputs and scan_out[34]), FF hold -7.0 ps (55, spill queue reentry_data); shift SS hold -78.9 ps (346, the slices' event synchronizer first stages), shift FF hold -21.3 ps (185); all six sessions ran | `make flat-timing` at commit 5909318, run `rbd_top_eco9` (1,136 s) |
+| Layout check (own): outline, utilization, channels, SLVT share, macro path slack, chains, port register skew across levels | each within its bound | **24 faults**: paths into bank macros 1 and 3 at 38.9 and 32.1 ps against 45 ps; cross-level port register skew 105.3 to 157.7 ps on crossbar links against 91 ps and 47.3 to 56.4 ps on cluster links against 45 ps at SS, 92.9 to 115.1 ps on crossbar links at FF; outline, utilization 53.51%, channels, SLVT share 6.08% and 6.39%, chains pass | `make layout-check`, run `rbd_top_eco9` |
+| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723; `scripts/scan_shift.sh` shifts all 59 chains of the delivered top (43,151 flops) | runs `rbd_slice_eco`, `rbd_top_eco9` |
+| Four-state reset run | no control output unknown | slice pass; top pass (0 of 14 control outputs unknown after a 40 ns reset) | `scripts/reset_x.sh` on the delivered netlists: runs `rbd_slice_bank_clocks` (slice) and `rbd_top_eco9` (top) |
+| Ring-driven BIST of all 16 macros, 200 MHz ring | all pass within 2,000 core cycles; a stuck-at fault a macro found at its address | pass on the RTL and on the final netlists of both levels, clean and with one fault in each macro (`BIST_CYCLES` 1,284), self-test fails | `make bist-ring-rtl`, `make bist-ring-gates` on the delivered netlists, runs `rbd_slice_bank_clocks` and `rbd_top_eco9` ([runs/bist_ring.rst](runs/bist_ring.rst)); at-speed timing is the bist mode of the sign-off run |
 | Test-mode capture around each bank | every bank's input registers, collar muxes and read registers controllable and observable | pass: 1,820, 1,820, 1,820 and 1,848 captured bits, none wrong; self-test fails without the bypass | `make bank-capture` on the delivered slice netlist, run `rbd_slice_bank_clocks` |
 | Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,471 | run `rbd_slice_bank_clocks` (`signoff` size) |
 | Top (spine) cells | at most 164,000 (twice the 82,000 that the first synthesis of the frozen RTL gave; the plan's 32,000 became about 82,000 with the 256-bit pipeline and crossbar queues, bin-table lookups and snapshot copies) | 82,043 at synthesis, 72,052 in the routed netlist of run `rbd_top_third_route`, buffers and ties aside | runs `rbd_top_map_at_push`, `rbd_top_third_route` |
@@ -149,7 +150,7 @@ Debian's `rumur`.
 | `make bench` | Every bench run with Verilator (`scripts/run_bench.sh`) |
 | `make model` | Both Murphi models (outside CI, about five minutes) |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
-| `make -f flow/flow.mk slice-final`, `slice-eco`, `top-final`, `top-eco-4` | The slice to GDS, its ECO round, the top to GDS and its delivered ECO round 4 with rounds 1 and 2 before it (`RBD_VIEW_SOURCE=eco` gives the top the ECO slice's views and layout); `top-eco-3` and `top-eco-5` build the trial rounds, outside the delivered chain; `top-eco-check` reads a round's layout again in every mode and corner; `wire-type-selftest` checks the FIXED wire retype that the later rounds use |
+| `make -f flow/flow.mk slice-final`, `slice-eco`, `top-final`, `top-eco-9` | The slice to GDS, its ECO round, the top to GDS and its delivered ECO round 9 with rounds 1, 2, 4, 6, 7 and 8 before it (`RBD_VIEW_SOURCE=eco` gives the top the ECO slice's views and layout); `top-eco-3` and `top-eco-5` build the trial rounds, outside the delivered chain; `top-eco-check` reads a round's layout again in every mode and corner; `wire-type-selftest` checks the FIXED wire retype that the later rounds use |
 | `make handoff` | The hand-off views of both delivered layouts into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode) and their checks; `make handoff-selftest` shows each check failing on a bad input ([doc/integration.rst](doc/integration.rst), Views) |
 | `make bist-ring-rtl`, `make bist-ring-gates`, `make bank-capture` | The ring-driven BIST of all 16 macros on the RTL and on the delivered netlists, clean and with a stuck-at fault in each macro, and the test-mode capture around each bank on the slice netlist |
 | `make top-sources` | Prints the bump-pad power sources of `signoff/rbd_top.toml` from the top's floorplan |
@@ -159,6 +160,7 @@ Debian's `rumur`.
 one, as the run records say. On a clean build folder it would take about 12
 hours by the stage logs and run records (slice flow 48 minutes, top base
 flow 189 minutes, ECO rounds 1, 2 and 4 about 4 hours with their routes,
+rounds 6 to 9 about 1.5 hours without a route,
 signoff runs at both levels about 1.5 hours, own checks about 1 hour), more
 than one working session of this machine, which ends every run when it
 stops; it has therefore not been run. With the pending rows it ends
@@ -170,25 +172,27 @@ seconds beside a flat timing run and the hand-off checks.
 
 ## Hand-off and release
 
-**Release 1.0 is not marked.** The design is not signed off: the top's rows
-in [signoff/pending](signoff/pending) are open (slack, electrical, clocks),
-and so are the own checks of flat timing and the layout check. `make
+**Release 1.0 is not marked.** The design is not signed off: the top's
+clocks row in [signoff/pending](signoff/pending) is open (port register
+skew), and so are the own checks of flat timing and the layout check. `make
 signoff` has not run on a clean build folder (see Use). What stands for a
 hand-off today, all from the delivered layouts (slice: run
-`rbd_slice_bank_clocks`; top: run `rbd_top_eco4`):
+`rbd_slice_bank_clocks`; top: run `rbd_top_eco9`):
 
 - `signoff run signoff/rbd_slice.toml --release`: **SIGNOFF PASS**, 29 checks
   (clean clone of commit 2e45d8a with the build folder linked in).
-- `signoff run signoff/rbd_top.toml --release` (clean clone of commit
-  88948bd, 10 jobs, 2,735 s): **SIGNOFF FAIL**, 27 checks pass, among them
-  lvs, drc, routing and record (the recorded figures of run `rbd_top_eco4`
-  match); slack, clocks and electrical fail, since a release admits no open
-  row.
-- `make handoff` on round 4 (views at commit d5150fa, checks one by one):
-  every view of both levels in `build/handoff/`; the LEF, GDS and SDC checks
-  pass at both levels and the Liberty checks pass except the top's on
-  `scan_out[40]` (5.5, 6.1 and 6.3 ps over the 5 ps tolerance at SS, TT and
-  FF); `make handoff-selftest` passes on these views (58 s: every check
+- `signoff run signoff/rbd_top.toml --record` on round 9 (clean clone of
+  commit 5909318, 10 jobs): **SIGNOFF OPEN**, 28 checks pass, clocks open.
+  The top's `--release` run was last made on round 4 (clean clone of commit
+  88948bd, 2,735 s: SIGNOFF FAIL on slack, clocks and electrical, 27 checks
+  pass); it has not been run on round 9, and with the clocks row open it
+  would fail on that row.
+- `make handoff` on round 9 (top views rebuilt at commit 5909318 in 9
+  minutes at two threads, checks one by one): every view of both levels in
+  `build/handoff/`; the LEF, GDS and SDC checks pass at both levels and the
+  Liberty checks pass except the top's on `scan_out[40]` (5.4, 6.1 and 6.3
+  ps over the 5 ps tolerance at SS, TT and FF, as on round 4);
+  `make handoff-selftest` last ran on round 4's views (58 s: every check
   fails on its bad input and on a missing file)
   ([doc/integration.rst](doc/integration.rst), Views).
 - Own checks on the delivered netlists: scan shift through all 59 chains,
