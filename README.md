@@ -166,8 +166,9 @@ than one working session of this machine, which ends every run when it
 stops; it has therefore not been run. With the pending rows it ends
 SIGNOFF OPEN at the top, and SIGNOFF FAIL without them.
 
-A clean clone of commit 4bde1be passed `bash .ci/run` with HOME unset (all
-five sequences) in 833 seconds; a clean clone of d5150fa had passed in 776
+A clean clone of commit cbc9fe4 passed `bash .ci/run` with HOME unset (all
+five sequences) in 1,121 seconds, beside the top's `--release` run at 8
+jobs; a clean clone of 4bde1be had passed in 833 seconds; a clean clone of d5150fa had passed in 776
 seconds beside a flat timing run and the hand-off checks.
 
 ## Hand-off and release
