@@ -108,3 +108,12 @@ unknown), scan shift (59 chains, 43,151 flops, 549 s), ring-driven BIST at
 gates at both levels (``BIST_CYCLES`` 1,284, each macro's fault found, the
 self-test failing) and the IR sum (1.943% against 3%) pass; flat timing
 (1,136 s) and the layout check (24 faults) fail, as signoff/pending says.
+
+Release run
+-----------
+
+``signoff run signoff/rbd_top.toml -j 8 --release`` on a clean clone of
+commit cbc9fe4, beside CI, was stopped by its process id after 3,160 s for
+the session's time, before its drc and record checks: 25 checks had passed
+(slack, electrical, lvs and routing among them) and clocks had failed (a
+release admits no open row). It gave no verdict.

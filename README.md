@@ -184,10 +184,13 @@ hand-off today, all from the delivered layouts (slice: run
   (clean clone of commit 2e45d8a with the build folder linked in).
 - `signoff run signoff/rbd_top.toml --record` on round 9 (clean clone of
   commit 5909318, 10 jobs): **SIGNOFF OPEN**, 28 checks pass, clocks open.
-  The top's `--release` run was last made on round 4 (clean clone of commit
-  88948bd, 2,735 s: SIGNOFF FAIL on slack, clocks and electrical, 27 checks
-  pass); it has not been run on round 9, and with the clocks row open it
-  would fail on that row.
+  `signoff run signoff/rbd_top.toml --release` on round 9 (clean clone of
+  commit cbc9fe4, 8 jobs, beside CI): stopped for the session's time after
+  3,160 s, before its drc and record checks; by then 25 checks had passed
+  (slack, electrical, lvs and routing among them) and clocks had failed,
+  since a release admits no open row; no verdict. The last complete
+  `--release` run is round 4's (clean clone of commit 88948bd, 2,735 s:
+  SIGNOFF FAIL on slack, clocks and electrical, 27 checks pass).
 - `make handoff` on round 9 (top views rebuilt at commit 5909318 in 9
   minutes at two threads, checks one by one): every view of both levels in
   `build/handoff/`; the LEF, GDS and SDC checks pass at both levels and the
