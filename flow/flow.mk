@@ -2,6 +2,18 @@ RBD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 RBD_BUILD ?= $(RBD_ROOT)/build
 NUM_CORES ?= 8
 
+# Stages rerun when their inputs' content changes, not their dates: once per make, every
+# committed file whose content the build folder has seen before gets back the date at which
+# that content was first seen (scripts/restage.py), so a new checkout beside a kept build
+# folder starts where the last one stopped.
+ifndef RBD_RESTAGED
+RBD_RESTAGE := $(shell cd $(RBD_ROOT) && python3 scripts/restage.py $(RBD_BUILD) 2>&1)
+ifeq ($(filter restage:,$(RBD_RESTAGE)),)
+$(error scripts/restage.py failed: $(RBD_RESTAGE))
+endif
+export RBD_RESTAGED := 1
+endif
+
 # The platform config overwrites DONT_USE_CELLS, so it is given on make's command line.
 # DFFHQx4 and DFFLQx4 have no scan twin.
 RBD_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
@@ -373,6 +385,19 @@ $(eval $(call RBD_TOP_SWAP_ROUND,eco9,$(RBD_TOP_RESULTS_DIR)/eco8,8,15,\
   RBD_SWAP_HOLD_PASSES=8 RBD_SWAP_SETUP_KEEP_PS=30 RBD_SWAP_TRIAL=1 RBD_SWAP_TRIAL_SETUP_ROOM_PS=10))
 .PHONY: top-eco-9
 top-eco-9: $(RBD_TOP_RESULTS_DIR)/eco9/6_final.gds
+
+# Round 10 (variant eco10): on round 9's layout, the port registers' clock paths are swapped
+# above their leaf buffers (RBD_SWAP_SKEW_TREE, eco_swap.tcl) against the mean arrival of all
+# the clock's registers, which signoff's clocks check measures them from: round 9 left 112 of
+# 612 port registers beyond 45.45 ps of it at SS, the spill port's and crossbar lane 0's
+# late under two subtrees whose leaves were SL already, and the balancer's early under
+# leaves at R (run rbd_top_eco9). Then round 9's steps and trials.
+$(eval $(call RBD_TOP_SWAP_ROUND,eco10,$(RBD_TOP_RESULTS_DIR)/eco9,8,15,\
+  RBD_SWAP_SKEW_TREE=1 RBD_SWAP_SKEW_BOUND_PS=45.45 RBD_SWAP_SKEW_TREE_STEP_PS=15 \
+  RBD_SWAP_SLEW=1 RBD_SWAP_HOLD=1 RBD_SWAP_SETUP_ENDPOINT=1 RBD_SWAP_SETUP_PASSES=8 \
+  RBD_SWAP_HOLD_PASSES=8 RBD_SWAP_SETUP_KEEP_PS=30 RBD_SWAP_TRIAL=1 RBD_SWAP_TRIAL_SETUP_ROOM_PS=10))
+.PHONY: top-eco-10
+top-eco-10: $(RBD_TOP_RESULTS_DIR)/eco10/6_final.gds
 
 top-eco-check: $(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.gds
 	$(call RBD_TOP_SESSIONS,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.odb,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.spef,$(RBD_ECO_CHECK),)

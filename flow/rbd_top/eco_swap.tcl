@@ -228,6 +228,179 @@ if {[env_var_equals RBD_SWAP_SKEW 1]} {
   report_worst_slack -min
 }
 
+# PORT REGISTER SKEW IN THE CLOCK TREE
+# signoff's clocks check measures each port register against the mean clock arrival of all
+# the clock's registers (the reference pin that the SDC's port budgets count from), not the
+# mean of the port registers alone, which the leaf step above used. On round 9's layout at
+# SS (run rbd_top_eco9, signoff's timing report) that mean was 576.6 ps; 103 port registers
+# were late by up to +55.8 ps, all but a few of them under the two subtrees clkbuf_6_16__f and
+# clkbuf_6_17__f of the spine's root, whose leaf buffers were SL already, and 9 were early
+# by down to -59.9 ps under five leaves at R. With RBD_SWAP_SKEW_TREE = 1, each port register
+# beyond RBD_SWAP_SKEW_BOUND_PS of that mean has its clock path walked from its leaf buffer
+# towards the root, and the first buffer or inverter on it that has a threshold step left
+# in the needed direction (faster for late, slower for early) is swapped, if no port
+# register under it then comes within RBD_SWAP_SKEW_TREE_STEP_PS of the other bound. A pass
+# is kept only when the sum of the port registers' excess over the bound shrinks; at most
+# four passes. The other registers under a swapped buffer move with it; the setup and hold
+# steps below read the result.
+proc rbd_register_mean {clock_name} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] getType] eq "BLOCK"} continue
+    set clocked 0
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] eq $clock_name} {
+        set clocked 1
+        break
+      }
+    }
+    if {!$clocked} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "ECO SWAP SKEW TREE: no registers on $clock_name"
+  }
+  return [expr {$sum / $count}]
+}
+# The buffer or inverter that drives a clock pin's net, or "" for any other driver.
+proc rbd_clock_buffer_driving {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    set view [$cell liberty_cell]
+    if {$view eq "NULL" || !([$view is_buffer] || [$view is_inverter])} {
+      return ""
+    }
+    return $cell
+  }
+  return ""
+}
+# The chain of buffers and inverters from a register's clock pin towards the root.
+proc rbd_clock_chain {pin} {
+  set chain {}
+  set cell [rbd_clock_buffer_driving $pin]
+  while {$cell ne "" && [llength $chain] < 40} {
+    lappend chain $cell
+    set input [lindex [get_pins -quiet -of_objects $cell -filter "direction==input"] 0]
+    set cell [rbd_clock_buffer_driving $input]
+  }
+  return $chain
+}
+# Offsets (ps) of the port registers from the mean, and their summed excess over the bound.
+proc rbd_tree_offsets {pins bound} {
+  set mean [rbd_register_mean core_clk]
+  set offsets {}
+  set excess 0.0
+  set over 0
+  foreach pin $pins {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    lappend offsets $offset
+    if {abs($offset) > $bound} {
+      set excess [expr {$excess + abs($offset) - $bound}]
+      incr over
+    }
+  }
+  return [list $mean $offsets $excess $over]
+}
+if {[env_var_equals RBD_SWAP_SKEW_TREE 1]} {
+  set bound $::env(RBD_SWAP_SKEW_BOUND_PS)
+  set step_ps $::env(RBD_SWAP_SKEW_TREE_STEP_PS)
+  set port_pins [rbd_port_registers core_clk]
+  if {[llength $port_pins] == 0} {
+    error "ECO SWAP SKEW TREE: no port registers on core_clk"
+  }
+  # Each port register's chain, and the port registers under each buffer of the chains.
+  set chains {}
+  set under [dict create]
+  foreach pin $port_pins {
+    set chain [rbd_clock_chain $pin]
+    lappend chains $chain
+    foreach cell $chain {
+      dict lappend under [get_full_name $cell] $pin
+    }
+  }
+  lassign [rbd_tree_offsets $port_pins $bound] mean offsets excess over
+  puts [format "ECO SWAP SKEW TREE start: %d port registers, register mean %.1f ps, %d beyond %.2f ps, excess %.1f ps" \
+    [llength $port_pins] $mean $over $bound $excess]
+  for {set pass 1} {$pass <= 4 && $over > 0} {incr pass} {
+    set offset_of [dict create]
+    foreach pin $port_pins offset $offsets {
+      dict set offset_of [get_full_name $pin] $offset
+    }
+    set picks [dict create]
+    foreach pin $port_pins offset $offsets chain $chains {
+      if {abs($offset) <= $bound} continue
+      set step [expr {$offset > 0 ? 1 : -1}]
+      foreach cell $chain {
+        set name [get_full_name $cell]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst isDoNotTouch]} continue
+        set master [[$inst getMaster] getName]
+        set other [rbd_vt_step $master $step]
+        if {$other eq ""} continue
+        # No port register under the buffer may come near the other bound.
+        set safe 1
+        foreach below [dict get $under $name] {
+          set below_offset [dict get $offset_of [get_full_name $below]]
+          if {($step > 0 && $below_offset - $step_ps < -$bound) ||
+              ($step < 0 && $below_offset + $step_ps > $bound)} {
+            set safe 0
+            break
+          }
+        }
+        if {!$safe} continue
+        dict set picks $name [list $cell $master $other $step]
+        break
+      }
+    }
+    if {![dict size $picks]} {
+      puts "ECO SWAP SKEW TREE pass $pass: no buffer left to swap"
+      break
+    }
+    dict for {name pick} $picks {
+      lassign $pick cell master other step
+      rbd_vt_swap $cell $other
+    }
+    rbd_swap_parasitics
+    lassign [rbd_tree_offsets $port_pins $bound] new_mean new_offsets new_excess new_over
+    if {$new_excess >= $excess} {
+      dict for {name pick} $picks {
+        lassign $pick cell master other step
+        rbd_vt_swap $cell $master
+      }
+      rbd_swap_parasitics
+      puts [format "ECO SWAP SKEW TREE pass %d: %d buffers swapped gave excess %.1f ps against %.1f ps, undone" \
+        $pass [dict size $picks] $new_excess $excess]
+      break
+    }
+    dict for {name pick} $picks {
+      lassign $pick cell master other step
+      puts [format "ECO SWAP SKEW TREE pass %d: %s (%d port registers under it) %s to %s" \
+        $pass $name [llength [dict get $under $name]] $master $other]
+    }
+    set mean $new_mean
+    set offsets $new_offsets
+    set excess $new_excess
+    set over $new_over
+    set worst 0.0
+    foreach offset $offsets {
+      set worst [expr {max($worst, abs($offset))}]
+    }
+    puts [format "ECO SWAP SKEW TREE pass %d: register mean %.1f ps, %d beyond the bound, excess %.1f ps, worst %.1f ps" \
+      $pass $mean $over $excess $worst]
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # SETUP
 # repair_timing's own threshold swaps (-sequence vt_swap) need the global router's incremental
 # mode, and with it they took the wires off the swapped cells' nets (above). So setup is mended
