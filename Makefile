@@ -5,14 +5,14 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: test model model-test cases-check bench params
+.PHONY: test model model-test cases-check bench params restage-selftest
 .PHONY: signoff-ci-top signoff-ci-slice
 
 # CI SUITE
 # Sequences run side by side, each on its own share of the cores, 15 in all at any time. The
 # slice placement has two followers: the top's early check, which reads the placed slice's
 # views, and the slice's own checks, which also wait for the function sequence to take its cores.
-CI_FUNCTION = model-test cases-check signoff-ci-slice params
+CI_FUNCTION = model-test cases-check restage-selftest signoff-ci-slice params
 CI_TOP = signoff-ci-top
 CI_SLICE = ci-slice-place
 CI_EARLY_TOP = early-top
@@ -34,6 +34,11 @@ model-test:
 cases-check:
 	python3 model/gen_cases.py --check
 
+# The content-dated stages (flow/flow.mk): a file whose content was seen gets its first date
+# back, a changed one keeps its own, a record that does not match restores nothing.
+restage-selftest:
+	python3 scripts/restage.py --selftest
+
 # BENCH
 bench:
 	scripts/run_bench.sh
@@ -52,12 +57,12 @@ signoff-ci-slice:
 # Both levels from RTL to GDS, signoff at both levels, then the project's own checks of what
 # signoff does not measure. signoff's verdicts are in build/signoff/<level>/report.json.
 # The delivered slice is the ECO round on its routed base run, and the delivered top the
-# ninth ECO round (make -f flow/flow.mk top-eco-9): rounds 6 to 9 swap cells between
+# tenth ECO round (make -f flow/flow.mk top-eco-10): rounds 6 to 10 swap cells between
 # threshold voltages on round 4's layout without a route; round 4 moved round 2's two
 # shorted hold buffers, round 2 worked on round 1's layout, and round 1 on the routed base
 # run (see flow/flow.mk).
 RBD_FINAL_SLICE = $(RBD_BUILD)/rbd_slice/results/asap7/rbd_slice/eco
-RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/eco9
+RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/eco10
 RBD_OWN = $(RBD_BUILD)/checks-own
 
 .PHONY: signoff layouts signoff-runs own-checks flat-timing layout-check ir-sum scan-shift reset-x
@@ -72,7 +77,7 @@ layouts:
 	$(MAKE) -f flow/flow.mk slice-eco
 	$(MAKE) -f flow/flow.mk slice-views RBD_VIEW_SOURCE=eco
 	$(MAKE) -f flow/flow.mk top-final RBD_VIEW_SOURCE=eco
-	$(MAKE) -f flow/flow.mk top-eco-9 RBD_VIEW_SOURCE=eco
+	$(MAKE) -f flow/flow.mk top-eco-10 RBD_VIEW_SOURCE=eco
 
 signoff-runs:
 	signoff run signoff/rbd_slice.toml -D build=$(RBD_BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/rbd_slice

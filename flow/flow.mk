@@ -229,16 +229,16 @@ top-final: top-route
 # clock pins over the slew bound (RBD_ECO_CLOCK, clock_eco.tcl), and keeps the wires of
 # every clock net that it leaves alone (RBD_ECO_KEEP_CLOCK); its route left two shorts
 # between kept clock wires and new hold buffers. Round 4 (variant eco4, run rbd_top_eco4)
-# moves those two buffers clear of the clock wires and changes nothing else. Rounds 6 to 9
-# (variants eco6 to eco9) swap cells between threshold voltages on round 4's layout and
-# route nothing (eco_swap.tcl); round 9's layout is the delivered top. Rounds 3 and 5 are
+# moves those two buffers clear of the clock wires and changes nothing else. Rounds 6 to 10
+# (variants eco6 to eco10) swap cells between threshold voltages on round 4's layout and
+# route nothing (eco_swap.tcl); round 10's layout is the delivered top. Rounds 3 and 5 are
 # trials outside the delivered chain.
 # top-eco-check reads the layout of RBD_ECO_CHECK_VARIANT (the delivered round unless set)
 # again in every mode and corner on its own extraction.
 RBD_TOP_RESULTS_DIR = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top
-# The delivered ECO round of the top (round 9, see below), whose layout the picture shows.
-RBD_TOP_ECO_RESULTS = $(RBD_TOP_RESULTS_DIR)/eco9
-RBD_ECO_CHECK_VARIANT ?= eco9
+# The delivered ECO round of the top (round 10, see below), whose layout the picture shows.
+RBD_TOP_ECO_RESULTS = $(RBD_TOP_RESULTS_DIR)/eco10
+RBD_ECO_CHECK_VARIANT ?= eco10
 RBD_ECO_CHECK = $(RBD_BUILD)/rbd_top/eco_check_$(RBD_ECO_CHECK_VARIANT)
 .PHONY: top-eco top-eco-2 top-eco-3 top-eco-check
 top-eco: $(RBD_TOP_RESULTS_DIR)/eco/6_final.gds
