@@ -57,12 +57,12 @@ signoff-ci-slice:
 # Both levels from RTL to GDS, signoff at both levels, then the project's own checks of what
 # signoff does not measure. signoff's verdicts are in build/signoff/<level>/report.json.
 # The delivered slice is the ECO round on its routed base run, and the delivered top the
-# tenth ECO round (make -f flow/flow.mk top-eco-10): rounds 6 to 10 swap cells between
+# twelfth ECO round (make -f flow/flow.mk top-eco-12): rounds 6 to 12 swap cells between
 # threshold voltages on round 4's layout without a route; round 4 moved round 2's two
 # shorted hold buffers, round 2 worked on round 1's layout, and round 1 on the routed base
 # run (see flow/flow.mk).
 RBD_FINAL_SLICE = $(RBD_BUILD)/rbd_slice/results/asap7/rbd_slice/eco
-RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/eco10
+RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/eco12
 RBD_OWN = $(RBD_BUILD)/checks-own
 
 .PHONY: signoff layouts signoff-runs own-checks flat-timing layout-check ir-sum scan-shift reset-x
@@ -77,7 +77,7 @@ layouts:
 	$(MAKE) -f flow/flow.mk slice-eco
 	$(MAKE) -f flow/flow.mk slice-views RBD_VIEW_SOURCE=eco
 	$(MAKE) -f flow/flow.mk top-final RBD_VIEW_SOURCE=eco
-	$(MAKE) -f flow/flow.mk top-eco-10 RBD_VIEW_SOURCE=eco
+	$(MAKE) -f flow/flow.mk top-eco-12 RBD_VIEW_SOURCE=eco
 
 signoff-runs:
 	signoff run signoff/rbd_slice.toml -D build=$(RBD_BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/rbd_slice

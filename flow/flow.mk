@@ -229,16 +229,16 @@ top-final: top-route
 # clock pins over the slew bound (RBD_ECO_CLOCK, clock_eco.tcl), and keeps the wires of
 # every clock net that it leaves alone (RBD_ECO_KEEP_CLOCK); its route left two shorts
 # between kept clock wires and new hold buffers. Round 4 (variant eco4, run rbd_top_eco4)
-# moves those two buffers clear of the clock wires and changes nothing else. Rounds 6 to 10
-# (variants eco6 to eco10) swap cells between threshold voltages on round 4's layout and
-# route nothing (eco_swap.tcl); round 10's layout is the delivered top. Rounds 3 and 5 are
+# moves those two buffers clear of the clock wires and changes nothing else. Rounds 6 to 12
+# (variants eco6 to eco12) swap cells between threshold voltages on round 4's layout and
+# route nothing (eco_swap.tcl); round 12's layout is the delivered top. Rounds 3 and 5 are
 # trials outside the delivered chain.
 # top-eco-check reads the layout of RBD_ECO_CHECK_VARIANT (the delivered round unless set)
 # again in every mode and corner on its own extraction.
 RBD_TOP_RESULTS_DIR = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top
-# The delivered ECO round of the top (round 10, see below), whose layout the picture shows.
-RBD_TOP_ECO_RESULTS = $(RBD_TOP_RESULTS_DIR)/eco10
-RBD_ECO_CHECK_VARIANT ?= eco10
+# The delivered ECO round of the top (round 12, see below), whose layout the picture shows.
+RBD_TOP_ECO_RESULTS = $(RBD_TOP_RESULTS_DIR)/eco12
+RBD_ECO_CHECK_VARIANT ?= eco12
 RBD_ECO_CHECK = $(RBD_BUILD)/rbd_top/eco_check_$(RBD_ECO_CHECK_VARIANT)
 .PHONY: top-eco top-eco-2 top-eco-3 top-eco-check
 top-eco: $(RBD_TOP_RESULTS_DIR)/eco/6_final.gds
@@ -398,6 +398,42 @@ $(eval $(call RBD_TOP_SWAP_ROUND,eco10,$(RBD_TOP_RESULTS_DIR)/eco9,8,15,\
   RBD_SWAP_HOLD_PASSES=8 RBD_SWAP_SETUP_KEEP_PS=30 RBD_SWAP_TRIAL=1 RBD_SWAP_TRIAL_SETUP_ROOM_PS=10))
 .PHONY: top-eco-10
 top-eco-10: $(RBD_TOP_RESULTS_DIR)/eco10/6_final.gds
+
+# Round 11 (variant eco11): on round 10's layout, four named swaps (RBD_SWAP_LIST), then
+# round 9's steps and trials. Round 10 passed signoff's port register skew at SS but left
+# crossbar output lane 0's register lane_data[143] at +49.3 ps at TT and +53.0 ps at FF and
+# two spill re-entry registers at +46.0 ps at FF (run rbd_top_eco10). The lane register sits
+# under its lane clock gate (ICGx1 at R), whose four buffers below are SL already and whose
+# last wire to the register's leaf buffer is about 84 um long. Two attempts with the tree
+# step, at 43 ps unbounded and at 44.5 ps on buffers above at most 400 registers, swapped a
+# level-1 buffer above half the spine (setup -16.2 ps, stopped) and then only the gate
+# (FF still 46.2 ps, stopped). Trials on round 10's layout, read as signoff reads the skew
+# (run rbd_top_eco11): the gate two steps faster and clkbuf_2_1_0 (above the spill and
+# crossbar subtrees) one step faster leave lane_data[143] alone at +46.7 ps at FF; the
+# level-1 buffer clkbuf_1_1_1, above the balancer's early registers (-38 ps at FF), one step
+# slower moves the mean of all registers 1.8 ps later at FF and brings it to +44.9 ps, with
+# setup -12.8 ps and hold -6.9 ps at SS before the steps that follow.
+$(eval $(call RBD_TOP_SWAP_ROUND,eco11,$(RBD_TOP_RESULTS_DIR)/eco10,8,15,\
+  RBD_SWAP_LIST="u_spine.u_xbar.g_output[0].u_lane_gate.u_icg:+2 clkbuf_2_1_0_clock_spine_root_out:+1 clkbuf_1_1_1_clock_spine_root_out:-1" \
+  RBD_SWAP_SKEW_REPORT=1 RBD_SWAP_SKEW_BOUND_PS=45.45 \
+  RBD_SWAP_SLEW=1 RBD_SWAP_HOLD=1 RBD_SWAP_SETUP_ENDPOINT=1 RBD_SWAP_SETUP_PASSES=8 \
+  RBD_SWAP_HOLD_PASSES=8 RBD_SWAP_SETUP_KEEP_PS=30 RBD_SWAP_TRIAL=1 RBD_SWAP_TRIAL_SETUP_ROOM_PS=10))
+.PHONY: top-eco-11
+top-eco-11: $(RBD_TOP_RESULTS_DIR)/eco11/6_final.gds
+
+# Round 12 (variant eco12): on round 11's layout, round 9's steps and trials with every cell
+# that a hold trial keeps slower left alone by the setup step after it
+# (RBD_SWAP_TRIAL_FREEZE). Round 11 met the port register skew at SS and FF in its session
+# (earliest -38.3 ps, latest +44.9 ps at FF) and setup at +4.5 ps, but ended at hold -1.32 ps
+# at FF on return_bin[7], fed from a slice pin through one buffer at R: its hold trial (the
+# flop to R) was kept with setup room, the setup step after it swapped the flop back, and
+# the last trial, with no room, was undone at setup -3.36 ps (run rbd_top_eco11).
+$(eval $(call RBD_TOP_SWAP_ROUND,eco12,$(RBD_TOP_RESULTS_DIR)/eco11,8,15,\
+  RBD_SWAP_TRIAL_FREEZE=1 RBD_SWAP_SKEW_REPORT=1 RBD_SWAP_SKEW_BOUND_PS=45.45 \
+  RBD_SWAP_SLEW=1 RBD_SWAP_HOLD=1 RBD_SWAP_SETUP_ENDPOINT=1 RBD_SWAP_SETUP_PASSES=8 \
+  RBD_SWAP_HOLD_PASSES=8 RBD_SWAP_SETUP_KEEP_PS=30 RBD_SWAP_TRIAL=1 RBD_SWAP_TRIAL_SETUP_ROOM_PS=10))
+.PHONY: top-eco-12
+top-eco-12: $(RBD_TOP_RESULTS_DIR)/eco12/6_final.gds
 
 top-eco-check: $(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.gds
 	$(call RBD_TOP_SESSIONS,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.odb,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.spef,$(RBD_ECO_CHECK),)

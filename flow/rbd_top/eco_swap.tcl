@@ -26,6 +26,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 set block [ord::get_db_block]
+# Cells that a hold trial kept slower (RBD_SWAP_TRIAL_FREEZE, below).
+set ::rbd_trial_kept [dict create]
 
 # The global router's callbacks follow every swapped master (eco_delay.tcl), so its
 # incremental mode is started. repair_timing is not called: in this mode its threshold swaps
@@ -267,7 +269,8 @@ proc rbd_register_mean {clock_name} {
   }
   return [expr {$sum / $count}]
 }
-# The buffer or inverter that drives a clock pin's net, or "" for any other driver.
+# The buffer or inverter that drives a clock pin's net, or "" for any other driver; with
+# RBD_SWAP_SKEW_TREE_GATES = 1 a clock gate (ICG) too.
 proc rbd_clock_buffer_driving {pin} {
   set net [get_nets -quiet -of_objects $pin]
   if {![llength $net]} {
@@ -276,39 +279,97 @@ proc rbd_clock_buffer_driving {pin} {
   foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
     set cell [get_cells -of_objects $driver]
     set view [$cell liberty_cell]
-    if {$view eq "NULL" || !([$view is_buffer] || [$view is_inverter])} {
+    if {$view eq "NULL"} {
       return ""
     }
-    return $cell
+    if {[$view is_buffer] || [$view is_inverter]} {
+      return $cell
+    }
+    if {[env_var_equals RBD_SWAP_SKEW_TREE_GATES 1] && [string match ICG* [$view name]]} {
+      return $cell
+    }
+    return ""
   }
   return ""
 }
-# The chain of buffers and inverters from a register's clock pin towards the root.
+# The chain of buffers and inverters (and clock gates, through their clock input) from a
+# register's clock pin towards the root.
 proc rbd_clock_chain {pin} {
   set chain {}
   set cell [rbd_clock_buffer_driving $pin]
   while {$cell ne "" && [llength $chain] < 40} {
     lappend chain $cell
-    set input [lindex [get_pins -quiet -of_objects $cell -filter "direction==input"] 0]
+    set input [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]
+    if {![llength $input]} {
+      set input [lindex [get_pins -quiet -of_objects $cell -filter "direction==input"] 0]
+    }
     set cell [rbd_clock_buffer_driving $input]
   }
   return $chain
 }
-# Offsets (ps) of the port registers from the mean, and their summed excess over the bound.
+# Offsets (ps) of the port registers from the mean: one list a register, one offset a corner
+# measured; with their summed excess over the bound and the count of registers beyond it.
+# RBD_SWAP_SKEW_TREE_MEASURE = latency reads each corner as signoff's clocks check does (the
+# SDC's own ::clock_arrival::latencies: midway between early and late, every corner of the
+# session, the mean over all the clock's registers); otherwise the slow corner's late
+# arrival (round 10).
 proc rbd_tree_offsets {pins bound} {
-  set mean [rbd_register_mean core_clk]
+  set by_name [dict create]
+  if {[env_var_equals RBD_SWAP_SKEW_TREE_MEASURE latency]} {
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict exists $all core_clk]} {
+      error "ECO SWAP SKEW TREE: no latencies on core_clk"
+    }
+    set sums [dict create]
+    set counts [dict create]
+    dict for {pin corners} [dict get $all core_clk] {
+      dict for {corner time} $corners {
+        dict incr counts $corner
+        dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time * 1e12}]
+      }
+      dict set by_name [get_full_name $pin] $corners
+    }
+    set mean [dict map {corner sum} $sums { expr {$sum / [dict get $counts $corner]} }]
+  } else {
+    set mean [dict create slow [rbd_register_mean core_clk]]
+  }
   set offsets {}
   set excess 0.0
   set over 0
   foreach pin $pins {
-    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
-    lappend offsets $offset
-    if {abs($offset) > $bound} {
-      set excess [expr {$excess + abs($offset) - $bound}]
-      incr over
+    set list {}
+    if {[env_var_equals RBD_SWAP_SKEW_TREE_MEASURE latency]} {
+      set name [get_full_name $pin]
+      if {![dict exists $by_name $name]} {
+        error "ECO SWAP SKEW TREE: no latency at $name"
+      }
+      dict for {corner time} [dict get $by_name $name] {
+        lappend list [expr {$time * 1e12 - [dict get $mean $corner]}]
+      }
+    } else {
+      lappend list [expr {[get_property $pin arrival_max_rise] - [dict get $mean slow]}]
     }
+    set beyond 0
+    foreach offset $list {
+      if {abs($offset) > $bound} {
+        set excess [expr {$excess + abs($offset) - $bound}]
+        set beyond 1
+      }
+    }
+    incr over $beyond
+    lappend offsets $list
   }
   return [list $mean $offsets $excess $over]
+}
+# The offset of largest size in a register's list.
+proc rbd_tree_worst {list} {
+  set worst 0.0
+  foreach offset $list {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
 }
 if {[env_var_equals RBD_SWAP_SKEW_TREE 1]} {
   set bound $::env(RBD_SWAP_SKEW_BOUND_PS)
@@ -327,33 +388,47 @@ if {[env_var_equals RBD_SWAP_SKEW_TREE 1]} {
       dict lappend under [get_full_name $cell] $pin
     }
   }
+  # With RBD_SWAP_SKEW_TREE_MAX_SINKS set, a buffer above more of the clock's registers than
+  # that is left alone, and so is every one above it: round 11's first attempt, to 43 ps,
+  # swapped a level-1 buffer of the spine's tree above 297 port registers and half the
+  # spine, and setup fell to -16.2 ps with hold at -16.3 ps in the same session.
+  set sinks [dict create]
+  if {[env_var_exists_and_non_empty RBD_SWAP_SKEW_TREE_MAX_SINKS]} {
+    foreach pin [all_registers -clock_pins] {
+      foreach cell [rbd_clock_chain $pin] {
+        dict incr sinks [get_full_name $cell]
+      }
+    }
+  }
   lassign [rbd_tree_offsets $port_pins $bound] mean offsets excess over
-  puts [format "ECO SWAP SKEW TREE start: %d port registers, register mean %.1f ps, %d beyond %.2f ps, excess %.1f ps" \
-    [llength $port_pins] $mean $over $bound $excess]
+  puts [format "ECO SWAP SKEW TREE start: %d port registers, register mean %s ps, %d beyond %.2f ps, excess %.1f ps" \
+    [llength $port_pins] [dict map {corner value} $mean { format %.1f $value }] $over $bound $excess]
   for {set pass 1} {$pass <= 4 && $over > 0} {incr pass} {
     set offset_of [dict create]
-    foreach pin $port_pins offset $offsets {
-      dict set offset_of [get_full_name $pin] $offset
+    foreach pin $port_pins list $offsets {
+      dict set offset_of [get_full_name $pin] $list
     }
     set picks [dict create]
-    foreach pin $port_pins offset $offsets chain $chains {
+    foreach pin $port_pins list $offsets chain $chains {
+      set offset [rbd_tree_worst $list]
       if {abs($offset) <= $bound} continue
       set step [expr {$offset > 0 ? 1 : -1}]
       foreach cell $chain {
         set name [get_full_name $cell]
+        if {[dict size $sinks] && [dict get $sinks $name] > $::env(RBD_SWAP_SKEW_TREE_MAX_SINKS)} break
         set inst [sta::sta_to_db_inst $cell]
         if {[$inst isDoNotTouch]} continue
         set master [[$inst getMaster] getName]
         set other [rbd_vt_step $master $step]
         if {$other eq ""} continue
-        # No port register under the buffer may come near the other bound.
+        # No port register under the buffer may come near the other bound at any corner.
         set safe 1
         foreach below [dict get $under $name] {
-          set below_offset [dict get $offset_of [get_full_name $below]]
-          if {($step > 0 && $below_offset - $step_ps < -$bound) ||
-              ($step < 0 && $below_offset + $step_ps > $bound)} {
-            set safe 0
-            break
+          foreach below_offset [dict get $offset_of [get_full_name $below]] {
+            if {($step > 0 && $below_offset - $step_ps < -$bound) ||
+                ($step < 0 && $below_offset + $step_ps > $bound)} {
+              set safe 0
+            }
           }
         }
         if {!$safe} continue
@@ -383,20 +458,52 @@ if {[env_var_equals RBD_SWAP_SKEW_TREE 1]} {
     }
     dict for {name pick} $picks {
       lassign $pick cell master other step
-      puts [format "ECO SWAP SKEW TREE pass %d: %s (%d port registers under it) %s to %s" \
-        $pass $name [llength [dict get $under $name]] $master $other]
+      puts [format "ECO SWAP SKEW TREE pass %d: %s (%d port registers under it%s) %s to %s" \
+        $pass $name [llength [dict get $under $name]] \
+        [expr {[dict size $sinks] ? ", [dict get $sinks $name] registers in all" : ""}] $master $other]
     }
     set mean $new_mean
     set offsets $new_offsets
     set excess $new_excess
     set over $new_over
     set worst 0.0
-    foreach offset $offsets {
-      set worst [expr {max($worst, abs($offset))}]
+    foreach list $offsets {
+      set worst [expr {max($worst, abs([rbd_tree_worst $list]))}]
     }
-    puts [format "ECO SWAP SKEW TREE pass %d: register mean %.1f ps, %d beyond the bound, excess %.1f ps, worst %.1f ps" \
-      $pass $mean $over $excess $worst]
+    puts [format "ECO SWAP SKEW TREE pass %d: register mean %s ps, %d beyond the bound, excess %.1f ps, worst %.1f ps" \
+      $pass [dict map {corner value} $mean { format %.1f $value }] $over $excess $worst]
   }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# NAMED SWAPS
+# RBD_SWAP_LIST names cells and threshold steps, "cell:step ..." (+1 faster, -1 slower, +2
+# two steps), each found by a trial on the source layout and stated with its reason where
+# the round is defined (flow.mk); they go in before the setup and hold steps, which read them.
+if {[env_var_exists_and_non_empty RBD_SWAP_LIST]} {
+  foreach item $::env(RBD_SWAP_LIST) {
+    if {![regexp {^(.+):([-+]?[0-9]+)$} $item -> name steps]} {
+      error "ECO SWAP LIST: cannot read $item"
+    }
+    # Brackets in a hierarchical name are literal, not a pattern.
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $cell] != 1} {
+      error "ECO SWAP LIST: no cell $name"
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set other $master
+    for {set i 0} {$i < abs($steps)} {incr i} {
+      set other [rbd_vt_step $other [expr {$steps > 0 ? 1 : -1}]]
+      if {$other eq ""} {
+        error "ECO SWAP LIST: $name ($master) has no step $steps"
+      }
+    }
+    rbd_vt_swap $cell $other
+    puts "ECO SWAP LIST: $name $master to $other"
+  }
+  rbd_swap_parasitics
   report_worst_slack -max
   report_worst_slack -min
 }
@@ -437,6 +544,8 @@ proc rbd_setup_swap_pass {margin} {
     if {![string is double -strict $slack] || $slack >= $margin} continue
     set inst [sta::sta_to_db_inst $cell]
     if {[[$inst getMaster] getType] eq "BLOCK" || [$inst isDoNotTouch]} continue
+    # With RBD_SWAP_TRIAL_FREEZE = 1 a cell that a hold trial kept slower stays so.
+    if {[dict exists $::rbd_trial_kept $cell_name]} continue
     set faster [rbd_vt_step [[$inst getMaster] getName] 1]
     if {$faster eq ""} continue
     rbd_vt_swap $cell $faster
@@ -655,6 +764,9 @@ proc rbd_trial_endpoint {kind name limit {room 0.0}} {
         ($kind ne "setup" || $setup_after >= $setup_before) && ($kind ne "hold" || $hold_after >= $hold_before)} {
       puts [format "ECO SWAP TRIAL %s %s: %s %s to %s kept, %.2f to %.2f ps" $kind $name \
         [get_full_name $cell] $master $other $slack $now]
+      if {$kind eq "hold" && [env_var_equals RBD_SWAP_TRIAL_FREEZE 1]} {
+        dict set ::rbd_trial_kept [get_full_name $cell] 1
+      }
       set slack $now
       incr kept
     } else {
@@ -720,6 +832,32 @@ if {[llength [$block getInsts]] != [dict size $masters_before]} {
   error "ECO SWAP: cells were removed"
 }
 puts "ECO SWAP: $swaps cells swapped to another threshold voltage, none added, moved or resized"
+
+# With RBD_SWAP_SKEW_REPORT = 1 the port registers' offsets at each corner of the session,
+# measured as signoff's clocks check measures them, after every step.
+if {[env_var_equals RBD_SWAP_SKEW_REPORT 1]} {
+  set saved_measure [expr {[info exists ::env(RBD_SWAP_SKEW_TREE_MEASURE)] ? $::env(RBD_SWAP_SKEW_TREE_MEASURE) : ""}]
+  set ::env(RBD_SWAP_SKEW_TREE_MEASURE) latency
+  set report_pins [rbd_port_registers core_clk]
+  lassign [rbd_tree_offsets $report_pins $::env(RBD_SWAP_SKEW_BOUND_PS)] report_mean report_offsets report_excess report_over
+  set corner_names [dict keys $report_mean]
+  foreach corner $corner_names index [lsearch -all $corner_names *] {
+    set low 0.0
+    set high 0.0
+    set low_name ""
+    set high_name ""
+    foreach pin $report_pins list $report_offsets {
+      set offset [lindex $list $index]
+      if {$offset < $low} { set low $offset; set low_name [get_full_name $pin] }
+      if {$offset > $high} { set high $offset; set high_name [get_full_name $pin] }
+    }
+    puts [format "ECO SWAP SKEW REPORT %s: mean %.1f ps, earliest %.1f ps (%s), latest %+.1f ps (%s)" \
+      $corner [dict get $report_mean $corner] $low $low_name $high $high_name]
+  }
+  puts [format "ECO SWAP SKEW REPORT: %d of %d port registers beyond %.2f ps" $report_over \
+    [llength $report_pins] $::env(RBD_SWAP_SKEW_BOUND_PS)]
+  set ::env(RBD_SWAP_SKEW_TREE_MEASURE) $saved_measure
+}
 
 puts "ECO SWAP END (func, flow corners, source extraction on every net)"
 report_worst_slack -max
