@@ -176,7 +176,16 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        20 ps after their parent's mean (36 buffers, the late main branch
        among them), splits the 7 clock pins over 55 ps of slew at SS, and
        keeps every untouched clock net's wires through its route; its
-       figures are in that run's record
+       figures are in that run's record. ECO rounds 10 to 12 (runs
+       ``rbd_top_eco10`` to ``rbd_top_eco12``) measure the port registers
+       against the mean of all the clock's registers, as signoff's check
+       does, and swap threshold steps above the leaves (round 10: 18
+       buffers; round 11: the crossbar lane's clock gate, one level-2
+       buffer faster and the level-1 buffer above the balancer's early
+       registers slower, which moves that mean later). Round 12, the
+       delivered top, reads 37.8, 37.6 and 44.9 ps at SS, TT and FF against
+       45.45 ps, none over (fresh read one corner a session; the signoff
+       figure is in run ``rbd_top_eco12``'s record)
    * - C3
      - Repair ran at placement and then only in an ECO after routing, so
        detailed routing started about 140 ps short.
@@ -241,11 +250,14 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        route moves only signal wires; fresh read and signoff figures in
        that run's record); run ``rbd_top_eco4`` (fresh read and whole
        signoff run agree: setup -46.1 ps, hold -14.5 ps at FF); runs
-       ``rbd_top_eco6`` to ``rbd_top_eco9`` (threshold swaps only, no
+       ``rbd_top_eco6`` to ``rbd_top_eco12`` (threshold swaps only, no
        wire changed, ``flow/rbd_top/eco_swap.tcl``: each stage's own
-       session and the fresh read of its saved database agree to 0.1 ps;
-       round 9 reads setup +6.7 ps and hold +1.8 ps at FF, +0.5 ps in
-       shift, all six modes and corners passing)
+       session and the fresh read of its saved database agreed to 0.1 ps
+       up to round 10; in round 11 the session, which holds both corners
+       and so picks the port reference pin nearest the mean at both, read
+       the spill read port's worst input path 3.1 ps above the fresh read
+       of one corner; round 12 reads setup +1.4 ps at SS and hold +1.7 ps
+       at FF in every mode, all six modes and corners passing)
    * - C7
      - The ECO's detailed route stopped on DRT-1231 beside new cells.
      - medium
@@ -284,10 +296,10 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        minutes, and signoff's lvs, drc and routing pass. Round 5 kept
        117,097 nets for a route of its 1,002 changed nets and ended twice
        with 734 violations that the router left unchanged for 64 passes,
-       also after the named kept nets were released. Rounds 6 to 9 route
+       also after the named kept nets were released. Rounds 6 to 12 route
        nothing: they swap cells between threshold voltages, which share
        footprint and pins, so no detailed route runs and DRT-1231 cannot
-       arise; round 9's layout is the delivered top.
+       arise; round 12's layout is the delivered top.
      - run ``rbd_slice_bank_clocks``; run ``rbd_top_eco_route`` (three
        route attempts, fresh read of the result); run ``rbd_top_eco2``
        (kept clock wires; two shorts found by signoff lvs); run
@@ -295,7 +307,7 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        8 passes, 51.7 minutes; not signed off); run ``rbd_top_eco4``
        (``signoff run --record``, commit 109a5d3: lvs, drc and routing
        pass); run ``rbd_top_eco5`` (two routes, 734 violations each); runs
-       ``rbd_top_eco6`` to ``rbd_top_eco9`` (no route)
+       ``rbd_top_eco6`` to ``rbd_top_eco12`` (no route)
    * - C8
      - The slice's SDC bounded its resets from the mean register arrival,
        the top's from the clock edge.

@@ -17,8 +17,8 @@ The outline figures below are the only place where this document gives
 them. They come from the delivered layouts of runs ``rbd_slice_bank_clocks``
 (slice) and ``rbd_top_eco_route`` (top), as the checks of ``make handoff``
 read them and as the top's abstract gives its pins (see Views). The later
-ECO rounds, up to the delivered round 9 (run ``rbd_top_eco9``), move no
-pin, slice or keep-out, and the LEF and GDS checks of round 9's views pass. The bump
+ECO rounds, up to the delivered round 12 (run ``rbd_top_eco12``), move no
+pin, slice or keep-out, and the LEF and GDS checks of round 12's views pass. The bump
 array is what ``flow/rbd_top/pdn.tcl`` derives from the die.
 
 .. list-table::
@@ -124,7 +124,20 @@ Liberty misses at TT and FF on ``scan_out[40]``, the model's late output
 574.2 ps), as on the earlier layouts. ``make handoff-selftest`` passed on
 these views: every check failed on its bad input and on a missing file.
 
-The top's views were written again from the delivered ECO round 9 (run
+The top's views were written again from the delivered ECO round 12 (run
+``rbd_top_eco12``, threshold swaps on round 4's layout, no wire changed) by
+make at commit 7ea003b (the ten top views named as targets, 514 s at two
+threads), and the checks ran one by one: ``handoff-check-lef`` (4 s),
+``handoff-check-gds`` (24 s), ``handoff-check-sdc`` (39 s) and
+``handoff-check-liberty`` (277 s). LEF and GDS pass at both levels, the SDC
+checks pass in every mode at both levels, the slice's Liberty passes at SS,
+TT and FF, and the top's Liberty misses at all three corners on
+``scan_out[40]`` alone, the model's late output 5.5, 6.0 and 6.4 ps under
+flat timing (865.2 against 870.7 ps, 650.7 against 656.7 ps, 531.3 against
+537.7 ps). ``make handoff-selftest`` passed on these views: every check
+failed on its bad input and on a missing file.
+
+Before that, the top's views were written from the delivered ECO round 9 (run
 ``rbd_top_eco9``, threshold swaps on round 4's layout, no wire changed) by
 ``make handoff-views`` at commit 5909318 (9 minutes at two threads), and the
 checks ran one by one with ``make handoff-check-gds handoff-check-liberty``

@@ -125,8 +125,8 @@ port reference pin as the register nearest the mean of all registers of
 *both* levels. The slices' registers arrive 30 to 150 ps before the spine's
 port registers on the crossbar links (the layout check's cross-level skew),
 so the flat mean and reference sit earlier than the top's own (581.1 ps
-against 615.8 ps for the setup edge at SS), and an output budget counted from
-it is shorter by about that much. A trial on round 10's layout that slowed
+against 615.8 ps for the setup edge at SS, read in round 9's flat and signoff
+reports), and an output budget counted from it is shorter by about that much. A trial on round 10's layout that slowed
 the eight core_clk branch buffers to the slices by one step (L to R) made the
 slices' clock pins 42 to 44 ps later at SS and 16 to 17 ps at FF, but took
 the top's setup to -13.1 ps at SS on crossbar paths from the slices; it was

@@ -29,11 +29,11 @@ rbd_top,core_area_um2,146463
 rbd_top,die_area_um2,146463
 rbd_top,excepted_endpoints,7598
 rbd_top,exceptions,13
-rbd_top,hold_slack_ns,0.000491
+rbd_top,hold_slack_ns,0.0017
 rbd_top,max_delays_ns,5.909
 rbd_top,period_ns,0.909
-rbd_top,power_mw,217.937
-rbd_top,setup_slack_ns,0.006721
+rbd_top,power_mw,217.947
+rbd_top,setup_slack_ns,0.001432
 rbd_top,synth_cells,82041
 rbd_top,timed_endpoints,110610
 rbd_top,wire_length_um,1.41446e+06

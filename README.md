@@ -16,7 +16,7 @@ The block is built in ASAP7 at 1.1 GHz as two levels: the hardened slice
 `rbd_top`, which holds the spine logic and the four slices on a
 376.704 x 388.80 um die.
 
-![Top routed, run rbd_top_eco9 (the delivered ECO layout; its wires and cell places are round 4's): the four slices west and east with their banks, the spine between them, the keep-out on the spine axis](runs/rbd_top_routed.png)
+![Top routed, drawn from run rbd_top_eco9's layout; the delivered round 12 (run rbd_top_eco12) changes only threshold voltages, so its wires and cell places are the same, round 4's: the four slices west and east with their banks, the spine between them, the keep-out on the spine axis](runs/rbd_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the design review table is
@@ -32,10 +32,13 @@ the 21,700 um2 goal, setup +15.4 ps at SS, hold +1.2 ps at FF, port skew
 37.1 ps against 45.5 ps, IR drop 0.45% against 0.8%; the cells and banks
 take about 53.2% of the outline.
 
-**Top: routed, not signed off** (whole `signoff run --record`: SIGNOFF
-OPEN, 28 checks pass, none fails; open: clocks (port register skew) alone;
-setup +6.7 ps at SS, hold +0.5 ps at FF; run `rbd_top_eco9`, commit
-5909318, [runs/rbd_top_eco9.rst](runs/rbd_top_eco9.rst)). The die is
+**Top: signed off by `signoff run --record`** (SIGNOFF PASS, 29 checks,
+none open; setup +1.4 ps at SS, hold +1.7 ps at FF, port register skew
+37.8, 37.6 and 44.9 ps at SS, TT and FF against 45.45 ps; run
+`rbd_top_eco12`, clean clone of commit 7ea003b,
+[runs/rbd_top_eco12.rst](runs/rbd_top_eco12.rst)). The own checks of flat
+timing across both levels and the layout check still fail, and `make
+signoff` has not yet run on a clean build folder (see below). The die is
 376.704 x 388.80 um (146,462 um2 against the 147,000 um2 goal), with the four
 slices of the 54% outline set in behind port-buffer strips (C1), the
 scripted clock trunk and branches (C2), repairs after the tree and after
@@ -77,13 +80,24 @@ followed (`flow/flow.mk`, TOP ECO):
   round 8 13 (trial swaps of clock drivers and capturing flops around the
   last endpoints), round 9 8 (a hold trial allowed to cost setup, then the
   steps again). Fresh reads, SS setup and FF hold: -5.2/-8.4, -1.6/-4.2,
-  +6.7/-1.2 and **+6.7/+1.8 ps**; round 9 passes in all six modes and
-  corners. **Round 9 is the delivered top.**
+  +6.7/-1.2 and +6.7/+1.8 ps; round 9 passed in all six modes and
+  corners, with port register skew at 59.9 ps (SS).
+- Rounds 10 to 12 (runs `rbd_top_eco10` to `rbd_top_eco12`,
+  [runs/rbd_top_eco10.rst](runs/rbd_top_eco10.rst) and the two after it):
+  the port registers measured against the mean of all the clock's
+  registers, as signoff's check measures them, and threshold steps above
+  the leaves. Round 10 swapped 18 tree buffers (skew 43.6 ps at SS, but
+  49.3 ps at TT and 53.0 ps at FF on the crossbar lane register
+  `lane_data[143]`); round 11 swapped that lane's clock gate, one level-2
+  buffer faster and one level-1 buffer slower, which moves the mean later
+  (44.9 ps at FF, hold -1.3 ps); round 12 kept a hold trial's flop out of
+  the setup step after it. **Round 12 is the delivered top**: fresh reads
+  +1.4 ps setup at SS and +1.7 ps hold at FF in every mode, and SIGNOFF
+  PASS.
 
-Open at the top, as [signoff/pending](signoff/pending) lists: clocks
-(port register skew 59.9 ps at SS against 45.45 ps), and, among the own
-checks, flat timing and the layout check (both rerun on round 9's layout).
-Slack and electrical closed with round 9. The routed
+Open at the top, as [signoff/pending](signoff/pending) lists: among the own
+checks, flat timing and the layout check (both rerun on round 12's layout).
+Slack and electrical closed with round 9, clocks with round 12. The routed
 tops of runs `rbd_top_third_route` (first slice outline),
 `rbd_top_fifth_route` (base layout) and `rbd_top_eco_route` (round 1) are no
 longer delivered; their records stay.
@@ -113,18 +127,18 @@ signed off (run `rbd_slice_bank_clocks`); the table's slice rows give that run.
 | Slice IR drop | at most 0.8% | 0.45% (VSS), 0.40% (VDD) | same run |
 | Slice power, workload at TT | no bound | 43.7 mW | same run |
 | Slice utilization | 54% at RTL freeze | about 53.2% at 114.048 x 190.08 um (die area 21,678 um2, goal at most 21,700) | same run |
-| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | delivered round 9 **+6.7 ps** (TT +83.6 ps, FF +115.9 ps); route gate -7.5 ps (global route of the base run); base layout -70.7 ps; round 1 -44.8 ps; rounds 2 and 4 -46.1 ps; rounds 6 to 8 (fresh reads) -5.2, -1.6, +6.7 ps | run `rbd_top_eco9` (`signoff run --record`, commit 5909318); runs `rbd_top_fifth_route`, `rbd_top_eco_route`, `rbd_top_eco4` (commit 109a5d3), `rbd_top_eco6` to `rbd_top_eco8` |
-| Top hold WNS, every mode and corner | at least 0 | delivered round 9 **+0.5 ps** (shift at FF; func and bist +1.8 ps at FF, +11.0 ps at TT, +12.3 ps at SS); round 4 had -14.5 ps at FF, round 1 -29.9 ps | run `rbd_top_eco9` (`signoff run --record`, commit 5909318); runs `rbd_top_eco4`, `rbd_top_eco_route` |
-| Top port register skew; clock pin slew | at most 45.45 ps; at most 60 ps at TT | delivered round 9 **59.9 ps** at SS (112 of 612 port registers over), 55.0 ps at TT, 55.8 ps at FF; clock pin slew 52.2 ps at TT; round 4 had 67.7 ps, round 1 81.65 ps | run `rbd_top_eco9` (`signoff run --record`, commit 5909318); runs `rbd_top_eco4`, `rbd_top_eco_route` |
-| Top global and detailed route | no overflow; no violations, every net routed | round 2 whole signal route with clock wires kept: 0 overflow, 0 violations in 31 passes; round 4 (9 nets, every other wire kept): 0 overflow, 0 violations in 3 passes, 1,414,455 um of wire, every net routed; rounds 6 to 9 change no wire (threshold swaps only) | runs `rbd_top_eco2`, `rbd_top_eco4`, `rbd_top_eco9` |
-| Top DRC, LVS, equivalence, crossings, gate runs, grid, electrical | pass | drc (0), lvs, equivalence, RTL match, 16 gate runs, crossings, grid, macros, constrained, exceptions, SDC, levels, goals, slack and electrical pass (28 checks; slew within 320 ps on every pin) | run `rbd_top_eco9` (`signoff run --record`, commit 5909318) |
-| Top IR drop; both levels added | at most 2.2%; at most 3% | 1.495% (VDD) with the four slices at the power of their own run; both levels 1.943% (`make ir-sum`: 1.495% + 0.448%) | run `rbd_top_eco9` (`signoff run --record`, commit 5909318), run `rbd_slice_bank_clocks` (release run) |
-| Top power, workload at TT | no bound | 217.9 mW, 174.6 mW of it in the four slices | run `rbd_top_eco9` (`signoff run --record`, commit 5909318) |
-| Flat timing across both levels, every mode, SS and FF | no violation | **fails**: func and bist SS setup -25.2 ps (12 endpoints, spill port outputs and scan_out[34]), FF hold -7.0 ps (55, spill queue reentry_data); shift SS hold -78.9 ps (346, the slices' event synchronizer first stages), shift FF hold -21.3 ps (185); all six sessions ran | `make flat-timing` at commit 5909318, run `rbd_top_eco9` (1,136 s) |
-| Layout check (own): outline, utilization, channels, SLVT share, macro path slack, chains, port register skew across levels | each within its bound | **24 faults**: paths into bank macros 1 and 3 at 38.9 and 32.1 ps against 45 ps; cross-level port register skew 105.3 to 157.7 ps on crossbar links against 91 ps and 47.3 to 56.4 ps on cluster links against 45 ps at SS, 92.9 to 115.1 ps on crossbar links at FF; outline, utilization 53.51%, channels, SLVT share 6.08% and 6.39%, chains pass | `make layout-check`, run `rbd_top_eco9` |
-| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723; `scripts/scan_shift.sh` shifts all 59 chains of the delivered top (43,151 flops) | runs `rbd_slice_eco`, `rbd_top_eco9` |
-| Four-state reset run | no control output unknown | slice pass; top pass (0 of 14 control outputs unknown after a 40 ns reset) | `scripts/reset_x.sh` on the delivered netlists: runs `rbd_slice_bank_clocks` (slice) and `rbd_top_eco9` (top) |
-| Ring-driven BIST of all 16 macros, 200 MHz ring | all pass within 2,000 core cycles; a stuck-at fault a macro found at its address | pass on the RTL and on the final netlists of both levels, clean and with one fault in each macro (`BIST_CYCLES` 1,284), self-test fails | `make bist-ring-rtl`, `make bist-ring-gates` on the delivered netlists, runs `rbd_slice_bank_clocks` and `rbd_top_eco9` ([runs/bist_ring.rst](runs/bist_ring.rst)); at-speed timing is the bist mode of the sign-off run |
+| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | delivered round 12 **+1.4 ps** (TT +91.2 ps, FF +120.4 ps); round 9 +6.7 ps; route gate -7.5 ps (global route of the base run); base layout -70.7 ps; round 1 -44.8 ps; rounds 2 and 4 -46.1 ps; rounds 6 to 8 (fresh reads) -5.2, -1.6, +6.7 ps | run `rbd_top_eco12` (`signoff run --record`, commit 7ea003b); runs `rbd_top_eco9` (commit 5909318), `rbd_top_fifth_route`, `rbd_top_eco_route`, `rbd_top_eco4` (commit 109a5d3), `rbd_top_eco6` to `rbd_top_eco8` |
+| Top hold WNS, every mode and corner | at least 0 | delivered round 12 **+1.7 ps** (FF, every mode; +8.3 ps at TT, +3.9 ps at SS); round 9 had +0.5 ps, round 4 -14.5 ps at FF, round 1 -29.9 ps | run `rbd_top_eco12` (`signoff run --record`, commit 7ea003b); runs `rbd_top_eco9`, `rbd_top_eco4`, `rbd_top_eco_route` |
+| Top port register skew; clock pin slew | at most 45.45 ps; at most 60 ps at TT | delivered round 12 **37.8 ps** at SS, **37.6 ps** at TT, **44.9 ps** at FF (0 of 612 port registers over); clock pin slew 52.2 ps at TT; round 10 had 43.6/49.3/53.0 ps, round 9 59.9 ps at SS, round 4 67.7 ps, round 1 81.65 ps | run `rbd_top_eco12` (`signoff run --record`, commit 7ea003b); runs `rbd_top_eco10`, `rbd_top_eco9`, `rbd_top_eco4`, `rbd_top_eco_route` |
+| Top global and detailed route | no overflow; no violations, every net routed | round 2 whole signal route with clock wires kept: 0 overflow, 0 violations in 31 passes; round 4 (9 nets, every other wire kept): 0 overflow, 0 violations in 3 passes, 1,414,455 um of wire, every net routed; rounds 6 to 12 change no wire (threshold swaps only) | runs `rbd_top_eco2`, `rbd_top_eco4`, `rbd_top_eco12` |
+| Top DRC, LVS, equivalence, crossings, gate runs, grid, electrical | pass | drc (0), lvs, equivalence, RTL match, 16 gate runs, crossings, grid, macros, constrained, exceptions, SDC, levels, goals, slack, electrical and clocks pass (29 checks, SIGNOFF PASS; slew within 320 ps on every pin) | run `rbd_top_eco12` (`signoff run --record`, commit 7ea003b) |
+| Top IR drop; both levels added | at most 2.2%; at most 3% | 1.495% (VDD) with the four slices at the power of their own run; both levels 1.943% (`make ir-sum`: 1.495% + 0.448%) | run `rbd_top_eco12` (`signoff run --record`, commit 7ea003b), run `rbd_slice_bank_clocks` (release run) |
+| Top power, workload at TT | no bound | 217.9 mW, 174.6 mW of it in the four slices | run `rbd_top_eco12` (`signoff run --record`, commit 7ea003b) |
+| Flat timing across both levels, every mode, SS and FF | no violation | **fails**: func and bist SS setup -25.9 ps (12 endpoints, the spill port outputs) and hold -7.1 ps (2), FF hold -6.7 ps (23, spill queue reentry_data); shift SS hold -78.9 ps (346, the slices' event synchronizer first stages), shift FF hold -16.8 ps (171); all six sessions ran; round 9 had -25.2, -7.0, -78.9 and -21.3 ps | `make flat-timing` at commit 7ea003b, run `rbd_top_eco12` (1,172 s) |
+| Layout check (own): outline, utilization, channels, SLVT share, macro path slack, chains, port register skew across levels | each within its bound | **24 faults**: paths into bank macros 1 and 3 at 38.9 and 32.1 ps against 45 ps; cross-level port register skew 94.3 to 157.9 ps on crossbar links against 91 ps and 48.0 to 59.0 ps on cluster links against 45 ps at SS, 93.0 to 115.3 ps on crossbar links at FF; outline, utilization 53.51%, channels, SLVT share and chains pass | `make layout-check`, run `rbd_top_eco12` |
+| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737; 23 spine chains of 722 to 723; `scripts/scan_shift.sh` shifts all 59 chains of the delivered top (43,151 flops) | runs `rbd_slice_eco`, `rbd_top_eco12` |
+| Four-state reset run | no control output unknown | slice pass; top pass (0 of 14 control outputs unknown after a 40 ns reset) | `scripts/reset_x.sh` on the delivered netlists: runs `rbd_slice_bank_clocks` (slice) and `rbd_top_eco12` (top) |
+| Ring-driven BIST of all 16 macros, 200 MHz ring | all pass within 2,000 core cycles; a stuck-at fault a macro found at its address | pass on the RTL and on the final netlists of both levels, clean and with one fault in each macro (`BIST_CYCLES` 1,284), self-test fails | `make bist-ring-rtl`, `make bist-ring-gates` on the delivered netlists, runs `rbd_slice_bank_clocks` and `rbd_top_eco12` ([runs/bist_ring.rst](runs/bist_ring.rst)); at-speed timing is the bist mode of the sign-off run |
 | Test-mode capture around each bank | every bank's input registers, collar muxes and read registers controllable and observable | pass: 1,820, 1,820, 1,820 and 1,848 captured bits, none wrong; self-test fails without the bypass | `make bank-capture` on the delivered slice netlist, run `rbd_slice_bank_clocks` |
 | Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,471 | run `rbd_slice_bank_clocks` (`signoff` size) |
 | Top (spine) cells | at most 164,000 (twice the 82,000 that the first synthesis of the frozen RTL gave; the plan's 32,000 became about 82,000 with the 256-bit pipeline and crossbar queues, bin-table lookups and snapshot copies) | 82,043 at synthesis, 72,052 in the routed netlist of run `rbd_top_third_route`, buffers and ties aside | runs `rbd_top_map_at_push`, `rbd_top_third_route` |
@@ -150,54 +164,63 @@ Debian's `rumur`.
 | `make bench` | Every bench run with Verilator (`scripts/run_bench.sh`) |
 | `make model` | Both Murphi models (outside CI, about five minutes) |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
-| `make -f flow/flow.mk slice-final`, `slice-eco`, `top-final`, `top-eco-9` | The slice to GDS, its ECO round, the top to GDS and its delivered ECO round 9 with rounds 1, 2, 4, 6, 7 and 8 before it (`RBD_VIEW_SOURCE=eco` gives the top the ECO slice's views and layout); `top-eco-3` and `top-eco-5` build the trial rounds, outside the delivered chain; `top-eco-check` reads a round's layout again in every mode and corner; `wire-type-selftest` checks the FIXED wire retype that the later rounds use |
+| `make -f flow/flow.mk slice-final`, `slice-eco`, `top-final`, `top-eco-12` | The slice to GDS, its ECO round, the top to GDS and its delivered ECO round 12 with rounds 1, 2, 4 and 6 to 11 before it (`RBD_VIEW_SOURCE=eco` gives the top the ECO slice's views and layout); `top-eco-3` and `top-eco-5` build the trial rounds, outside the delivered chain; `top-eco-check` reads a round's layout again in every mode and corner; `wire-type-selftest` checks the FIXED wire retype that the later rounds use |
 | `make handoff` | The hand-off views of both delivered layouts into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode) and their checks; `make handoff-selftest` shows each check failing on a bad input ([doc/integration.rst](doc/integration.rst), Views) |
 | `make bist-ring-rtl`, `make bist-ring-gates`, `make bank-capture` | The ring-driven BIST of all 16 macros on the RTL and on the delivered netlists, clean and with a stuck-at fault in each macro, and the test-mode capture around each bank on the slice netlist |
 | `make top-sources` | Prints the bump-pad power sources of `signoff/rbd_top.toml` from the top's floorplan |
 | `make signoff` | Both levels to GDS, `signoff run` at both levels, then the own checks: flat timing across both levels (`scripts/flat_timing.tcl`), slice outline, utilization, channels, SLVT share, macro path slack, chains and port skew (`scripts/check_layout.tcl`), the two levels' IR sum (`scripts/ir_sum.py`), a scan shift through every chain (`scripts/scan_shift.sh`), a four-state reset run (`scripts/reset_x.sh`) and the scan input isolation behind the func and bist false path (`scripts/check_scan_isolation.py`, `make scan-isolation`; `make scan-isolation-selftest` shows it failing on two corrupted netlists) |
 
 `make signoff` has not run end to end as one command; its steps ran one by
-one, as the run records say. On a clean build folder it would take about 12
-hours by the stage logs and run records (slice flow 48 minutes, top base
-flow 189 minutes, ECO rounds 1, 2 and 4 about 4 hours with their routes,
-rounds 6 to 9 about 1.5 hours without a route,
-signoff runs at both levels about 1.5 hours, own checks about 1 hour), more
-than one working session of this machine, which ends every run when it
-stops; it has therefore not been run. With the pending rows it ends
-SIGNOFF OPEN at the top, and SIGNOFF FAIL without them.
+one, as the run records say. On a clean build folder it takes about 12 to
+14 hours by the stage logs and run records (slice flow 48 minutes, top base
+flow 189 minutes or more, ECO rounds 1, 2 and 4 about 4 hours with their
+routes, rounds 6 to 12 about 2.5 hours without a route, signoff runs at both
+levels about 1.5 hours, own checks about 1 hour), more than one working
+session of this machine, which ends every run when it stops. So stages rerun
+when their inputs' content changes, not their dates: once per make,
+`scripts/restage.py` gives every committed file whose content the build
+folder has seen before the date at which that content was first seen
+(`make restage-selftest`, in CI), and a new checkout beside a kept build
+folder starts where the last run stopped. A `make signoff` on a clean build
+folder was started on a clean clone of commit 7f4cbff: the slice, its ECO
+round and views took 64 minutes, the top's synthesis to global route 38
+minutes, and its repair after global route was still running after 2.6
+hours when this record was written; it goes on in the next session from
+the last finished stage. The own checks of flat timing and the layout check
+fail, so it cannot end clean.
 
-A clean clone of commit cbc9fe4 passed `bash .ci/run` with HOME unset (all
+A clean clone of commit 7ea003b passed `bash .ci/run` with HOME unset (all
+five sequences, the restage self-test among them) in 1,028 seconds, beside
+the top's sign-off runs and a clean `make signoff`. A clean clone of commit
+cbc9fe4 passed `bash .ci/run` with HOME unset (all
 five sequences) in 1,121 seconds, beside the top's `--release` run at 8
 jobs; a clean clone of 4bde1be had passed in 833 seconds; a clean clone of d5150fa had passed in 776
 seconds beside a flat timing run and the hand-off checks.
 
 ## Hand-off and release
 
-**Release 1.0 is not marked.** The design is not signed off: the top's
-clocks row in [signoff/pending](signoff/pending) is open (port register
-skew), and so are the own checks of flat timing and the layout check. `make
-signoff` has not run on a clean build folder (see Use). What stands for a
-hand-off today, all from the delivered layouts (slice: run
-`rbd_slice_bank_clocks`; top: run `rbd_top_eco9`):
+**Release 1.0 is not marked.** Both levels pass signoff on their delivered
+layouts (slice: `--release` SIGNOFF PASS; top: `--record` SIGNOFF PASS), but
+the own checks of flat timing and the layout check fail (rows in
+[signoff/pending](signoff/pending)), and `make signoff` has not run to its end
+on a clean build folder (see Use). What stands for a hand-off today, all from
+the delivered layouts (slice: run `rbd_slice_bank_clocks`; top: run
+`rbd_top_eco12`):
 
 - `signoff run signoff/rbd_slice.toml --release`: **SIGNOFF PASS**, 29 checks
   (clean clone of commit 2e45d8a with the build folder linked in).
-- `signoff run signoff/rbd_top.toml --record` on round 9 (clean clone of
-  commit 5909318, 10 jobs): **SIGNOFF OPEN**, 28 checks pass, clocks open.
-  `signoff run signoff/rbd_top.toml --release` on round 9 (clean clone of
-  commit cbc9fe4, 8 jobs, beside CI): stopped for the session's time after
-  3,160 s, before its drc and record checks; by then 25 checks had passed
-  (slack, electrical, lvs and routing among them) and clocks had failed,
-  since a release admits no open row; no verdict. The last complete
-  `--release` run is round 4's (clean clone of commit 88948bd, 2,735 s:
-  SIGNOFF FAIL on slack, clocks and electrical, 27 checks pass).
-- `make handoff` on round 9 (top views rebuilt at commit 5909318 in 9
-  minutes at two threads, checks one by one): every view of both levels in
+- `signoff run signoff/rbd_top.toml --record` on round 12 (clean clone of
+  commit 7ea003b, 6 jobs, 4,453 s): **SIGNOFF PASS**, 29 checks.
+  `signoff run signoff/rbd_top.toml --release` on round 12 (same clone, 6
+  jobs) was started after it; its result is in run `rbd_top_eco12`'s record
+  when it has one.
+- `make handoff` on round 12 (top views rebuilt at commit 7ea003b in 514 s
+  at two threads, checks one by one): every view of both levels in
   `build/handoff/`; the LEF, GDS and SDC checks pass at both levels and the
-  Liberty checks pass except the top's on `scan_out[40]` (5.4, 6.1 and 6.3
-  ps over the 5 ps tolerance at SS, TT and FF, as on round 4);
-  `make handoff-selftest` last ran on round 4's views (58 s: every check
-  fails on its bad input and on a missing file)
+  Liberty checks pass except the top's on `scan_out[40]` (5.5, 6.0 and 6.4
+  ps over the 5 ps tolerance at SS, TT and FF, as on rounds 4 and 9);
+  `make handoff-selftest` passed on these views (every check fails on its
+  bad input and on a missing file)
   ([doc/integration.rst](doc/integration.rst), Views).
 - Own checks on the delivered netlists: scan shift through all 59 chains,
   four-state reset and scan isolation at both levels, the ring-driven BIST of
