@@ -58,6 +58,53 @@ Port register skew, read one corner a session with the SDC helper's
 latencies of every core_clk register: SS 37.8 ps, TT 37.6 ps, FF 44.9 ps
 against 45.45 ps, none over (earliest -24.9, -33.2 and -38.3 ps).
 
+Signoff
+-------
+
+Whole ``signoff run signoff/rbd_top.toml -j 6 --record`` on a clean clone of
+commit 7ea003b (build folder linked in), 4,453 s: **SIGNOFF PASS rbd_top: 29
+passed**; not applicable: frozen, antenna, rebuilt, faults, record.
+
+=================================  =========================================
+Check                              Round 12 (round 10 in brackets)
+=================================  =========================================
+slack                              pass: setup +1.4 ps at SS (+6.7), +91.2
+                                   ps at TT, +120.4 ps at FF; hold +1.7 ps at
+                                   FF in every mode (+1.8), +8.3 ps at TT,
+                                   +3.9 ps at SS
+clocks                             pass, 21 of 21: port register skew 37.8
+                                   ps at SS, 37.6 ps at TT, 44.9 ps at FF
+                                   (43.6, 49.3, 53.0), 0 of 612 over; clock
+                                   pin slew 52.2 ps at TT
+electrical                         pass, 19 of 19 (worst slew 319.2 ps
+                                   against 320 ps at SS)
+lvs, drc, routing, equiv, rtl      pass (drc 0)
+power                              217.9 mW, 174.6 mW in the four slices
+ir                                 1.495% (VDD)
+=================================  =========================================
+
+Own checks and views
+--------------------
+
+At commit 7ea003b on round 12: scan isolation (5 s), four-state reset (89 s),
+scan shift through 59 chains (602 s), the ring-driven BIST at gates at both
+levels (758 s) and the IR sum (1.943% against 3%) pass. Flat timing fails
+(1,172 s): func and bist SS setup -25.9 ps (12 endpoints, the spill
+write-data outputs) and hold -7.1 ps (2), FF hold -6.7 ps (23), shift SS
+hold -78.9 ps (346), shift FF hold -16.8 ps (171). The layout check fails
+with 24 faults: bank macro paths 1 and 3 (38.9 and 32.1 ps against 45 ps)
+and cross-level port register skew (crossbar links 94.3 to 157.9 ps against
+91 ps and cluster links 48.0 to 59.0 ps against 45 ps at SS; crossbar links
+93.0 to 115.3 ps at FF). Both stay in signoff/pending with their causes.
+
+The top's hand-off views were written from round 12 (514 s at two threads);
+LEF, GDS and SDC checks pass, the Liberty check misses ``scan_out[40]`` by
+5.5, 6.0 and 6.4 ps at SS, TT and FF as on rounds 4 and 9, and ``make
+handoff-selftest`` passes.
+
+CI: a clean clone of commit 7ea003b passed ``bash .ci/run`` with HOME unset,
+all five sequences, in 1,028 s.
+
 Rounds 9 to 12
 --------------
 
