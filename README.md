@@ -186,8 +186,19 @@ folder was started on a clean clone of commit 7f4cbff: the slice, its ECO
 round and views took 64 minutes, the top's synthesis to global route 38
 minutes, and its repair after global route was still running after 2.6
 hours when this record was written; it goes on in the next session from
-the last finished stage. The own checks of flat timing and the layout check
-fail, so it cannot end clean.
+the last finished stage. Its slice is the delivered one bit for bit (base
+and ECO netlists and the slow Liberty view compared), and the top's
+synthesized netlist equals the delivered one once the checkout path in its
+source attributes is set aside; but the top's global placement already
+differs from the delivered base run (1,226 against 1,421 iterations, HPWL
+1.1590e6 against 1.1610e6 um), and its repair after global route found 355
+setup endpoints against 143. The delivered base run was built in stages
+across sessions while flow scripts changed; which change or which source of
+variation moved the placement was not traced. So the clean build will not
+give the delivered top, and rounds 6 to 12, tuned on the delivered layouts
+(round 11 names four cells), are not known to close on it. The own checks
+of flat timing and the layout check fail on the delivered layouts, so it
+cannot end clean either way.
 
 A clean clone of commit 7ea003b passed `bash .ci/run` with HOME unset (all
 five sequences, the restage self-test among them) in 1,028 seconds, beside
