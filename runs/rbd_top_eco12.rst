@@ -83,6 +83,11 @@ power                              217.9 mW, 174.6 mW in the four slices
 ir                                 1.495% (VDD)
 =================================  =========================================
 
+Then ``signoff run signoff/rbd_top.toml -j 6 --release`` on the same clone,
+4,403 s: **SIGNOFF PASS rbd_top: 30 passed** (record among them: 21 of 21
+figures equal to runs/signoff.csv); not applicable: frozen, antenna,
+rebuilt, faults.
+
 Own checks and views
 --------------------
 

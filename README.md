@@ -211,7 +211,7 @@ seconds beside a flat timing run and the hand-off checks.
 ## Hand-off and release
 
 **Release 1.0 is not marked.** Both levels pass signoff on their delivered
-layouts (slice: `--release` SIGNOFF PASS; top: `--record` SIGNOFF PASS), but
+layouts (slice and top: `--release` SIGNOFF PASS), but
 the own checks of flat timing and the layout check fail (rows in
 [signoff/pending](signoff/pending)), and `make signoff` has not run to its end
 on a clean build folder (see Use). What stands for a hand-off today, all from
@@ -223,8 +223,8 @@ the delivered layouts (slice: run `rbd_slice_bank_clocks`; top: run
 - `signoff run signoff/rbd_top.toml --record` on round 12 (clean clone of
   commit 7ea003b, 6 jobs, 4,453 s): **SIGNOFF PASS**, 29 checks.
   `signoff run signoff/rbd_top.toml --release` on round 12 (same clone, 6
-  jobs) was started after it; its result is in run `rbd_top_eco12`'s record
-  when it has one.
+  jobs, 4,403 s): **SIGNOFF PASS**, 30 checks (the record check compares
+  the run with runs/signoff.csv and passes).
 - `make handoff` on round 12 (top views rebuilt at commit 7ea003b in 514 s
   at two threads, checks one by one): every view of both levels in
   `build/handoff/`; the LEF, GDS and SDC checks pass at both levels and the
