@@ -32,8 +32,8 @@ the 21,700 um2 goal, setup +15.4 ps at SS, hold +1.2 ps at FF, port skew
 37.1 ps against 45.5 ps, IR drop 0.45% against 0.8%; the cells and banks
 take about 53.2% of the outline.
 
-**Top: signed off by `signoff run --record`** (SIGNOFF PASS, 29 checks,
-none open; setup +1.4 ps at SS, hold +1.7 ps at FF, port register skew
+**Top: signed off** (`signoff run --record` SIGNOFF PASS, 29 checks, and
+`--release` SIGNOFF PASS, 30 checks, none open; setup +1.4 ps at SS, hold +1.7 ps at FF, port register skew
 37.8, 37.6 and 44.9 ps at SS, TT and FF against 45.45 ps; run
 `rbd_top_eco12`, clean clone of commit 7ea003b,
 [runs/rbd_top_eco12.rst](runs/rbd_top_eco12.rst)). The own checks of flat
