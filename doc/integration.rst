@@ -465,8 +465,8 @@ Start-up
    rays then wait for room in their bins.
 #. Write ``AGE_LIMIT`` in nodes 1 to 4, and ``BAL_CTRL`` and ``EPOCH_LEN``
    in node 0 where the defaults do not suit.
-#. Broadcast ``APPLY``, which loads every node's core copies in one core
-   cycle.
+#. Broadcast ``APPLY``. Each node loads its core copies in one core cycle
+   as the frame passes it, in ring order.
 #. Start traffic.
 
 Map

@@ -509,7 +509,8 @@ The spill port is an AXI4 master on ``core_clk`` with single-beat transfers of
    * - WSTRB, WLAST
      - all ones, 1
    * - AWADDR, ARADDR
-     - ``SPILL_BASE`` + 32 x (entry index mod 2^S), S = ``SPILL_SIZE_LOG2``
+     - ``SPILL_BASE`` + 32 x (entry index mod 2^S), S = ``SPILL_SIZE_LOG2``.
+       The entry index runs on across an apply.
    * - BREADY, RREADY
      - 1 whenever the core domain is out of reset
 
@@ -524,8 +525,9 @@ written and read back unchanged in bits 255:0. The channels the block does not
 have (cache, protection, lock, QoS, region, user) are tied by integration.
 
 A response other than OKAY on B or R records the first error in
-``SPILL_ERROR`` and stops re-entry reads. The data of a failed read is never
-forwarded. Writes go on while the buffer has room.
+``SPILL_ERROR`` and stops re-entry reads. Reads issued before the first error
+complete, and the data of each OKAY read is forwarded. The data of a failed
+read is never forwarded. Writes go on while the buffer has room.
 
 Ring frames
 -----------
@@ -556,8 +558,12 @@ cycle with valid at 0.
 
 - Read: the addressed node replaces B3 to B6 with the register's value, taken
   at one ring cycle. An unmapped address reads 0.
-- Write: the addressed node writes the register after B6 has passed it.
-- Broadcast write: every node that has the register writes it, whatever B1.
+- Write: the addressed node writes the register after B6 has passed it. B6
+  passes a node at the ``ring_clk`` edge at which that node's register takes
+  it.
+- Broadcast write: every node writes its register at that address, whatever
+  B1, so a broadcast to 0x20 writes ``AGE_LIMIT`` in the slices and
+  ``BAL_CTRL`` in the spine.
 - Command 3 and writes to read-only or unmapped addresses have no effect.
   Writes to an unused bit are ignored and it reads 0.
 
@@ -565,7 +571,8 @@ Timing at the ports
 ===================
 
 The figures below hold without contention: empty queues, free lanes, credits
-available and no stall at the cluster.
+available and no stall at the cluster. A bound from B6 counts from the edge
+at which B6 passes the node, as Ring frames defines it.
 
 .. list-table::
    :header-rows: 1
@@ -708,7 +715,7 @@ Slice node
      - ``BIST_BANK`` k (k below NBANK)
      - RO
      - 0
-     - 0 fail, 13:8 first failing word address
+     - 0 fail, 13:8 first failing word address, 0 if the bank passed
    * - 0x38
      - ``BIST_CYCLES``
      - RO
@@ -766,7 +773,7 @@ Spine node
      - ``SPILL_ERROR``
      - S
      - 0
-     - 0 error, 1 channel (1 read), 3:2 response, 31:8 entry index
+     - 0 error, 1 channel (1 read), 3:2 response, 31:8 entry index mod 2^S
    * - 0x28
      - ``SPILL_COUNT``
      - S
@@ -786,7 +793,8 @@ Spine node
      - ``ARRIVAL_INDEX``
      - RW
      - 0
-     - 7:0 hash whose arrival count the next snapshot copies
+     - 7:0 hash, taken modulo 2^HASH_W, whose arrival count the next
+       snapshot copies
    * - 0x2C
      - ``ARRIVAL_COUNT``
      - S
@@ -813,7 +821,8 @@ Commands
 
 - ``APPLY`` loads ``BOX_EXP``, ``BOX_BASE_*``, ``HASH_ROW`` and the node's own
   RW registers into the core copies in one core cycle. A broadcast write
-  applies every node. Apply never changes the map. ``SPILL_BASE`` and
+  applies every node, each in its own cycle, in ring order. Apply never
+  changes the map. ``SPILL_BASE`` and
   ``SPILL_SIZE_LOG2`` may change at an apply only while ``SPILL_FILL`` is 0.
   A core reset returns the core copies to their reset values while the ring
   registers keep theirs, so software applies again after a core reset.
@@ -843,12 +852,15 @@ first mismatch of each bank sets its fail bit and records the word address.
 While BIST runs, ``clu_ray_ready`` is 0 and no packet is sent. BIST must run
 with traffic stopped, and a core reset must follow before traffic resumes,
 because it overwrites the bins. The core reset does not clear the results.
+A core reset during BIST clears running and leaves done at 0. The fail bits,
+``BIST_BANK`` and ``BIST_CYCLES`` keep the last completed run's results.
 
 Resets
 ======
 
 Both resets are asynchronous, active low and synchronized inside the block by
 two flops in each domain. Both clocks must run while either reset is asserted.
+``ring_clk`` may stop between frames while neither reset is asserted.
 
 .. list-table::
    :header-rows: 1

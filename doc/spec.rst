@@ -354,7 +354,9 @@ hash with the idlest slice's coldest hash. Ties go to the lowest index. The
 scan takes 2^HASH_W cycles and clears each counter as it reads it, and rays
 arriving during the scan are not counted. A proposal made while a swap runs
 is dropped. The end of the epoch is decided a cycle ahead, so a new
-``EPOCH_LEN`` takes effect one cycle after its apply.
+``EPOCH_LEN`` takes effect one cycle after its apply. An epoch already longer
+than a new ``EPOCH_LEN`` ends one cycle after the apply. Epochs and scans run
+while the balancer is disabled, and only the proposal needs the enable.
 
 Spill and re-entry
 ------------------
@@ -396,8 +398,9 @@ Errors
 
 A write or read response other than OKAY records a sticky error with the
 channel, the response code and the entry index. Only the first error is kept.
-From then on no re-entry read is issued, and the data of a failed read is
-never forwarded, so that ray is dropped and C shrinks by one. Writes continue
+From then on no re-entry read is issued. Reads issued before the first error
+complete, and the data of each OKAY read is forwarded. The data of a failed
+read is never forwarded, so that ray is dropped and C shrinks by one. Writes continue
 while room lasts. Only a core reset clears the error. Rays in the buffer at an
 error are lost to the distributor, and the counters in the ring registers let
 software account for them.
