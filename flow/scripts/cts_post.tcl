@@ -11,6 +11,21 @@ foreach entry $::sram_clock_pins {
     error "no write-data clock gate for [[$pin getInst] getName]"
   }
   $pin connect [[$gate findITerm CLK] getNet]
+  # The tree builder can hang the read gate elsewhere, and the bank buffer below needs its
+  # three loads on one net.
+  set read_gate [$block findInst $bank.u_read_gate.u_icg]
+  if {$read_gate eq "NULL"} {
+    error "no read clock gate for [[$pin getInst] getName]"
+  }
+  set read_clock [$read_gate findITerm CLK]
+  set leaf [$read_clock getNet]
+  if {$leaf ne [$pin getNet]} {
+    puts "bank clock: $bank.u_read_gate.u_icg moves from [$leaf getName] to [[$pin getNet] getName]"
+    $read_clock connect [$pin getNet]
+    if {[llength [$leaf getITerms]] < 2} {
+      error "net [$leaf getName] is left without a load"
+    }
+  }
 }
 
 # BANK CLOCK BUFFERS
