@@ -75,7 +75,11 @@
       "+test=hot_bin",
       "+test=ring",
       "+test=bist",
-      "+test=resets"
+      "+test=resets",
+      "+test=spill_after_error",
+      "+test=arrival_share",
+      "+test=spill_reset",
+      "+test=bist_restart"
     ]
   },
   "spec": "doc/spec.rst",

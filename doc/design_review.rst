@@ -58,8 +58,11 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
      - medium
      - The reset window, the minimum length and the running clocks are
        specified, and a transfer in the window is discarded. Clock gates of
-       reset registers are enabled in reset.
-     - ``test=resets``, four-state reset simulation (Icarus)
+       reset registers are enabled in reset. The spill port's AWVALID, WVALID
+       and ARVALID are gated by ``core_rst_n`` itself, so they are 0 from the
+       assertion as AXI4 requires.
+     - ``test=resets``, ``test=spill_reset``, four-state reset simulation
+       (Icarus)
    * - R6
      - At 48 bins a fixed bank of s mod 4 leaves two banks unused and the
        field widths overflow. At 16 the identity map names missing bins.

@@ -511,9 +511,12 @@ reset. Its inputs and outputs have 500 ps outside the block.
 
 Its reset is ``core_rst_n`` (see Resets). A fabric port that outlived a core
 reset would return responses for transactions that the block has forgotten.
-From the fifth edge after assertion until the release, every valid and
-ready of the port is 0. A response other than OKAY is kept as the first
-error in ``SPILL_ERROR`` and stops re-entry reads until the next core reset.
+AWVALID, WVALID and ARVALID are 0 from the assertion of ``core_rst_n`` until
+the release, as AXI4 requires, and BREADY and RREADY from the fifth edge
+after assertion. A response other than OKAY is kept as the first error in
+``SPILL_ERROR``. It stops re-entry reads and every grant to the port until
+the next core reset, and the rays already granted to the port are written
+and lost.
 
 Cluster links
 =============

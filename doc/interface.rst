@@ -527,7 +527,10 @@ have (cache, protection, lock, QoS, region, user) are tied by integration.
 A response other than OKAY on B or R records the first error in
 ``SPILL_ERROR`` and stops re-entry reads. Reads issued before the first error
 complete, and the data of each OKAY read is forwarded. The data of a failed
-read is never forwarded. Writes go on while the buffer has room.
+read is never forwarded. After the error no ray is granted to the port, and
+rays without a credit wait in the block. Rays already granted, in the write
+queue or on AW and W, are still written and are lost like the rays in the
+buffer.
 
 Ring frames
 -----------
@@ -800,7 +803,8 @@ Spine node
      - S
      - 0
      - 11:0 sampled arrivals of that hash in the current epoch, saturating
-       (one arrival a cycle is counted, in rotation over the five inputs)
+       (one arrival a cycle is counted, in rotation over the inputs with an
+       arrival, starting after the input counted last)
    * - 0x40 + w
      - ``MAP`` w
      - S
@@ -928,8 +932,9 @@ until the release no port takes a transfer:
      - 0
    * - ``clu<n>_pkt_credit``
      - ignored
-   * - ``spill_awvalid``, ``spill_wvalid``, ``spill_arvalid``,
-       ``spill_bready``, ``spill_rready``
+   * - ``spill_awvalid``, ``spill_wvalid``, ``spill_arvalid``
+     - 0 from the assertion of ``core_rst_n``, which gates them at the port
+   * - ``spill_bready``, ``spill_rready``
      - 0. The fabric port is in reset with ``core_rst_n`` and ignores the
        window.
    * - ``ring_out_valid`` (``ring_rst_n``)
@@ -979,8 +984,9 @@ Where requests meet
    * - A write response and a re-entry read on one entry
      - The read waits for the response.
    * - A spill error against traffic
-     - Re-entry stops, writes go on while room lasts, then rays without
-       credit wait.
+     - Re-entry reads stop and no ray is granted to spill any more. Rays
+       without credit wait in their map-read registers. Rays already granted
+       to the port are written and lost.
    * - Apply against traffic
      - Each node loads its core copies in one cycle. A ray in the quantize and
        hash stages, or re-entering, at that time may be binned by the old
@@ -1067,6 +1073,27 @@ Testbench runs
        access in the first cycle after each release. Resets are also swept
        across the snapshot, apply and swap request crossings, at each half
        ring cycle.
+   * - ``test=spill_after_error``
+     - The first spill write answered SLVERR while one bin is full. Six rays
+       for that bin offered 300 cycles later must never reach the spill port
+       and must be delivered once credits return. Rays read back after the
+       error (slow reads, the fourth write failing) must not be written again
+       and must be delivered.
+   * - ``test=arrival_share``
+     - Two and then four clusters send 400 rays each to one hash of their own
+       slice in the same cycles. Each ``ARRIVAL_COUNT`` increase must lie
+       within an eighth of an equal share. Three epochs of equal loads with
+       the balancer on must count no swap in ``SWAP_STATUS``.
+   * - ``test=spill_reset``
+     - ``core_rst_n`` asserted between two edges while a spill write, and then
+       a write and a read, are held by the fabric. ``spill_awvalid``,
+       ``spill_wvalid`` and ``spill_arvalid`` must be 0 from the assertion
+       and at every edge until the release.
+   * - ``test=bist_restart``
+     - A second ``BIST_START`` about 850 cycles into BIST, to slice 0 and then
+       by broadcast. Every slice must read done without fails 2,000 cycles
+       plus 60 ns after the first start, with the ``BIST_CYCLES`` of a single
+       start, and every macro must see one March within 1,300 cycles.
 
 Every run checks with a scoreboard that each ray is delivered exactly once,
 unchanged, in a packet of its bin, and ends with ``BENCH PASS``.

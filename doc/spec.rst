@@ -340,10 +340,12 @@ Balancer
 --------
 
 ``rbd_balancer`` samples the rays entering the map-read stage, from slices
-and re-entry. Each cycle it counts one arrival, taken in rotation over the
-five inputs, in a 12-bit saturating counter of that ray's hash, over
-``EPOCH_LEN`` core cycles. With one input active every arrival is counted;
-with all five active, about one in five. A full count of five arrivals a
+and re-entry. Each cycle it counts one arrival in a 12-bit saturating counter
+of that ray's hash, over ``EPOCH_LEN`` core cycles. The arrival is taken in
+rotation over the inputs that have one, starting after the input counted
+last, so inputs that arrive at the same rate get equal shares of the
+samples. With one input active every arrival is counted, and with all five
+active, one in five. A full count of five arrivals a
 cycle needs an adder for every hash, which cost about 20,000 cells and the
 top's worst placed path (-572 ps), and the balancer only compares loads.
 
@@ -371,9 +373,10 @@ flight (read issued, not yet granted out of the re-entry input):
   and C then grows by one.
 - A re-entered ray granted to spill keeps its own entry, so C does not change.
 - A re-entered ray granted to its owner frees its entry, so C shrinks by one.
+- After a spill error (see Errors) no ray is granted to spill.
 
-A re-entered ray that must spill again therefore always finds room, and the
-re-entry input can never be blocked by a full buffer.
+A re-entered ray that must spill again therefore finds room until an error
+is recorded, and the re-entry input is never blocked by a full buffer.
 
 The room bit feeds every grant, so the apply loads the size already decoded,
 as a one-hot entry count and an enable, and the port compares C with it into
@@ -400,10 +403,13 @@ A write or read response other than OKAY records a sticky error with the
 channel, the response code and the entry index. Only the first error is kept.
 From then on no re-entry read is issued. Reads issued before the first error
 complete, and the data of each OKAY read is forwarded. The data of a failed
-read is never forwarded, so that ray is dropped and C shrinks by one. Writes continue
-while room lasts. Only a core reset clears the error. Rays in the buffer at an
-error are lost to the distributor, and the counters in the ring registers let
-software account for them.
+read is never forwarded, so that ray is dropped and C shrinks by one. No ray
+is granted to the spill output after the error, and a ray without a credit
+waits in its map-read register, as with spilling off, until its bin has room.
+Only a core reset clears the error. Rays in the buffer at an error, and rays
+granted to the spill output before the error is recorded (in the write queue
+or on AW and W), are lost to the distributor, and the counters in the ring
+registers let software account for them.
 
 Protocol model findings
 =======================
@@ -587,7 +593,8 @@ Both resets are asynchronous inputs. Each is synchronized by two flops in
 every domain that it resets, and the logic then resets synchronously, because
 the kit's scan flops have no reset pin. Pipelines, skid buffers and queues are
 emptied by resetting their valid bits, so only registers with a reset value
-are reset.
+are reset. The spill port's AWVALID, WVALID and ARVALID are gated by
+``core_rst_n`` itself, so they fall at the assertion as AXI4 requires.
 
 Latency and length
 ------------------

@@ -41,6 +41,7 @@ module rbd_balancer
 
   logic [MAP_ENTRIES-1:0][COUNT_W-1:0] count;
   logic [POINTER_W-1:0]         tally_pointer;   // input looked at first
+  logic [POINTER_W-1:0]         tally_next;      // input after the one counted
   logic                         tally_found;
   logic [HASH_W-1:0]            tally_choice;
   logic                         tally_valid;
@@ -93,15 +94,19 @@ module rbd_balancer
   // inputs, so the counters hold a sample of each hash's traffic. A full
   // count of five arrivals a cycle needs an adder per hash, which cost
   // about 20,000 cells and missed the clock by 570 ps at placement.
+  // The next search starts after the input just counted, so an idle input
+  // passes its turn to no one and inputs with equal rates get equal shares.
   always_comb begin
     tally_found  = 1'b0;
     tally_choice = '0;
+    tally_next   = tally_pointer;
     for (int offset = PORTS - 1; offset >= 0; offset--) begin
       int port;
       port = (int'(tally_pointer) + offset) % PORTS;
       if (arrival_valid[port]) begin
         tally_found  = 1'b1;
         tally_choice = arrival_hash[port];
+        tally_next   = POINTER_W'((port + 1) % PORTS);
       end
     end
   end
@@ -111,7 +116,7 @@ module rbd_balancer
       tally_pointer <= '0;
       tally_valid   <= 1'b0;
     end else begin
-      tally_pointer <= (tally_pointer == POINTER_W'(PORTS - 1)) ? '0 : tally_pointer + 1'b1;
+      tally_pointer <= tally_next;
       tally_valid   <= tally_found && phase != PHASE_SCAN;
     end
     tally_hash <= tally_choice;

@@ -4,7 +4,7 @@ module rbd_mbist
 (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          start,          // one-cycle command
+  input  logic                          start,          // one-cycle command, ignored while active
 
   output logic                          active,
   output logic                          op_enable,
@@ -66,7 +66,7 @@ module rbd_mbist
       drain       <= '0;
       done        <= 1'b0;
       done_toggle <= 1'b0;
-    end else if (start) begin
+    end else if (start && !active) begin
       active     <= 1'b1;
       issuing    <= 1'b1;
       background <= 1'b0;
@@ -109,7 +109,7 @@ module rbd_mbist
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycles <= '0;
-    end else if (start) begin
+    end else if (start && !active) begin
       cycles <= '0;
     end else if (active) begin
       cycles <= cycles + 16'd1;
@@ -125,7 +125,7 @@ module rbd_mbist
     if (!rst_n) begin
       fail     <= '0;
       fail_row <= '0;
-    end else if (start) begin
+    end else if (start && !active) begin
       fail     <= '0;
       fail_row <= '0;
     end else begin

@@ -79,6 +79,7 @@ module rbd_slice_regs
   logic apply_toggle;
   logic snapshot_toggle;
   logic bist_start_toggle;
+  logic bist_start_write;                            // BIST_START while BIST is idle
 
   // RING COPIES
   logic [15:0]                  snap_count;
@@ -158,6 +159,8 @@ module rbd_slice_regs
   end
 
   // RING COMMANDS
+  assign bist_start_write = reg_write && reg_addr == ADDR_BIST_START && !ring_bist_running;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       apply_toggle      <= 1'b0;
@@ -170,7 +173,7 @@ module rbd_slice_regs
       if (reg_addr == ADDR_SNAPSHOT) begin
         snapshot_toggle <= !snapshot_toggle;
       end
-      if (reg_addr == ADDR_BIST_START) begin
+      if (bist_start_write) begin
         bist_start_toggle <= !bist_start_toggle;
       end
     end
@@ -285,7 +288,7 @@ module rbd_slice_regs
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_bist_running <= 1'b0;
-    end else if (reg_write && reg_addr == ADDR_BIST_START) begin
+    end else if (bist_start_write) begin
       ring_bist_running <= 1'b1;
     end else if (bist_done_event || !ring_core_rst_n) begin
       ring_bist_running <= 1'b0;
@@ -303,7 +306,7 @@ module rbd_slice_regs
       ring_bist_fail     <= bist_fail;
       ring_bist_fail_row <= bist_fail_row;
       ring_bist_cycles   <= bist_cycles;
-    end else if (reg_write && reg_addr == ADDR_BIST_START) begin
+    end else if (bist_start_write) begin
       ring_bist_done <= 1'b0;
     end
   end

@@ -4,6 +4,7 @@ module rbd_spill
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,     // core_rst_n at the port, asynchronous
   input  logic                  scan_en,
 
   // CONFIGURATION
@@ -88,6 +89,11 @@ module rbd_spill
   logic              room_next;
   logic              room_below;     // fill below the size, registered
 
+  // address and data held until accepted
+  logic              aw_held;
+  logic              w_held;
+  logic              ar_held;
+
   // write queue
   logic              head_busy;
   logic              issue;
@@ -136,7 +142,7 @@ module rbd_spill
   // grant and the port's ready inputs, which arrive late in the cycle, then
   // reach only flops and no clock-gate enable. The port takes at most one
   // write every two cycles.
-  assign head_busy = awvalid || wvalid;
+  assign head_busy = aw_held || w_held;
   assign issue = !head_busy && queue_count != 2'd0;
   assign queue_count_next = queue_count + 2'(push_valid) - 2'(issue);
 
@@ -146,8 +152,8 @@ module rbd_spill
       queue_write <= 1'b0;
       queue_read  <= 1'b0;
       push_ready  <= 1'b0;
-      awvalid     <= 1'b0;
-      wvalid      <= 1'b0;
+      aw_held     <= 1'b0;
+      w_held      <= 1'b0;
       write_ptr   <= '0;
       spill_count <= '0;
     end else begin
@@ -161,8 +167,8 @@ module rbd_spill
         write_ptr   <= write_ptr + PTR_W'(1);
         spill_count <= spill_count + 32'd1;
       end
-      awvalid <= issue || (awvalid && !awready);
-      wvalid  <= issue || (wvalid && !wready);
+      aw_held <= issue || (aw_held && !awready);
+      w_held  <= issue || (w_held && !wready);
     end
   end
 
@@ -236,19 +242,19 @@ module rbd_spill
   // A read waits for the write response of its entry and for a free place
   // in the re-entry buffer, so R is always accepted. Like writes, a read is
   // issued only once the previous address is accepted.
-  assign read_issue = !arvalid && !error && read_ptr != ack_ptr && reserved != 3'(REENTRY_DEPTH);
+  assign read_issue = !ar_held && !error && read_ptr != ack_ptr && reserved != 3'(REENTRY_DEPTH);
   assign read_ok = read_done && read_resp == 2'b00;
   assign read_drop = read_done && read_resp != 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arvalid       <= 1'b0;
+      ar_held       <= 1'b0;
       read_ptr      <= '0;
       response_ptr  <= '0;
       reserved      <= '0;
       reentry_count <= '0;
     end else begin
-      arvalid <= read_issue || (arvalid && !arready);
+      ar_held <= read_issue || (ar_held && !arready);
       if (read_issue) begin
         read_ptr <= read_ptr + PTR_W'(1);
       end
@@ -267,6 +273,14 @@ module rbd_spill
       araddr <= entry_address(read_ptr);
     end
   end
+
+  // VALIDS DURING RESET
+  // The AXI4 reset rule wants the master's valids low from the assertion of
+  // the reset, which the synchronized reset reaches only two edges later, so
+  // the port's own reset gates them.
+  assign awvalid = aw_held && port_rst_n;
+  assign wvalid  = w_held && port_rst_n;
+  assign arvalid = ar_held && port_rst_n;
 
   assign reentry_valid = read_ok;
   assign reentry_data = read_data;
@@ -328,7 +342,9 @@ module rbd_spill
     end
   end
 
-  assign room = enable && room_below;
+  // Once an error is recorded the buffer is no longer read, so no ray may
+  // enter it.
+  assign room = enable && room_below && !error;
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin

@@ -218,6 +218,7 @@ module rbd_spine
     .spill_data      (spill_push_data),
     .spill_new       (spill_push_new),
     .spill_room      (spill_room),
+    .spill_error     (spill_error),
     .reentry_granted (reentry_granted),
     .lookup_hot      (lookup_hot),
     .lookup_tag      (lookup_tag),
@@ -296,6 +297,7 @@ module rbd_spine
   rbd_spill u_spill (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .port_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .spill_base      (spill_base),
     .size            (spill_size),

@@ -25,6 +25,7 @@ module rbd_xbar
   output logic [RAY_W-1:0]                    spill_data,
   output logic                                spill_new,       // from a slice input
   input  logic                                spill_room,
+  input  logic                                spill_error,     // sticky, the buffer is no longer read
   output logic                                reentry_granted, // re-entered ray to its owner
 
   // BIN TABLE
@@ -326,7 +327,9 @@ module rbd_xbar
 
   // REQUESTS
   // Registered from the map-read registers' next state, so the arbiters
-  // start from flops. The spill room is a flop of the spill port.
+  // start from flops. The spill room and error come from flops of the
+  // spill port. A re-entered ray keeps its own place in the buffer, so it
+  // needs no room, but after an error no ray may enter the buffer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owner_request <= '0;
@@ -346,7 +349,7 @@ module rbd_xbar
       for (int s = 0; s < SLICES; s++) begin
         request[s][i] = owner_request[s][i];
       end
-      request[SLICES][i] = spill_request[i] && (i == SLICES || spill_room);
+      request[SLICES][i] = spill_request[i] && (i == SLICES ? !spill_error : spill_room);
     end
   end
 

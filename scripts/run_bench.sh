@@ -15,7 +15,8 @@ done
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=random" "+test=spill_errors" "+test=swap" "+test=hot_bin"
-        "+test=ring" "+test=bist" "+test=resets")
+        "+test=ring" "+test=bist" "+test=resets" "+test=spill_after_error" "+test=arrival_share"
+        "+test=spill_reset" "+test=bist_restart")
 fi
 
 command -v verilator >/dev/null || { echo "run_bench: verilator not found" >&2; exit 2; }

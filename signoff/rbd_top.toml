@@ -119,6 +119,13 @@ modes = ["func", "bist"]
 reason = "each slice takes both resets at its pins and synchronizes them inside with rbd_reset_sync, which the slice's own crossings check judged at its level"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["spill_awvalid", "spill_wvalid", "spill_arvalid"]
+modes = ["func", "bist"]
+reason = "core_rst_n gates the spill port's three AXI valids at the outputs, so that they are low from the assertion as AXI4 requires; the path holds no register and is bounded by the reset's maximum delay less the outputs' budget"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func", "bist"]

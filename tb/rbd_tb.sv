@@ -52,6 +52,7 @@ module rbd_tb;
   localparam int MODE_WEIGHTED       = 3;   // hot hash, then slices by weight
   localparam int MODE_BIN_SET        = 4;   // bins of a list
   localparam int MODE_HASH_SET       = 5;   // hashes of a list
+  localparam int MODE_OWN_SLICE      = 6;   // own slice, eight rays a bin, bins in order
 
   // CLOCKS AND RESETS
   real     core_period_ns = 0.909;
@@ -459,6 +460,17 @@ module rbd_tb;
     return ray_for_hash(hashes[$urandom_range(hashes.size() - 1)], ray);
   endfunction
 
+  task automatic send_hash(input int n, input int hash, input int count, output bit [31:0] ids[$]);
+    logic [255:0] ray;
+    ids.delete();
+    for (int r = 0; r < count; r++) begin
+      if (!ray_for_hash(hash, ray))
+        $fatal(1, "bench has no key for hash %0d", hash);
+      ids.push_back(ray[255:224]);
+      push_ray(n, ray);
+    end
+  endtask
+
   // TRAFFIC GENERATOR
   function automatic bit next_ray(int n, output logic [255:0] ray);
     int slice;
@@ -506,6 +518,10 @@ module rbd_tb;
           end
           bin = make_bin(slice, $urandom_range(BINS_PER_SLICE - 1));
         end
+      end
+      MODE_OWN_SLICE: begin
+        bin = make_bin(n, (fixed_next[n] / SLOTS) % BINS_PER_SLICE);
+        fixed_next[n]++;
       end
       MODE_BIN_SET:
         bin = bin_set[$urandom_range(bin_set.size() - 1)];
@@ -1009,6 +1025,76 @@ module rbd_tb;
     drain_with_spill_losses();
   endtask
 
+  // SPILL AFTER A SPILL ERROR
+  // The cluster of slice 1 takes no beat after its first 16, so of 32 rays for one of its bins two
+  // packets leave, eight fill the bin and the rest go to the spill output, where write number
+  // failing_write gets SLVERR.
+  task automatic overfill_until_error(input int hash, input longint failing_write);
+    bit [31:0] ids[$];
+    hold_credits(1, 1'b1);
+    u_l2.fail_write = u_l2.writes_since_reset + failing_write;
+    send_hash(2, hash, 2 * PKT_CREDITS, ids);
+    wait_spill_error();
+  endtask
+
+  task automatic test_spill_after_error();
+    int hash = hash_in_bin(make_bin(1, 6));
+    longint writes_before;
+    bit [31:0] late_ids[$];
+    int returned;
+    latency_probe();
+    set_spill(4);
+    set_age_limit(0);
+    apply_shadows();
+
+    // First spill write fails
+    overfill_until_error(hash, 0);
+    check_spill_error(1'b0, 2'b10);
+
+    // Rays for the full bin now wait for credits
+    writes_before = u_l2.writes_total;
+    send_hash(2, hash, 6, late_ids);
+    core_cycles(200);
+    if (u_l2.writes_total != writes_before)
+      fail($sformatf("%0d rays were written to the spill buffer after SPILL_ERROR recorded the error",
+                     u_l2.writes_total - writes_before));
+    foreach (late_ids[i])
+      if (u_scoreboard.spilled.exists(late_ids[i]))
+        fail($sformatf("ray %h for a full bin was spilled after the spill error", late_ids[i]));
+    hold_credits(1, 1'b0);
+    drain_with_spill_losses();
+    if (!all_delivered(late_ids))
+      fail("rays offered after the spill error were not all delivered once their bin had room");
+
+    // Re-entry reads in flight at the error
+    // Reads are slow and the fourth write fails, so the rays of the first writes re-enter after the
+    // error and find their bin still full.
+    core_reset_pulse(RESET_PS);
+    after_core_reset();
+    set_spill(4);
+    set_age_limit(0);
+    apply_shadows();
+    u_l2.read_latency = 60;
+    overfill_until_error(hash, 3);
+    if (u_l2.returns_since_reset != 0)
+      fail("a re-entry read returned before the spill error");
+    core_cycles(150);
+    returned = 0;
+    foreach (u_l2.spill_returns[id]) begin
+      returned++;
+      if (u_l2.spill_writes[id] > u_l2.spill_returns[id])
+        fail($sformatf("ray %h re-entered after the spill error and was written to the spill buffer again", id));
+    end
+    if (returned == 0)
+      fail("no re-entry read returned after the spill error");
+    $display("[%0t] %0d rays read back after the spill error found their bin full", $realtime, returned);
+    hold_credits(1, 1'b0);
+    drain_with_spill_losses();
+    foreach (u_l2.spill_returns[id])
+      if (!u_scoreboard.delivered.exists(id))
+        fail($sformatf("ray %h, read back after the spill error, was not delivered", id));
+  endtask
+
   // SWAPS
   function automatic int hash_in_bin(int bin);
     for (int h = 0; h < MAP_ENTRIES; h++)
@@ -1405,6 +1491,86 @@ module rbd_tb;
 
     swap_flush_markers();
     swap_close_sweep();
+  endtask
+
+  // ARRIVAL SAMPLING
+  task automatic read_arrival_counts(input int hashes[$], output int counts[$]);
+    realtime requested;
+    realtime completed;
+    logic [31:0] value;
+    counts.delete();
+    foreach (hashes[i]) begin
+      ring_write(SPINE_NODE, REG_ARRIVAL_INDEX, 32'(hashes[i]));
+      snapshot(SPINE_NODE, requested, completed);
+      ring_read(SPINE_NODE, REG_ARRIVAL_COUNT, value);
+      counts.push_back(int'(value[11:0]));
+    end
+  endtask
+
+  // Clusters 0 to senders - 1 each send 400 rays to one hash of their own slice in the same cycles, so
+  // every input must get an equal share of the one sample a cycle.
+  task automatic arrival_shares(input int senders);
+    int hashes[$];
+    int first_counts[$];
+    int last_counts[$];
+    bit [31:0] ids[$];
+    string shares = "";
+    int fair = 400 / senders;
+    for (int n = 0; n < senders; n++)
+      hashes.push_back(hash_in_bin(make_bin(n, 12)));
+    read_arrival_counts(hashes, first_counts);
+    for (int n = 0; n < senders; n++)
+      send_hash(n, hashes[n], 400, ids);
+    while (cluster_pending(0) + cluster_pending(1) + cluster_pending(2) + cluster_pending(3) != 0)
+      @(posedge core_clk);
+    wait_delivered(1000);
+    read_arrival_counts(hashes, last_counts);
+    foreach (hashes[n])
+      shares = {shares, $sformatf(" %0d", last_counts[n] - first_counts[n])};
+    $display("[%0t] arrival samples of %0d inputs:%s", $realtime, senders, shares);
+
+    // A strict rotation splits the shared cycles to within one sample, so an eighth of the fair share
+    // leaves room for a few cycles in which one input arrives alone, while a fixed rotation misses the
+    // fair share by a fifth or more.
+    foreach (hashes[n])
+      if (last_counts[n] - first_counts[n] > fair + fair / 8 || last_counts[n] - first_counts[n] < fair - fair / 8)
+        fail($sformatf("input %0d got %0d of the arrival samples of %0d inputs sending at the same rate, expected %0d",
+                       n, last_counts[n] - first_counts[n], senders, fair));
+  endtask
+
+  task automatic test_arrival_share();
+    realtime requested;
+    realtime completed;
+    logic [31:0] status_start;
+    logic [31:0] status_end;
+    latency_probe();
+    ring_write(SPINE_NODE, REG_EPOCH_LEN, 32'h00FF_FFFF);
+    apply_shadows();
+    arrival_shares(2);
+    arrival_shares(SLICES);
+
+    // Balancer decision under equal loads
+    // Every cluster sends one ray a cycle to its own slice for three epochs, so the sampled loads of
+    // the slices are equal and no swap may be proposed.
+    clear_arrival_counts();
+    set_age_limit(2);
+    ring_write(SPINE_NODE, REG_BAL_CTRL, 32'h0100_0001);
+    ring_write(SPINE_NODE, REG_EPOCH_LEN, 32'd4096);
+    apply_shadows();
+    snapshot(SPINE_NODE, requested, completed);
+    ring_read(SPINE_NODE, REG_SWAP_STATUS, status_start);
+    u_scoreboard.open_balancer();
+    start_traffic(MODE_OWN_SLICE, -1);
+    core_cycles(3 * (4096 + MAP_ENTRIES + 8));
+    stop_traffic();
+    snapshot(SPINE_NODE, requested, completed);
+    ring_read(SPINE_NODE, REG_SWAP_STATUS, status_end);
+    if (status_end[16:0] != status_start[16:0])
+      fail($sformatf("swap status went from %h to %h over three epochs of equal loads", status_start, status_end));
+    ring_write(SPINE_NODE, REG_BAL_CTRL, 32'h0100_0000);
+    apply_shadows();
+    wait_delivered(2000);
+    u_scoreboard.close_balancer();
   endtask
 
   // HOT BIN
@@ -1950,6 +2116,67 @@ module rbd_tb;
     wait_budget();
   endtask
 
+  // BIST START WHILE BIST RUNS
+  // The second BIST_START reaches the slices 800 to 920 cycles into the first run, to slice 0 alone in
+  // the first pass and by broadcast in the second. It must leave the run alone, so every slice is done
+  // after one March with the cycle count of a single start.
+  task automatic test_bist_restart();
+    int worst;
+    logic [31:0] single_cycles[SLICES];
+    logic [31:0] status[SLICES];
+    logic [31:0] cycles;
+    latency_probe();
+    set_age_limit(1);
+    apply_shadows();
+    wait_delivered(1000);
+    run_bist(worst);
+    for (int n = 0; n < SLICES; n++)
+      ring_read(slice_node(n), REG_BIST_CYCLES, single_cycles[n]);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      realtime start_ps;
+      string second = pass == 0 ? "to slice 0" : "by broadcast";
+      rbd_bench_pkg::clear_access_counts();
+      start_ps = now_ps();
+      u_ring.broadcast(REG_BIST_START, 32'h0);
+
+      // A wait of 780 cycles after the first frame returns brings the second to the slices about 850
+      // cycles into the first run.
+      core_cycles(780);
+      if (pass == 0)
+        ring_write(slice_node(0), REG_BIST_START, 32'h0);
+      else
+        u_ring.broadcast(REG_BIST_START, 32'h0);
+
+      #((start_ps + 2000.0 * core_period_ps + 60000.0 - now_ps()) * 1ps);
+      fork
+        ring_read(slice_node(0), REG_BIST_STATUS, status[0]);
+        ring_read(slice_node(1), REG_BIST_STATUS, status[1]);
+        ring_read(slice_node(2), REG_BIST_STATUS, status[2]);
+        ring_read(slice_node(3), REG_BIST_STATUS, status[3]);
+      join
+      for (int n = 0; n < SLICES; n++) begin
+        if (status[n] != 32'h1)
+          fail($sformatf("BIST_STATUS of slice %0d reads %h 2,000 cycles after BIST_START with a second start %s, expected done without fails",
+                         n, status[n], second));
+        ring_read(slice_node(n), REG_BIST_CYCLES, cycles);
+        if (cycles != single_cycles[n])
+          fail($sformatf("BIST_CYCLES of slice %0d reads %0d after a second start, %0d after a single one", n, cycles, single_cycles[n]));
+      end
+
+      // One March of 640 reads and 640 writes on every macro, within 1,300 cycles
+      for (int n = 0; n < SLICES; n++)
+        for (int b = 0; b < NBANK; b++) begin
+          if (rbd_bench_pkg::read_count[n][b] != 640 || rbd_bench_pkg::write_count[n][b] != 640)
+            fail($sformatf("BIST with a second start made %0d reads and %0d writes on macro %0d.%0d",
+                           rbd_bench_pkg::read_count[n][b], rbd_bench_pkg::write_count[n][b], n, b));
+          if (rbd_bench_pkg::last_access[n][b] - rbd_bench_pkg::first_access[n][b] > 1300 * core_period_ps)
+            fail($sformatf("BIST of macro %0d.%0d made its last access %0.0f cycles after its first", n, b,
+                           (rbd_bench_pkg::last_access[n][b] - rbd_bench_pkg::first_access[n][b]) / core_period_ps));
+        end
+    end
+  endtask
+
   // RESETS
   function automatic config_t rotated_config(int shift);
     config_t cfg = u_scoreboard.reset_config();
@@ -2193,6 +2420,84 @@ module rbd_tb;
     swap_sweep();
   endtask
 
+  // SPILL VALIDS IN CORE RESET
+  function automatic string spill_valids_high();
+    string high = "";
+    if (spill_awvalid !== 1'b0)
+      high = {high, " AWVALID"};
+    if (spill_wvalid !== 1'b0)
+      high = {high, " WVALID"};
+    if (spill_arvalid !== 1'b0)
+      high = {high, " ARVALID"};
+    return high;
+  endfunction
+
+  // The valids are checked after core_rst_n falls and at every core_clk edge until it rises, both as
+  // the fabric samples them and once the edge has acted. Each later check waits a quarter cycle, so
+  // that a netlist with delays has settled.
+  task automatic core_reset_watching_spill();
+    string seen = "";
+    realtime settle_ps = core_period_ps / 4.0;
+    fork
+      core_reset_pulse(RESET_PS);
+      begin
+        int edges = 0;
+        #(settle_ps * 1ps);
+        if (spill_valids_high() != "")
+          seen = {seen, " assertion:", spill_valids_high()};
+        while (!core_rst_n) begin
+          @(posedge core_clk or posedge core_rst_n);
+          if (core_rst_n)
+            break;
+          edges++;
+          if (spill_valids_high() != "")
+            seen = {seen, $sformatf(" edge %0d:", edges), spill_valids_high()};
+          #(settle_ps * 1ps);
+          if (spill_valids_high() != "")
+            seen = {seen, $sformatf(" after edge %0d:", edges), spill_valids_high()};
+        end
+      end
+    join
+    if (seen != "")
+      fail({"spill valids high in core reset at", seen});
+    after_core_reset();
+  endtask
+
+  // The first pass holds a write with AWREADY and WREADY low. The second lets the first write
+  // through and then holds the next write and the re-entry read of the first.
+  task automatic test_spill_reset();
+    int hash = hash_in_bin(make_bin(1, 9));
+    bit [31:0] ids[$];
+    longint writes_before;
+    latency_probe();
+    for (int pass = 0; pass < 2; pass++) begin
+      string held = pass == 0 ? "write" : "write and read";
+      set_spill(4);
+      apply_shadows();
+      hold_credits(1, 1'b1);
+      u_l2.ready_percent = pass == 0 ? 0 : 100;
+      writes_before = u_l2.writes_total;
+      send_hash(2, hash, PKT_CREDITS + SLOTS + 1 + pass, ids);
+      if (pass == 1) begin
+        for (int i = 0; i < 400 && u_l2.writes_total == writes_before; i++)
+          @(posedge core_clk);
+        u_l2.ready_percent = 0;
+      end
+      for (int i = 0; i < 400 && !(spill_awvalid && spill_wvalid && (pass == 0 || spill_arvalid)); i++)
+        @(posedge core_clk);
+      if (!(spill_awvalid && spill_wvalid && (pass == 0 || spill_arvalid)))
+        fail($sformatf("no spill %s was held before the core reset", held));
+      core_cycles(2);
+
+      // Assert between two rising edges
+      @(negedge core_clk);
+      #(core_period_ps / 8.0 * 1ps);
+      core_reset_watching_spill();
+      u_l2.ready_percent = 100;
+      hold_credits(1, 1'b0);
+    end
+  endtask
+
   // MAIN
   initial begin
     real period_ns = 0.909;
@@ -2237,14 +2542,18 @@ module rbd_tb;
 
     bring_up();
     case (test_name)
-      "workload":     test_workload();
-      "random":       test_random();
-      "spill_errors": test_spill_errors();
-      "swap":         test_swap();
-      "hot_bin":      test_hot_bin();
-      "ring":         test_ring();
-      "bist":         test_bist();
-      "resets":       test_resets();
+      "workload":          test_workload();
+      "random":            test_random();
+      "spill_errors":      test_spill_errors();
+      "swap":              test_swap();
+      "hot_bin":           test_hot_bin();
+      "ring":              test_ring();
+      "bist":              test_bist();
+      "resets":            test_resets();
+      "spill_after_error": test_spill_after_error();
+      "arrival_share":     test_arrival_share();
+      "spill_reset":       test_spill_reset();
+      "bist_restart":      test_bist_restart();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();

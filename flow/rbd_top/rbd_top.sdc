@@ -97,9 +97,11 @@ if {$mode in {func bist}} {
 }
 
 # RESETS
-# core_rst_n and ring_rst_n are asynchronous and reach only the first stage of rbd_reset_sync
-# chains in the spine and the slices. They get a zero input delay so that their paths
-# start, and a bound below. The delay counts from the clock edge itself: counted from the mean
+# core_rst_n and ring_rst_n are asynchronous and reach the first stage of rbd_reset_sync
+# chains in the spine and the slices. core_rst_n also gates spill_awvalid, spill_wvalid and
+# spill_arvalid, which AXI4 wants low from the assertion, and that path gets the same bound
+# less the outputs' delay. They get a zero input delay so that their paths start, and a
+# bound below. The delay counts from the clock edge itself: counted from the mean
 # register arrival (about 700 ps), it would spend most of the latency-free bound before the
 # port (run rbd_top_third_route, -53.2 ps into slice 3).
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
