@@ -529,3 +529,43 @@ eight runs on the slice's synthesized netlist from three random starts and
 from all ones. Its final netlist was not run, because the ECO layout's
 database was absent from the build folder at the time. Coverage was not
 repeated.
+
+Four repairs
+------------
+
+Commit 6cb74d0 repairs the spill port after an error, the balancer's arrival
+sampling, the spill valids in reset and a second ``BIST_START``, and adds
+the bench runs ``spill_after_error``, ``arrival_share``, ``spill_reset`` and
+``bist_restart``. Each fails on an export of the RTL before the repair and
+passes on the repaired RTL (Verilator, default build), and the eight earlier
+runs pass on the repaired RTL. ``signoff run --only
+lock,design,bench,mutants,coverage`` at 4 jobs on the working tree of that
+commit (build folder ``build/signoff-ci``) passed at both levels with the
+same survivors as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines, branches
+     - All mutants
+     - Control
+     - Mutants time
+   * - ``rbd_top``
+     - 16 of 16 items, 169 s
+     - 100% (1,309), 99.31% (576 of 580)
+     - 27 of 30
+     - 18 of 20
+     - 911 s
+   * - ``rbd_slice``
+     - 16 of 16 items, 158 s
+     - 100% (531), 99.62% (261 of 262)
+     - 30 of 30, one more proved equivalent
+     - 19 of 20
+     - 348 s
+
+The survivor ``rbd_slice_regs.sv:272`` is now reported at line 275, since
+the BIST start write moved it down by three lines. The analysis above still
+reads the survivors against eight runs; the four new runs were not compared
+port by port for them.

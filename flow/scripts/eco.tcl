@@ -169,7 +169,8 @@ dict for {name slack} $shift_endpoints {
         -buffer_name $tag -net_name ${tag}_net
     } else {
       set pin [get_pins $name]
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      # The database name keeps the escapes of bracketed names, so the cell is mapped, not named.
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set box [$inst getBBox]
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
         -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
