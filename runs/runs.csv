@@ -58,3 +58,5 @@ rbd_top_eco10,rbd_top,signoff_record,0.0067,0.0,0.0018,0,0,146463
 rbd_top_eco11,rbd_top,fresh_read,0.0014,,-0.0013,,,
 rbd_top_eco12,rbd_top,fresh_read,0.0014,,0.0017,,,
 rbd_top_eco12,rbd_top,signoff_record,0.0014,0.0,0.0017,0,0,146463
+rbd_slice_repairs,rbd_slice,5_4_eco,0.0260,,0.0101,,0,
+rbd_slice_repairs,rbd_slice,signoff,0.0065,0.0,0.0015,0,0,5323

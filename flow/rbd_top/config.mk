@@ -42,8 +42,9 @@ export RBD_REPAIR_PASSES = 300
 # repair in the flow's mode and hold in shift (see cts_post.tcl).
 export PRE_CTS_TCL = $(RBD_FLOW)/rbd_top/cts_pre.tcl
 export POST_CTS_TCL = $(RBD_FLOW)/rbd_top/cts_post.tcl
-# Mean register latency behind the slice's clock pin at SS (run rbd_slice_outline, after its tree).
-export RBD_SLICE_INSERTION_PS = 308
+# Mean register latency behind the slice's clock pin at SS, read on the extracted ECO slice
+# (run rbd_slice_repairs).
+export RBD_SLICE_INSERTION_PS = 275
 export RBD_BALANCE_TOLERANCE_PS = 10
 
 # PORTS
