@@ -87,3 +87,6 @@ check gives the same mean (0.2751 ns). The top now takes 275 ps
 (``flow/rbd_top/config.mk``). The 33 ps difference matches the direction of
 the earlier flat timing misses, in which the slices' registers were early
 against the spine's.
+
+The picture ``runs/rbd_slice_routed.png`` is drawn from this run's routed
+base layout (``make -f flow/flow.mk picture-slice-routed``).
