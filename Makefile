@@ -56,40 +56,47 @@ signoff-ci-slice:
 # FULL BUILD AND SIGN-OFF
 # Both levels from RTL to GDS, signoff at both levels, then the project's own checks of what
 # signoff does not measure. signoff's verdicts are in build/signoff/<level>/report.json.
-# The delivered slice is the ECO round on its routed base run, and the delivered top the
-# twelfth ECO round (make -f flow/flow.mk top-eco-12): rounds 6 to 12 swap cells between
-# threshold voltages on round 4's layout without a route; round 4 moved round 2's two
-# shorted hold buffers, round 2 worked on round 1's layout, and round 1 on the routed base
-# run (see flow/flow.mk).
+# The slice is the ECO round on its routed base run, and the top its routed base run. The
+# top's ECO rounds 1 to 12 in flow/flow.mk belong to the layout of the RTL before commit
+# 6cb74d0 and are left out of this chain.
 RBD_FINAL_SLICE = $(RBD_BUILD)/rbd_slice/results/asap7/rbd_slice/eco
-RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/eco12
+RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/base
 RBD_OWN = $(RBD_BUILD)/checks-own
 
-.PHONY: signoff layouts signoff-runs own-checks flat-timing layout-check ir-sum scan-shift reset-x
+.PHONY: signoff layouts signoff-runs own-checks flat-timing flat-timing-selftest layout-check ir-sum scan-shift reset-x
 .PHONY: scan-isolation scan-isolation-selftest
 
 signoff:
-	scripts/run_steps.sh layouts signoff-runs flat-timing layout-check ir-sum scan-shift reset-x \
-	  scan-isolation
+	scripts/run_steps.sh layouts signoff-runs flat-timing flat-timing-selftest layout-check ir-sum \
+	  scan-shift reset-x scan-isolation
 
 layouts:
 	$(MAKE) -f flow/flow.mk slice-final
 	$(MAKE) -f flow/flow.mk slice-eco
 	$(MAKE) -f flow/flow.mk slice-views RBD_VIEW_SOURCE=eco
 	$(MAKE) -f flow/flow.mk top-final RBD_VIEW_SOURCE=eco
-	$(MAKE) -f flow/flow.mk top-eco-12 RBD_VIEW_SOURCE=eco
 
 signoff-runs:
 	signoff run signoff/rbd_slice.toml -D build=$(RBD_BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/rbd_slice
 	signoff run signoff/rbd_top.toml -D build=$(RBD_BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/rbd_top
 
-own-checks: flat-timing layout-check ir-sum scan-shift reset-x scan-isolation
+own-checks: flat-timing flat-timing-selftest layout-check ir-sum scan-shift reset-x scan-isolation
 
 flat-timing:
 	mkdir -p $(RBD_OWN)/flat
 	RBD_TOP_NETLIST=$(RBD_FINAL_TOP)/6_final.v RBD_SLICE_NETLIST=$(RBD_FINAL_SLICE)/6_final.v \
 	  RBD_TOP_SPEF=$(RBD_FINAL_TOP)/6_final.spef RBD_SLICE_SPEF=$(RBD_FINAL_SLICE)/6_final.spef \
 	  RBD_OUT=$(RBD_OWN)/flat sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl
+
+# The shift session with scan_en held on the port leaves the registers behind every clock gate
+# without a clock, and must fail.
+flat-timing-selftest:
+	mkdir -p $(RBD_OWN)/flat_selftest
+	! RBD_SHIFT_CASE=ports RBD_MODES=shift RBD_CORNERS=SS \
+	  RBD_TOP_NETLIST=$(RBD_FINAL_TOP)/6_final.v RBD_SLICE_NETLIST=$(RBD_FINAL_SLICE)/6_final.v \
+	  RBD_TOP_SPEF=$(RBD_FINAL_TOP)/6_final.spef RBD_SLICE_SPEF=$(RBD_FINAL_SLICE)/6_final.spef \
+	  RBD_OUT=$(RBD_OWN)/flat_selftest sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl
+	grep -q "registers without a clock" $(RBD_OWN)/flat_selftest/flat_shift_SS.log
 
 layout-check:
 	RBD_OUT=$(RBD_OWN)/layout RBD_SLICE_ODB=$(RBD_FINAL_SLICE)/6_final.odb \

@@ -231,14 +231,17 @@ top-final: top-route
 # between kept clock wires and new hold buffers. Round 4 (variant eco4, run rbd_top_eco4)
 # moves those two buffers clear of the clock wires and changes nothing else. Rounds 6 to 12
 # (variants eco6 to eco12) swap cells between threshold voltages on round 4's layout and
-# route nothing (eco_swap.tcl); round 12's layout is the delivered top. Rounds 3 and 5 are
-# trials outside the delivered chain.
-# top-eco-check reads the layout of RBD_ECO_CHECK_VARIANT (the delivered round unless set)
+# route nothing (eco_swap.tcl). Rounds 3 and 5 were trials.
+# Rounds 1 to 12 were made on the layout of the RTL before commit 6cb74d0, whose round 12
+# was signed off (run rbd_top_eco12), and they rebuild it at commit ed39479. Round 11 names
+# cells of that layout. The top of the repaired RTL starts from its own base run, and no
+# make chain, CI job or sign-off configuration reaches these rounds.
+# top-eco-check reads the layout of RBD_ECO_CHECK_VARIANT (the delivered top unless set)
 # again in every mode and corner on its own extraction.
 RBD_TOP_RESULTS_DIR = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top
-# The delivered ECO round of the top (round 12, see below), whose layout the picture shows.
-RBD_TOP_ECO_RESULTS = $(RBD_TOP_RESULTS_DIR)/eco12
-RBD_ECO_CHECK_VARIANT ?= eco12
+# The delivered top, whose layout the picture shows: the routed base run of the repaired RTL.
+RBD_TOP_ECO_RESULTS = $(RBD_TOP_RESULTS_DIR)/base
+RBD_ECO_CHECK_VARIANT ?= base
 RBD_ECO_CHECK = $(RBD_BUILD)/rbd_top/eco_check_$(RBD_ECO_CHECK_VARIANT)
 .PHONY: top-eco top-eco-2 top-eco-3 top-eco-check
 top-eco: $(RBD_TOP_RESULTS_DIR)/eco/6_final.gds

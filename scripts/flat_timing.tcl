@@ -203,7 +203,25 @@ if {!$estimate} {
   set ::clock_tree_built 1
 }
 set ::env(SIGNOFF_MODE) $mode
-read_sdc $sdc
+if {$mode eq "shift" && [setting RBD_SHIFT_CASE pins] ne "ports"} {
+  # With scan_en held at 1 on the port, OpenSTA passes no clock edge through the clock gates
+  # and every register behind one goes untimed. The route gate's shift sessions put the
+  # constants on the scan flops' SE pins instead (shift_case.tcl), and so does this one.
+  # RBD_SHIFT_CASE=ports reads the SDC as it stands, for the check's self-test.
+  if {[info commands utl::info] eq ""} {
+    namespace eval utl {
+      proc info {tool id message} {
+        puts "\[INFO $tool-$id\] $message"
+      }
+    }
+  }
+  source $root/flow/scripts/shift_case.tcl
+  rbd_shift_case_begin
+  read_sdc $sdc
+  rbd_shift_case_end
+} else {
+  read_sdc $sdc
+}
 # The top's constraints time each slice by its view and never name the bank macro, which has
 # only a typical view. It gets the slice constraints' doubled derate here.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
@@ -219,6 +237,56 @@ proc ps {seconds} {
 
 set failures {}
 set figures "$label $mode $corner"
+
+# CLOCKS AND ENDPOINTS
+# Every register must receive its clock and every endpoint must be constrained, or its checks
+# are silently missing from the figures below.
+# The arrivals exist only once the timing is updated.
+sta::worst_slack_cmd max
+set registers 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  incr registers
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {!$registers} {
+  stop "no register found"
+}
+set handle [open $out/unclocked_${mode}_$corner.txt w]
+puts $handle [join $unclocked "\n"]
+close $handle
+append figures " registers $registers unclocked [llength $unclocked]"
+if {[llength $unclocked]} {
+  lappend failures "[llength $unclocked] of $registers registers without a clock, first [lindex $unclocked 0]"
+}
+
+sta::redirect_string_begin
+check_setup -verbose -no_clock -unconstrained_endpoints
+set report [sta::redirect_string_end]
+set handle [open $out/check_setup_${mode}_$corner.txt w]
+puts -nonewline $handle $report
+close $handle
+set unconstrained 0
+foreach line [split $report "\n"] {
+  if {[string trim $line] eq "" || [regexp {^  \S} $line]} {
+    continue
+  }
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+    incr unconstrained $count
+  } elseif {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+    lappend failures "check_setup: $count unclocked register or latch pins"
+  } else {
+    stop "check_setup line not understood: $line"
+  }
+}
+append figures " unconstrained_endpoints $unconstrained"
+if {$unconstrained} {
+  lappend failures "$unconstrained unconstrained endpoints (check_setup_${mode}_$corner.txt)"
+}
 foreach check {setup hold} side {max min} {
   set worst [sta::worst_slack_cmd $side]
   set total [sta::total_negative_slack_cmd $side]

@@ -8,12 +8,9 @@ patience = 4
 build = "build"
 # The slice layout that the views come from: the ECO round of the routed slice.
 slice_layout = "eco"
-# The top layout: the twelfth ECO round (variant eco12, run rbd_top_eco12). Rounds 6 to 12
-# (eco6 to eco12) swap cells between threshold voltages without a route, on the layout of
-# the fourth (variant eco4, run rbd_top_eco4, judged at commit 109a5d3), which moves the
-# two shorted hold buffers of the second (variant eco2, run rbd_top_eco2); the second works
-# on the first (variant eco), on the routed base run.
-top_layout = "eco12"
+# The top layout: the routed base run of the repaired RTL. The ECO rounds of the earlier
+# layout (variants eco to eco12, last signed off as run rbd_top_eco12) run at commit ed39479.
+top_layout = "base"
 
 [files]
 synth = "$build/rbd_top/results/asap7/rbd_top/base/1_2_yosys.v"
