@@ -705,6 +705,11 @@ lockup latch or a slice's ``scan_in`` pin, and every SE pin is driven from
 with ``scripts/check_scan_isolation.py``. Without the exception a scan input
 reaching a ring-domain flop is held to the 909 ps crossing bound counted from
 the mean core register arrival, which no path can meet.
+The scan outputs carry no data there either. A chain that ends at a
+``ring_clk`` register reaches its ``scan_out`` port through the slice's shift
+hold delay steps and across the spine, so in ``func`` and ``bist`` that path
+is bounded by the ring period, latency aside, and chains that end at a
+``core_clk`` register keep the scan budget.
 
 Slice level
 -----------

@@ -94,6 +94,12 @@ if {$mode in {func bist}} {
     set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk] 5000
     set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
   }
+  # scan_out carries no data either. A chain that ends at a ring_clk register reaches it
+  # through the slice's shift hold delay steps and across the spine to the south edge, which
+  # the crossing bound of one core period less the scan budget cannot hold (scan_out[35] at
+  # -63.2 ps after the tree of run rbd_top_repairs). These paths get the ring period, as the
+  # scan_in paths into ring_clk registers do.
+  set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}] 5000
 }
 
 # RESETS
