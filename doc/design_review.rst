@@ -302,7 +302,8 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        also after the named kept nets were released. Rounds 6 to 12 route
        nothing: they swap cells between threshold voltages, which share
        footprint and pins, so no detailed route runs and DRT-1231 cannot
-       arise; round 12's layout is the delivered top.
+       arise; round 12's layout was signed off. It is of the RTL before
+       commit 6cb74d0, and the top of the repaired RTL is built anew.
      - run ``rbd_slice_bank_clocks``; run ``rbd_top_eco_route`` (three
        route attempts, fresh read of the result); run ``rbd_top_eco2``
        (kept clock wires; two shorts found by signoff lvs); run
@@ -349,10 +350,10 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
 Status of the covering runs
 ===========================
 
-- Every bench run named above passes at commit f3f3680, through
-  ``signoff run`` at the slice level (run ``rbd_slice_eco``, which ends
-  SIGNOFF PASS) and ``make bench``. The throughput case of R9 gives 3.953
-  rays a cycle (``test=workload``).
+- Every bench run named above passes on the RTL of commit 6cb74d0, through
+  ``signoff run`` at both levels (the slice's whole run ``rbd_slice_repairs``
+  ends SIGNOFF PASS, and the top's bench runs in CI). The throughput case of
+  R9 gives 3.953 rays a cycle (``test=workload``).
 - ``make model`` passes both Murphi models at commit 0bed9b2, and the
   pipeline model with the earlier swap rule shows the S1 deadlock. The
   credit assertion of R2 is in ``rbd_bin_table`` and held in every bench

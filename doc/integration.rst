@@ -14,11 +14,14 @@ Floorplan figures
 =================
 
 The outline figures below are the only place where this document gives
-them. They come from the delivered layouts of runs ``rbd_slice_bank_clocks``
-(slice) and ``rbd_top_eco_route`` (top), as the checks of ``make handoff``
-read them and as the top's abstract gives its pins (see Views). The later
-ECO rounds, up to the delivered round 12 (run ``rbd_top_eco12``), move no
-pin, slice or keep-out, and the LEF and GDS checks of round 12's views pass. The bump
+them. They come from the layouts of runs ``rbd_slice_bank_clocks`` (slice)
+and ``rbd_top_eco_route`` (top), as the checks of ``make handoff`` read them
+and as the top's abstract gives its pins (see Views). The later ECO rounds,
+up to round 12 (run ``rbd_top_eco12``), move no pin, slice or keep-out, and
+the LEF and GDS checks of round 12's views pass. These layouts are of the
+RTL before commit 6cb74d0. The slice of the repaired RTL (run
+``rbd_slice_repairs``) keeps the outline, pins and floorplan, and the top of
+that RTL is not routed yet, so its views are still to be written. The bump
 array is what ``flow/rbd_top/pdn.tcl`` derives from the die.
 
 .. list-table::
@@ -124,8 +127,9 @@ Liberty misses at TT and FF on ``scan_out[40]``, the model's late output
 574.2 ps), as on the earlier layouts. ``make handoff-selftest`` passed on
 these views: every check failed on its bad input and on a missing file.
 
-The top's views were written again from the delivered ECO round 12 (run
-``rbd_top_eco12``, threshold swaps on round 4's layout, no wire changed) by
+The top's views were written again from ECO round 12 (run
+``rbd_top_eco12``, threshold swaps on round 4's layout, no wire changed, the
+last signed-off top, of the RTL before commit 6cb74d0) by
 make at commit 7ea003b (the ten top views named as targets, 514 s at two
 threads), and the checks ran one by one: ``handoff-check-lef`` (4 s),
 ``handoff-check-gds`` (24 s), ``handoff-check-sdc`` (39 s) and
