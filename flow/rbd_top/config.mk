@@ -55,12 +55,6 @@ export POST_DETAIL_PLACE_TCL = $(RBD_FLOW)/rbd_top/place_repair.tcl
 export RBD_SCAN_CHAINS = 23
 export RBD_SCAN_FIRST = 36
 
-# GATE CLONING
-# The resizer's clone of a clock gate came without a clock input: on the repaired RTL's run
-# the spill queue, spill head and two re-entry key entry gates were cloned in the placement
-# and tree repairs, and the 367 registers behind the clones had no clock. No repair clones.
-export SKIP_GATE_CLONING = 1
-
 # GLOBAL ROUTE
 # Repair after global routing runs in the hook, with setup capped as after the tree, and adds
 # hold in shift, a func check and the clock structure report.

@@ -25,6 +25,17 @@ estimate_parasitics -placement
 # Each spine clock gate hangs on the register tree at the buffer output whose arrival lets its
 # registers, through the gate and its own tree, arrive with the free registers. The gate's own
 # delay and tree are first read with the gate on the spine root.
+# The tree builder may also copy a clock gate while the gate is off the clock (five on the
+# repaired RTL's first run, each without a clock input and with a share of the registers).
+# Every gate without a clock input is hung like the others.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm CLK]
+  if {[$pin getNet] eq "NULL" && [lsearch -exact $::rbd_gate_clock_pins $pin] < 0} {
+    lappend ::rbd_gate_clock_pins $pin
+    utl::info FLW 974 "clock gate [$inst getName] has no clock input and is hung with the others"
+  }
+}
 foreach pin $::rbd_gate_clock_pins {
   $pin connect $spine_root
 }

@@ -12,7 +12,7 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # them on small drivers. Sizing and buffering them here, on the placed database, is what the
 # placed timing of the top is judged on. Hold waits for the clock tree.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_gate_cloning
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 
 detailed_placement
 optimize_mirroring
