@@ -25,19 +25,62 @@ estimate_parasitics -placement
 # Each spine clock gate hangs on the register tree at the buffer output whose arrival lets its
 # registers, through the gate and its own tree, arrive with the free registers. The gate's own
 # delay and tree are first read with the gate on the spine root.
-# The tree builder may also copy a clock gate while the gate is off the clock (five on the
-# repaired RTL's first run, each without a clock input and with a share of the registers).
-# Every gate without a clock input is hung like the others.
+# The tree builder may also copy a clock gate, near a far group of its registers, while the
+# gate is off the clock. The copy has no clock input and no tree of its own (on the repaired
+# RTL's runs, the spill queue entries' copies drove 77 registers each from one ICGx1 near the
+# south edge). Each copy takes the clock, buffers of its own and a place on the register
+# tree like the other gates.
+set copy_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm CLK]
   if {[$pin getNet] eq "NULL" && [lsearch -exact $::rbd_gate_clock_pins $pin] < 0} {
     lappend ::rbd_gate_clock_pins $pin
+    lappend copy_nets [[[$inst findITerm GCLK] getNet] getName]
     utl::info FLW 974 "clock gate [$inst getName] has no clock input and is hung with the others"
   }
 }
 foreach pin $::rbd_gate_clock_pins {
   $pin connect $spine_root
+}
+# A second run of the tree builder in this session stopped on CTS-0065 (its delay table out of
+# range), so each copy's registers are split by position into groups of at most 20, each with
+# a BUFx12 at its centre.
+set copy_buffers 0
+if {[llength $copy_nets]} {
+  # The resizer needs parasitics for the nets that the hook-up above changed (EST-0104).
+  estimate_parasitics -placement
+}
+foreach name $copy_nets {
+  set loads {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 19) / 20}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    set pins {}
+    foreach load $group {
+      lassign $load load_x load_y iterm
+      incr x $load_x
+      incr y $load_y
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set x [ord::dbu_to_microns [expr {$x / [llength $group]}]]
+    set y [ord::dbu_to_microns [expr {$y / [llength $group]}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name gate_copy_clock_$copy_buffers -net_name gate_copy_clock_net_$copy_buffers
+    incr copy_buffers
+  }
+}
+if {$copy_buffers} {
+  utl::info FLW 975 "$copy_buffers clock buffers under [llength $copy_nets] copied clock gates"
 }
 estimate_parasitics -placement
 
