@@ -60,3 +60,7 @@ rbd_top_eco12,rbd_top,fresh_read,0.0014,,0.0017,,,
 rbd_top_eco12,rbd_top,signoff_record,0.0014,0.0,0.0017,0,0,146463
 rbd_slice_repairs,rbd_slice,5_4_eco,0.0260,,0.0101,,0,
 rbd_slice_repairs,rbd_slice,signoff,0.0065,0.0,0.0015,0,0,5323
+rbd_top_repairs,rbd_top,4_1_cts,-0.0318,,-0.0134,,,
+rbd_top_repairs,rbd_top,5_1_grt_fresh_read,-0.0524,,-0.0249,,,
+rbd_top_repairs,rbd_top,flat_grt_func_SS,-0.0427,-1.6227,-0.0321,,,
+rbd_top_repairs,rbd_top,flat_grt_shift_SS,0.2197,0.0,-0.0720,,,
