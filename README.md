@@ -144,7 +144,9 @@ started from an empty folder: the slice's flow, ECO round and views took
 about 64 minutes of stage time and its sign-off 1,107 s (run
 `rbd_slice_repairs`), and the top's stages are in its run record.
 
-A clean clone of commit 3eb28e4 passed `bash .ci/run` with HOME unset (all five sequences, 1,012 s) beside the top's flow; the later commits change the top's flow scripts, records and documents.
+A clean clone of commit 06b14bc passed `bash .ci/run` with HOME unset (all
+five sequences, 922 s) beside the top's flow, and a clean clone of commit
+3eb28e4 in 1,012 s.
 
 ## Hand-off and release
 
