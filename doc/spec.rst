@@ -758,7 +758,11 @@ reads up to 40.4 ps on an input and 34.5 ps on an output after the tree
 30 ps share. The slice's cluster paths must carry that much slack at their
 350 ps budget, and the top's sign-off, which reads the slice view behind the
 strip, shows whether they do. The flat timing run across both levels checks
-every budget in all three modes.
+every budget in all three modes. It fails a mode in which a register has no
+clock or an endpoint is unconstrained. In ``shift`` it puts the scan enable's
+constant on the scan flops' SE pins, because with the constant on the port
+OpenSTA passes no clock through a clock gate and every register behind one
+goes untimed.
 
 BIST
 ====
