@@ -140,8 +140,9 @@ inputs' content changes, not their dates: once per make,
 folder has seen before the date at which that content was first seen
 (`make restage-selftest`, in CI), and a new checkout beside a kept build
 folder starts where the last run stopped. The build of the repaired RTL
-started from an empty folder: the slice's flow, ECO round and views took
-about 64 minutes of stage time and its sign-off 1,107 s (run
+started from an empty folder: the slice took about 87 minutes of stage time
+(45 to the routed base run, 38 in the ECO round with its two routes, the
+rest in reports and views) and its sign-off 1,107 s (run
 `rbd_slice_repairs`), and the top's stages are in its run record.
 
 A clean clone of commit 06b14bc passed `bash .ci/run` with HOME unset (all
