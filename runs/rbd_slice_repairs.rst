@@ -70,6 +70,11 @@ commit 182e02c with the build folder linked in (1,107 s)::
      - 5,309.6 um2
      - 5,323.3 um2
 
+``signoff run signoff/rbd_slice.toml -j 5 --release`` on a clean clone of
+commit c68d01c (1,144 s, output folder ``build/signoff/rbd_slice_release``)::
+
+    SIGNOFF PASS rbd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The bench, coverage (100% of lines, 99.6% of branches), mutants (30 of 30
 and 19 of 20), gate runs (24 items), equivalence, RTL match, crossings, DRC
 and LVS passed. runs/signoff.csv holds the recorded figures.

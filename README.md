@@ -158,7 +158,9 @@ and [signoff/pending](signoff/pending)). What stands today:
 
 - Slice, run `rbd_slice_repairs`: `signoff run signoff/rbd_slice.toml
   --record` **SIGNOFF PASS**, 28 checks (clean clone of commit 182e02c with
-  the build folder linked in, 1,107 s). Its own checks on the final netlist
+  the build folder linked in, 1,107 s), and `--release` **SIGNOFF PASS**, 29
+  checks, the record among them (clean clone of commit c68d01c, 5 jobs,
+  1,144 s). Its own checks on the final netlist
   pass: scan shift through its 9 chains, four-state reset, scan isolation,
   the ring-driven BIST of its four macros (clean and with a fault in each,
   `BIST_CYCLES` 1,284) and the bank capture.
