@@ -38,7 +38,8 @@ fails on the RTL before it:
 
 **Slice: signed off on the repaired RTL** (run `rbd_slice_repairs`,
 [runs/rbd_slice_repairs.rst](runs/rbd_slice_repairs.rst)): built from an
-empty build folder, `signoff run --record` SIGNOFF PASS with 28 checks,
+empty build folder, `signoff run --record` SIGNOFF PASS with 28 checks and
+`--release` SIGNOFF PASS with 29,
 setup +6.5 ps at SS, hold +1.5 ps, port register skew 43.9 ps against
 45.45 ps, IR drop 0.31%, die area 21,678 um2 against the 21,700 um2 goal.
 
