@@ -98,8 +98,13 @@ readings give it:
    * - Global route, then the repair on a fresh read of the sign-off SDC
        (``grt_again.tcl``)
      - fresh read: setup -52.4 ps, hold -24.9 ps; setup repaired on all
-       127 endpoints to +0.1 ps; hold repair on 2,438 endpoints was running
-       when this record was written
+       127 endpoints to +0.1 ps (183 s); hold repair on 2,438 endpoints
+       reached -3.3 ps within about 50 minutes and then held one endpoint
+       there, the scan input of ``u_spine.u_xbar.g_input[2].u_skid``'s
+       entry 1 ``stored[71]``, fed from slice 2, through iteration 1,400;
+       it was still running when this record was written, like the earlier
+       base run's repair, which ended at -3.4 ps on a skid entry from slice
+       2 (run ``rbd_top_grt_again``)
 
 The hold delay stage, the route gate, detailed routing, the final report
 and the sign-off runs have not run. The stages resume from the last saved

@@ -64,3 +64,4 @@ rbd_top_repairs,rbd_top,4_1_cts,-0.0318,,-0.0134,,,
 rbd_top_repairs,rbd_top,5_1_grt_fresh_read,-0.0524,,-0.0249,,,
 rbd_top_repairs,rbd_top,flat_grt_func_SS,-0.0427,-1.6227,-0.0321,,,
 rbd_top_repairs,rbd_top,flat_grt_shift_SS,0.2197,0.0,-0.0720,,,
+rbd_top_repairs,rbd_top,5_1_grt_again_setup,0.0001,,-0.0033,,,

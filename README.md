@@ -48,8 +48,9 @@ from an empty build folder (run `rbd_top_repairs`,
 [runs/rbd_top_repairs.rst](runs/rbd_top_repairs.rst)), and had reached its
 repair after global route when this record was written: the tree stage ended
 at setup -31.8 ps and hold -13.4 ps, and the route's fresh read at setup
--52.4 ps, which the repair took to +0.1 ps before its hold repair (2,438
-endpoints) began.
+-52.4 ps, which the repair took to +0.1 ps. Its hold repair (2,438
+endpoints) had reached -3.3 ps on one crossbar skid entry's scan input and
+was still running.
 No top sign-off, flat timing, layout check, IR sum, scan shift, reset run,
 ring BIST on gates or hand-off view has run on the repaired RTL, and
 [signoff/pending](signoff/pending) says so. The top layout signed off so far
@@ -93,7 +94,7 @@ where a row says otherwise.
 | Slice area | 54% at RTL freeze | die area 21,678 um2 at 114.048 x 190.08 um (goal at most 21,700); the share of cells and banks (53.2% at run `rbd_slice_bank_clocks`) is measured by `make layout-check`, which needs the top, and was not run | same run |
 | Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,076 | same run (`signoff` size) |
 | Slice own checks | scan shift, four-state reset, scan isolation, ring BIST on gates, bank capture | pass: 9 chains of 736 to 737 shifted (6,632 flops), no unknown control output after a 40 ns reset, scan isolation, the ring BIST of its 4 macros clean and with a fault in each (`BIST_CYCLES` 1,284) and the bank capture | the slice's final netlist of run `rbd_slice_repairs` |
-| Top on the repaired RTL | all of the rows below | not laid out to GDS yet (repair after global route running when this record was written) | run `rbd_top_repairs` |
+| Top on the repaired RTL | all of the rows below | not laid out to GDS yet (hold repair after global route running when this record was written) | run `rbd_top_repairs` |
 | Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | +1.4 ps (TT +91.2 ps, FF +120.4 ps) | run `rbd_top_eco12` (`signoff run --record`, commit 7ea003b) |
 | Top hold WNS, every mode and corner | at least 0 | +1.7 ps (FF, every mode; +8.3 ps at TT, +3.9 ps at SS) | same run |
 | Top port register skew; clock pin slew | at most 45.45 ps; at most 60 ps at TT | 37.8 ps at SS, 37.6 ps at TT, 44.9 ps at FF (0 of 612 port registers over); clock pin slew 52.2 ps at TT | same run |
