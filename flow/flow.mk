@@ -173,7 +173,9 @@ top-grt-again: top-grt
 # HOLD DELAY
 # The route gate's sessions list every endpoint under 8 ps of hold on the global route (one
 # mode and corner a session, sign-off SDC, the route's SPEF), and grt_hold.tcl puts delay
-# buffers in front of them, within their setup slack, then routes every net again.
+# buffers in front of them, within their setup slack, then routes every net again. Where an
+# endpoint's setup slack caps its buffers, they go in front of the first pin back on its fast
+# path whose setup slack allows them (RBD_HOLD_BRANCH=1, hold_delay.tcl).
 RBD_HOLD_LISTS = $(RBD_BUILD)/rbd_top/hold_lists
 .PHONY: top-grt-hold
 top-grt-hold: top-grt-again
@@ -196,7 +198,7 @@ top-grt-hold: top-grt-again
 	    { echo "FAIL no hold list for $$mode $$corner"; exit 1; }; \
 	done; done; \
 	$(call ORFS,rbd_top) RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold \
-	  RBD_HOLD_LISTS="$$(ls $(RBD_HOLD_LISTS)/*.txt | tr '\n' ' ')" RBD_HOLD_TARGET_PS=6 run && \
+	  RBD_HOLD_LISTS="$$(ls $(RBD_HOLD_LISTS)/*.txt | tr '\n' ' ')" RBD_HOLD_TARGET_PS=6 RBD_HOLD_BRANCH=1 run && \
 	printf '%s\n%s\n' "$$now" "$$(sha1sum < $$grt)" > $(RBD_GRT_HOLD_STAMP)
 
 top-route-gate: top-grt-hold

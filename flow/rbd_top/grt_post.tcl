@@ -1,7 +1,6 @@
 # REPAIR ON GLOBAL ROUTE PARASITICS
-# Setup and hold in the flow's mode, both capped, then hold in shift, then func is read again.
-# Each round reroutes only the nets that it changed. Uncapped, hold repair here sat at -20.7 ps
-# on one scan input for 1,500 iterations (run rbd_top_fourth_route).
+# Setup in the flow's mode, capped, then func is read again on a full route; hold is left to
+# the hold delay stage (below). The repair reroutes only the nets that it changed.
 # The global-route stage reads the SDC that the tree stage wrote, whose port delays count
 # from the register that had the mean clock arrival then. With RBD_GRT_REPAIR = none this
 # hook only writes the guides and the SPEF, and grt_again.tcl repairs on a fresh read.
@@ -20,7 +19,13 @@ repair_design_helper
 # Every violating endpoint is repaired here, since the route gate holds them all: at the
 # flow's 10%, 158 of 175 endpoints were left alone in run rbd_top_fourth_route.
 repair_timing_helper -setup -repair_tns 100 -max_iterations $::env(RBD_REPAIR_ITERATIONS)
-repair_timing_helper -hold -max_iterations $::env(RBD_HOLD_ITERATIONS)
+# Hold is not repaired here. At the flow's 10 ps margin the resizer's hold repair on this
+# route worked on 2,438 endpoints for over 80 minutes and held one scan input at -3.3 ps
+# (run rbd_top_repairs); at a 2 ps margin it made 260 iterations in 30 minutes, each slower
+# than the last, as every buffer it placed was legalized and routed again by the incremental
+# router. The hold delay stage after this one (grt_hold.tcl) reads every mode and corner
+# with the sign-off SDC on a full route and puts delay buffers in front of every endpoint
+# under 8 ps, before its one global route.
 detailed_placement
 # The repaired database is kept, so that a failure further on does not cost the repair (73
 # minutes of hold repair in the first run of grt_again.tcl).
@@ -36,12 +41,8 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_
   {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 
+# The shift pass is left to the hold delay stage too, for the same reason.
 source $::env(RBD_FLOW)/rbd_top/shift_hold.tcl
-global_route -start_incremental
-shift_hold_repair global_routing
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
 
 # FULL ROUTE
 # One global route of every net with the stage's own congestion iterations, which must end

@@ -52,18 +52,32 @@ proc rbd_hold_delay_insert {lists target prefix} {
   set buffers 0
   set endpoints 0
   set capped 0
-  foreach name [lsort -unique [concat [dict keys $hold_ss] [dict keys $hold_ff]]] {
+  set names [lsort -unique [concat [dict keys $hold_ss] [dict keys $hold_ff]]]
+  # Every endpoint's setup slack is read before the first buffer goes in: read between
+  # insertions, each read updated the timing of the whole design again. A buffer in front of
+  # one endpoint changes no other endpoint's path but by its pin load.
+  set setup_now [dict create]
+  foreach name $names {
+    set port [get_ports -quiet $name]
+    set object [expr {[llength $port] ? $port : [get_pins $name]}]
+    # One path a path group comes back (core_clk, ring_clk, the crossing bounds), so the
+    # worst of them is taken: with the first alone, the first run of this stage on the
+    # repaired RTL's route put delay chains on u_regs.hash_rows' D pins and left func setup
+    # at SS at -110.9 ps there (run rbd_top_repairs).
+    set setup 1e6
+    foreach setup_path [find_timing_paths -path_delay max -to $object -group_path_count 1] {
+      set setup [expr {min($setup, [get_property $setup_path slack])}]
+    }
+    dict set setup_now $name $setup
+  }
+  foreach name $names {
     set need_ss [expr {[dict exists $hold_ss $name] ? $target - [dict get $hold_ss $name] : 0}]
     set need_ff [expr {[dict exists $hold_ff $name] ? $target - [dict get $hold_ff $name] : 0}]
     set steps [expr {max(int(ceil($need_ss / $step_ss)), int(ceil($need_ff / $step_ff)), 0)}]
     if {$steps == 0} continue
     set port [get_ports -quiet $name]
     set object [expr {[llength $port] ? $port : [get_pins $name]}]
-    set setup 1e6
-    set setup_paths [find_timing_paths -path_delay max -to $object -group_path_count 1]
-    if {[llength $setup_paths]} {
-      set setup [get_property [lindex $setup_paths 0] slack]
-    }
+    set setup [dict get $setup_now $name]
     if {[dict exists $setup_ss $name]} {
       set setup [expr {min($setup, [dict get $setup_ss $name])}]
     }
@@ -160,7 +174,14 @@ proc rbd_hold_branch_pin {endpoint steps keep step} {
   if {![llength $paths]} {
     return ""
   }
-  set points [get_property [lindex $paths 0] points]
+  # One path a path group: the worst is taken.
+  set worst [lindex $paths 0]
+  foreach path $paths {
+    if {[get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  set points [get_property $worst points]
   set pins {}
   foreach point $points {
     lappend pins [get_property $point pin]
