@@ -172,47 +172,56 @@ top-grt-again: top-grt
 
 # HOLD DELAY
 # The route gate's sessions list every endpoint under 8 ps of hold on the global route (one
-# mode and corner a session, sign-off SDC, the route's SPEF), and grt_hold.tcl puts delay
-# buffers in front of them, within their setup slack, then routes every net again. Where an
-# endpoint's setup slack caps its buffers, they go in front of the first pin back on its fast
-# path whose setup slack allows them (RBD_HOLD_BRANCH=1, hold_delay.tcl).
+# mode and corner a session, sign-off SDC, the route's SPEF), each with the pins of its worst
+# hold path, and grt_hold.tcl puts delay buffers in front of them, within their setup slack,
+# then routes every net again. Where an endpoint's setup slack caps its buffers, they go in
+# front of the first pin back on the listed hold path whose func setup slack allows them
+# (RBD_HOLD_BRANCH=1, hold_delay.tcl). RBD_HOLD_ROUNDS rounds of lists and buffers run, each
+# on the last one's route: the full route after a round moves hold by some ps on its own.
 RBD_HOLD_LISTS = $(RBD_BUILD)/rbd_top/hold_lists
+RBD_HOLD_ROUNDS ?= 2
 .PHONY: top-grt-hold
 top-grt-hold: top-grt-again
 	res=$(call RBD_RESULTS,rbd_top); grt=$$res/5_1_grt.odb; now=$$(sha1sum < $$grt); \
 	[ -f $(RBD_GRT_HOLD_STAMP) ] && [ "$$(tail -1 $(RBD_GRT_HOLD_STAMP))" = "$$now" ] && exit 0; \
-	cp $$grt $$res/5_1_grt_hold_in.odb && \
-	for corner in slow fast; do cp $$res/5_1_grt_$$corner.spef $$res/5_1_grt_hold_in_$$corner.spef || exit 1; done; \
-	mkdir -p $(RBD_HOLD_LISTS) && rm -f $(RBD_HOLD_LISTS)/*; \
-	for mode in func bist shift; do for corner in SS FF; do \
-	  RBD_FLOW=$(RBD_ROOT)/flow RBD_ODB=$$res/5_1_grt_hold_in.odb \
-	  RBD_SPEF=$$res/5_1_grt_hold_in.spef RBD_SDC=$(RBD_ROOT)/flow/rbd_top/rbd_top.sdc \
-	  RBD_SLICE_VIEWS=$(RBD_VIEWS) SIGNOFF_MODE=$$mode RBD_CORNER=$$corner \
-	  RBD_GATE_SETUP_PS=$(RBD_GATE_SETUP_PS) RBD_GATE_HOLD_PS=$(RBD_GATE_HOLD_PS) \
-	  RBD_HOLD_LIST=$(RBD_HOLD_LISTS)/$${mode}_$$corner.txt RBD_HOLD_LIST_MARGIN_PS=8 \
-	  openroad -exit -no_init -threads 2 $(RBD_ROOT)/flow/rbd_top/route_gate.tcl \
-	    > $(RBD_HOLD_LISTS)/$${mode}_$$corner.log 2>&1 & \
-	done; done; wait; \
-	for mode in func bist shift; do for corner in SS FF; do \
-	  grep -q "^HOLD LIST $$mode $$corner" $(RBD_HOLD_LISTS)/$${mode}_$$corner.log || \
-	    { echo "FAIL no hold list for $$mode $$corner"; exit 1; }; \
-	done; done; \
-	$(call ORFS,rbd_top) RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold \
-	  RBD_HOLD_LISTS="$$(ls $(RBD_HOLD_LISTS)/*.txt | tr '\n' ' ')" RBD_HOLD_TARGET_PS=6 RBD_HOLD_BRANCH=1 run && \
+	for round in $$(seq 1 $(RBD_HOLD_ROUNDS)); do \
+	  lists=$(RBD_HOLD_LISTS)/round$$round; \
+	  cp $$grt $$res/5_1_grt_hold_in.odb && \
+	  for corner in slow fast; do cp $$res/5_1_grt_$$corner.spef $$res/5_1_grt_hold_in_$$corner.spef || exit 1; done; \
+	  mkdir -p $$lists && rm -f $$lists/*; \
+	  for mode in func bist shift; do for corner in SS FF; do \
+	    RBD_FLOW=$(RBD_ROOT)/flow RBD_ODB=$$res/5_1_grt_hold_in.odb \
+	    RBD_SPEF=$$res/5_1_grt_hold_in.spef RBD_SDC=$(RBD_ROOT)/flow/rbd_top/rbd_top.sdc \
+	    RBD_SLICE_VIEWS=$(RBD_VIEWS) SIGNOFF_MODE=$$mode RBD_CORNER=$$corner \
+	    RBD_GATE_SETUP_PS=$(RBD_GATE_SETUP_PS) RBD_GATE_HOLD_PS=$(RBD_GATE_HOLD_PS) \
+	    RBD_HOLD_LIST=$$lists/$${mode}_$$corner.txt RBD_HOLD_LIST_MARGIN_PS=8 \
+	    openroad -exit -no_init -threads 2 $(RBD_ROOT)/flow/rbd_top/route_gate.tcl \
+	      > $$lists/$${mode}_$$corner.log 2>&1 & \
+	  done; done; wait; \
+	  for mode in func bist shift; do for corner in SS FF; do \
+	    grep -q "^HOLD LIST $$mode $$corner" $$lists/$${mode}_$$corner.log || \
+	      { echo "FAIL no hold list for $$mode $$corner in round $$round"; exit 1; }; \
+	  done; done; \
+	  $(call ORFS,rbd_top) RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_$$round \
+	    RBD_HOLD_LISTS="$$(ls $$lists/*.txt | tr '\n' ' ')" RBD_HOLD_TARGET_PS=6 RBD_HOLD_BRANCH=1 \
+	    RBD_HOLD_PREFIX=grt_hold$$round run || exit 1; \
+	done; \
 	printf '%s\n%s\n' "$$now" "$$(sha1sum < $$grt)" > $(RBD_GRT_HOLD_STAMP)
 
+# Every session is waited for and its log is new: a stale log, or a session that ended
+# without its verdict line, fails the gate.
 top-route-gate: top-grt-hold
-	mkdir -p $(RBD_GATE)
-	status=0; for mode in func bist shift; do for corner in SS FF; do \
+	mkdir -p $(RBD_GATE) && rm -f $(RBD_GATE)/*.log
+	for mode in func bist shift; do for corner in SS FF; do \
 	  RBD_FLOW=$(RBD_ROOT)/flow RBD_ODB=$(call RBD_RESULTS,rbd_top)/5_1_grt.odb \
 	  RBD_SPEF=$(call RBD_RESULTS,rbd_top)/5_1_grt.spef RBD_SDC=$(RBD_ROOT)/flow/rbd_top/rbd_top.sdc \
 	  RBD_SLICE_VIEWS=$(RBD_VIEWS) SIGNOFF_MODE=$$mode RBD_CORNER=$$corner \
 	  RBD_GATE_SETUP_PS=$(RBD_GATE_SETUP_PS) RBD_GATE_HOLD_PS=$(RBD_GATE_HOLD_PS) \
 	  openroad -exit -no_init -threads 2 $(RBD_ROOT)/flow/rbd_top/route_gate.tcl \
 	    > $(RBD_GATE)/$${mode}_$$corner.log 2>&1 & \
-	done; for job in $$(jobs -p); do wait $$job || status=1; done; done; \
+	done; done; wait; \
 	grep -h '^GATE\|^FAIL' $(RBD_GATE)/*.log; \
-	[ $$(grep -l '^GATE PASS' $(RBD_GATE)/*.log | wc -l) -eq 6 ] && [ $$status -eq 0 ]
+	[ $$(grep -l '^GATE PASS' $(RBD_GATE)/*.log | wc -l) -eq 6 ]
 
 top-route: top-route-gate
 	$(call ORFS,rbd_top) route

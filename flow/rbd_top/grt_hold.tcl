@@ -46,7 +46,12 @@ foreach inst [$block getInsts] {
   dict set names_before [$inst getName] [[$inst getMaster] getName]
 }
 set lists [rbd_hold_lists_read [split $::env(RBD_HOLD_LISTS)]]
-rbd_hold_delay_insert $lists $::env(RBD_HOLD_TARGET_PS) grt_hold
+# Each round of the stage names its buffers apart (RBD_HOLD_PREFIX, flow.mk).
+set prefix grt_hold
+if {[info exists ::env(RBD_HOLD_PREFIX)] && $::env(RBD_HOLD_PREFIX) ne ""} {
+  set prefix $::env(RBD_HOLD_PREFIX)
+}
+rbd_hold_delay_insert $lists $::env(RBD_HOLD_TARGET_PS) $prefix
 rbd_legalize_new $names_before
 
 # FULL ROUTE

@@ -4,14 +4,32 @@
 # session with the sign-off SDC (route_gate.tcl, RBD_HOLD_LIST): each line holds an endpoint,
 # its hold slack and its setup slack in ps; the file name ends in _SS.txt or _FF.txt.
 
+#
+# Beside a list, its .paths file (route_gate.tcl) holds each endpoint's worst hold path in
+# that mode and corner as input pins from the endpoint back; the path of the list that gives
+# the endpoint's worst slack at a corner is kept, as a fourth dictionary keyed "SS name" or
+# "FF name".
 proc rbd_hold_lists_read {files} {
   set hold_ss [dict create]
   set hold_ff [dict create]
   set setup_ss [dict create]
+  set paths [dict create]
   foreach list_file $files {
     if {$list_file eq ""} continue
     if {![regexp {_(SS|FF)\.txt$} $list_file -> corner]} {
       error "hold list $list_file names no corner"
+    }
+    set list_paths [dict create]
+    if {[file exists $list_file.paths]} {
+      set stream [open $list_file.paths]
+      foreach line [split [read $stream] "\n"] {
+        if {$line eq ""} continue
+        if {[llength $line] != 2} {
+          error "hold paths $list_file.paths: cannot read '$line'"
+        }
+        dict set list_paths [lindex $line 0] [lindex $line 1]
+      }
+      close $stream
     }
     set stream [open $list_file]
     foreach line [split [read $stream] "\n"] {
@@ -20,6 +38,11 @@ proc rbd_hold_lists_read {files} {
         error "hold list $list_file: cannot read '$line'"
       }
       lassign $line name hold setup
+      set worst_here [expr {$corner eq "SS" ? $hold_ss : $hold_ff}]
+      if {[dict exists $list_paths $name] &&
+          (![dict exists $worst_here $name] || $hold < [dict get $worst_here $name])} {
+        dict set paths "$corner $name" [dict get $list_paths $name]
+      }
       if {$corner eq "SS"} {
         if {![dict exists $hold_ss $name] || $hold < [dict get $hold_ss $name]} {
           dict set hold_ss $name $hold
@@ -33,7 +56,7 @@ proc rbd_hold_lists_read {files} {
     }
     close $stream
   }
-  return [list $hold_ss $hold_ff $setup_ss]
+  return [list $hold_ss $hold_ff $setup_ss $paths]
 }
 
 # A BUFx2 (regular Vt) in such a chain adds about 25 ps at SS and 9 ps at FF (the two that the
@@ -43,7 +66,10 @@ proc rbd_hold_lists_read {files} {
 # the lower of the list's and this session's (func constraints, as loaded by the caller).
 # Returns the number of buffers.
 proc rbd_hold_delay_insert {lists target prefix} {
-  lassign $lists hold_ss hold_ff setup_ss
+  lassign $lists hold_ss hold_ff setup_ss paths
+  if {$paths eq ""} {
+    set paths [dict create]
+  }
   set block [ord::get_db_block]
   set step_ss 25.0
   set step_ff 9.0
@@ -86,7 +112,14 @@ proc rbd_hold_delay_insert {lists target prefix} {
       # The endpoint's fast path may leave the slow one before the endpoint: the delay then
       # goes in front of the first pin of the fast path, counted back from the endpoint,
       # whose own setup slack allows it (rbd_hold_branch_pin).
-      set branch [rbd_hold_branch_pin $object $steps $setup_keep $step_setup]
+      # The listed path of the corner that sets the count, else this session's fast path.
+      set corner_key [expr {int(ceil($need_ss / $step_ss)) >= int(ceil($need_ff / $step_ff)) ? "SS" : "FF"}]
+      if {[dict exists $paths "$corner_key $name"]} {
+        set branch [rbd_hold_branch_listed [dict get $paths "$corner_key $name"] $steps \
+          $setup_keep $step_setup]
+      } else {
+        set branch [rbd_hold_branch_pin $object $steps $setup_keep $step_setup]
+      }
       if {$branch ne ""} {
         lassign $branch branch_pin branch_setup
         puts [format "HOLD DELAY branch %s: %d buffers in front of %s (setup %.1f ps there, %.1f ps at the endpoint)" \
@@ -192,6 +225,21 @@ proc rbd_hold_branch_pin {endpoint steps keep step} {
     if {[get_property $pin direction] ne "input"} continue
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack eq "INF"} continue
+    if {int(floor(($slack - $keep) / $step)) >= $steps} {
+      return [list $pin $slack]
+    }
+  }
+  return ""
+}
+
+# The first of a listed path's input pins (from the endpoint back) whose worst setup slack in
+# this session allows $steps buffers, as {pin slack}; empty when none does.
+proc rbd_hold_branch_listed {names steps keep step} {
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF" || ![string is double -strict $slack]} continue
     if {int(floor(($slack - $keep) / $step)) >= $steps} {
       return [list $pin $slack]
     }

@@ -66,11 +66,30 @@ puts [format "GATE %s %s %s setup %.1f ps hold %.1f ps" $verdict $mode $corner $
 # delay stage that follows the global route (grt_hold.tcl).
 if {[info exists ::env(RBD_HOLD_LIST)] && $::env(RBD_HOLD_LIST) ne ""} {
   # The path ends are read first: a later search frees them.
+  # With each end, the input pins of its worst hold path from the endpoint back (the
+  # endpoint and the path's start left out) go to RBD_HOLD_LIST.paths, where the delay stage
+  # finds a pin for buffers that the endpoint's own setup slack does not allow: this mode's
+  # path, which in shift is not the path that func times.
   set ends {}
+  set path_pins [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $::env(RBD_HOLD_LIST_MARGIN_PS)] {
-    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+    set end_pin [get_property $path endpoint]
+    lappend ends [list $end_pin [get_property $path slack]]
+    set pins {}
+    foreach point [lrange [get_property $path points] 1 end-1] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "input"} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    dict set path_pins [get_full_name $end_pin] [lreverse $pins]
   }
+  set stream [open $::env(RBD_HOLD_LIST).paths w]
+  dict for {name pins} $path_pins {
+    puts $stream [list $name $pins]
+  }
+  close $stream
   set stream [open $::env(RBD_HOLD_LIST) w]
   foreach end $ends {
     lassign $end pin hold_slack
