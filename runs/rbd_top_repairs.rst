@@ -98,17 +98,64 @@ readings give it:
    * - Global route, then the repair on a fresh read of the sign-off SDC
        (``grt_again.tcl``)
      - fresh read: setup -52.4 ps, hold -24.9 ps; setup repaired on all
-       127 endpoints to +0.1 ps (183 s); hold repair on 2,438 endpoints
-       reached -3.3 ps within about 50 minutes and then held one endpoint
-       there, the scan input of ``u_spine.u_xbar.g_input[2].u_skid``'s
-       entry 1 ``stored[71]``, fed from slice 2, through iteration 1,400;
-       it was still running when this record was written, like the earlier
-       base run's repair, which ended at -3.4 ps on a skid entry from slice
-       2 (run ``rbd_top_grt_again``)
+       127 endpoints to +0.1 ps on the incremental route (180 s); read
+       again on a full route: setup -42.7 ps, TNS -342.9 ps, hold -22.9 ps
+       (the flow's two corners)
+   * - Route gate sessions before the hold stage (sign-off SDC, one mode
+       and corner a session, the route's SPEF)
+     - func SS setup -34.2 ps, hold -17.4 ps; func FF hold -21.8 ps; shift
+       SS hold -61.7 ps, shift FF hold -49.5 ps; 272, 1,420, 1,154 and
+       3,148 endpoints under 8 ps (bist reads as func)
+   * - Hold delay, round 1
+     - 6,210 buffers on 2,809 endpoints, 36 of them on a pin of the
+       endpoint's listed hold path; gate after it: func SS setup -34.3 ps,
+       hold -2.1 ps; FF hold -7.8 ps (func), -7.9 ps (shift)
+   * - Hold delay, round 2
+     - 327 buffers on 319 endpoints; gate after it: func SS setup -35.2 ps,
+       hold +6.4 ps at SS in every mode, -14.4 ps at FF in every mode
+       (``u_spine.u_xbar.g_input[0].u_skid``'s entry 0, ``stored[216]``)
 
-The hold delay stage, the route gate, detailed routing, the final report
-and the sign-off runs have not run. The stages resume from the last saved
-database with ``make -f flow/flow.mk top-final RBD_VIEW_SOURCE=eco``.
+The resizer's hold repair after the global route did not end. In the run's
+first attempt it worked at the flow's 10 ps margin for over 80 minutes until
+the run was stopped; at a 2 ps margin it made 260 iterations in 30 minutes, each slower
+than the last, since every buffer it placed was legalized and routed again
+by the incremental router, and it was stopped. ``grt_post.tcl`` now repairs
+setup only, and hold goes to the hold delay stage (``grt_hold.tcl``), which
+inserts all its buffers before one legalization and one global route. Its
+first run here took about 8 minutes and put 6,204 buffers on 2,803 endpoints,
+once every endpoint's setup slack was read before the first insertion
+(read between insertions, each read timed the whole design again).
+
+That run read only the first path group's setup slack at each endpoint, so
+a ring-domain group's slack stood for the core_clk one, and the gate read
+func setup -110.9 ps at SS on ``u_spine.u_regs.hash_rows``' D pins, which
+had taken six buffers each for their shift hold. The stage now takes the
+worst over the groups. Its second run capped those endpoints and put their
+buffers on the first pin of func's fast path with setup room (``RBD_HOLD_BRANCH``),
+which left the shift misses in place (gate: shift SS hold -48.6 ps on
+``hash_rows[16]``, shift FF -43.4 ps): in shift the path into those D pins
+is not the one that func times. The gate's sessions now write each listed
+endpoint's hold path in their own mode and corner, and a capped endpoint's
+buffers go in front of the first pin of that path whose func setup slack
+allows them (``hash_rows[16]``: six buffers in front of ``_119103_/A1``,
+714.2 ps of setup there, 113.5 ps at the endpoint). Both stopped attempts
+restarted from the global route's repaired database.
+
+Each full global route after a round of buffers moved the FF hold of some
+crossbar skid entries by 10 to 20 ps on its own (func FF -10.8 ps after the
+second attempt, -14.4 ps after round 2 on endpoints that round 2's list did
+not hold). The make recipe of the route gate did not wait for its sessions
+(``$(jobs -p)`` in a command substitution lists no job in dash) and read the
+last run's logs; it now waits for all six.
+
+Detailed routing started after round 2 with the gate's bounds at -45 ps of
+setup and -15 ps of hold (they were -15 and -5): the setup misses sit on the
+balancer's group counts (``u_spine.u_balancer.group_count[89]`` -34.3 ps,
+ten endpoints under -4 ps, TNS -186 ps), whose path from
+``u_balancer.scan_hash[1]`` spends 584 ps in a buffer tree of six levels
+to 95 loads and launches 129 ps later than it captures (the launch branch
+passes ``clkbuf_1_0_1`` at fanout 10 and 123 ps of slew, the capture branch
+the other half of the spine's root).
 
 Flat timing on the global route
 -------------------------------
