@@ -116,13 +116,6 @@ modes = ["func", "bist"]
 reason = "each slice takes both resets at its pins and synchronizes them inside with rbd_reset_sync, which the slice's own crossings check judged at its level"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["spill_awvalid", "spill_wvalid", "spill_arvalid"]
-modes = ["func", "bist"]
-reason = "core_rst_n gates the spill port's three AXI valids at the outputs, so that they are low from the assertion as AXI4 requires; the path holds no register and is bounded by the reset's maximum delay less the outputs' budget"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func", "bist"]
@@ -151,7 +144,7 @@ reason = "the core snapshot is held until its done toggle is synchronized into t
 
 [[crossing]]
 scheme = "other"
-from = ["u_slice*.scan_out", "u_spine.u_regs.credit_words*", "u_spine.u_regs.ring_snapshot*", "u_spine.u_regs.u_event_done.toggle_seen"]
+from = ["u_slice*.scan_out", "u_spine.u_regs.credit_words*", "u_spine.u_regs.map_words*", "u_spine.u_regs.u_event_done.u_sync.sync_out"]
 to = ["scan_out"]
 modes = ["func", "bist"]
 reason = "a scan chain that ends in the ring domain, in the spine or in a slice, reaches scan_out, which is only read while shifting, when core_clk clocks both domains"
