@@ -193,8 +193,8 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
      - Repair ran at placement and then only in an ECO after routing, so
        detailed routing started about 140 ps short.
      - high
-     - Setup and hold repair after the tree and again after global route,
-       then hold in shift and a func check, and a route gate that reads every
+     - Setup and hold repair after the tree, setup repair again after
+       global route and a func check, and a route gate that reads every
        mode's sign-off SDC on the global route, one corner a session. The
        global-route repair runs on a fresh route with a fresh read of the
        sign-off SDC (``flow/rbd_top/grt_again.tcl``), since the tree stage's
@@ -202,16 +202,23 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        violating setup endpoint is repaired there; the shift pass lifts the
        func cut on ``scan_in``; and the gate reads the SPEF of the last
        estimate, since guides read back give none (GRT-0008).
-       The gate's sessions also list every endpoint under 8 ps of hold, and
-       a stage after the global route puts delay buffers in front of them
-       within their setup slack (``flow/rbd_top/grt_hold.tcl``), since the
-       flow's own repair, on the incremental route's estimate, left up to
-       -65.9 ps that the full route showed.
+       The gate's sessions also list every endpoint under 8 ps of hold with
+       its hold path, and a stage after the global route puts delay buffers
+       in front of them within their setup slack, or in front of a pin of
+       that path with setup room (``flow/rbd_top/grt_hold.tcl``), in two
+       rounds; the flow's own hold repair after global route, on the
+       incremental route's estimate, left up to -65.9 ps that the full route
+       showed and on the repaired RTL did not end, so it no longer runs
+       there.
      - ``make -f flow/flow.mk top-route-gate``, runs ``rbd_top_fourth_route``,
        ``rbd_top_grt_again`` and ``rbd_top_fifth_route`` (gate passed in all
        six modes and corners: func SS setup -7.5 ps, worst hold -3.1 ps at
        FF). The routed top then read -70.7 ps of setup and -19.3 ps of hold
-       at FF, so the detailed route still moved timing by 60 ps
+       at FF, so the detailed route still moved timing by 60 ps. Run
+       ``rbd_top_repairs`` (repaired RTL): the gate, after two hold rounds,
+       read setup -35.2 ps and hold -14.4 ps at FF and was passed at bounds
+       of -45 and -15 ps; routed, -70.8 ps and -19.2 ps (signoff fails on
+       slack)
    * - C4
      - test_mode and scan_en had no buffer tree, since case analysis kept them
        from repair (1,053 ps of slew at the ring clock mux copy).

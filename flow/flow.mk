@@ -137,8 +137,8 @@ top-cts: slice-views
 # -15 ps of setup and -5 ps of hold. Run rbd_top_repairs routed at -45 and -15: after two
 # hold rounds its gate read setup -35.2 ps at SS (the balancer's group counts) and hold
 # -14.4 ps at FF on crossbar skid entries, which each full route had moved by 10 to 20 ps
-# (run record); the ECO on the routed top takes what is left. The hold-list sessions of the
-# hold stage fail no make step on their verdict.
+# (run record), and the routed top keeps misses of both kinds for ECO rounds on it. The
+# hold-list sessions of the hold stage fail no make step on their verdict.
 RBD_GATE_SETUP_PS ?= -45
 RBD_GATE_HOLD_PS ?= -15
 RBD_GATE = $(RBD_BUILD)/rbd_top/gate

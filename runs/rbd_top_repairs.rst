@@ -5,8 +5,9 @@ The top is built anew from the RTL of commit 6cb74d0 on the slice of run
 ``rbd_slice_repairs`` (views written one corner a session from its ECO
 layout), from an empty build folder (``make -f flow/flow.mk top-final
 RBD_VIEW_SOURCE=eco``, build folder ``build/rbd_top``, 10 threads to the
-tree, 12 after it). Floorplan, die and flow settings are those of run
-``rbd_top_fifth_route``, with two changes below.
+tree, 12 for the global route's repair, 14 for the hold stage and the
+detailed route). Floorplan, die and flow settings are those of run
+``rbd_top_fifth_route``, with the changes below.
 
 Synthesis gave 82,255 cells (82,043 for the RTL before the repairs).
 
@@ -156,6 +157,126 @@ ten endpoints under -4 ps, TNS -186 ps), whose path from
 to 95 loads and launches 129 ps later than it captures (the launch branch
 passes ``clkbuf_1_0_1`` at fanout 10 and 123 ps of slew, the capture branch
 the other half of the spine's root).
+
+Detailed route and final report
+-------------------------------
+
+``detailed_route`` (ORFS ``do-5_2_route``, 14 threads, beside a CI run)
+ended with no violation after its 25th optimization iteration (43,940 in
+the first), 1,344,940 um of wire and 1,295,204 vias, in 78 minutes at a peak
+of 36.2 GB. Fill, extraction, the final report and the GDS merge followed
+(``do-finish``). Routed picture: ``runs/rbd_top_routed.png`` (``make -f
+flow/flow.mk picture-top-routed``).
+
+Fresh read of the final database (``make -f flow/flow.mk top-eco-check
+RBD_ECO_CHECK_VARIANT=base``: the route gate's script, sign-off SDC, one
+mode and corner a session, the final report's SPEF for both views)::
+
+    func  SS  setup -70.8 ps (TNS -2,386 ps)   hold  -9.0 ps
+    func  FF  setup 127.0 ps                   hold -19.2 ps
+    bist  SS  setup -70.8 ps                   hold  -9.0 ps
+    bist  FF  setup 127.0 ps                   hold -19.2 ps
+    shift SS  setup 241.5 ps                   hold  -9.0 ps
+    shift FF  setup 306.9 ps                   hold -19.2 ps
+
+Against the gate before detailed routing (setup -35.2 ps, hold -14.4 ps at
+FF) the routed top lost about 35 ps of setup and 5 ps of hold at FF; the
+earlier base run of the RTL before the repairs lost about 60 ps (run
+``rbd_top_fifth_route``, -70.7 ps and -19.3 ps routed). The worst setup
+endpoints are crossbar input 0's skid head and spare bins
+(``head_bin[6]`` -70.8 ps, ``spare_bin[6]`` -63.5 ps) and the balancer's
+``group_count[89]`` (-63.2 ps); the worst hold at FF is on crossbar input
+4's skid entry 2 (``stored[19]`` -19.2 ps), at SS on the bin table's
+``map_state[433]`` scan input (-9.0 ps).
+
+Sign-off of the base layout
+---------------------------
+
+``signoff run signoff/rbd_top.toml -j 6 --record --out build/signoff/rbd_top``
+on a clean clone of commit e729794 with the build folder linked in, 5,100 s
+(beside the own checks and the swap stage below): **SIGNOFF FAIL**, 25
+checks pass, four fail, nothing recorded::
+
+    FAIL crossings   9 of 13: scan_out[57] and [58] from u_regs.map_words[808] and
+                     u_event_done.u_sync.sync_out (ring_clk) unlisted; the entries for
+                     ring_snapshot/toggle_seen and for core_rst_n to the spill valids
+                     match no crossing
+    FAIL electrical  13 of 19: slew, 33 pins over 320 ps at SS (_086069_/Y 442.5 ps),
+                     11 at FF (clone51805/A 326.1 ps), every mode
+    FAIL slack       34 of 45: setup func/bist SS -70.8 ps, u_slice0/xbar_tx_hash[0] to
+                     u_spine.u_xbar.g_input[0].u_skid.head_bin[6], 172 endpoints, 2.386 ns;
+                     hold FF -19.2 ps, u_reentry_key.u_bin_hash.out_ray[19] to
+                     g_input[4].u_skid.g_entry[2].stored[19], 865 endpoints (func);
+                     hold SS -9.0 ps, TT -8.9 ps on u_bin_table.map_state[433]/SI
+    FAIL clocks      16 of 21: port register skew 55.1 ps at SS in func and bist
+                     (10 of 612 over 45.45 ps, u_bin_table.map_state[445] late);
+                     clock pin slew 122.5 ps at TT on 5 pins of crossbar input 4's
+                     skid entry 2
+
+Passing: lock, size, placement, design, structure, grid, equiv, macros,
+bench, coverage, power (217.1 mW), rtl, parasitics, corners, gatesim, lvs,
+ir (1.49%), routing, exceptions, constrained, sdc, mutants, drc, levels,
+goals. The crossings entries were mended in the configuration (commit
+25e14b7) and ``signoff run --only lock,crossings`` on the same layout passes
+12 of 12; the full run has not been repeated. ``make ir-sum`` on this run's
+report and the slice's: 1.806% against 3%.
+
+The clock pin slew and the worst hold at FF sit on the same registers:
+crossbar input 4's skid entry 2, whose entry clock gate feeds its registers
+through ``clkbuf_leaf_15_u_spine.u_xbar.g_input[4].u_skid.g_entry[2].entry_clk``.
+
+Own checks on the base layout
+-----------------------------
+
+On the final netlist and SPEF of this run and the ECO slice of run
+``rbd_slice_repairs`` (``RBD_FINAL_TOP`` and ``RBD_FINAL_SLICE`` in the
+Makefile):
+
+- ``make flat-timing``: fails, 6 of 6 sessions; all 43,172 registers clocked
+  and no endpoint unconstrained in each::
+
+    FIGURE func  SS setup_wns_ps -89.3 setup_violations 205 hold_wns_ps -9.0 hold_violations 3
+    FIGURE func  FF setup_wns_ps 113.2                      hold_wns_ps -19.2 hold_violations 901
+    FIGURE shift SS setup_wns_ps 241.5                      hold_wns_ps -9.0 hold_violations 5
+    FIGURE shift FF setup_wns_ps 306.9                      hold_wns_ps -19.2 hold_violations 988
+
+  (bist reads as func). The worst setup path is signoff's, read flat from
+  ``u_slice0``'s ``u_xbar_tx.u_skid.out_data[256]``.
+- ``make flat-timing-selftest``: the shift SS session with the constants on
+  the ports fails, as it must.
+- ``make layout-check``: 10 faults. The slice's path into bank macro 0
+  (37.4 ps against 45 ps, func and bist), and cross-level port register skew
+  on the crossbar links: -186.4, -159.2, -130.3 and -178.0 ps at SS and
+  -132.5, -101.8 and -125.8 ps at FF against 91 ps, each between a slice
+  register and a spine clock gate's clock pin, and 116.0 ps at SS between
+  slice 1's ``spare[49]`` and ``g_output[1].lane_data[49]``. The cluster links
+  are within 45 ps (at most 32.7 ps).
+- ``make scan-isolation``, ``make reset-x``: pass.
+- ``make scan-shift``: pass, 59 chains of 722 to 737 flops (43,151).
+
+Threshold swaps on the base layout (stopped)
+--------------------------------------------
+
+``make -f flow/flow.mk top-swap NUM_CORES=2`` (variant ``swap``: round 12's
+settings of ``eco_swap.tcl`` with the clock tree step of round 10) ran on
+the routed base layout beside the sign-off run. In its own session (the
+flow's two corners, the final extraction):
+
+- port registers: 24 beyond 45.45 ps of the mean at SS, none after two
+  passes of clock leaf swaps (worst 44.0 ps);
+- setup: -18.6 ps after the first pass (272 cells one step faster), then
+  -6.4, -6.1, -4.5, -1.1, -0.6, -0.1 and +2.7 ps after the eighth;
+- hold: 1,160 cells one step slower in the first pass, then 81, 3, 1 and 0;
+  1,238 endpoints stayed under 8 ps at FF;
+- hold trials, one to two minutes each: crossbar input 4's skid entry 2
+  ``stored[19]`` from -12.5 to -5.1 ps over three kept trials (the register
+  and two clock leaf buffers).
+
+The stage writes its layout only when it ends, and it was stopped with the
+trials still running, so no swap layout, extraction or sign-off exists.
+Threshold swaps alone took setup to the bound in the stage's session; hold
+at FF on the crossbar skid entries needs delay cells, that is an ECO round
+with a route (``eco_delay.tcl``, ``eco_route.tcl``) before or after the swaps.
 
 Flat timing on the global route
 -------------------------------

@@ -65,3 +65,10 @@ rbd_top_repairs,rbd_top,5_1_grt_fresh_read,-0.0524,,-0.0249,,,
 rbd_top_repairs,rbd_top,flat_grt_func_SS,-0.0427,-1.6227,-0.0321,,,
 rbd_top_repairs,rbd_top,flat_grt_shift_SS,0.2197,0.0,-0.0720,,,
 rbd_top_repairs,rbd_top,5_1_grt_again_setup,0.0001,,-0.0033,,,
+rbd_top_repairs,rbd_top,5_1_grt_again_full_route,-0.0427,-0.3429,-0.0229,,,
+rbd_top_repairs,rbd_top,5_1_grt_hold_gate_func_SS,-0.0352,-0.2737,0.0064,0,,
+rbd_top_repairs,rbd_top,5_1_grt_hold_gate_func_FF,0.1434,0.0,-0.0144,0,,
+rbd_top_repairs,rbd_top,6_final_gate_func_SS,-0.0708,-2.3863,-0.0090,0,0,
+rbd_top_repairs,rbd_top,6_final_gate_func_FF,0.1270,0.0,-0.0192,0,0,
+rbd_top_repairs,rbd_top,flat_final_func_SS,-0.0893,-3.0060,-0.0090,,,
+rbd_top_repairs,rbd_top,flat_final_shift_FF,0.3069,0.0,-0.0192,,,
