@@ -253,6 +253,9 @@ Makefile):
   are within 45 ps (at most 32.7 ps).
 - ``make scan-isolation``, ``make reset-x``: pass.
 - ``make scan-shift``: pass, 59 chains of 722 to 737 flops (43,151).
+- ``make bist-ring-gates``: pass at both levels; the top's 16 macros clean
+  and with one stuck-at fault each, ``BIST_CYCLES`` 1,284, and the
+  self-test fails as it must.
 
 Threshold swaps on the base layout (stopped)
 --------------------------------------------

@@ -60,7 +60,8 @@ flow/flow.mk top-swap`) took setup to +2.7 ps in its own session but left
 hold at FF negative on the crossbar skid entries and was stopped before it
 wrote a layout; the hold misses need delay cells and a route. Own checks on
 the base layout: scan shift through 59
-chains, four-state reset and scan isolation pass; flat timing fails (every
+chains, four-state reset, scan isolation and the ring-driven BIST of all 16
+macros on gates (`BIST_CYCLES` 1,284) pass; flat timing fails (every
 register clocked and every endpoint constrained in all six sessions;
 func SS setup -89.3 ps, FF hold -19.2 ps, shift FF hold -19.2 ps) and so
 does the layout check (10 faults), see the table.
@@ -104,6 +105,7 @@ otherwise.
 | Slice area | 54% at RTL freeze | die area 21,678 um2 at 114.048 x 190.08 um (goal at most 21,700); the share of cells and banks (53.2% at run `rbd_slice_bank_clocks`) is measured by `make layout-check`, which needs the top, and was not run | same run |
 | Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,076 | same run (`signoff` size) |
 | Slice own checks | scan shift, four-state reset, scan isolation, ring BIST on gates, bank capture | pass: 9 chains of 736 to 737 shifted (6,632 flops), no unknown control output after a 40 ns reset, scan isolation, the ring BIST of its 4 macros clean and with a fault in each (`BIST_CYCLES` 1,284) and the bank capture | the slice's final netlist of run `rbd_slice_repairs` |
+| Top own checks | scan shift, four-state reset, scan isolation, ring BIST on gates | pass: 59 chains of 722 to 737 shifted over both levels (43,151 flops), no unknown control output after a 40 ns reset, scan isolation, the ring BIST of all 16 macros clean and with a fault in each (`BIST_CYCLES` 1,284) | the top's final netlist of run `rbd_top_repairs` with the slice's of run `rbd_slice_repairs` |
 | Top sign-off on the repaired RTL | SIGNOFF PASS | **SIGNOFF FAIL** on the base layout: 25 checks pass; slack, clocks, electrical and crossings fail (crossings pass since commit 25e14b7, `--only lock,crossings`); no ECO round on this layout signed off yet | run `rbd_top_repairs` (`signoff run --record`, clean clone of commit e729794, 5,100 s) |
 | Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | **-70.8 ps** (172 endpoints, TNS -2.386 ns: crossbar input 0's skid bins from slice 0, the balancer's group counts); TT +84.5 ps, FF +127.0 ps | same run |
 | Top hold WNS, every mode and corner | at least 0 | **-19.2 ps** at FF (865 endpoints in func, crossbar skid entries), -9.0 ps at SS, -8.9 ps at TT (a bin table scan input) | same run |
@@ -157,9 +159,10 @@ started from an empty folder: the slice took about 87 minutes of stage time
 rest in reports and views) and its sign-off 1,107 s (run
 `rbd_slice_repairs`), and the top's stages are in its run record.
 
-A clean clone of commit 78890d2 passed `bash .ci/run` with HOME unset (all
-five sequences) in about 65 minutes beside the top's detailed route (922 s
-on its own at commit 06b14bc).
+A clean clone of commit 25e14b7 passed `bash .ci/run` with HOME unset (all
+five sequences) in about 17 minutes beside the top's flow, and one of commit
+78890d2 in about 65 minutes beside the top's detailed route; later commits
+change records and documents only.
 
 ## Hand-off and release
 
@@ -179,9 +182,9 @@ What stands today:
 - Top of the repaired RTL, run `rbd_top_repairs`: routed to GDS with no
   router violation, `signoff run --record` **SIGNOFF FAIL** (25 checks pass;
   slack, clocks, electrical and crossings fail, crossings since mended in
-  the configuration). Scan shift, four-state reset and scan isolation pass
-  on its netlist; flat timing and the layout check fail. The ring-driven
-  BIST on gates and the hand-off views have not run on it.
+  the configuration). Scan shift, four-state reset, scan isolation and the
+  ring-driven BIST on gates pass on its netlist; flat timing and the layout
+  check fail. No hand-off views were written from it.
 - Top of the RTL before the repairs, run `rbd_top_eco12`: `--record` and
   `--release` SIGNOFF PASS (29 and 30 checks, clean clone of commit
   7ea003b), hand-off views checked at that commit
