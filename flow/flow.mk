@@ -466,6 +466,24 @@ $(eval $(call RBD_TOP_SWAP_ROUND,swap,$(call RBD_RESULTS,rbd_top),8,15,\
 .PHONY: top-swap
 top-swap: $(RBD_TOP_RESULTS_DIR)/swap/6_final.gds
 
+# ECO ROUNDS ON THE REPAIRED RTL'S TOP
+# Variant rep1: one ECO round on the routed base run. Its sign-off (run rbd_top_repairs)
+# failed hold at FF on 865 endpoints (-19.2 ps, crossbar input 4's skid entry 2, whose five
+# clock pins also read 122.5 ps of slew at TT against 60 ps), setup at SS on 172 (-70.8 ps,
+# crossbar input 0's head_bin from slice 0's hash), the core_clk port registers' skew at SS
+# (10 of 612 beyond 45.45 ps) and slew on 33 pins at SS. The round takes round 2's clock ECO
+# (late branches 20 ps, clock pins over 55 ps at SS split), keeps the clock wires that it
+# leaves alone (RBD_ECO_KEEP_CLOCK=1) with its new cells placed clear of them
+# (RBD_ECO_CLOCK_CLEAR=1, round 4's mend of round 2's shorts), repairs slew, sizes for setup
+# and puts hold delay in front of every endpoint under 15 ps (target 8 ps), a capped
+# endpoint's in front of a pin of its listed hold path (RBD_HOLD_BRANCH=1); every signal net
+# is routed again.
+$(eval $(call RBD_TOP_ECO_ROUND,rep1,$(call RBD_RESULTS,rbd_top),15,8,15,\
+  RBD_ECO_CLOCK=1 RBD_ECO_CLOCK_LATE_PS=20 RBD_ECO_CLOCK_SLEW_PS=55 RBD_ECO_KEEP_CLOCK=1 \
+  RBD_ECO_CLOCK_CLEAR=1 RBD_HOLD_BRANCH=1))
+.PHONY: top-rep-1
+top-rep-1: $(RBD_TOP_RESULTS_DIR)/rep1/6_final.gds
+
 top-eco-check: $(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.gds
 	$(call RBD_TOP_SESSIONS,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.odb,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.spef,$(RBD_ECO_CHECK),)
 

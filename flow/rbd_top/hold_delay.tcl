@@ -293,7 +293,7 @@ proc rbd_hold_session {lists} {
 # $margin ps at either corner and the lists lack joins them with this session's slack.
 # Returns the lists in the form of rbd_hold_lists_read.
 proc rbd_hold_lists_shift {lists before margin} {
-  lassign $lists hold_ss hold_ff setup_ss
+  lassign $lists hold_ss hold_ff setup_ss paths
   set after [rbd_hold_session $lists]
   set moved 0
   dict for {name slacks} $before {
@@ -326,5 +326,5 @@ proc rbd_hold_lists_shift {lists before margin} {
     }
   }
   puts "HOLD LISTS: $moved listed endpoints moved by more than 1 ps in this session, $added added"
-  return [list $hold_ss $hold_ff $setup_ss]
+  return [list $hold_ss $hold_ff $setup_ss $paths]
 }
