@@ -484,6 +484,17 @@ $(eval $(call RBD_TOP_ECO_ROUND,rep1,$(call RBD_RESULTS,rbd_top),15,8,15,\
 .PHONY: top-rep-1
 top-rep-1: $(RBD_TOP_RESULTS_DIR)/rep1/6_final.gds
 
+# Variant rep2: the swap variant's threshold swaps (port registers' clock paths, setup, slew,
+# hold, trials, frozen hold trials) on round rep1's routed layout; no cell is added or moved
+# and no wire changes.
+$(eval $(call RBD_TOP_SWAP_ROUND,rep2,$(RBD_TOP_RESULTS_DIR)/rep1,8,15,\
+  RBD_SWAP_SKEW_TREE=1 RBD_SWAP_SKEW_BOUND_PS=45.45 RBD_SWAP_SKEW_TREE_STEP_PS=15 \
+  RBD_SWAP_TRIAL_FREEZE=1 RBD_SWAP_SLEW=1 RBD_SWAP_HOLD=1 RBD_SWAP_SETUP_ENDPOINT=1 \
+  RBD_SWAP_SETUP_PASSES=8 RBD_SWAP_HOLD_PASSES=8 RBD_SWAP_SETUP_KEEP_PS=30 RBD_SWAP_TRIAL=1 \
+  RBD_SWAP_TRIAL_SETUP_ROOM_PS=10))
+.PHONY: top-rep-2
+top-rep-2: $(RBD_TOP_RESULTS_DIR)/rep2/6_final.gds
+
 top-eco-check: $(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.gds
 	$(call RBD_TOP_SESSIONS,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.odb,$(RBD_TOP_RESULTS_DIR)/$(RBD_ECO_CHECK_VARIANT)/6_final.spef,$(RBD_ECO_CHECK),)
 

@@ -145,6 +145,10 @@ puts "ECO DELAY END (func, flow corners, old extraction on untouched nets)"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# The worst path whole: round rep1's first run ended at -1,164 ps here while every path
+# group's list started at +15 ps, and a later session on its database with placement
+# estimates alone read -9.2 ps.
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
 orfs_write_db $::env(RBD_ECO_OUTPUT)

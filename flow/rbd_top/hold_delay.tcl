@@ -78,6 +78,7 @@ proc rbd_hold_delay_insert {lists target prefix} {
   set buffers 0
   set endpoints 0
   set capped 0
+  set refused 0
   set names [lsort -unique [concat [dict keys $hold_ss] [dict keys $hold_ff]]]
   # Every endpoint's setup slack is read before the first buffer goes in: read between
   # insertions, each read updated the timing of the whole design again. A buffer in front of
@@ -156,23 +157,50 @@ proc rbd_hold_delay_insert {lists target prefix} {
       }
     }
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    # A slice's cluster input takes its net from a cluster port buffer, and port_buffers.tcl
+    # marks those nets dont_touch, so the resizer refused every buffer there (RSZ-3017 on
+    # 767 slice pins in round rep1's first run, 427 of them under 0 ps at FF on the base
+    # layout). The mark is lifted for the insertion and put back on the port buffer's net,
+    # which then ends at the first delay buffer.
+    set kept_net ""
+    if {![llength $port]} {
+      set db_net [[sta::sta_to_db_pin [lindex $object 0]] getNet]
+      if {$db_net ne "NULL" && [$db_net isDoNotTouch]} {
+        set kept_net [get_nets [$db_net getName]]
+        unset_dont_touch $kept_net
+      }
+    }
+    # The resizer may still refuse a load: such an endpoint keeps the buffers already in and
+    # is named and counted.
+    set placed 0
     for {set step 0} {$step < $steps} {incr step} {
       set tag ${prefix}_[string map {[ _ ] _ / _ . _ \$ _} $name]_$step
       if {[llength $port]} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -location $location \
-          -buffer_name $tag -net_name ${tag}_net
+        set failed [catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net \
+          -location $location -buffer_name $tag -net_name ${tag}_net} message]
       } else {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $object -location $location \
-          -buffer_name $tag -net_name ${tag}_net
+        set failed [catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $object \
+          -location $location -buffer_name $tag -net_name ${tag}_net} message]
+      }
+      if {$failed} {
+        puts "HOLD DELAY refused $name after $placed buffers: $message"
+        incr refused
+        break
       }
       incr buffers
+      incr placed
     }
+    if {$kept_net ne ""} {
+      set_dont_touch $kept_net
+    }
+    if {$placed == 0} continue
+    set steps $placed
     incr endpoints
     puts [format "HOLD DELAY %s: hold %s ps at SS, %s ps at FF, setup %.1f ps: %d buffers" $name \
       [expr {[dict exists $hold_ss $name] ? [dict get $hold_ss $name] : "-"}] \
       [expr {[dict exists $hold_ff $name] ? [dict get $hold_ff $name] : "-"}] $setup $steps]
   }
-  puts "HOLD DELAY: $buffers buffers on $endpoints endpoints, $capped capped by setup"
+  puts "HOLD DELAY: $buffers buffers on $endpoints endpoints, $capped capped by setup, $refused refused"
   return $buffers
 }
 
