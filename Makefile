@@ -56,11 +56,11 @@ signoff-ci-slice:
 # FULL BUILD AND SIGN-OFF
 # Both levels from RTL to GDS, signoff at both levels, then the project's own checks of what
 # signoff does not measure. signoff's verdicts are in build/signoff/<level>/report.json.
-# The slice is the ECO round on its routed base run, and the top its routed base run. The
-# top's ECO rounds 1 to 12 in flow/flow.mk belong to the layout of the RTL before commit
-# 6cb74d0 and are left out of this chain.
+# The slice is the ECO round on its routed base run, and the top ECO round rep2 on round rep1
+# on its routed base run. The top's ECO rounds 1 to 12 in flow/flow.mk belong to the layout
+# of the RTL before commit 6cb74d0 and are left out of this chain.
 RBD_FINAL_SLICE = $(RBD_BUILD)/rbd_slice/results/asap7/rbd_slice/eco
-RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/base
+RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/rep2
 RBD_OWN = $(RBD_BUILD)/checks-own
 
 .PHONY: signoff layouts signoff-runs own-checks flat-timing flat-timing-selftest layout-check ir-sum scan-shift reset-x
@@ -75,6 +75,7 @@ layouts:
 	$(MAKE) -f flow/flow.mk slice-eco
 	$(MAKE) -f flow/flow.mk slice-views RBD_VIEW_SOURCE=eco
 	$(MAKE) -f flow/flow.mk top-final RBD_VIEW_SOURCE=eco
+	$(MAKE) -f flow/flow.mk top-rep-2 RBD_VIEW_SOURCE=eco
 
 signoff-runs:
 	signoff run signoff/rbd_slice.toml -D build=$(RBD_BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/rbd_slice

@@ -255,9 +255,9 @@ top-final: top-route
 # top-eco-check reads the layout of RBD_ECO_CHECK_VARIANT (the delivered top unless set)
 # again in every mode and corner on its own extraction.
 RBD_TOP_RESULTS_DIR = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top
-# The delivered top, whose layout the picture shows: the routed base run of the repaired RTL.
-RBD_TOP_ECO_RESULTS = $(RBD_TOP_RESULTS_DIR)/base
-RBD_ECO_CHECK_VARIANT ?= base
+# The delivered top, whose layout the picture shows: ECO round rep2 of the repaired RTL.
+RBD_TOP_ECO_RESULTS = $(RBD_TOP_RESULTS_DIR)/rep2
+RBD_ECO_CHECK_VARIANT ?= rep2
 RBD_ECO_CHECK = $(RBD_BUILD)/rbd_top/eco_check_$(RBD_ECO_CHECK_VARIANT)
 .PHONY: top-eco top-eco-2 top-eco-3 top-eco-check
 top-eco: $(RBD_TOP_RESULTS_DIR)/eco/6_final.gds

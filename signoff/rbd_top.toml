@@ -8,9 +8,10 @@ patience = 4
 build = "build"
 # The slice layout that the views come from: the ECO round of the routed slice.
 slice_layout = "eco"
-# The top layout: the routed base run of the repaired RTL. The ECO rounds of the earlier
-# layout (variants eco to eco12, last signed off as run rbd_top_eco12) run at commit ed39479.
-top_layout = "base"
+# The top layout: ECO round rep2 (threshold swaps) on round rep1 (clock ECO, hold delay, a
+# route) on the routed base run of the repaired RTL. The ECO rounds of the earlier layout
+# (variants eco to eco12, last signed off as run rbd_top_eco12) run at commit ed39479.
+top_layout = "rep2"
 
 [files]
 synth = "$build/rbd_top/results/asap7/rbd_top/base/1_2_yosys.v"
