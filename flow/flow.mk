@@ -300,7 +300,7 @@ $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds: $(RBD_TOP_RESULTS_DIR)/$(1)/5_4_eco_del
     $(RBD_ROOT)/flow/rbd_top/eco_route.tcl $(RBD_ROOT)/flow/rbd_top/wire_type.tcl
 	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) RBD_ECO_SOURCE=$(2) RBD_ECO_HALO=0 RBD_ECO_ROUTE=all $(6) \
 	  RBD_ECO_INPUT=$$< RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
-	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) do-6_report do-gds
+	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) $$(RBD_GDS_SETTINGS_$(1)) do-6_report do-gds
 
 # The final report writes the database with the GDS, and the next round reads it.
 $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.odb: $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds ;
@@ -356,7 +356,7 @@ $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds: $(2)/6_final.odb $(RBD_ROOT)/flow/rbd_t
 	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) RBD_ECO_SOURCE=$(2) RBD_ECO_INPUT=$(2)/6_final.odb \
 	  RBD_ECO_SETUP=1 RBD_ECO_SETUP_MARGIN=$(4) RBD_HOLD_TARGET_PS=$(3) $(5) \
 	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run
-	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) do-6_report do-gds
+	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) $$(RBD_GDS_SETTINGS_$(1)) do-6_report do-gds
 
 $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.odb: $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds ;
 endef
@@ -467,6 +467,11 @@ $(eval $(call RBD_TOP_SWAP_ROUND,swap,$(call RBD_RESULTS,rbd_top),8,15,\
 top-swap: $(RBD_TOP_RESULTS_DIR)/swap/6_final.gds
 
 # ECO ROUNDS ON THE REPAIRED RTL'S TOP
+# Both rounds merge the ECO slice's GDS, whatever RBD_VIEW_SOURCE says: run rbd_top_repairs_eco
+# made them without RBD_VIEW_SOURCE=eco, their GDS took the slice's base layout, and signoff's
+# lvs found rbd_slice drawn unlike its library (round rep2's GDS was merged again).
+RBD_GDS_SETTINGS_rep1 = RBD_SLICE_GDS=$(RBD_BUILD)/rbd_slice/results/asap7/rbd_slice/eco/6_final.gds
+RBD_GDS_SETTINGS_rep2 = $(RBD_GDS_SETTINGS_rep1)
 # Variant rep1: one ECO round on the routed base run. Its sign-off (run rbd_top_repairs)
 # failed hold at FF on 865 endpoints (-19.2 ps, crossbar input 4's skid entry 2, whose five
 # clock pins also read 122.5 ps of slew at TT against 60 ps), setup at SS on 172 (-70.8 ps,
