@@ -302,8 +302,10 @@ $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds: $(RBD_TOP_RESULTS_DIR)/$(1)/5_4_eco_del
 	  RBD_ECO_INPUT=$$< RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) $$(RBD_GDS_SETTINGS_$(1)) do-6_report do-gds
 
-# The final report writes the database with the GDS, and the next round reads it.
-$(RBD_TOP_RESULTS_DIR)/$(1)/6_final.odb: $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds ;
+# The final report writes the database with the GDS, and the next round reads it. The GDS,
+# written after the database, is order-only here: as a plain prerequisite it made the database
+# stale and every next round ran again.
+$(RBD_TOP_RESULTS_DIR)/$(1)/6_final.odb: | $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds ;
 endef
 
 $(eval $(call RBD_TOP_ECO_ROUND,eco,$(call RBD_RESULTS,rbd_top),8,6,10,))
@@ -358,7 +360,7 @@ $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds: $(2)/6_final.odb $(RBD_ROOT)/flow/rbd_t
 	  RUN_SCRIPT=$(RBD_ROOT)/flow/rbd_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run
 	$$(call ORFS,rbd_top) FLOW_VARIANT=$(1) $$(RBD_GDS_SETTINGS_$(1)) do-6_report do-gds
 
-$(RBD_TOP_RESULTS_DIR)/$(1)/6_final.odb: $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds ;
+$(RBD_TOP_RESULTS_DIR)/$(1)/6_final.odb: | $(RBD_TOP_RESULTS_DIR)/$(1)/6_final.gds ;
 endef
 
 # Round 6 (variant eco6): threshold swaps alone on the layout of round RBD_ECO6_SOURCE (round
