@@ -267,7 +267,12 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        and so picks the port reference pin nearest the mean at both, read
        the spill read port's worst input path 3.1 ps above the fresh read
        of one corner; round 12 reads setup +1.4 ps at SS and hold +1.7 ps
-       at FF in every mode, all six modes and corners passing)
+       at FF in every mode, all six modes and corners passing); run
+       ``rbd_top_repairs_eco`` (repaired RTL: round ``rep1`` on the base
+       layout's extraction, fresh read setup -46.0 ps at SS and hold -0.7 ps
+       at FF against -70.8 and -19.2 ps on the base; round ``rep2``'s
+       threshold swaps, fresh read +15.2 ps and +2.4 ps with all six modes
+       and corners passing; signoff figures in that run's record)
    * - C7
      - The ECO's detailed route stopped on DRT-1231 beside new cells.
      - medium
@@ -310,7 +315,12 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        nothing: they swap cells between threshold voltages, which share
        footprint and pins, so no detailed route runs and DRT-1231 cannot
        arise; round 12's layout was signed off. It is of the RTL before
-       commit 6cb74d0, and the top of the repaired RTL is built anew.
+       commit 6cb74d0, and the top of the repaired RTL is built anew. On
+       it, round ``rep1`` (2,621 hold buffers, 8 clock pin buffers, 406
+       resized cells) kept 1,879 clock nets' wires, moved 396 new cells
+       clear of them and routed every signal net: 0 violations after 27
+       passes in 82.5 minutes, and signoff's lvs, drc and routing pass on
+       its swapped successor, round ``rep2``.
      - run ``rbd_slice_bank_clocks``; run ``rbd_top_eco_route`` (three
        route attempts, fresh read of the result); run ``rbd_top_eco2``
        (kept clock wires; two shorts found by signoff lvs); run
@@ -318,7 +328,8 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        8 passes, 51.7 minutes; not signed off); run ``rbd_top_eco4``
        (``signoff run --record``, commit 109a5d3: lvs, drc and routing
        pass); run ``rbd_top_eco5`` (two routes, 734 violations each); runs
-       ``rbd_top_eco6`` to ``rbd_top_eco12`` (no route)
+       ``rbd_top_eco6`` to ``rbd_top_eco12`` (no route); run
+       ``rbd_top_repairs_eco`` (repaired RTL, rounds ``rep1`` and ``rep2``)
    * - C8
      - The slice's SDC bounded its resets from the mean register arrival,
        the top's from the clock edge.

@@ -20,8 +20,11 @@ and as the top's abstract gives its pins (see Views). The later ECO rounds,
 up to round 12 (run ``rbd_top_eco12``), move no pin, slice or keep-out, and
 the LEF and GDS checks of round 12's views pass. These layouts are of the
 RTL before commit 6cb74d0. The slice of the repaired RTL (run
-``rbd_slice_repairs``) keeps the outline, pins and floorplan, and the top of
-that RTL is not routed yet, so its views are still to be written. The bump
+``rbd_slice_repairs``) keeps the outline, pins and floorplan. The top of
+that RTL (run ``rbd_top_repairs`` and its ECO round ``rep2``, run
+``rbd_top_repairs_eco``) is built by the same floorplan scripts on the same
+die, and the LEF and GDS checks of its views pass (see Views); the figures
+below were not read again from it. The bump
 array is what ``flow/rbd_top/pdn.tcl`` derives from the die.
 
 .. list-table::
@@ -126,6 +129,16 @@ Liberty misses at TT and FF on ``scan_out[40]``, the model's late output
 5.7 and 6.0 ps under flat timing (693.2 against 698.9 ps, 568.2 against
 574.2 ps), as on the earlier layouts. ``make handoff-selftest`` passed on
 these views: every check failed on its bad input and on a missing file.
+
+The views of the repaired RTL were written by ``make handoff`` at commit
+ce25d56 from the slice's ECO round (run ``rbd_slice_repairs``) and the top's
+ECO round ``rep2`` (run ``rbd_top_repairs_eco``), about 18 minutes at two
+threads beside a sign-off run, every check included. LEF and GDS pass at
+both levels, the SDC checks pass in every mode at both levels, the slice's
+Liberty passes at SS, TT and FF, and the top's passes at SS and TT (at TT
+``scan_out[40]``'s late output 4.6 ps under flat timing) and misses at FF on
+``scan_out[40]`` alone, the model's late output 5.5 ps under flat timing
+(518.1 against 523.6 ps), as on the earlier layouts.
 
 The top's views were written again from ECO round 12 (run
 ``rbd_top_eco12``, threshold swaps on round 4's layout, no wire changed, the

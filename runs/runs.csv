@@ -72,3 +72,10 @@ rbd_top_repairs,rbd_top,6_final_gate_func_SS,-0.0708,-2.3863,-0.0090,0,0,
 rbd_top_repairs,rbd_top,6_final_gate_func_FF,0.1270,0.0,-0.0192,0,0,
 rbd_top_repairs,rbd_top,flat_final_func_SS,-0.0893,-3.0060,-0.0090,,,
 rbd_top_repairs,rbd_top,flat_final_shift_FF,0.3069,0.0,-0.0192,,,
+rbd_top_repairs_eco,rbd_top,rep1_fresh_read_func_SS,-0.0460,,0.0110,,,
+rbd_top_repairs_eco,rbd_top,rep1_fresh_read_func_FF,0.1281,,-0.0007,,,
+rbd_top_repairs_eco,rbd_top,rep2_fresh_read_func_SS,0.0152,,0.0110,,,
+rbd_top_repairs_eco,rbd_top,rep2_fresh_read_func_FF,0.1308,,0.0024,,,
+rbd_top_repairs_eco,rbd_top,signoff_record,0.0152,0.0,0.0021,0,0,146463
+rbd_top_repairs_eco,rbd_top,flat_final_func_SS,-0.0417,-0.0422,0.0110,,,
+rbd_top_repairs_eco,rbd_top,flat_final_shift_FF,0.3059,0.0,0.0008,,,

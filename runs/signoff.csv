@@ -24,16 +24,16 @@ rbd_top,bench_random_rays_per_cycle,2.585
 rbd_top,bench_rays_per_cycle,3.953
 rbd_top,bench_workload_end_ns,4634
 rbd_top,bench_workload_start_ns,721
-rbd_top,cell_area_um2,16150.7
+rbd_top,cell_area_um2,16032.7
 rbd_top,core_area_um2,146463
 rbd_top,die_area_um2,146463
-rbd_top,excepted_endpoints,7598
-rbd_top,exceptions,13
-rbd_top,hold_slack_ns,0.0017
+rbd_top,excepted_endpoints,7630
+rbd_top,exceptions,14
+rbd_top,hold_slack_ns,0.002132
 rbd_top,max_delays_ns,5.909
 rbd_top,period_ns,0.909
-rbd_top,power_mw,217.947
-rbd_top,setup_slack_ns,0.001432
-rbd_top,synth_cells,82041
-rbd_top,timed_endpoints,110610
-rbd_top,wire_length_um,1.41446e+06
+rbd_top,power_mw,217.462
+rbd_top,setup_slack_ns,0.015201
+rbd_top,synth_cells,82251
+rbd_top,timed_endpoints,110616
+rbd_top,wire_length_um,1.34361e+06

@@ -43,29 +43,32 @@ empty build folder, `signoff run --record` SIGNOFF PASS with 28 checks and
 setup +6.5 ps at SS, hold +1.5 ps, port register skew 43.9 ps against
 45.45 ps, IR drop 0.31%, die area 21,678 um2 against the 21,700 um2 goal.
 
-**Top: laid out on the repaired RTL, not signed off.** Run `rbd_top_repairs`
-([runs/rbd_top_repairs.rst](runs/rbd_top_repairs.rst)) built it from an empty
-build folder to GDS: detailed route with no violation (1,344,940 um of wire),
-`signoff run --record` on its base layout (clean clone of commit e729794)
-**SIGNOFF FAIL**: setup -70.8 ps at SS (172 endpoints, crossbar input 0's
-skid bins and the balancer's group counts), hold -19.2 ps at FF (865
-endpoints, crossbar skid entries), 33 pins over the 320 ps slew limit at SS,
-port register skew 55.1 ps at SS and clock pin slew 122.5 ps at TT, and
-crossings on configuration entries that the new layout's scan chain ends no
-longer matched (mended in commit 25e14b7: `--only lock,crossings` passes);
-25 checks pass, DRC, LVS, equivalence, IR, power and the gate runs among
-them. No
-ECO round on this layout exists yet: a threshold-swap round (`make -f
-flow/flow.mk top-swap`) took setup to +2.7 ps in its own session but left
-hold at FF negative on the crossbar skid entries and was stopped before it
-wrote a layout; the hold misses need delay cells and a route. Own checks on
-the base layout: scan shift through 59
-chains, four-state reset, scan isolation and the ring-driven BIST of all 16
-macros on gates (`BIST_CYCLES` 1,284) pass; flat timing fails (every
-register clocked and every endpoint constrained in all six sessions;
-func SS setup -89.3 ps, FF hold -19.2 ps, shift FF hold -19.2 ps) and so
-does the layout check (10 faults), see the table.
-The top layout signed off so far (run `rbd_top_eco12`: `signoff run --record`
+**Top: signed off on the repaired RTL** (run `rbd_top_repairs_eco`). The top of the repaired RTL
+was built from an empty build folder to a routed base layout (run
+`rbd_top_repairs`, [runs/rbd_top_repairs.rst](runs/rbd_top_repairs.rst)),
+whose sign-off failed (setup -70.8 ps at SS, hold -19.2 ps at FF, port
+register skew, clock pin slew and pin slew). Two ECO rounds on it (run
+`rbd_top_repairs_eco`,
+[runs/rbd_top_repairs_eco.rst](runs/rbd_top_repairs_eco.rst)) make the
+delivered top: round `rep1` (`make -f flow/flow.mk top-rep-1`: clock ECO,
+slew repair, setup sizing, 2,621 hold delay buffers, the clock wires kept
+and every signal net routed again, 0 router violations) and round `rep2`
+(`make -f flow/flow.mk top-rep-2`: 471 threshold-voltage swaps, no wire
+changed). The fresh read of round `rep2` passes in all six modes and
+corners (setup +15.2 ps at SS, hold +2.4 ps at FF, shift hold +2.1 ps).
+`signoff run --record` on it (clean clone of commit 751090a): **SIGNOFF
+PASS** with 29 checks; setup +15.2 ps at SS, hold +2.1 ps (shift, FF),
+port register skew 42.3 ps at SS against 45.45 ps, clock pin slew 49.0 ps
+at TT against 60 ps, no pin over its slew limit, IR drop 1.56%, DRC and
+LVS clean. The release run (`--release`) has not been made.
+Own checks on its final netlist: scan shift through 59 chains (43,151
+flops), four-state reset, scan isolation and the ring-driven BIST of all 16
+macros on gates (`BIST_CYCLES` 1,284) pass; flat timing times every one of
+the 43,172 registers in all six sessions and fails only on two scan outputs
+in func and bist at SS (`scan_out[34]` -41.7 ps, `scan_out[16]` -0.4 ps),
+and the layout check reports 10 faults, see the table and
+[signoff/pending](signoff/pending).
+The earlier top layout (run `rbd_top_eco12`: `signoff run --record`
 SIGNOFF PASS with 29 checks and `--release` SIGNOFF PASS with 30, clean clone
 of commit 7ea003b) implements the RTL before the repairs and is no longer
 delivered. It was the twelfth ECO round on a routed base run. Those rounds
@@ -85,8 +88,8 @@ in all six modes and corners before detailed routing (C3; its bounds are
 -35.2 and -14.4 ps there, where they were -15 and -5 ps).
 
 The slice rows give run `rbd_slice_repairs` and the top rows run
-`rbd_top_repairs`, both on the repaired RTL, except where a row says
-otherwise.
+`rbd_top_repairs_eco` (ECO round `rep2`), both on the repaired RTL, except
+where a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -107,19 +110,19 @@ otherwise.
 | Slice area | 54% at RTL freeze | die area 21,678 um2 at 114.048 x 190.08 um (goal at most 21,700); the share of cells and banks (53.2% at run `rbd_slice_bank_clocks`) is measured by `make layout-check`, which needs the top, and was not run | same run |
 | Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,076 | same run (`signoff` size) |
 | Slice own checks | scan shift, four-state reset, scan isolation, ring BIST on gates, bank capture | pass: 9 chains of 736 to 737 shifted (6,632 flops), no unknown control output after a 40 ns reset, scan isolation, the ring BIST of its 4 macros clean and with a fault in each (`BIST_CYCLES` 1,284) and the bank capture | the slice's final netlist of run `rbd_slice_repairs` |
-| Top own checks | scan shift, four-state reset, scan isolation, ring BIST on gates | pass: 59 chains of 722 to 737 shifted over both levels (43,151 flops), no unknown control output after a 40 ns reset, scan isolation, the ring BIST of all 16 macros clean and with a fault in each (`BIST_CYCLES` 1,284) | the top's final netlist of run `rbd_top_repairs` with the slice's of run `rbd_slice_repairs` |
-| Top sign-off on the repaired RTL | SIGNOFF PASS | **SIGNOFF FAIL** on the base layout: 25 checks pass; slack, clocks, electrical and crossings fail (crossings pass since commit 25e14b7, `--only lock,crossings`); no ECO round on this layout signed off yet | run `rbd_top_repairs` (`signoff run --record`, clean clone of commit e729794, 5,100 s) |
-| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | **-70.8 ps** (172 endpoints, TNS -2.386 ns: crossbar input 0's skid bins from slice 0, the balancer's group counts); TT +84.5 ps, FF +127.0 ps | same run |
-| Top hold WNS, every mode and corner | at least 0 | **-19.2 ps** at FF (865 endpoints in func, crossbar skid entries), -9.0 ps at SS, -8.9 ps at TT (a bin table scan input) | same run |
-| Top port register skew; clock pin slew | at most 45.45 ps; at most 60 ps at TT | **55.1 ps at SS** (10 of 612 port registers over), within the bound at TT and FF; **clock pin slew 122.5 ps at TT** on 5 of 16,624 pins (crossbar input 4's skid entry 2) | same run |
-| Top global and detailed route | no overflow; no violations, every net routed | 0 overflow, 0 violations, 1,344,940 um of wire, 1,295,204 vias, every net routed | same run |
-| Top DRC, LVS, equivalence, crossings, gate runs, grid, electrical | pass | DRC, LVS, equivalence, gate runs, grid, routing, SDC, exceptions pass; **electrical fails**: 33 pins over the 320 ps slew limit at SS (worst 442.5 ps), 11 at FF | same run |
-| Top IR drop; both levels added | at most 2.2%; at most 3% | 1.49% (10.4 mV, VDD); both levels 1.806% (`make ir-sum` with run `rbd_slice_repairs`) | same run |
-| Top power, workload at TT | no bound | 217.1 mW, 175.4 mW of it in the four slices | same run |
-| Flat timing across both levels, every mode, SS and FF | no violation, every register clocked and every endpoint constrained | **fails**: all 43,172 registers clocked and no endpoint unconstrained in all six sessions; func and bist SS setup -89.3 ps (205 endpoints) and hold -9.0 ps (3), FF hold -19.2 ps (901), shift SS hold -9.0 ps (5), shift FF hold -19.2 ps (988); the worst setup path is signoff's worst read through the slice's own registers. `make flat-timing-selftest` fails as it must ([signoff/pending](signoff/pending)) | `make flat-timing` on run `rbd_top_repairs` |
-| Layout check (own): outline, utilization, channels, SLVT share, macro path slack, chains, port register skew across levels | each within its bound | **10 faults**: the slice's path into bank macro 0 at 37.4 ps of setup slack against 45 ps (func and bist); cross-level port register skew on the crossbar links up to -186.4 ps at SS and -132.5 ps at FF against 91 ps (seven of eight against a spine clock gate's clock pin); utilization 53.58% against 54% | `make layout-check` on run `rbd_top_repairs` |
-| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737 (run `rbd_slice_repairs`); 59 chains of 722 to 737 over both levels, 43,151 flops, all shifted through by `make scan-shift` (run `rbd_top_repairs`) | scan chain reports and `make scan-shift` |
-| Top (spine) cells | at most 164,000 (twice the 82,000 that the first synthesis of the frozen RTL gave; the plan's 32,000 became about 82,000 with the 256-bit pipeline and crossbar queues, bin-table lookups and snapshot copies) | 82,251 at synthesis of the repaired RTL (signoff size check), 114,449 placed with the hold delay buffers | run `rbd_top_repairs` |
+| Top own checks | scan shift, four-state reset, scan isolation, ring BIST on gates | pass: 59 chains of 722 to 737 shifted over both levels (43,151 flops), no unknown control output after a 40 ns reset, scan isolation, the ring BIST of all 16 macros clean and with a fault in each (`BIST_CYCLES` 1,284) | the top's final netlist of round `rep2` with the slice's of run `rbd_slice_repairs` |
+| Top sign-off on the repaired RTL | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, on ECO round `rep2` (the base layout of run `rbd_top_repairs` failed on slack, clocks, electrical and crossings) | run `rbd_top_repairs_eco` (`signoff run --record`, clean clone of commit 751090a, about 83 minutes) |
+| Top setup WNS at SS, func and bist | no worse than -45 ps placed; at least 0 routed | +15.2 ps (the balancer's tally_hash into update_count); TT +88.8 ps, FF +130.8 ps; shift SS +240.7 ps | same run |
+| Top hold WNS, every mode and corner | at least 0 | +2.1 ps (shift, FF); +2.4 ps at FF in func and bist (a cluster input into slice 2), +11.0 ps at SS, +11.8 ps at TT | same run |
+| Top port register skew; clock pin slew | at most 45.45 ps; at most 60 ps at TT | 42.3 ps at SS, 33.5 ps at TT, 30.8 ps at FF (0 of 612 over); clock pin slew 49.0 ps at TT (0 of 16,624 over) | same run |
+| Top global and detailed route | no overflow; no violations, every net routed | 0 overflow and 0 violations at the base route; round `rep1` routed every signal net again with the clock wires kept: 0 violations, 1,343,609 um of wire, 1,257,006 vias, every net routed | same run |
+| Top DRC, LVS, equivalence, crossings, gate runs, grid, electrical | pass | pass (DRC 0 violations; slew worst 319.7 ps at SS against 320 ps, 0 pins over) | same run |
+| Top IR drop; both levels added | at most 2.2%; at most 3% | 1.56% (10.9 mV, VDD); both levels 1.869% (`make ir-sum` with run `rbd_slice_repairs`) | same run |
+| Top power, workload at TT | no bound | 217.5 mW, 175.4 mW of it in the four slices | same run |
+| Flat timing across both levels, every mode, SS and FF | no violation, every register clocked and every endpoint constrained | **fails** in func and bist at SS on two scan outputs: `scan_out[34]` -41.7 ps (from slice 3's chain end behind its bank read clock gate) and `scan_out[16]` -0.4 ps; all 43,172 registers clocked and no endpoint unconstrained in all six sessions, FF hold +2.3 ps, shift SS and FF pass. `make flat-timing-selftest` fails as it must ([signoff/pending](signoff/pending)) | `make flat-timing` on round `rep2` |
+| Layout check (own): outline, utilization, channels, SLVT share, macro path slack, chains, port register skew across levels | each within its bound | **10 faults**: the slice's path into bank macro 0 at 37.4 ps of setup slack against 45 ps (func and bist); cross-level port register skew on the crossbar links up to -189.5 ps at SS and -131.8 ps at FF against 91 ps (seven of eight against a spine clock gate's clock pin); utilization 53.58% against 54% | `make layout-check` on round `rep2` |
+| Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737 (run `rbd_slice_repairs`); 59 chains of 722 to 737 over both levels, 43,151 flops, all shifted through by `make scan-shift` (round `rep2`) | scan chain reports and `make scan-shift` |
+| Top (spine) cells | at most 164,000 (twice the 82,000 that the first synthesis of the frozen RTL gave; the plan's 32,000 became about 82,000 with the 256-bit pipeline and crossbar queues, bin-table lookups and snapshot copies) | 82,251 at synthesis of the repaired RTL (signoff size check), 117,101 placed in round `rep2` with the hold delay buffers | run `rbd_top_repairs_eco` |
 
 The run records are in [runs/](runs/), one `.rst` each, with the table
 [runs/runs.csv](runs/runs.csv) and signoff's recorded figures in
@@ -142,7 +145,7 @@ Debian's `rumur`.
 | `make bench` | Every bench run with Verilator (`scripts/run_bench.sh`) |
 | `make model` | Both Murphi models (outside CI, about five minutes) |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
-| `make -f flow/flow.mk slice-final`, `slice-eco`, `top-final` | The slice to GDS, its ECO round and the top to GDS (`RBD_VIEW_SOURCE=eco` gives the top the ECO slice's views and layout); `top-eco-check` reads the top's layout again in every mode and corner; `top-swap` applies the threshold swaps of `flow/rbd_top/eco_swap.tcl` to the routed top (variant `swap`); `top-eco` to `top-eco-12` are the ECO rounds of the earlier layout, which run at commit ed39479; `wire-type-selftest` checks the FIXED wire retype that those rounds use |
+| `make -f flow/flow.mk slice-final`, `slice-eco`, `top-final` | The slice to GDS, its ECO round and the top to GDS (`RBD_VIEW_SOURCE=eco` gives the top the ECO slice's views and layout); `top-rep-1` and `top-rep-2` are the delivered top's two ECO rounds on the routed base (variants `rep1` and `rep2`); `top-eco-check` reads the top's layout again in every mode and corner; `top-swap` applies the threshold swaps of `flow/rbd_top/eco_swap.tcl` to the routed top (variant `swap`); `top-eco` to `top-eco-12` are the ECO rounds of the earlier layout, which run at commit ed39479; `wire-type-selftest` checks the FIXED wire retype that those rounds use |
 | `make handoff` | The hand-off views of both levels' final layouts (`RBD_FINAL_SLICE`, `RBD_FINAL_TOP` in the Makefile) into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode) and their checks; `make handoff-selftest` shows each check failing on a bad input ([doc/integration.rst](doc/integration.rst), Views) |
 | `make bist-ring-rtl`, `make bist-ring-gates`, `make bank-capture` | The ring-driven BIST of all 16 macros on the RTL and on both levels' final netlists, clean and with a stuck-at fault in each macro, and the test-mode capture around each bank on the slice netlist |
 | `make top-sources` | Prints the bump-pad power sources of `signoff/rbd_top.toml` from the top's floorplan |
@@ -161,17 +164,17 @@ started from an empty folder: the slice took about 87 minutes of stage time
 rest in reports and views) and its sign-off 1,107 s (run
 `rbd_slice_repairs`), and the top's stages are in its run record.
 
-A clean clone of commit 25e14b7 passed `bash .ci/run` with HOME unset (all
-five sequences) in about 17 minutes beside the top's flow, and one of commit
-78890d2 in about 65 minutes beside the top's detailed route; later commits
-change records and documents only.
+A clean clone of commit 751090a passed `bash .ci/run` with HOME unset (all
+five sequences) in about 21 minutes beside the top's last ECO round; the
+commit that records run `rbd_top_repairs_eco` was checked the same way
+before it landed (see its run record).
 
 ## Hand-off and release
 
-**Release 1.0 is not marked.** The slice of the repaired RTL is signed off,
-but the top of that RTL fails its sign-off (slack, clocks, electrical; see
-Status and [signoff/pending](signoff/pending)), so it has no hand-off views.
-What stands today:
+**Release 1.0 is not marked.** Both levels of the repaired RTL pass
+`signoff run --record`; the release runs (`--release`) of the top have not
+been made, and flat timing and the layout check stay open
+([signoff/pending](signoff/pending)). What stands today:
 
 - Slice, run `rbd_slice_repairs`: `signoff run signoff/rbd_slice.toml
   --record` **SIGNOFF PASS**, 28 checks (clean clone of commit 182e02c with
@@ -181,12 +184,16 @@ What stands today:
   pass: scan shift through its 9 chains, four-state reset, scan isolation,
   the ring-driven BIST of its four macros (clean and with a fault in each,
   `BIST_CYCLES` 1,284) and the bank capture.
-- Top of the repaired RTL, run `rbd_top_repairs`: routed to GDS with no
-  router violation, `signoff run --record` **SIGNOFF FAIL** (25 checks pass;
-  slack, clocks, electrical and crossings fail, crossings since mended in
-  the configuration). Scan shift, four-state reset, scan isolation and the
-  ring-driven BIST on gates pass on its netlist; flat timing and the layout
-  check fail. No hand-off views were written from it.
+- Top of the repaired RTL, ECO round `rep2` of run `rbd_top_repairs_eco`
+  on the base layout of run `rbd_top_repairs`: `signoff run --record`
+  **SIGNOFF PASS**, 29 checks (clean clone of commit 751090a with the build
+  folder linked in, about 83 minutes). Scan shift, four-state reset, scan
+  isolation and the ring-driven BIST on gates pass on its netlist; flat
+  timing (two scan outputs at SS) and the layout check fail. `make handoff`
+  wrote the views of both levels from these layouts at commit ce25d56, and
+  every view check passes but the top's Liberty at FF (`scan_out[40]`'s late
+  output 5.5 ps under flat timing against 5 ps;
+  [doc/integration.rst](doc/integration.rst), Views).
 - Top of the RTL before the repairs, run `rbd_top_eco12`: `--record` and
   `--release` SIGNOFF PASS (29 and 30 checks, clean clone of commit
   7ea003b), hand-off views checked at that commit
