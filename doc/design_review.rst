@@ -318,7 +318,7 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        commit 6cb74d0, and the top of the repaired RTL is built anew. On
        it, round ``rep1`` (2,621 hold buffers, 8 clock pin buffers, 406
        resized cells) kept 1,879 clock nets' wires, moved 396 new cells
-       clear of them and routed every signal net: 0 violations after 27
+       clear of them and routed every signal net: 0 violations after 28
        passes in 82.5 minutes, and signoff's lvs, drc and routing pass on
        its swapped successor, round ``rep2``.
      - run ``rbd_slice_bank_clocks``; run ``rbd_top_eco_route`` (three

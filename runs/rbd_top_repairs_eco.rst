@@ -27,10 +27,12 @@ setup and hold in ps::
     func FF   setup 127.0                   hold -19.2 (865)
     shift FF  setup 306.9                   hold -19.2
 
-The FF hold misses were crossbar input 4's skid entries, the spill queue's
-``wdata`` and 427 slice cluster inputs (``u_sliceN/clu_ray_data[*]`` and
-``clu_pkt_credit``, down to -12.1 ps): paths from a cluster input port
-through its port buffer into the slice's Liberty view.
+The route gate's func FF session listed 857 endpoints under 0 ps (signoff
+counted 865): 427 slice cluster inputs (``clu_ray_data`` of slices 0, 1 and
+3, down to -12.1 ps; paths from a cluster input port through its port
+buffer into the slice's Liberty view), 172 of the spill queue's ``wdata``,
+158 crossbar skid entries (input 4's entry 2 the worst, -19.2 ps), 51
+crossbar lane registers, 31 re-entry key entries and 18 others.
 
 Round rep1: the ECO stage
 -------------------------
@@ -47,8 +49,9 @@ extraction on untouched nets, placement estimates on new ones):
     clock ECO            17 clock buffers to the super-low threshold voltage
                          (clkbuf_1_0_0 above 7,246 registers 23.7 ps after
                          its parent, seven gated-branch delay buffers, nine
-                         leaf buffers: crossbar lane gates, re-entry key
-                         entry 1, crossbar input 4's skid entries 0 and 2)
+                         buffers below clock gates: crossbar lane gates 0,
+                         1 and 3, re-entry key entry 1, crossbar input 4's
+                         skid entries 0 and 2)
                          -> setup -80.3 ps, hold -15.0 ps
     slew repair          38 slew violations, 8 cells resized, 23 buffers
     clock pin split      8 register clock pins over 55 ps at SS given a
@@ -69,8 +72,9 @@ Two changes to ``hold_delay.tcl`` came out of this stage's first runs:
 
 - The port buffers' nets are dont_touch (``port_buffers.tcl``), so the
   resizer refused every buffer in front of a slice cluster input (RSZ-3017,
-  767 endpoints, first on ``u_slice0/clu_pkt_credit``); the first run stopped
-  on it. The stage now lifts the mark for the insertion and puts it back on
+  first on ``u_slice0/clu_pkt_credit``): the first run stopped on the error,
+  and a second, which caught it, refused 767 endpoints and was stopped
+  before its route. The stage now lifts the mark for the insertion and puts it back on
   the port buffer's net, and counts any load that the resizer still refuses.
 - ``rbd_hold_lists_shift`` (used with the clock ECO) returned three of the
   four lists and dropped the listed hold paths.
@@ -94,7 +98,7 @@ Round rep1: the route
 2,750 cells new, resized or moved, 4,770 nets changed; the wires of 114,693
 signal nets removed for a whole route; 1,879 clock nets kept and typed FIXED
 (306 clock nets not kept, as their wires ran over a new or moved cell). The
-detailed route at 14 threads ended with 0 violations after 27 iterations
+detailed route at 14 threads ended with 0 violations after 28 passes
 (44,484 after the first pass, 7,415 after the second) in 82.5 minutes, peak
 38.8 GB: 1,343,609 um of wire and 1,257,006 vias. The kept nets were typed
 ROUTED again; the flow's final report and GDS followed.
@@ -236,4 +240,6 @@ On round ``rep2``'s final netlist and SPEF with the ECO slice of run
   523.6 ps); ``make handoff-selftest`` passes.
 
 Continuous integration: a clean clone of commit 751090a passed ``bash
-.ci/run`` with HOME unset in about 21 minutes beside round ``rep2``.
+.ci/run`` with HOME unset in about 21 minutes beside round ``rep2``, and one
+of commit e6dd82e (this run's sign-off result, records and documents) in
+about 17 minutes; the commits after it change this record only.

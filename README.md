@@ -165,9 +165,9 @@ rest in reports and views) and its sign-off 1,107 s (run
 `rbd_slice_repairs`), and the top's stages are in its run record.
 
 A clean clone of commit 751090a passed `bash .ci/run` with HOME unset (all
-five sequences) in about 21 minutes beside the top's last ECO round; the
-commit that records run `rbd_top_repairs_eco` was checked the same way
-before it landed (see its run record).
+five sequences) in about 21 minutes beside the top's last ECO round, and
+one of commit e6dd82e, which records the top's sign-off, in about 17
+minutes.
 
 ## Hand-off and release
 
