@@ -758,13 +758,15 @@ Not done
 ========
 
 - The top's Liberty misses its check on ``scan_out[40]``: at TT and FF on
-  the views of commit ec74e4e (5.7 and 6.0 ps), and at SS, TT and FF on
-  the delivered round 4's views (5.5, 6.1 and 6.3 ps); its FF clock tree
-  figures are not understood.
+  the views of commit ec74e4e (5.7 and 6.0 ps), at SS, TT and FF on
+  round 4's views (5.5, 6.1 and 6.3 ps), and at FF on the views of the
+  repaired RTL's round ``rep2`` (5.5 ps); its FF clock tree figures are not
+  understood.
 - ``make handoff`` decides what to rebuild by file dates, so a flow script
   edited after the ECO rounds were built makes it build them again.
-- The delivered top is not signed off (see the README), so its views stand
-  for a layout with open timing rows.
+- The delivered top (round ``rep2``) passes ``signoff run --record``, but
+  its release run has not been made, and flat timing (two scan outputs at
+  SS) and the layout check stay open (see the README).
 - The Liberty views hold no derate and no earliest clock-to-output (see
   Liberty).
 - The Liberty checks cover ten ports a level.
