@@ -16,7 +16,7 @@ The block is built in ASAP7 at 1.1 GHz as two levels: the hardened slice
 `rbd_top`, which holds the spine logic and the four slices on a
 376.704 x 388.80 um die.
 
-![Top routed, drawn from run rbd_top_eco9's layout of the RTL before the repairs (round 12, run rbd_top_eco12, has the same wires and cell places): the four slices west and east with their banks, the spine between them, the keep-out on the spine axis](runs/rbd_top_routed.png)
+![Top routed, drawn from ECO round rep2 of run rbd_top_repairs_eco, the top of the repaired RTL: the four slices west and east with their banks, the spine between them, the keep-out on the spine axis](runs/rbd_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the design review table is
@@ -107,7 +107,7 @@ where a row says otherwise.
 | Slice DRC, LVS, equivalence, crossings, gate runs | pass | pass | same run |
 | Slice IR drop | at most 0.8% | 0.31% (VSS), 0.29% (VDD) | same run |
 | Slice power, workload at TT | no bound | 43.8 mW | same run |
-| Slice area | 54% at RTL freeze | die area 21,678 um2 at 114.048 x 190.08 um (goal at most 21,700); the share of cells and banks (53.2% at run `rbd_slice_bank_clocks`) is measured by `make layout-check`, which needs the top, and was not run | same run |
+| Slice area | 54% at RTL freeze | die area 21,678 um2 at 114.048 x 190.08 um (goal at most 21,700); the share of cells and banks is 53.58% against 54% (`make layout-check` on the delivered layouts, round `rep2` with the slice of run `rbd_slice_repairs`) | same run |
 | Slice cells at synthesis | at most 72,000 (1.5 x 48,000) | 32,076 | same run (`signoff` size) |
 | Slice own checks | scan shift, four-state reset, scan isolation, ring BIST on gates, bank capture | pass: 9 chains of 736 to 737 shifted (6,632 flops), no unknown control output after a 40 ns reset, scan isolation, the ring BIST of its 4 macros clean and with a fault in each (`BIST_CYCLES` 1,284) and the bank capture | the slice's final netlist of run `rbd_slice_repairs` |
 | Top own checks | scan shift, four-state reset, scan isolation, ring BIST on gates | pass: 59 chains of 722 to 737 shifted over both levels (43,151 flops), no unknown control output after a 40 ns reset, scan isolation, the ring BIST of all 16 macros clean and with a fault in each (`BIST_CYCLES` 1,284) | the top's final netlist of round `rep2` with the slice's of run `rbd_slice_repairs` |
@@ -120,7 +120,7 @@ where a row says otherwise.
 | Top IR drop; both levels added | at most 2.2%; at most 3% | 1.56% (10.9 mV, VDD); both levels 1.869% (`make ir-sum` with run `rbd_slice_repairs`) | same run |
 | Top power, workload at TT | no bound | 217.5 mW, 175.4 mW of it in the four slices | same run |
 | Flat timing across both levels, every mode, SS and FF | no violation, every register clocked and every endpoint constrained | **fails** in func and bist at SS on two scan outputs: `scan_out[34]` -41.7 ps (from slice 3's chain end behind its bank read clock gate) and `scan_out[16]` -0.4 ps; all 43,172 registers clocked and no endpoint unconstrained in all six sessions, FF hold +2.3 ps, shift SS and FF pass. `make flat-timing-selftest` fails as it must ([signoff/pending](signoff/pending)) | `make flat-timing` on round `rep2` |
-| Layout check (own): outline, utilization, channels, SLVT share, macro path slack, chains, port register skew across levels | each within its bound | **10 faults**: the slice's path into bank macro 0 at 37.4 ps of setup slack against 45 ps (func and bist); cross-level port register skew on the crossbar links up to -189.5 ps at SS and -131.8 ps at FF against 91 ps (seven of eight against a spine clock gate's clock pin); utilization 53.58% against 54% | `make layout-check` on round `rep2` |
+| Layout check (own): outline, utilization, channels, SLVT share, macro path slack, chains, port register skew across levels | each within its bound | **10 faults**: the slice's path into bank macro 0 at 37.4 ps of setup slack against 45 ps (func and bist); cross-level port register skew on the crossbar links up to -189.5 ps at SS and -131.8 ps at FF against 91 ps (seven of eight against a spine clock gate's clock pin); outline, utilization, channels, SLVT share and chains pass | `make layout-check` on round `rep2` |
 | Scan chains | at most 800 flops, within 10% | 9 slice chains of 736 to 737 (run `rbd_slice_repairs`); 59 chains of 722 to 737 over both levels, 43,151 flops, all shifted through by `make scan-shift` (round `rep2`) | scan chain reports and `make scan-shift` |
 | Top (spine) cells | at most 164,000 (twice the 82,000 that the first synthesis of the frozen RTL gave; the plan's 32,000 became about 82,000 with the 256-bit pipeline and crossbar queues, bin-table lookups and snapshot copies) | 82,251 at synthesis of the repaired RTL (signoff size check), 117,101 placed in round `rep2` with the hold delay buffers | run `rbd_top_repairs_eco` |
 
