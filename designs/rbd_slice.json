@@ -79,7 +79,8 @@
       "+test=spill_after_error",
       "+test=arrival_share",
       "+test=spill_reset",
-      "+test=bist_restart"
+      "+test=bist_restart",
+      "+test=bank_share"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1616,6 +1616,176 @@ module rbd_tb;
     end
   endtask
 
+  // BANK SHARING
+  // Slice 1 gets all its rays from cluster 0 and keeps its beat credits at 0 between the steps, so
+  // the writer fills slots in order and the dispatcher reads them in order.
+  localparam int SHARE_SLICE = 1;
+  localparam int SHARE_STREAM = 12;   // rays written back to back around the credit's arrival
+
+  task automatic send_to_bin(input int bin, input int count, ref bit [31:0] ids[$]);
+    logic [255:0] ray;
+    for (int r = 0; r < count; r++) begin
+      if (!ray_for_bin(bin, ray))
+        $fatal(1, "bench has no key for bin %s", u_scoreboard.bin_name(bin));
+      ids.push_back(ray[255:224]);
+      push_ray(0, ray);
+    end
+  endtask
+
+  function automatic bit is_written(bit [31:0] id);
+    return u_scoreboard.in_flight.exists(id) && u_scoreboard.in_flight[id].t_write != 0.0;
+  endfunction
+
+  task automatic wait_written(input bit [31:0] ids[$], input string what);
+    int waited = 0;
+    foreach (ids[i])
+      while (!is_written(ids[i])) begin
+        @(posedge core_clk);
+        if (++waited == 400) begin
+          fail($sformatf("bank sharing: %s not written after 400 cycles", what));
+          return;
+        end
+      end
+  endtask
+
+  task automatic wait_beats(input int count, input string what);
+    int waited = 0;
+    while (cluster_beats(SHARE_SLICE) < count) begin
+      @(posedge core_clk);
+      if (++waited == 400) begin
+        fail($sformatf("bank sharing: %s did not arrive after 400 cycles", what));
+        return;
+      end
+    end
+  endtask
+
+  // Leaves the packet of a full bin with its last slot unread and no beat credit.
+  task automatic hold_last_slot(input int bin);
+    bit [31:0] ids[$];
+    int beats_before = cluster_beats(SHARE_SLICE);
+    send_to_bin(bin, SLOTS, ids);
+    wait_written(ids, "the held packet");
+    core_cycles(8);
+    allow_beats(SHARE_SLICE, SLOTS - 1);
+    wait_beats(beats_before + SLOTS - 1, "seven beats of the held packet");
+    core_cycles(16);
+    if (cluster_beats(SHARE_SLICE) != beats_before + SLOTS - 1)
+      fail($sformatf("bank sharing: %0d beats left with %0d credits", cluster_beats(SHARE_SLICE) - beats_before, SLOTS - 1));
+  endtask
+
+  // Returns one beat credit once the first ray of the stream is written and counts the cycles from
+  // the credit on the pins to the last beat of the held packet.
+  task automatic release_last_slot(input bit [31:0] stream[$], output int delay);
+    longint credit_cycle = -1;
+    int waited = 0;
+    delay = -1;
+    while (!is_written(stream[0])) begin
+      @(posedge core_clk);
+      if (++waited == 400) begin
+        fail("bank sharing: the stream was not written after 400 cycles");
+        return;
+      end
+    end
+    allow_beats(SHARE_SLICE, 1);
+    for (int cycle = 0; cycle < 100 && delay < 0; cycle++) begin
+      @(posedge core_clk);
+      if (pkt_credit[SHARE_SLICE] && credit_cycle < 0)
+        credit_cycle = core_cycle;
+      if (pkt_valid[SHARE_SLICE] && pkt_last[SHARE_SLICE] && credit_cycle >= 0)
+        delay = int'(core_cycle - credit_cycle);
+    end
+    if (delay < 0)
+      fail("bank sharing: the last beat of the held packet did not leave after its credit");
+    core_cycles(4);
+  endtask
+
+  // The dispatcher is held with one unread slot, in the bank of slot 7. With the writer idle its credit
+  // gives the reference delay. Bins that hold their first (7 mod NB) slots have their lowest free slot
+  // in that bank and free slots elsewhere, so the writer must leave the bank to the dispatcher. Bins
+  // that hold seven slots have their one free slot there, so the writer must win and the dispatcher wait.
+  task automatic test_bank_share();
+    int held = make_bin(SHARE_SLICE, 0);
+    int lowest = (SLOTS - 1) % NBANK;
+    int free_elsewhere[$];
+    int last_free[$];
+    bit [31:0] ids[$];
+    bit [31:0] stream[$];
+    int idle_delay;
+    int delay;
+    realtime first_write;
+    realtime last_write;
+    int write_span;
+    if (BINS_PER_SLICE < 3 + 8 + SHARE_STREAM) begin
+      fail($sformatf("bank sharing needs %0d bins a slice", 3 + 8 + SHARE_STREAM));
+      return;
+    end
+    latency_probe();
+    set_age_limit(1);
+    apply_shadows();
+    wait_delivered(1000);
+    set_age_limit(0);
+    apply_shadows();
+
+    // Use up the beat credits
+    hold_credits(SHARE_SLICE, 1'b1);
+    for (int b = 1; b <= PKT_CREDITS / SLOTS; b++)
+      send_to_bin(make_bin(SHARE_SLICE, b), SLOTS, ids);
+    wait_beats(PKT_CREDITS, "the first packets");
+    core_cycles(16);
+
+    // Partly filled bins
+    ids.delete();
+    for (int b = 0; b < 8; b++) begin
+      free_elsewhere.push_back(make_bin(SHARE_SLICE, 3 + b));
+      send_to_bin(free_elsewhere[b], lowest, ids);
+    end
+    for (int b = 0; b < SHARE_STREAM; b++) begin
+      last_free.push_back(make_bin(SHARE_SLICE, 11 + b));
+      send_to_bin(last_free[b], SLOTS - 1, ids);
+    end
+    wait_written(ids, "the partly filled bins");
+
+    // Reference with the writer idle
+    hold_last_slot(held);
+    release_last_slot('{ids[ids.size() - 1]}, idle_delay);
+    $display("[%0t] bank sharing: last beat %0d cycles after its credit with the writer idle", $realtime, idle_delay);
+
+    // The writer has a free slot outside the dispatcher's bank
+    hold_last_slot(held);
+    stream.delete();
+    for (int pass = 0; pass < 2; pass++)
+      foreach (free_elsewhere[b])
+        send_to_bin(free_elsewhere[b], 1, stream);
+    release_last_slot(stream, delay);
+    if (delay != idle_delay)
+      fail($sformatf("bank sharing: last beat %0d cycles after its credit while the writer had slots in other banks, %0d with the writer idle",
+                     delay, idle_delay));
+
+    // The writer's only free slot is in the dispatcher's bank
+    hold_last_slot(held);
+    stream.delete();
+    foreach (last_free[b])
+      send_to_bin(last_free[b], 1, stream);
+    release_last_slot(stream, delay);
+    wait_written(stream, "the rays into the last free slots");
+    first_write = u_scoreboard.in_flight[stream[0]].t_write;
+    last_write = first_write;
+    foreach (stream[i]) begin
+      if (u_scoreboard.in_flight[stream[i]].t_write < first_write)
+        first_write = u_scoreboard.in_flight[stream[i]].t_write;
+      if (u_scoreboard.in_flight[stream[i]].t_write > last_write)
+        last_write = u_scoreboard.in_flight[stream[i]].t_write;
+    end
+    write_span = int'((last_write - first_write) / core_period_ps) + 1;
+    if (write_span != SHARE_STREAM)
+      fail($sformatf("bank sharing: %0d rays into last free slots took %0d cycles to write, the writer stalled",
+                     SHARE_STREAM, write_span));
+    if (delay <= idle_delay)
+      fail($sformatf("bank sharing: last beat %0d cycles after its credit while the writer held its bank, %0d with the writer idle",
+                     delay, idle_delay));
+    $display("[%0t] bank sharing: last beat %0d cycles after its credit with the writer in its bank", $realtime, delay);
+  endtask
+
   // RING REGISTERS
   task automatic check_reset_values();
     logic [31:0] words[$];
@@ -2554,6 +2724,7 @@ module rbd_tb;
       "arrival_share":     test_arrival_share();
       "spill_reset":       test_spill_reset();
       "bist_restart":      test_bist_restart();
+      "bank_share":        test_bank_share();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
