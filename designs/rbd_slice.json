@@ -79,8 +79,7 @@
       "+test=spill_after_error",
       "+test=arrival_share",
       "+test=spill_reset",
-      "+test=bist_restart",
-      "+test=bank_share"
+      "+test=bist_restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -90,9 +90,10 @@ of the first plan, and S1 to S3 from a second review of the revised plan.
        free slot in about a quarter of bins, which gives 3.88 rays a cycle,
        and 3.56 with bins visited in a period of four.
      - high
-     - Writer and dispatcher choose banks each cycle, and the dispatcher
-       avoids the writer's only bank when it can.
-     - ``test=workload``
+     - Writer and dispatcher choose banks each cycle. The writer avoids
+       the dispatcher's only bank when its bin has a free slot elsewhere,
+       and the dispatcher reads outside the writer's bank.
+     - ``test=workload``, ``test=hot_bin``
    * - R10
      - One power source a bump on a 40 um checkerboard holds the top's share
        only well below the expected power density.

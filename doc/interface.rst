@@ -1052,7 +1052,14 @@ Testbench runs
        arrive only in the new bin.
    * - ``test=hot_bin``
      - All clusters aim at one nearly full bin whose cluster withholds beat
-       credits.
+       credits. Then slice 1's dispatcher is held on the last slot of a
+       packet (bank 3) without a beat credit, and one credit is returned
+       while the writer streams rays into other bins of the slice. The last
+       beat's delay after the credit is first measured with the writer idle.
+       When every bin written has its lowest free slot in bank 3 and free
+       slots in other banks, the delay must be the same. When every bin's
+       one free slot is in bank 3, the 12 rays must be written in 12
+       consecutive cycles and the delay must be longer.
    * - ``test=ring``
      - Every register, broadcast, unmapped addresses, read-write registers
        held across other writes, arrival counts of four hashes with one

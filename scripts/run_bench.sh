@@ -16,7 +16,7 @@ runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=random" "+test=spill_errors" "+test=swap" "+test=hot_bin"
         "+test=ring" "+test=bist" "+test=resets" "+test=spill_after_error" "+test=arrival_share"
-        "+test=spill_reset" "+test=bist_restart" "+test=bank_share")
+        "+test=spill_reset" "+test=bist_restart")
 fi
 
 command -v verilator >/dev/null || { echo "run_bench: verilator not found" >&2; exit 2; }

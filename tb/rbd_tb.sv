@@ -1614,6 +1614,7 @@ module rbd_tb;
       wait_budget();
       wait_delivered(2000);
     end
+    bank_share();
   endtask
 
   // BANK SHARING
@@ -1703,7 +1704,7 @@ module rbd_tb;
   // gives the reference delay. Bins that hold their first (7 mod NB) slots have their lowest free slot
   // in that bank and free slots elsewhere, so the writer must leave the bank to the dispatcher. Bins
   // that hold seven slots have their one free slot there, so the writer must win and the dispatcher wait.
-  task automatic test_bank_share();
+  task automatic bank_share();
     int held = make_bin(SHARE_SLICE, 0);
     int lowest = (SLOTS - 1) % NBANK;
     int free_elsewhere[$];
@@ -1719,7 +1720,6 @@ module rbd_tb;
       fail($sformatf("bank sharing needs %0d bins a slice", 3 + 8 + SHARE_STREAM));
       return;
     end
-    latency_probe();
     set_age_limit(1);
     apply_shadows();
     wait_delivered(1000);
@@ -2724,7 +2724,6 @@ module rbd_tb;
       "arrival_share":     test_arrival_share();
       "spill_reset":       test_spill_reset();
       "bist_restart":      test_bist_restart();
-      "bank_share":        test_bank_share();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
