@@ -372,7 +372,9 @@ Status of the covering runs
 - Every bench run named above passes on the RTL of commit 6cb74d0, through
   ``signoff run`` at both levels (the slice's whole run ``rbd_slice_repairs``
   ends SIGNOFF PASS, and the top's bench runs in CI). The throughput case of
-  R9 gives 3.953 rays a cycle (``test=workload``).
+  R9 gives 3.953 rays a cycle (``test=workload``). The bank sharing checks
+  of R9 in ``test=hot_bin`` came later and pass on that RTL in CI (clean
+  clone of commit 874a54f). They have not run on either level's netlists.
 - ``make model`` passes both Murphi models at commit 0bed9b2, and the
   pipeline model with the earlier swap rule shows the S1 deadlock. The
   credit assertion of R2 is in ``rbd_bin_table`` and held in every bench

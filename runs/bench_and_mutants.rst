@@ -569,3 +569,83 @@ The survivor ``rbd_slice_regs.sv:272`` is now reported at line 275, since
 the BIST start write moved it down by three lines. The analysis above still
 reads the survivors against eight runs; the four new runs were not compared
 port by port for them.
+
+The writer's bank choice
+------------------------
+
+A copy of the RTL with the writer's single-bank condition inverted in
+``rbd_bin_store`` (``writer_choice[bank] != '0`` made ``== '0``) passed all
+twelve bench runs at commit 2d9dc6a. On that copy the writer takes the
+dispatcher's only bank whenever its bin also has a free slot elsewhere, and
+stalls when its one free slot is in that bank. ``test=workload`` printed
+3.852 rays a cycle on the copy against 3.953 on the RTL, but the bench
+prints the rate only as a figure, and signoff compares it with the 3.9 goal
+in the run without mutants.
+
+``test=hot_bin`` now checks the rule after its hot bin rounds. Slice 1's
+cluster withholds beat credits until the slice's dispatcher holds a packet
+with only its last slot (bank 3) unread, and then returns one credit while
+cluster 0 streams rays into other bins of slice 1. The delay from that
+credit on the cluster pins to the packet's last beat is measured first with
+the writer idle. The bench ran ``scripts/run_bench.sh +test=hot_bin`` on
+the RTL and with ``RTL_DIR`` on the copy (Verilator, default build), and
+the copy again with ``+keep_going`` to see every check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bound
+     - RTL
+     - Copy
+   * - Last beat after the credit, writer idle
+     - reference
+     - 6 cycles
+     - 6 cycles
+   * - Same, writer streaming into bins with their lowest free slot in
+       bank 3 and free slots in other banks
+     - equal to the reference
+     - 6 cycles
+     - 8 cycles, fails
+   * - 12 rays into bins whose one free slot is in bank 3, SRAM write log
+     - 12 consecutive cycles
+     - 12 cycles
+     - 13 cycles, fails
+   * - Last beat after the credit while those rays are written
+     - longer than the reference
+     - 12 cycles
+     - 6 cycles, fails
+
+The checks first ran as a thirteenth run, ``test=bank_share``, which
+signoff's design check refused (at most twelve runs), so they were moved
+into ``test=hot_bin``. On the RTL the run also passes with ``+seed=2``,
+``+seed=3`` and Verilator's random register starts. The gate-level runs of
+the sign-off runs ``rbd_slice_repairs`` and ``rbd_top_repairs_eco`` were
+made before this change, and the new checks have not run on either level's
+netlists.
+
+The CI run of commit 874a54f (clean clone, ``signoff run --only
+lock,design,bench,mutants,coverage`` at both levels) passed with the
+checks in ``test=hot_bin``. The draw and its survivors are unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines, branches
+     - All mutants
+     - Control
+   * - ``rbd_top``
+     - 16 of 16 items, 144 s
+     - 100% (1,309), 99.31% (576 of 580)
+     - 27 of 30
+     - 18 of 20
+   * - ``rbd_slice``
+     - 16 of 16 items, 356 s
+     - 100% (531), 99.62% (261 of 262)
+     - 30 of 30, one more proved equivalent
+     - 19 of 20
+
+signoff notes that the twelve runs take 53 s (top) and 61 s (slice)
+together, against its advice of 40 s for gate-level runs and mutants.

@@ -36,6 +36,11 @@ fails on the RTL before it:
 | `spill_awvalid`, `spill_wvalid` and `spill_arvalid` are gated by `core_rst_n` itself and are 0 from its assertion | `test=spill_reset` |
 | A `BIST_START` while BIST runs is ignored in both domains | `test=bist_restart` |
 
+The bench's checks of the writer's bank choice in `test=hot_bin` (see
+[runs/bench_and_mutants.rst](runs/bench_and_mutants.rst), section The
+writer's bank choice) came after both levels' sign-off runs named below.
+They pass on the RTL in CI and have not run on either level's netlists.
+
 **Slice: signed off on the repaired RTL** (run `rbd_slice_repairs`,
 [runs/rbd_slice_repairs.rst](runs/rbd_slice_repairs.rst)): built from an
 empty build folder, `signoff run --record` SIGNOFF PASS with 28 checks and
