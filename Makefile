@@ -16,7 +16,7 @@ CI_FUNCTION = model-test cases-check restage-selftest signoff-ci-slice params
 CI_TOP = signoff-ci-top
 CI_SLICE = ci-slice-place
 CI_EARLY_TOP = early-top
-CI_SLICE_CHECKS = early-slice check-floorplan check-floorplan-selftest
+CI_SLICE_CHECKS = early-slice check-floorplan check-floorplan-selftest view-check-placed view-check-selftest
 
 test:
 	scripts/run_groups.sh "NUM_CORES=4 SIGNOFF_JOBS=4 $(CI_FUNCTION)" "SIGNOFF_JOBS=7 $(CI_TOP)" \
@@ -64,11 +64,11 @@ RBD_FINAL_TOP = $(RBD_BUILD)/rbd_top/results/asap7/rbd_top/rep2
 RBD_OWN = $(RBD_BUILD)/checks-own
 
 .PHONY: signoff layouts signoff-runs own-checks flat-timing flat-timing-selftest layout-check ir-sum scan-shift reset-x
-.PHONY: scan-isolation scan-isolation-selftest
+.PHONY: scan-isolation scan-isolation-selftest view-check view-check-placed view-check-selftest
 
 signoff:
 	scripts/run_steps.sh layouts signoff-runs flat-timing flat-timing-selftest layout-check ir-sum \
-	  scan-shift reset-x scan-isolation
+	  scan-shift reset-x scan-isolation view-check
 
 layouts:
 	$(MAKE) -f flow/flow.mk slice-final
@@ -81,7 +81,7 @@ signoff-runs:
 	signoff run signoff/rbd_slice.toml -D build=$(RBD_BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/rbd_slice
 	signoff run signoff/rbd_top.toml -D build=$(RBD_BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/rbd_top
 
-own-checks: flat-timing flat-timing-selftest layout-check ir-sum scan-shift reset-x scan-isolation
+own-checks: flat-timing flat-timing-selftest layout-check ir-sum scan-shift reset-x scan-isolation view-check
 
 flat-timing:
 	mkdir -p $(RBD_OWN)/flat
@@ -122,6 +122,29 @@ scan-isolation-selftest:
 	! python3 scripts/check_scan_isolation.py $(RBD_OWN)/scan_isolation/bad_d.v --top rbd_slice
 	sed '0,/\.SE(\([^)]*\))/s//.SE(scan_in[1])/' $(RBD_FINAL_SLICE)/6_final.v > $(RBD_OWN)/scan_isolation/bad_se.v
 	! python3 scripts/check_scan_isolation.py $(RBD_OWN)/scan_isolation/bad_se.v --top rbd_slice
+
+# SLICE VIEW CHECK
+# The slice's timing view against the slice itself with a load on every output
+# (scripts/view_check.tcl): the delivered slice at SS and FF with its extraction, and in CI the
+# placed slice with the placement estimate. The self test moves scan_out[7]'s driver 110 um
+# from its pin on the placed slice, and the check must fail on that output.
+define RBD_VIEW_CHECK
+mkdir -p $(2) && { RBD_ODB=$(1) $(3) RBD_SDC=$(RBD_ROOT)/flow/rbd_slice/rbd_slice.sdc RBD_CORNER=$(4) RBD_OUT=$(2) \
+	  openroad -exit -no_init -threads $(NUM_CORES) $(RBD_ROOT)/scripts/view_check.tcl > $(2)/check_$(4).log 2>&1; \
+	  status=$$?; grep '^PASS\|^FAIL\|^view' $(2)/check_$(4).log; exit $$status; }
+endef
+
+view-check:
+	$(call RBD_VIEW_CHECK,$(RBD_FINAL_SLICE)/6_final.odb,$(RBD_OWN)/view,RBD_SPEF=$(RBD_FINAL_SLICE)/6_final.spef,slow)
+	$(call RBD_VIEW_CHECK,$(RBD_FINAL_SLICE)/6_final.odb,$(RBD_OWN)/view,RBD_SPEF=$(RBD_FINAL_SLICE)/6_final.spef,fast)
+
+view-check-placed: $(RBD_SLICE_PLACED)
+	$(call RBD_VIEW_CHECK,$(RBD_SLICE_PLACED),$(RBD_CHECKS)/view,,slow)
+
+view-check-selftest: $(RBD_SLICE_PLACED)
+	! ( $(call RBD_VIEW_CHECK,$(RBD_SLICE_PLACED),$(RBD_CHECKS)/view_selftest,RBD_VIEW_MOVE='scan_out[7] 110',slow) )
+	grep -q '^FAIL scan_out\[7\]: the view' $(RBD_CHECKS)/view_selftest/view_slow.log
+	@echo 'VIEW CHECK SELF-TEST PASSED: the check failed on the moved driver'
 
 reset-x:
 	scripts/reset_x.sh rbd_slice $(RBD_FINAL_SLICE)/6_final.v

@@ -34,3 +34,8 @@ export RBD_SCAN_FIRST = 0
 # PINS
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
+
+# PORTS
+# Each output pin's driver stands beside its pin, so that the top's view holds the whole wire
+# (see place_post.tcl).
+export POST_DETAIL_PLACE_TCL = $(RBD_FLOW)/rbd_slice/place_post.tcl

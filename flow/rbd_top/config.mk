@@ -46,6 +46,11 @@ export POST_CTS_TCL = $(RBD_FLOW)/rbd_top/cts_post.tcl
 # (run rbd_slice_repairs).
 export RBD_SLICE_INSERTION_PS = 275
 export RBD_BALANCE_TOLERANCE_PS = 10
+# The crossbar's lane and skid entry gates, split into groups of at most 24 registers under
+# gates of their own (see cts_pre.tcl).
+export RBD_GATE_SPLIT = u_spine.u_xbar.*
+export RBD_GATE_MASTER = ICGx8DC_ASAP7_75t_L
+export RBD_GATE_GROUP = 24
 
 # PORTS
 export PRE_GLOBAL_PLACE_TCL = $(RBD_FLOW)/rbd_top/port_buffers.tcl

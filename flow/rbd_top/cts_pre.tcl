@@ -65,6 +65,105 @@ foreach side {west east} x_side [list [expr {$spine_left + 10.0}] [expr {$spine_
   }
 }
 
+# CROSSBAR CLOCK GATE SPLIT
+# The crossbar's lane and skid entry gates take their enables from the slices' crossbar pins,
+# so each gate's clock pin is the register at the spine end of a link and is held to the
+# link's skew bound against the slice register that launches the enable. A gate is hung where
+# its registers, behind the gate and its own tree, arrive with the free registers, so its clock
+# pin runs ahead of them by that depth: with one gate over some 260 registers the depth was
+# 130 to 190 ps against the 91 ps bound (layout check, runs rbd_top_eco12 and
+# rbd_top_repairs_eco). Each such gate's registers are split by position into groups of at
+# most RBD_GATE_GROUP, each group under a gate of its own (RBD_GATE_MASTER, the same enable
+# and scan enable) at the group's centre with no tree below it, so that the clock pin stands
+# one gate delay ahead of its registers.
+proc rbd_split_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$x_spread >= $y_spread ? 0 : 1}] $loads]
+  # Halves of whole groups, so that no group ends far below the size.
+  set groups [expr {([llength $loads] + $size - 1) / $size}]
+  set half [expr {(($groups + 1) / 2) * [llength $loads] / $groups}]
+  return [concat [rbd_split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [rbd_split_groups [lrange $sorted $half end] $size]]
+}
+
+set ::rbd_split_nets {}
+if {[info exists ::env(RBD_GATE_SPLIT)] && $::env(RBD_GATE_SPLIT) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(RBD_GATE_MASTER)]
+  if {$gate_master eq "NULL"} {
+    utl::error FLW 980 "no master $::env(RBD_GATE_MASTER) for the crossbar clock gates"
+  }
+  set group_size $::env(RBD_GATE_GROUP)
+  set split_gates 0
+  set split_copies 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set matched 0
+    foreach pattern $::env(RBD_GATE_SPLIT) {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
+    if {[[$inst findITerm CLK] getNet] ne $root_net} {
+      utl::error FLW 981 "clock gate $name is not on core_clk"
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    $inst swapMaster $gate_master
+    set groups [rbd_split_groups $loads $group_size]
+    set enable [[$inst findITerm ENA] getNet]
+    set scan_enable [[$inst findITerm SE] getNet]
+    set index 0
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach load $group {
+        incr x [lindex $load 0]
+        incr y [lindex $load 1]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if {$index == 0} {
+        # The gate itself keeps the first group.
+        set gate $inst
+        set net $gated
+      } else {
+        set gate [odb::dbInst_create $block $gate_master ${name}_split_$index]
+        set net [odb::dbNet_create $block ${name}_split_${index}_gclk]
+        $net setSigType CLOCK
+        [$gate findITerm CLK] connect $root_net
+        [$gate findITerm ENA] connect $enable
+        [$gate findITerm SE] connect $scan_enable
+        [$gate findITerm GCLK] connect $net
+        foreach load $group {
+          set iterm [lindex $load 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr split_copies
+      }
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      lappend ::rbd_split_nets [$net getName]
+      incr index
+    }
+    incr split_gates
+  }
+  utl::info FLW 982 "$split_gates crossbar clock gates on $::env(RBD_GATE_MASTER), $split_copies copies added, [llength $::rbd_split_nets] groups of at most $group_size registers"
+}
+
 # SPINE ROOT
 # Every remaining register of core_clk moves to the spine root. The clock gates come off the
 # clock until the tree is built: the builder would put them on a tree of their own and balance
@@ -90,7 +189,10 @@ set moved 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
-  lappend gated_nets [$gated getName]
+  # A split crossbar gate drives its group without a tree of its own.
+  if {[lsearch -exact $::rbd_split_nets [$gated getName]] < 0} {
+    lappend gated_nets [$gated getName]
+  }
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -110,7 +212,7 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-utl::info FLW 961 "[llength $gated_nets] clock gates, $moved moved to the centre of their registers"
+utl::info FLW 961 "[llength $gated_nets] clock gates with a tree of their own, $moved gates moved to the centre of their registers"
 
 # TREE BUILDER NETS
 # The builder works on the spine root, the gated nets and the ring clock, and leaves the trunk

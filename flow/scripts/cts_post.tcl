@@ -22,8 +22,20 @@ foreach entry $::sram_clock_pins {
   if {$leaf ne [$pin getNet]} {
     puts "bank clock: $bank.u_read_gate.u_icg moves from [$leaf getName] to [[$pin getNet] getName]"
     $read_clock connect [$pin getNet]
-    if {[llength [$leaf getITerms]] < 2} {
-      error "net [$leaf getName] is left without a load"
+    # A delay buffer of the builder's that was left without a load goes, and so does each
+    # buffer before it that drove nothing else (run rbd_slice_port_drivers: delaynet_0_core_clk
+    # had carried the read gates of banks 2 and 3 alone).
+    while {[llength [$leaf getITerms]] < 2 && [llength [$leaf getBTerms]] == 0} {
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "net [$leaf getName] is left without a load, and its driver is not a buffer"
+      }
+      set buffer [$driver getInst]
+      set input [[$buffer findITerm A] getNet]
+      puts "bank clock: [$buffer getName] is left without a load and is removed with [$leaf getName]"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf
+      set leaf $input
     }
   }
 }
