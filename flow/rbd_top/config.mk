@@ -46,11 +46,12 @@ export POST_CTS_TCL = $(RBD_FLOW)/rbd_top/cts_post.tcl
 # (run rbd_slice_repairs).
 export RBD_SLICE_INSERTION_PS = 275
 export RBD_BALANCE_TOLERANCE_PS = 10
-# The crossbar's lane and skid entry gates, split into groups of at most 24 registers under
-# gates of their own (see cts_pre.tcl).
+# The crossbar's lane and skid entry gates, split into groups of at most 20 registers under
+# gates of their own (see cts_pre.tcl). With groups of 24, a trial tree on a placed top read
+# gate depths of 34 to 59 ps and register clock slews up to 72 ps at SS on the estimate.
 export RBD_GATE_SPLIT = u_spine.u_xbar.*
 export RBD_GATE_MASTER = ICGx8DC_ASAP7_75t_L
-export RBD_GATE_GROUP = 24
+export RBD_GATE_GROUP = 20
 
 # PORTS
 export PRE_GLOBAL_PLACE_TCL = $(RBD_FLOW)/rbd_top/port_buffers.tcl
