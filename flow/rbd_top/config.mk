@@ -50,7 +50,7 @@ export RBD_BALANCE_TOLERANCE_PS = 10
 # gates of their own (see cts_pre.tcl). With groups of 24, a trial tree on a placed top read
 # gate depths of 34 to 59 ps and register clock slews up to 72 ps at SS on the estimate.
 export RBD_GATE_SPLIT = u_spine.u_xbar.*
-export RBD_GATE_MASTER = ICGx8DC_ASAP7_75t_L
+export RBD_GATE_MASTER = ICGx5_ASAP7_75t_L
 export RBD_GATE_GROUP = 20
 
 # PORTS

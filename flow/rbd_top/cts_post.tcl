@@ -14,6 +14,58 @@ foreach inst [$block getInsts] {
   utl::info FLW 962 "ring clock mux [$inst getName] takes [$spine_root getName] on A1"
 }
 
+# SPLIT CROSSBAR GATES
+# Each group of a split crossbar gate (cts_pre.tcl) was built into the register tree as free
+# registers. The gate takes the net above the leaf buffer that holds most of its group, and
+# the group's registers move behind it, so the gate's clock pin arrives one leaf buffer ahead
+# of the free registers and its registers one gate delay after it. Leaf buffers left without
+# a load go, with their nets.
+set split_leaves {}
+set split_taps 0
+foreach group $::rbd_gate_groups {
+  lassign $group gate gated pins
+  set counts {}
+  foreach pin $pins {
+    dict incr counts [[$pin getNet] getName]
+  }
+  set leaf_name ""
+  dict for {name count} $counts {
+    if {$leaf_name eq "" || $count > [dict get $counts $leaf_name]} {
+      set leaf_name $name
+    }
+  }
+  set leaf [$block findNet $leaf_name]
+  set tap $leaf
+  set driver [$leaf getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set tap [[[$driver getInst] findITerm A] getNet]
+    incr split_taps
+  }
+  [$gate findITerm CLK] connect $tap
+  foreach pin $pins {
+    dict set split_leaves [[$pin getNet] getName] 1
+    $pin disconnect
+    $pin connect $gated
+  }
+}
+set removed 0
+foreach name [dict keys $split_leaves] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+}
+if {[llength $::rbd_gate_groups]} {
+  utl::info FLW 983 "[llength $::rbd_gate_groups] split crossbar gates hung on the tree, $split_taps of them above their group's leaf buffer; $removed clock buffers left without a load removed"
+}
+
 # TIMING SETUP
 # Port delays count from the mean register arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
@@ -31,8 +83,10 @@ estimate_parasitics -placement
 # south edge). Each copy takes the clock, buffers of its own and a place on the register
 # tree like the other gates.
 set copy_nets {}
+set split_gates [lmap group $::rbd_gate_groups {lindex $group 0}]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[lsearch -exact $split_gates $inst] >= 0} continue
   set pin [$inst findITerm CLK]
   if {[$pin getNet] eq "NULL" && [lsearch -exact $::rbd_gate_clock_pins $pin] < 0} {
     lappend ::rbd_gate_clock_pins $pin

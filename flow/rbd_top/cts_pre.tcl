@@ -68,14 +68,18 @@ foreach side {west east} x_side [list [expr {$spine_left + 10.0}] [expr {$spine_
 # CROSSBAR CLOCK GATE SPLIT
 # The crossbar's lane and skid entry gates take their enables from the slices' crossbar pins,
 # so each gate's clock pin is the register at the spine end of a link and is held to the
-# link's skew bound against the slice register that launches the enable. A gate is hung where
-# its registers, behind the gate and its own tree, arrive with the free registers, so its clock
-# pin runs ahead of them by that depth: with one gate over some 260 registers the depth was
-# 130 to 190 ps against the 91 ps bound (layout check, runs rbd_top_eco12 and
-# rbd_top_repairs_eco). Each such gate's registers are split by position into groups of at
-# most RBD_GATE_GROUP, each group under a gate of its own (RBD_GATE_MASTER, the same enable
-# and scan enable) at the group's centre with no tree below it, so that the clock pin stands
-# one gate delay ahead of its registers.
+# link's skew bound against the slice register that launches the enable. A gate hung where
+# its registers, behind the gate and its own tree, arrive with the free registers has its
+# clock pin ahead of them by that depth: with one gate over some 260 registers it was 130 to
+# 190 ps against the 91 ps bound (layout check, runs rbd_top_eco12 and rbd_top_repairs_eco).
+# Each such gate's registers are split by position into groups of at most RBD_GATE_GROUP,
+# each group under a gate of its own (RBD_GATE_MASTER, the same enable and scan enable) at the
+# group's centre with no tree below it. A trial that hung the 252 gates on the register tree
+# like the other gates loaded its taps and left them 240 ps early to 60 ps late, so here the
+# groups' registers join the spine root as free registers, the tree builder places their
+# leaves, and cts_post.tcl puts each gate on the net above its group's leaf buffer and moves
+# the group's registers behind it: the gate's clock pin then sits one leaf level ahead of the
+# free registers and its registers one gate delay behind that level.
 proc rbd_split_groups {loads size} {
   if {[llength $loads] <= $size} {
     return [list $loads]
@@ -92,6 +96,8 @@ proc rbd_split_groups {loads size} {
     [rbd_split_groups [lrange $sorted $half end] $size]]
 }
 
+# Each entry: the gate, its gated net and the register clock pins of its group.
+set ::rbd_gate_groups {}
 set ::rbd_split_nets {}
 if {[info exists ::env(RBD_GATE_SPLIT)] && $::env(RBD_GATE_SPLIT) ne ""} {
   set gate_master [[ord::get_db] findMaster $::env(RBD_GATE_MASTER)]
@@ -111,7 +117,8 @@ if {[info exists ::env(RBD_GATE_SPLIT)] && $::env(RBD_GATE_SPLIT) ne ""} {
       }
     }
     if {!$matched} continue
-    if {[[$inst findITerm CLK] getNet] ne $root_net} {
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne $root_net} {
       utl::error FLW 981 "clock gate $name is not on core_clk"
     }
     set gated [[$inst findITerm GCLK] getNet]
@@ -122,11 +129,12 @@ if {[info exists ::env(RBD_GATE_SPLIT)] && $::env(RBD_GATE_SPLIT) ne ""} {
       lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
     $inst swapMaster $gate_master
-    set groups [rbd_split_groups $loads $group_size]
+    # Off the clock until cts_post.tcl hangs it.
+    $clock_pin disconnect
     set enable [[$inst findITerm ENA] getNet]
     set scan_enable [[$inst findITerm SE] getNet]
     set index 0
-    foreach group $groups {
+    foreach group [rbd_split_groups $loads $group_size] {
       set x 0
       set y 0
       foreach load $group {
@@ -143,25 +151,27 @@ if {[info exists ::env(RBD_GATE_SPLIT)] && $::env(RBD_GATE_SPLIT) ne ""} {
         set gate [odb::dbInst_create $block $gate_master ${name}_split_$index]
         set net [odb::dbNet_create $block ${name}_split_${index}_gclk]
         $net setSigType CLOCK
-        [$gate findITerm CLK] connect $root_net
         [$gate findITerm ENA] connect $enable
         [$gate findITerm SE] connect $scan_enable
         [$gate findITerm GCLK] connect $net
-        foreach load $group {
-          set iterm [lindex $load 2]
-          $iterm disconnect
-          $iterm connect $net
-        }
         incr split_copies
       }
       $gate setLocation $x $y
       $gate setPlacementStatus PLACED
+      set pins {}
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $root_net
+        lappend pins $iterm
+      }
+      lappend ::rbd_gate_groups [list $gate $net $pins]
       lappend ::rbd_split_nets [$net getName]
       incr index
     }
     incr split_gates
   }
-  utl::info FLW 982 "$split_gates crossbar clock gates on $::env(RBD_GATE_MASTER), $split_copies copies added, [llength $::rbd_split_nets] groups of at most $group_size registers"
+  utl::info FLW 982 "$split_gates crossbar clock gates on $::env(RBD_GATE_MASTER), $split_copies copies added, [llength $::rbd_gate_groups] groups of at most $group_size registers, their registers on the spine root for the tree"
 }
 
 # SPINE ROOT
