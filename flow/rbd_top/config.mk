@@ -43,8 +43,8 @@ export RBD_REPAIR_PASSES = 300
 export PRE_CTS_TCL = $(RBD_FLOW)/rbd_top/cts_pre.tcl
 export POST_CTS_TCL = $(RBD_FLOW)/rbd_top/cts_post.tcl
 # Mean register latency behind the slice's clock pin at SS, read on the extracted ECO slice
-# (run rbd_slice_repairs).
-export RBD_SLICE_INSERTION_PS = 275
+# (run rbd_slice_port_drivers: 270.8 ps over its 6,177 core_clk registers).
+export RBD_SLICE_INSERTION_PS = 271
 export RBD_BALANCE_TOLERANCE_PS = 10
 # The crossbar's lane and skid entry gates, split into groups of at most 20 registers under
 # gates of their own (see cts_pre.tcl). With groups of 24, a trial tree on a placed top read
