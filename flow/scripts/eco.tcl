@@ -137,11 +137,15 @@ repair_design -slew_margin 3 -verbose
 # SHIFT HOLD
 # Shift hold is read in sessions of their own, one a corner, on the routed slice
 # (eco_shift_list.tcl), since the SDC's reference-pin port delays cannot be read twice in one
-# session. Each endpoint under the margin gets delay buffers in front of it, about 10 ps each
+# session. Each endpoint listed under 2 ps gets delay buffers in front of it, about 10 ps each
 # at FF, here ahead of the func repairs, which then see them. Run rbd_slice_outline ended
 # with scan_out[8] at -15.0 ps in shift at FF, which no func repair sees.
 set shift_margin_ps 10
 set shift_step_ps 10
+# Endpoints listed with less than 2 ps are mended too: the round's own repairs and routes moved
+# u_intake.u_skid.spare[239]'s D from +0.2 ps in the list to -0.004 ps at sign-off (shift, FF,
+# run rbd_slice_port_drivers, first ECO round).
+set shift_listed_ps 2
 set shift_endpoints [dict create]
 foreach list_file [split $::env(RBD_SHIFT_LISTS)] {
   set stream [open $list_file]
@@ -156,7 +160,7 @@ foreach list_file [split $::env(RBD_SHIFT_LISTS)] {
 }
 set shift_buffers 0
 dict for {name slack} $shift_endpoints {
-  if {$slack >= 0} continue
+  if {$slack >= $shift_listed_ps} continue
   set steps [expr {int(ceil(($shift_margin_ps - $slack) / $shift_step_ps))}]
   set port [get_ports -quiet $name]
   for {set step 0} {$step < $steps} {incr step} {
