@@ -405,6 +405,36 @@ if {$mode eq "func"} {
     stop "no spine register has a clock arrival"
   }
   set spine_mean [expr {[tcl::mathop::+ {*}$spine_times] / [llength $spine_times]}]
+  # Each slice's core_clk pin and the mean of its core_clk registers behind it, against which
+  # the top's tree stage balances the spine (RBD_SLICE_INSERTION_PS).
+  foreach name $slices {
+    # The slice pin is hierarchical here, so it reads at the leaf pins inside that it drives.
+    set pin_times {}
+    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name/core_clk]]] {
+      if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne "input"} continue
+      if {![string match $name/* [get_full_name $leaf]]} continue
+      set time [arrival $leaf]
+      if {$time ne ""} {
+        lappend pin_times $time
+      }
+    }
+    set pin_time [expr {[llength $pin_times] ? [tcl::mathop::+ {*}$pin_times] / [llength $pin_times] : ""}]
+    set slice_times {}
+    foreach pin [all_registers -clock_pins] {
+      if {![string match $name/* [get_full_name $pin]]} continue
+      if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_full_name $clock}] core_clk] < 0} continue
+      set time [arrival $pin]
+      if {$time ne ""} {
+        lappend slice_times $time
+      }
+    }
+    if {$pin_time eq "" || ![llength $slice_times]} {
+      stop "no clock arrival at $name/core_clk or its registers"
+    }
+    set slice_mean [expr {[tcl::mathop::+ {*}$slice_times] / [llength $slice_times]}]
+    puts [format "FIGURE %s %s slice_clock %s pin_ps %.1f registers %d mean_ps %.1f insertion_ps %.1f spine_mean_ps %.1f" \
+      $mode $corner $name $pin_time [llength $slice_times] $slice_mean [expr {$slice_mean - $pin_time}] $spine_mean]
+  }
 
   set links {
     xbar_out {xbar_tx_valid xbar_tx_data* xbar_tx_hash* xbar_rx_ready xbar_credit_*}
