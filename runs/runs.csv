@@ -79,3 +79,4 @@ rbd_top_repairs_eco,rbd_top,rep2_fresh_read_func_FF,0.1308,,0.0024,,,
 rbd_top_repairs_eco,rbd_top,signoff_record,0.0152,0.0,0.0021,0,0,146463
 rbd_top_repairs_eco,rbd_top,flat_final_func_SS,-0.0417,-0.0422,0.0110,,,
 rbd_top_repairs_eco,rbd_top,flat_final_shift_FF,0.3059,0.0,0.0008,,,
+rbd_slice_port_drivers,rbd_slice,signoff,0.0175,0.0,0.0015,0,0,5331

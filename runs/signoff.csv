@@ -5,19 +5,19 @@ rbd_slice,bench_random_rays_per_cycle,2.585
 rbd_slice,bench_rays_per_cycle,3.953
 rbd_slice,bench_workload_end_ns,4634
 rbd_slice,bench_workload_start_ns,721
-rbd_slice,cell_area_um2,5323.32
+rbd_slice,cell_area_um2,5330.58
 rbd_slice,core_area_um2,21678.2
 rbd_slice,die_area_um2,21678.2
 rbd_slice,excepted_endpoints,1428
 rbd_slice,exceptions,10
-rbd_slice,hold_slack_ns,0.001452
+rbd_slice,hold_slack_ns,0.001457
 rbd_slice,max_delays_ns,0.909
 rbd_slice,period_ns,0.909
-rbd_slice,power_mw,43.8479
-rbd_slice,setup_slack_ns,0.006542
+rbd_slice,power_mw,43.858
+rbd_slice,setup_slack_ns,0.017476
 rbd_slice,synth_cells,32076
 rbd_slice,timed_endpoints,44648
-rbd_slice,wire_length_um,327061
+rbd_slice,wire_length_um,326836
 rbd_top,bench_bist_cycles,1284
 rbd_top,bench_cycles,5522
 rbd_top,bench_random_rays_per_cycle,2.585

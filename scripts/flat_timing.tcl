@@ -410,7 +410,8 @@ if {$mode eq "func"} {
   foreach name $slices {
     # The slice pin is hierarchical here, so it reads at the leaf pins inside that it drives.
     set pin_times {}
-    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name/core_clk]]] {
+    set nets [concat [get_nets -quiet -of_objects [get_pins $name/core_clk]] [get_nets -quiet $name/core_clk]]
+    foreach leaf [get_pins -quiet -of_objects $nets] {
       if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne "input"} continue
       if {![string match $name/* [get_full_name $leaf]]} continue
       set time [arrival $leaf]

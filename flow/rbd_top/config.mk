@@ -43,8 +43,11 @@ export RBD_REPAIR_PASSES = 300
 export PRE_CTS_TCL = $(RBD_FLOW)/rbd_top/cts_pre.tcl
 export POST_CTS_TCL = $(RBD_FLOW)/rbd_top/cts_post.tcl
 # Mean register latency behind the slice's clock pin at SS, read on the extracted ECO slice
-# (run rbd_slice_port_drivers: 270.8 ps over its 6,177 core_clk registers).
-export RBD_SLICE_INSERTION_PS = 271
+# with an ideal edge at the pin (run rbd_slice_port_drivers: 238.4 ps over its 6,177 core_clk
+# registers). The slice's own SDC drives its clock pin from a BUFx4, which adds 32.4 ps (270.8
+# ps); the top drives the pin itself, and flat timing on a trial top read 236.5 to 236.8 ps
+# behind each slice pin.
+export RBD_SLICE_INSERTION_PS = 238
 export RBD_BALANCE_TOLERANCE_PS = 10
 # The crossbar's lane and skid entry gates, split into groups of at most 20 registers under
 # gates of their own (see cts_pre.tcl). With groups of 24, a trial tree on a placed top read

@@ -41,38 +41,45 @@ The bench's checks of the writer's bank choice in `test=hot_bin` (see
 writer's bank choice) came after both levels' sign-off runs named below.
 They pass on the RTL in CI and have not run on either level's netlists.
 
-**Slice: signed off on the repaired RTL** (run `rbd_slice_repairs`,
-[runs/rbd_slice_repairs.rst](runs/rbd_slice_repairs.rst)): built from an
-empty build folder, `signoff run --record` SIGNOFF PASS with 28 checks and
-`--release` SIGNOFF PASS with 29,
-setup +6.5 ps at SS, hold +1.5 ps, port register skew 43.9 ps against
-45.45 ps, IR drop 0.31%, die area 21,678 um2 against the 21,700 um2 goal.
+**Slice: built again with its output drivers beside their pins** (run
+`rbd_slice_port_drivers`,
+[runs/rbd_slice_port_drivers.rst](runs/rbd_slice_port_drivers.rst)): the
+top's flat timing had read the scan outputs of the two north slices' chain 7
+late because the slice's view leaves out the wire between an output's driver
+and its pin, and that driver stood 110 um away. Every output driver now stands
+within 0.6 um of its pin, and the view check (`make view-check`,
+`scripts/view_check.tcl`) finds the view within 0.2 ps of the slice on every
+output at SS and FF. `signoff run signoff/rbd_slice.toml --record` on a
+clean clone of commit 823fe3a with the build folder linked in: **SIGNOFF
+PASS** with 28 checks (about 50 minutes at 4 jobs beside the top's run);
+setup +17.5 ps at SS, hold +1.5 ps (shift, FF), IR drop 0.32%, 43.9 mW,
+die area 21,678 um2. Its `--release` run has not been made. The layout
+check's macro path part is worse on it: 28.7 ps into bank macro 0 and 37.9 ps
+into bank macro 2 against 45 ps (37.4 ps into bank 0 alone before).
 
-**Top: signed off on the repaired RTL** (run `rbd_top_repairs_eco`). The top of the repaired RTL
-was built from an empty build folder to a routed base layout (run
-`rbd_top_repairs`, [runs/rbd_top_repairs.rst](runs/rbd_top_repairs.rst)),
-whose sign-off failed (setup -70.8 ps at SS, hold -19.2 ps at FF, port
-register skew, clock pin slew and pin slew). Two ECO rounds on it (run
-`rbd_top_repairs_eco`,
-[runs/rbd_top_repairs_eco.rst](runs/rbd_top_repairs_eco.rst)) make the
-delivered top: round `rep1` (`make -f flow/flow.mk top-rep-1`: clock ECO,
-slew repair, setup sizing, 2,621 hold delay buffers, the clock wires kept
-and every signal net routed again, 0 router violations) and round `rep2`
-(`make -f flow/flow.mk top-rep-2`: 471 threshold-voltage swaps, no wire
-changed). The fresh read of round `rep2` passes in all six modes and
-corners (setup +15.2 ps at SS, hold +2.4 ps at FF, shift hold +2.1 ps).
-`signoff run --record` on it (clean clone of commit 751090a): **SIGNOFF
-PASS** with 29 checks; setup +15.2 ps at SS, hold +2.1 ps (shift, FF),
-port register skew 42.3 ps at SS against 45.45 ps, clock pin slew 49.0 ps
-at TT against 60 ps, no pin over its slew limit, IR drop 1.56%, DRC and
-LVS clean. The release run (`--release`) has not been made.
-Own checks on its final netlist: scan shift through 59 chains (43,151
-flops), four-state reset, scan isolation and the ring-driven BIST of all 16
-macros on gates (`BIST_CYCLES` 1,284) pass; flat timing times every one of
-the 43,172 registers in all six sessions and fails only on two scan outputs
-in func and bist at SS (`scan_out[34]` -41.7 ps, `scan_out[16]` -0.4 ps),
-and the layout check reports 10 faults, see the table and
-[signoff/pending](signoff/pending).
+**Top: not signed off at this commit.** The top last signed off (run
+`rbd_top_repairs_eco`, [runs/rbd_top_repairs_eco.rst](runs/rbd_top_repairs_eco.rst):
+ECO rounds `rep1` and `rep2` on the routed base layout of run
+`rbd_top_repairs`, [runs/rbd_top_repairs.rst](runs/rbd_top_repairs.rst),
+`signoff run --record` SIGNOFF PASS with 29 checks on a clean clone of commit
+751090a) was built on the slice of run `rbd_slice_repairs`, and on it flat
+timing failed at SS in func and bist (`scan_out[34]` -41.7 ps, `scan_out[16]`
+-0.4 ps) and the layout check's crossbar link skew reached -189.5 ps at SS and
+-131.8 ps at FF against 91 ps, seven of its eight faults against the clock pin
+of a spine clock gate. Both are worse than on the layout before the repairs
+(-25.9 ps; 157.9 and 115.3 ps). Its layout is no longer on this machine, and
+its flow, with that slice, runs at commit 72da79b. The top of this commit's
+flow, run `rbd_top_gate_split`
+([runs/rbd_top_gate_split.rst](runs/rbd_top_gate_split.rst)), splits the 24
+crossbar clock gates into 252 gates of at most 20 registers each and balances
+against 238 ps of slice insertion (the slice's latency behind its pin with an
+ideal edge, 275 ps before); it is being built and has not reached detailed
+routing, so neither target has been measured on it. The ECO rounds `rep1` and
+`rep2` (`make -f flow/flow.mk top-rep-1`, `top-rep-2`) are the scripted rounds
+that the delivered top will take on its routed base; they have not run on this
+commit's layout. At this commit the run had passed placement and was in its
+tree stage; its databases are in the build folder, which a session's stop
+does not keep for sure.
 The earlier top layout (run `rbd_top_eco12`: `signoff run --record`
 SIGNOFF PASS with 29 checks and `--release` SIGNOFF PASS with 30, clean clone
 of commit 7ea003b) implements the RTL before the repairs and is no longer
@@ -94,7 +101,9 @@ in all six modes and corners before detailed routing (C3; its bounds are
 
 The slice rows give run `rbd_slice_repairs` and the top rows run
 `rbd_top_repairs_eco` (ECO round `rep2`), both on the repaired RTL, except
-where a row says otherwise.
+where a row says otherwise: the slice's sign-off rows of run
+`rbd_slice_port_drivers` (the slice of this commit) are in the paragraph
+above and its run record, and no top of this commit's flow has been measured.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -152,6 +161,7 @@ Debian's `rumur`.
 | `make slice-place`, `make top-place` | The flow of each level through placement |
 | `make -f flow/flow.mk slice-final`, `slice-eco`, `top-final` | The slice to GDS, its ECO round and the top to GDS (`RBD_VIEW_SOURCE=eco` gives the top the ECO slice's views and layout); `top-rep-1` and `top-rep-2` are the delivered top's two ECO rounds on the routed base (variants `rep1` and `rep2`); `top-eco-check` reads the top's layout again in every mode and corner; `top-swap` applies the threshold swaps of `flow/rbd_top/eco_swap.tcl` to the routed top (variant `swap`); `top-eco` to `top-eco-12` are the ECO rounds of the earlier layout, which run at commit ed39479; `wire-type-selftest` checks the FIXED wire retype that those rounds use |
 | `make handoff` | The hand-off views of both levels' final layouts (`RBD_FINAL_SLICE`, `RBD_FINAL_TOP` in the Makefile) into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode) and their checks; `make handoff-selftest` shows each check failing on a bad input ([doc/integration.rst](doc/integration.rst), Views) |
+| `make view-check` | The slice's timing view against the slice itself with 30 fF on every output, at SS and FF on the delivered slice (`scripts/view_check.tcl`); `view-check-placed` and `view-check-selftest` (scan_out[7]'s driver moved 110 um, which must fail) run on the placed slice in CI |
 | `make bist-ring-rtl`, `make bist-ring-gates`, `make bank-capture` | The ring-driven BIST of all 16 macros on the RTL and on both levels' final netlists, clean and with a stuck-at fault in each macro, and the test-mode capture around each bank on the slice netlist |
 | `make top-sources` | Prints the bump-pad power sources of `signoff/rbd_top.toml` from the top's floorplan |
 | `make signoff` | Both levels to GDS, `signoff run` at both levels, then the own checks: flat timing across both levels (`scripts/flat_timing.tcl`, every register clocked and every endpoint constrained, with `make flat-timing-selftest`), slice outline, utilization, channels, SLVT share, macro path slack, chains and port skew (`scripts/check_layout.tcl`), the two levels' IR sum (`scripts/ir_sum.py`), a scan shift through every chain (`scripts/scan_shift.sh`), a four-state reset run (`scripts/reset_x.sh`) and the scan input isolation behind the func and bist false path (`scripts/check_scan_isolation.py`, `make scan-isolation`; `make scan-isolation-selftest` shows it failing on two corrupted netlists) |
