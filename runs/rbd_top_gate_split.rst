@@ -82,8 +82,12 @@ is the insertion, which was 275 ps in that trial and is 238 ps now.
 State of the run
 ----------------
 
-Synthesis and placement ended (placement with its setup repair 653 s in detailed
-placement at 12 threads); the tree stage was running when this record was
-written. No figure of the run's own layout is recorded yet: neither target of
-the issue has been measured on it, and the ECO rounds ``rep1`` and ``rep2``,
-the sign-off and the own checks are still to run.
+Synthesis and placement ended (detailed placement with its setup repair took
+653 s at 12 threads); ``3_place.odb`` stands and the next stage starts from it.
+The tree stage started while the whole-path choice of the trial above was
+still in ``cts_post.tcl`` (it hung the 252 gates, 107 moved up a net), so it
+does not match this commit's flow and was stopped; its balanced database is kept
+outside the build folder's results. No figure of the run's own layout is
+recorded: neither target of the issue has been measured on it, and the tree,
+the routes, the ECO rounds ``rep1`` and ``rep2``, the sign-off and the own
+checks are still to run.

@@ -77,9 +77,10 @@ ideal edge, 275 ps before); it is being built and has not reached detailed
 routing, so neither target has been measured on it. The ECO rounds `rep1` and
 `rep2` (`make -f flow/flow.mk top-rep-1`, `top-rep-2`) are the scripted rounds
 that the delivered top will take on its routed base; they have not run on this
-commit's layout. At this commit the run had passed placement and was in its
-tree stage; its databases are in the build folder, which a session's stop
-does not keep for sure.
+commit's layout. At this commit the run has passed placement, and its tree
+stage is to run again (a first start used a gate placement that a trial had
+rejected, and was stopped); its databases are in the build folder, which is
+not committed and not kept for sure.
 The earlier top layout (run `rbd_top_eco12`: `signoff run --record`
 SIGNOFF PASS with 29 checks and `--release` SIGNOFF PASS with 30, clean clone
 of commit 7ea003b) implements the RTL before the repairs and is no longer
